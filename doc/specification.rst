@@ -1,0 +1,427 @@
+Whydah-XCQ engine specification
+===============================
+
+Whydah-XCQ integrates the exchange-correlation energy and potential of a
+density-functional calculation over grid points, for one 32 x 32 block of
+basis functions at a time. For each point it evaluates the basis functions and
+their gradients, contracts them with the density matrix to get the density and
+its gradient, looks up the functional in a firmware-loaded table, and adds the
+point's contribution to the potential block. The engine is one flat ASAP7 hard
+macro, ``xcq_engine``, that runs at 850 MHz at the slow corner.
+
+The port-level behaviour (packets, registers, resets) is in the interface
+description. This document fixes the arithmetic, the order of every sum, the
+pipeline, the units and the floorplan. The reference model in ``model/``
+follows it operation by operation, and the RTL is bit-exact against the model
+at every lane count.
+
+Arithmetic
+----------
+
+All values are IEEE binary32. Every arithmetic step of the engine is one fused
+multiply-add, fma(a, b, c), which rounds the exact value of a·b + c once:
+
+* Inputs with a zero exponent field (subnormals) are read as zeros of their
+  sign.
+* The exact result is rounded to 24 significant bits, to nearest with ties to
+  even, as if the exponent range were unbounded.
+* A rounded magnitude below 2^-126 gives a zero with the sign of the exact
+  result. One of 2^128 or more gives an infinity.
+* An exact zero sum is +0, unless both the product and c are -0.
+* A NaN input, 0·∞, or ∞ - ∞ gives the quiet NaN 0x7FC00000.
+
+We write mul(a, b) for fma(a, b, +0) and add(a, b) for fma(a, 1.0, b).
+Note that mul(a, b) returns +0, not -0, for a product of -0. Changing the sign
+of a value (neg) and scaling by a power of two inside the normal range are exact
+and are not counted as operations.
+
+Every sum below starts from +0 and adds its terms one at a time, in the order
+given. A chain is one such sum.
+
+Work per point
+--------------
+
+A block has N functions (1 to 32) from S shells. For each point (x, y, z, w) the
+engine runs the steps below. Steps 1 and 2 are the basis units, steps 3 to 6
+run on the contraction lanes and the kernel, and step 7 in the scatter unit.
+
+**1. Radial factor**, for each shell in order, with centre (cx, cy, cz) and
+primitives (βj, cj):
+
+.. code-block:: text
+
+   dx = add(x, neg(cx))      dy = add(y, neg(cy))      dz = add(z, neg(cz))
+   r2 = fma(dz, dz, fma(dy, dy, mul(dx, dx)))
+   R = +0, S = +0
+   for j = 0 .. np-1:
+       e = exp2(mul(βj, neg(r2)))
+       t = mul(cj, e)
+       R = add(R, t)
+       S = fma(βj, t, S)
+   R' = mul(S, -2 ln 2)
+
+The constant -2 ln 2 is 0xBFB17218. R' is (1/r) dR/dr, because
+dR/dr = Σ -2 α c r e^(-α r²) and α = β ln 2.
+
+**2. Cartesian factors**, for each shell, with (dx, dy, dz, R, R'):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shell
+     - φ
+     - ∂k φ
+   * - s
+     - R
+     - mul(dk, R')
+   * - p, function i
+     - mul(di, R)
+     - h = mul(di, R'), then fma(dk, h, R) for k = i and mul(dk, h) otherwise
+   * - d, function ij
+     - P = mul(di, dj), then mul(P, R)
+     - h = mul(P, R'), then fma(dk, h, Qk) where Qk is nonzero, mul(dk, h) otherwise
+
+For a d function with i ≠ j, Qi = mul(dj, R) and Qj = mul(di, R). For i = j,
+Qi = mul(add(di, di), R). The other Qk are zero. Functions are numbered in shell
+order, p as x, y, z and d as xx, xy, xz, yy, yz, zz.
+
+**3. Dφ.** For ν = 0 .. N-1, for μ = 0 .. N-1:
+(Dφ)μ = fma(Dμν, φν, (Dφ)μ). There are N chains, one per μ, each summed over ν
+in ascending order.
+
+**4. ρ and ∇ρ.** Quantity q is ρ (q = 0) or a gradient sum (q = 1, 2, 3 for x,
+y, z), and component q of a function is φ for q = 0 and ∂x, ∂y, ∂z φ for
+q = 1 .. 3. Each quantity is kept as 8 chains, chain j summing the functions
+with μ mod 8 = j:
+
+.. code-block:: text
+
+   for b = 0 .. 3, for q = 0 .. 3, for j = 0 .. 7, with μ = 8b + j < N:
+       chain[q][j] = fma(component q of φμ, (Dφ)μ, chain[q][j])
+
+**5. Kernel.** The kernel adds each quantity's chains in a fixed order, and
+doubles the gradient sums, because the density matrix is symmetric:
+
+.. code-block:: text
+
+   sum_q = add(...add(add(chain[q][0], chain[q][1]), chain[q][2]) ..., chain[q][7])
+   ρ = sum_0
+   gk = mul(sum_k, 2.0)                               for k = x, y, z
+   σ = fma(gz, gz, fma(gy, gy, mul(gx, gx)))
+
+If ρ ≥ θ (the ``THRESHOLD`` register; false for a NaN):
+
+.. code-block:: text
+
+   r = invpow43(ρ)                                    ρ^(-4/3)
+   t = mul(σ, mul(r, r))                              reduced-gradient variable
+   rs = clamp(Eρ - 112, 0, 15)                        Eρ, Et: biased exponent fields
+   ts = clamp(Et - 125, 0, 4)
+   u = add(ρ with its exponent field set to 127, -1.0)
+   for f = 0, 1, 2 (ε, vρ, vσ):
+       (c0, c1, c2, c3) = table row 80f + 16 ts + rs
+       Pf = fma(fma(fma(c3, u, c2), u, c1), u, c0)
+
+Otherwise P0 = P1 = P2 = +0. The kernel then returns
+
+.. code-block:: text
+
+   a = mul(mul(w, P1), 0.5)                          w vρ / 2
+   v = mul(mul(w, P2), 2.0)
+   bk = mul(v, gk)                                    for k = x, y, z
+   e = mul(mul(w, ρ), P0)
+   E = add(E, e)                                      batch energy, points in order
+
+t is σ ρ^(-8/3), the square of the reduced gradient up to the factor
+4 (3π²)^(2/3), which the table's firmware absorbs. A t of 2^5 or more, an
+infinite t or a NaN t uses the last interval (ts = 4). The variable u is the
+density's mantissa fraction, in [0, 1). ρ below 2^-15 uses the first density
+interval and ρ of 2 or more the last, with u still the fraction.
+
+The threshold keeps a vanishing density from turning the whole block into NaN.
+With ρ below 2^-96, ρ^(-4/3) overflows, so the reset value of θ is 2^-96. A
+point beyond every shell's reach gives ρ = +0 and falls below any positive θ.
+
+**6. χ.** For q = 0 .. 3, for ν = 0 .. N-1:
+χν = fma(coefficient q, component q of φν, χν), with the coefficients
+(a, bx, by, bz) in that order. There are N chains of four terms.
+
+**7. V'.** For μ = 0 .. N-1, for ν = 0 .. N-1: the lane forms
+mul(φμ, χν), and the scatter unit adds it to element 32μ + ν of V' with add.
+Each element receives one term per point, in point order.
+
+With these steps, V' + V'ᵀ = Σ w [vρ φμ φν + 2 vσ ∇ρ·(φμ ∇φν + φν ∇φμ)], the
+GGA potential matrix. Halving a is what makes the vρ term appear once after the
+transpose is added.
+
+The evaluators
+--------------
+
+Both evaluators use a fixed table and a quadratic, and both run on an FMA.
+
+**exp2(y)** returns 2^y:
+
+* A NaN gives the quiet NaN. y ≥ 128 gives +∞, and y < -126 gives +0.
+* Otherwise Y = y·2^23 is rounded to an integer (ties to even), n = floor(Y / 2^23),
+  F = Y - n·2^23, i = floor(F / 2^17) and d = (F mod 2^17)·2^-23.
+* p = fma(fma(K2[i], d, K1[i]), d, K0[i]), and the result is p·2^n, with the
+  range rules of fma.
+
+K0[i], K1[i] and K2[i] are 2^(i/64), 2^(i/64) ln 2 and 2^(i/64) (ln 2)²/2,
+each rounded to binary32. This is the Taylor expansion at the start of each of
+64 intervals. Its largest relative error is (d ln 2)³/6 < 2^-22 at d = 1/64.
+
+**invpow43(ρ)** returns ρ^(-4/3):
+
+* A NaN or a negative ρ gives the quiet NaN, ±0 gives +∞ and +∞ gives +0.
+* Otherwise ρ = 2^E (1 + f) with E = Eρ - 127. With q = floor(E / 3) and
+  k = E - 3q (0, 1 or 2), ρ^(-4/3) = 2^(-4q) (2^k (1 + f))^(-4/3).
+* i is the top 6 bits of the mantissa and d the low 17 bits times 2^-23.
+* p = fma(fma(C2[64k + i], d, C1[64k + i]), d, C0[64k + i]), and the result
+  is p·2^(-4q), with the range rules of fma.
+
+With x0 = 2^k (1 + i/64), the coefficients are x0^(-4/3), -(4/3) 2^k x0^(-7/3)
+and (14/9) 2^(2k) x0^(-10/3), rounded to binary32. The largest relative error
+is about 7·10^-6 (the cubic term, (140/81) (1/64)³).
+
+``model/tables.py`` computes both tables. It also writes ``rtl/xcq_exp2_table.sv``
+and ``rtl/xcq_invpow43_table.sv``, which say that they are generated.
+
+The kernel table
+----------------
+
+The kernel table holds 256 rows of four coefficients (c0 in bits 31:0 up to c3
+in bits 127:96). Rows 0 to 79 hold ε, rows 80 to 159 vρ and rows 160 to 239 vσ.
+Within each function, row 16 ts + rs is the cubic for density interval rs
+(ρ in [2^(rs-15), 2^(rs-14))) and reduced-gradient interval ts. Rows 240 to
+255 are not read. The firmware fits the functional's ε, vρ and vσ on these
+intervals, so the table fixes which functional the engine computes.
+
+Slots and the lane walk
+-----------------------
+
+Steps 3, 4, 6 and 7 are items of work for the contraction lanes, one fma each.
+A point has N² Dφ items, 4N ρ∇ρ items, 4N χ items and N² V items (2304 at
+N = 32). The sequencer interleaves two points in every slot. Slot s holds, in
+this order:
+
+.. code-block:: text
+
+   Dφ(s)   χ(s-1)   ρ∇ρ(s)   V(s-1)
+
+Points are numbered from 0 after the compute reset, across batches and blocks.
+The first slot has no χ or V items, and a slot whose point s does not exist yet
+(the host has sent no more points) has only χ(s-1) and V(s-1). Within a phase,
+the items follow the loop order of the work above. N is that of each item's own
+point, so a slot at a block boundary can mix two block sizes.
+
+The lanes take the slot's items in this order, L at a time (L = ``LANES``),
+from one continuous walk that runs across phase boundaries and across slots. A
+cycle can therefore hold items of two phases. With the lanes never waiting, a
+point costs (2N² + 8N) / L cycles, 768 at N = 32 and L = 3.
+
+Within a phase, consecutive items belong to different chains. At N = 32 a Dφ
+chain comes round every 32 items, a ρ∇ρ chain every 32 items, a χ chain every
+32 items, and the V items of one point touch each element once. Since the
+lanes take at most 4 items a cycle, no chain is touched again within the
+4-cycle latency of the FMA.
+
+The kernel of point p runs after ρ∇ρ(p) in slot p and must finish before χ(p)
+in slot p + 1. That leaves it the rest of slot p (V(p-1), 1024 items) and the
+Dφ(p+1) phase, about 680 cycles at N = 32.
+
+The scoreboard
+--------------
+
+The sequencer issues items in walk order and holds an item, and all items
+behind it, until:
+
+* the previous term of its chain has left the FMA and been written back (Dφ, χ
+  and ρ∇ρ chains);
+* its operands exist: the density stream has its Dμν, the basis window has its
+  row, (Dφ)μ is final for ρ∇ρ, the kernel has finished the point for χ, and χν is
+  final for V;
+* for ρ∇ρ, the kernel has taken the previous point's chains;
+* for V, the scatter unit has room for L more updates in every bank queue, and
+  no potential readout or clearing is pending for the item's block.
+
+Items issue in order, so a cycle issues the first items that are ready, up to
+L, and stops at the first that is not.
+
+At N = 32 nothing waits. For small blocks the latencies set the rate, because
+a slot has only 2N² + 8N items but the kernel, the χ chains and the FMA latency
+still take their time. The rate of each block size is measured by the
+testbench's small-block run and listed here.
+
+.. list-table:: Cycles per point by block size (L = 3)
+   :header-rows: 1
+
+   * - N
+     - Items per slot
+     - Cycles per point, ideal
+     - Cycles per point, measured
+   * - 32
+     - 2304
+     - 768
+     - see the workload run
+   * - 1 to 5, 11 to 13
+     - 2N² + 8N
+     - (2N² + 8N) / 3
+     - measured by the small-block run
+
+Block boundaries
+----------------
+
+The density block, the shell table, the basis ring and the potential store each
+exist once, so the engine holds a new input until the old one is no longer
+needed:
+
+* a density header waits until Dφ has ended for every point accepted before it;
+* a shell header waits until the Cartesian unit has written the last basis row
+  of every point accepted before it;
+* a batch header waits until the kernel has finished every point of the batch
+  two before it, since the point store holds two batches;
+* the V items of points after an end marker wait until the potential readout
+  that the marker started has cleared the store.
+
+The readout starts when every V item of the points before the marker has been
+issued and the scatter unit is empty. It reads one word of each bank a cycle,
+sends the eight values as one beat and writes zeros back.
+
+After every compute reset the egress writes zeros into all 128 words of the four
+banks, and V items wait for it, because the register files keep their contents
+through a reset (and power up with random contents).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Instances
+     - Organization
+   * - Density block
+     - ``fakeram_256x64``
+     - ``u_density_0``, ``u_density_1``
+     - element 4a and 4a+1 at address a of ``_0``, 4a+2 and 4a+3 at address a of ``_1`` (lower element in bits 31:0)
+   * - Potential block V'
+     - ``fakeregfile_128x64``
+     - ``u_potential_0`` to ``_3``
+     - element i in bank i mod 4, word i / 8, half (i / 4) mod 2, written with the mask
+   * - Basis ring
+     - ``fakeram7_256x256``
+     - ``u_basis``
+     - row 16 (p mod 16) + 4q + g holds component q of functions 8g to 8g+7 of point p
+   * - Point batches
+     - ``fakeregfile_64x64``
+     - ``u_points``
+     - point p at words 32 ((p / 16) mod 2) + 2 (p mod 16) (x, y) and that plus 1 (z, w)
+   * - Kernel coefficients
+     - ``fakeram_256x128``
+     - ``u_kernel_table``
+     - one row a word
+
+Every memory runs on ``clk``. Each sits behind a wrapper (``xcq_sram_256x64``,
+``xcq_regfile_128x64``, ``xcq_sram_256x256``, ``xcq_regfile_64x64``,
+``xcq_sram_256x128``) that registers the read data before any logic, because the
+macros' clock-to-output is 218 ps typical (240 ps with the 10% derate of a
+typical-only view). An address presented in cycle c gives data in a register
+at the end of cycle c + 1, usable in cycle c + 2. A read and a write of one
+address in one cycle read the old contents.
+
+Single-port memories are shared as follows. The sequencer reads the density
+block and the ingress writes it, never in the same phase of a block, with the
+write taking the port. The sequencer's row prefetch reads the basis ring and
+the Cartesian unit writes it in the cycles that the prefetch leaves free. The
+kernel reads the kernel table and the register bridge reads and writes it,
+the bridge only while no point is in flight. The point store's read port is
+shared in alternate cycles by the radial unit (even) and the kernel (odd).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - Ingress
+     - ``xcq_ingress``
+     - skid buffer, packet decoder, writes density block, shell table and point store, end markers, holds
+   * - Shell table
+     - ``xcq_shell_table``
+     - 32 shells and 192 primitives, held in two rotating register rings
+   * - Radial unit
+     - ``xcq_radial``, ``xcq_exp2``, ``xcq_exp2_table``
+     - step 1, with two FMAs
+   * - Cartesian unit
+     - ``xcq_cartesian``
+     - step 2, with one FMA, writes the basis ring
+   * - Sequencer and lanes
+     - ``xcq_sequencer``, ``xcq_lane``, ``xcq_fma``
+     - slot walk, scoreboard, density stream, basis window, Dφ, χ and ρ∇ρ chains, L lanes
+   * - Functional kernel
+     - ``xcq_kernel``, ``xcq_invpow43_table``
+     - step 5, with one FMA
+   * - Scatter-accumulate
+     - ``xcq_scatter``, ``xcq_fadd``
+     - bank queues, read-add-write with forwarding, readout port
+   * - Egress
+     - ``xcq_egress``
+     - energy words, potential readout with clear, store clearing after reset, skid buffer
+   * - Register file
+     - ``xcq_ahb_regs``, ``xcq_cdc_bridge``
+     - AHB-Lite slave, one-transfer handshake to ``clk``, threshold and status
+   * - Common
+     - ``xcq_reset``, ``xcq_sync``, ``xcq_clock_gate``, memory wrappers
+     - reset synchronizing and stretching, synchronizers, clock gates
+
+The shell table keeps its shells and primitives in two rings of registers that
+rotate by one entry each time the radial unit takes one. After a point, the
+table rotates the unused entries past, so that shell 0 and primitive 0 are at
+the head again. This replaces a 192-way read multiplexer, which would cost as
+many cells as the registers themselves.
+
+The radial unit needs 6 operations a primitive and 7 a shell. For the largest
+table (32 shells of 6 primitives) that is 1376 operations, 688 cycles on its
+two FMAs, inside the 768 of a slot. The Cartesian unit needs at most 9
+operations a function, 288 cycles at N = 32, and the kernel about 50 dependent
+operations.
+
+The sequencer fetches basis rows from the ring in walk order into a window of
+four rows. Each lane selects its basis operand from any word of the window, so
+a cycle that spans two rows, or two points at a phase boundary, needs no extra
+cycle. At N = 32 a slot reads 40 rows in 768 cycles. The density stream reads
+four elements a cycle from the two density memories and the lanes take up to L.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - compute clock, streams, every memory
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - AHB-Lite, asynchronous to ``clk``
+
+In the ``func`` mode both clocks run at these rates. In the ``shift`` mode the
+tester drives both clock ports at 10 ns, ``scan_en`` is 1 and the 16 chains
+shift. The constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc``.
+
+``xcq_reset`` synchronizes ``rst_n`` into ``clk``, stretches it to 8 cycles and
+registers it, and every compute-domain register resets synchronously from that
+register. ``hresetn`` is used directly as the synchronous reset of the ``hclk``
+domain. Each domain's reset reaches the other through ``xcq_sync``.
+
+Every register group with a load enable of 16 bits or more is clock-gated
+through ``xcq_clock_gate``, whose test enable is ``scan_en``.
