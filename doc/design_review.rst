@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding below comes
+with the case that broke the plan, the change that answers it, and the test or
+run that covers it. A second reading of the plan added the cases S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - N = 2, one point, w = 1, vρ = 0, vσ = 1, ∇ρ = (1, 0, 0), φ0 = 1, ∇φ0 = 0, φ1 = 0, ∂xφ1 = 1. The first plan gave V01 = 2 and V10 = 0, where both must be 2, and adding the transpose doubled the vρ term.
+     - serious
+     - The kernel returns a = w vρ / 2. The engine accumulates V', and the potential is defined as V' + V'ᵀ, formed by the receiver.
+     - Model test against the direct GGA formula in double precision on random small blocks; the testbench against the model.
+   * - R2
+     - Three lanes drawing from one basis row of 8 functions spend 3 cycles on 8 items, so a slot took 784 cycles (2352 lane-cycles, over the 2310 limit).
+     - serious
+     - Each lane selects its operand from any word of a four-row basis window that holds every row a cycle can need, rows of both points included.
+     - The workload run's cycles per point times lanes, against the 2310 limit.
+   * - R3
+     - Per-lane partial sums made ρ = (P0 + P1) + P2 at three lanes and a four-term sum at four, so expected results changed with the lane count.
+     - minor
+     - Eight fixed chains per quantity (μ mod 8), added by the kernel in a fixed order. Every order is independent of the lane count.
+     - The testbench at 2, 3 and 4 lanes against the same expected results (``make bench-lanes``).
+   * - R4
+     - At N = 1 a slot has 10 items, but χ0 is four dependent FMAs and V reads it 1.3 cycles after the χ phase. Below N = 12 a Dφ chain comes round within the FMA latency.
+     - serious
+     - A scoreboard in the sequencer holds an item until its chain's previous result and its inputs are written back, and holds χ(p) until the kernel is done. The specification gives the reduced rate.
+     - Testbench run ``small`` with N = 1 to 5 and 11 to 13 against the model.
+   * - R5
+     - With ``rst_n`` low and ``hresetn`` high, a kernel-table write waited forever for the compute half of the bridge, or was carried out after the reset.
+     - serious
+     - Each reset is synchronized into the other domain. An access that needs the compute domain while it is in reset gets ERROR at once, and either reset clears both halves of the bridge.
+     - Testbench runs ``reset_compute`` and ``reset_bus``, and the bus unit test.
+   * - R6
+     - A write started in the first cycle after ``hresetn`` was ignored behind a synchronizer and completed OKAY. At ``rst_n`` assertion ``in_ready`` still read 1 and a beat was taken into a buffer under reset.
+     - serious
+     - ``hresetn`` is the synchronous reset of the ``hclk`` domain. The registered compute reset gates ``in_ready`` and ``out_valid``.
+     - Testbench accesses in the first cycle after each reset, and resets asserted with ``in_valid`` and ``out_ready`` held high.
+   * - R7
+     - A point beyond every shell gives ρ = 0. ρ^(-4/3) is then infinite, and the reduced gradient, all 1024 potential values and the energy became NaN, even for w = 0.
+     - serious
+     - Below the ``THRESHOLD`` register (2^-96 at reset) the kernel returns ε = vρ = vσ = 0, and the reduced gradient is clamped to the table's last interval.
+     - Testbench run ``threshold`` (points beyond every shell, ρ just below and above θ) and the model test.
+   * - R8
+     - A host sent the next density block right after the last batch and overwrote D while 16 points still needed Dφ. With ``out_ready`` low for 300 cycles, the next block's updates landed on sums not yet read out.
+     - serious
+     - The ingress holds a density header until Dφ has ended for every earlier point, and a shell header until the Cartesian unit has finished them. The sequencer holds the next block's V items until the readout has cleared the store.
+     - Testbench run ``boundary``: back-to-back blocks with ``out_ready`` low for 1,000 cycles during a readout.
+   * - R9
+     - Four 8.36 x 33.6 um banks in one column took 134.4 um of a 138 um core height and blocked the east pins on M4.
+     - serious
+     - Two columns of two banks with a channel of about 10 um, the kernel moved, and west and east pins on M6.
+     - The floorplan check in CI (pin sides, overlaps, keep-outs) and the sign-off macro and placement checks.
+   * - R10
+     - A scatter stage that started at a register file arrived at 1198 ps against 1176 ps before any wire, because of the 240 ps clock-to-output.
+     - serious
+     - Every memory's read data is registered before any logic (in the wrappers). The scatter path is 6 cycles, inside the 8-cycle window.
+     - The placed timing run at SS, whose record lists the worst memory-launched paths.
+   * - R11
+     - The kernel table rotated by 90 degrees had its M4 supply stripes parallel to the M5 straps, which met them only at some offsets.
+     - serious
+     - No macro is rotated. Every macro stands in R0 or MY.
+     - The CI flow's unconnected-supply check and the floorplan check on orientation; the sign-off grid and drop checks.
+   * - R12
+     - Reserved M7 tracks are 0.192 um apart, which leaves 0.16 um of metal, too little for a 0.16 um strap with its spacing.
+     - minor
+     - M7 straps are 0.032 um wide on the free tracks, and their drop is counted.
+     - The M7 track check on the routed database and the sign-off drop check.
+   * - R13
+     - A 131-bit FMA stage register needs 35 um of slice, more than a lane band at four lanes (about 30 um).
+     - minor
+     - A wide register folds into adjacent columns of at most about 100 bits, in bit order within each column, and the band height is checked at the chosen lane count.
+     - The slice check on the routed database.
+   * - R14
+     - (11.9 + 60) mW at 0.7 V is 103 mA, not 80 mA. A grid sized for 80 mA at 14 mV would reach about 2.6%.
+     - minor
+     - The grid is sized for the workload's measured power with margin.
+     - The sign-off drop check at the workload's power.
+   * - S1
+     - The register files keep their contents through a reset. With ``rst_n`` asserted after 8 points of block A, block B's first updates added to A's partial sums (or to power-up contents).
+     - serious
+     - After every compute reset the egress writes zeros into all 128 words of the four banks, and V items wait until it has finished.
+     - Testbench run ``reset_compute``: the block after the reset comes out alone. Gate-level runs start the memories from random contents.
+   * - S2
+     - Six carbons and two hydrogens in STO-6G give 32 functions in 20 shells, more than the planned 16. A block of 32 s functions needs 32 shells and up to 192 primitives.
+     - serious
+     - The shell table holds 32 shells and 192 primitives, in rotating register rings so that no wide read multiplexer is needed. The radial unit's rate at 192 primitives is 688 cycles of FMA work, inside a slot.
+     - Testbench run ``workload`` (20 shells of 6 primitives) and the basis unit test with 32 shells of 6 primitives.
+   * - S3
+     - A ``rst_n`` pulse between two ``hclk`` edges cleared the compute half of a waiting AHB read, but the ``hclk`` half never saw it, and ``hreadyout`` stayed low until ``hresetn``.
+     - serious
+     - The synchronized compute reset is stretched to 8 ``clk`` cycles and registered, and the ``hclk`` side synchronizes that register instead of ``rst_n``. A transfer waiting when it arrives ends with ERROR.
+     - Testbench run with a short ``rst_n`` pulse during a waiting AHB read, and the bus unit test.
+   * - S4
+     - The next block's shells, sent ahead of its density block, were written when the radial unit finished the last point, while the Cartesian unit still needed the old shell type.
+     - serious
+     - The shell header waits until the Cartesian unit has written the last basis row of every point accepted before it.
+     - Testbench run ``boundary`` with the shells of the second block sent first.
