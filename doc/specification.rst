@@ -117,7 +117,7 @@ If ρ ≥ θ (the ``THRESHOLD`` register; false for a NaN):
    t = mul(σ, mul(r, r))                              reduced-gradient variable
    rs = clamp(Eρ - 112, 0, 15)                        Eρ, Et: biased exponent fields
    ts = clamp(Et - 125, 0, 4)
-   u = add(ρ with its exponent field set to 127, -1.0)
+   u = add(ρ with sign 0 and exponent field 127, -1.0)
    for f = 0, 1, 2 (ε, vρ, vσ):
        (c0, c1, c2, c3) = table row 80f + 16 ts + rs
        Pf = fma(fma(fma(c3, u, c2), u, c1), u, c0)
@@ -133,8 +133,9 @@ Otherwise P0 = P1 = P2 = +0. The kernel then returns
    E = add(E, e)                                      batch energy, points in order
 
 t is σ ρ^(-8/3), the square of the reduced gradient up to the factor
-4 (3π²)^(2/3), which the table's firmware absorbs. A t of 2^5 or more, an
-infinite t or a NaN t uses the last interval (ts = 4). The variable u is the
+4 (3π²)^(2/3), which the table's firmware absorbs. The intervals of t are
+below 1/2, [1/2, 1), [1, 2), [2, 4), and 4 or more, the last one also taking an
+infinite or NaN t. The variable u is the
 density's mantissa fraction, in [0, 1). ρ below 2^-15 uses the first density
 interval and ρ of 2 or more the last, with u still the fraction.
 
