@@ -1,0 +1,122 @@
+# Whydah-XCQ engine: synthesis and layout
+
+DESIGN := xcq_engine
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+BUILD ?= build/$(DESIGN)
+RTL_LIST ?= rtl/files.f
+
+include tools/tools.mk
+
+MEMORIES := fakeram_256x64 fakeregfile_128x64 fakeram7_256x256 fakeregfile_64x64 fakeram_256x128
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+RTL_ENTRIES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^ *+/d' $(RTL_LIST) 2>/dev/null)
+RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
+
+.PHONY: all synth floorplan place cts route eco check-floorplan check-floorplan-cases early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step runs again only
+# when the content of one of its inputs has changed.
+define stamp
+	@mkdir -p $(dir $(1)) $(LOGS)
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Synthesis
+export SYNTH_TOP := $(DESIGN)
+export SYNTH_OUT := $(SYNTH_DIR)
+export SYNTH_FILELIST := $(RTL_LIST)
+export SYNTH_SDC := $(SDC_FUNC)
+export SYNTH_THREADS := $(THREADS)
+export MEMORIES PLATFORM_DIR
+
+synth: $(NETLIST)
+
+$(BUILD)/synth.inputs: FORCE
+	$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC))
+
+$(NETLIST): $(BUILD)/synth.inputs
+	@echo "synthesis of $(DESIGN) from $(RTL_LIST)"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(call run_synth,$(LOGS)/synth.log) || (tail -20 $(LOGS)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(LOGS)/synth.log
+
+# Layout, one database a stage
+export DESIGN THREADS NETLIST SDC_FUNC
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl $(SDC_FUNC)
+
+# $(call stage,NAME,SCRIPT,INPUT): the stage's database from its script and the previous stage's database
+define stage
+$(RESULTS)/$(1).inputs: $(3) FORCE
+	$$(call stamp,$$@,$(2) $(FLOW_COMMON) $(3))
+
+$(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
+	@echo "$(1)"
+	@$$(call run_pnr,$(2),$(LOGS)/$(1).log) || (tail -20 $(LOGS)/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,1_setup,flow/setup.tcl,$(NETLIST)))
+$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_setup.odb))
+$(eval $(call stage,3_pdn,flow/pdn.tcl,$(RESULTS)/2_floorplan.odb))
+$(eval $(call stage,4_scan_swap,flow/scan_swap.tcl,$(RESULTS)/3_pdn.odb))
+$(eval $(call stage,5_slices,flow/slices.tcl,$(RESULTS)/4_scan_swap.odb))
+$(eval $(call stage,6_place,flow/place.tcl,$(RESULTS)/5_slices.odb))
+$(eval $(call stage,7_scan,flow/scan_stitch.tcl,$(RESULTS)/6_place.odb))
+$(eval $(call stage,8_cts,flow/cts.tcl,$(RESULTS)/7_scan.odb))
+$(eval $(call stage,9_route,flow/route.tcl,$(RESULTS)/8_cts.odb))
+$(eval $(call stage,10_eco,flow/eco.tcl,$(RESULTS)/9_route.odb))
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+place: $(RESULTS)/7_scan.odb
+	@cat $(REPORTS)/7_scan.txt
+
+cts: $(RESULTS)/8_cts.odb
+
+route: $(RESULTS)/9_route.odb
+
+eco: $(RESULTS)/10_eco.odb
+
+# Floorplan and scan targets, on the database after the power grid and on the placed one
+# $(call check_floorplan,STAGE,CASE,LOG), with STAGE floorplan or placed
+check_database = $(RESULTS)/$$(case $(1) in floorplan) echo 3_pdn ;; *) echo 7_scan ;; esac).odb
+check_floorplan = CHECK_STAGE=$(1) CHECK_DB=$(call check_database,$(1)) CHECK_CASE=$(2) $(call run_pnr,tests/check_floorplan.tcl,$(3))
+
+check-floorplan: $(RESULTS)/3_pdn.odb $(RESULTS)/7_scan.odb
+	@status=0 ; for stage in floorplan placed ; do \
+	  $(call check_floorplan,$$stage,,$(LOGS)/check_$$stage.log) || status=1 ; \
+	  grep -E "^(PASS|FAIL)" $(LOGS)/check_$$stage.log ; \
+	done ; exit $$status
+
+# Each case damages the database in one way, and the check must fail on it with the line that the case expects.
+check-floorplan-cases: $(RESULTS)/3_pdn.odb $(RESULTS)/7_scan.odb
+	@for case in tests/cases/floorplan_*.tcl ; do \
+	  name=$$(basename $$case .tcl) ; \
+	  stage=$$(sed -n 's/^# stage: //p' $$case) ; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case) ; \
+	  if $(call check_floorplan,$$stage,$$case,$(LOGS)/$$name.log) ; then \
+	    echo "$$name: the check passed a bad database" ; exit 1 ; \
+	  fi ; \
+	  grep -q -- "$$expected" $(LOGS)/$$name.log || { echo "$$name: no line '$$expected'" ; exit 1 ; } ; \
+	  echo "$$name: $$(grep -m1 -- "$$expected" $(LOGS)/$$name.log)" ; \
+	done
+
+# Constraints and taps of the placed design, as sign-off reads them
+early: $(RESULTS)/7_scan.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/7_scan.def
+
+clean:
+	rm -rf $(BUILD)

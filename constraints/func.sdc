@@ -1,0 +1,83 @@
+# Functional mode of xcq_engine, in ps and fF
+
+# Compute clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35.3 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Fabric clock, asynchronous to clk
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Scan is off
+# scan_en only selects the shift path and the clock gates' test enable, so it is held low in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memories have a typical view only, so they get twice the derate.
+set memories [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set compute [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# Input and output streams
+set stream_inputs [get_ports {in_valid in_data[*] out_ready}]
+set stream_outputs [get_ports {in_ready out_valid out_data[*]}]
+set_input_delay {*}$compute -max 530 $stream_inputs
+set_input_delay {*}$compute -min 0 $stream_inputs
+set_output_delay {*}$compute -max 590 $stream_outputs
+set_output_delay {*}$compute -min 0 $stream_outputs
+
+# AHB-Lite
+set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set bus_outputs [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay {*}$fabric -max 1000 $bus_inputs
+set_input_delay {*}$fabric -min 0 $bus_inputs
+set_output_delay {*}$fabric -max 1000 $bus_outputs
+set_output_delay {*}$fabric -min 0 $bus_outputs
+
+# Scan ports
+# A chain can start and end on either clock, so the scan ports get the compute-clock budgets on both clocks.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$compute -max 530 $scan_inputs
+set_input_delay {*}$compute -min 0 $scan_inputs
+set_input_delay {*}$fabric -max 530 -add_delay $scan_inputs
+set_input_delay {*}$fabric -min 0 -add_delay $scan_inputs
+set_output_delay {*}$compute -max 590 $scan_outputs
+set_output_delay {*}$compute -min 0 $scan_outputs
+set_output_delay {*}$fabric -max 590 -add_delay $scan_outputs
+set_output_delay {*}$fabric -min 0 -add_delay $scan_outputs
+
+# Clock crossings
+# Every path from clk to hclk ends at a synchronizer or at data that a synchronized handshake holds still, so
+# only its wire and logic delay is bounded, to one compute-clock period.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The same paths have no hold relation, because the two clocks are asynchronous.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Every path from hclk to clk ends at a synchronizer or at data that a synchronized handshake holds still, so
+# only its wire and logic delay is bounded, to one compute-clock period.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# The same paths have no hold relation, because the two clocks are asynchronous.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Asynchronous reset
+# rst_n is asynchronous and enters through a two-flop synchronizer, so its path is bounded to one compute-clock
+# period instead of a port budget.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no hold relation to either clock.
+set_false_path -hold -from [get_ports rst_n]

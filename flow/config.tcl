@@ -1,0 +1,71 @@
+# Settings of the xcq_engine layout, by stage
+
+set design $::env(DESIGN)
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+set_thread_count $::env(THREADS)
+
+# Kit
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set site asap7sc7p5t
+set memories {fakeram_256x64 fakeregfile_128x64 fakeram7_256x256 fakeregfile_64x64 fakeram_256x128}
+
+# Floorplan
+set utilization 0.54
+set aspect 1.6
+# Die edges sit 1.728 um (9 groups of three M7 tracks, 32 sites) from the core in x and 2.16 um (8 rows) in y,
+# so the M7 track groups and the sites line up with the die's origin.
+set core_margin_x 1.728
+set core_margin_y 2.16
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set ingress_width 14.0
+set west_channel 8.0
+set logic_before_basis 36.0
+set bank_channel 10.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set west_pins {in_valid in_data in_ready}
+set east_pins {out_ready out_valid out_data}
+set north_pins {clk rst_n hclk hresetn hsel haddr htrans hwrite hsize hwdata hready hreadyout hrdata hresp}
+set south_pins {scan_en scan_in scan_out}
+set east_west_pin_layer M6
+set north_south_pin_layer M5
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+# One M7 track in three stays empty for the fabric above the engine. Tracks are 0.064 um apart from x = 0.016,
+# and the third of each group of three (x = 0.144 + 0.192 k) is reserved.
+set m7_pitch 0.064
+set m7_offset 0.016
+set m7_group 0.192
+set m7_reserved_offset 0.144
+set m7_wire 0.032
+
+# Scan
+set scan_chains 16
+set scan_flop_pattern {^DFFHQNx([1-3])_ASAP7_75t_L$}
+set scan_flop_master SDFHx%s_ASAP7_75t_L
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_buffer_master BUFx4f_ASAP7_75t_L
+set scan_buffer_fanout 24
+
+# Bit slices
+# Lane registers go by the lane's generate index, scatter registers by their unit.
+set slice_lane_pattern {^g_lane\[([0-9]+)\]\.}
+set slice_scatter_pattern {^u_scatter\.}
+set slice_gap 4.0
+set scatter_width 16.0
+
+# Global placement
+# The kit's smallest cells crowd the pins, plain flops and latches come only from the scan steps, and the
+# negative-edge flops have no place in this design.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*}
+set place_density 0.62
+set place_seed 1

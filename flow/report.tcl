@@ -1,0 +1,41 @@
+# Figures of a stage at the SS corner
+
+proc report_stage {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set slvt 0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+  set report [open $::reports/$name.txt w]
+  puts $report [format "cells %d" $cells]
+  puts $report [format "cell_area_um2 %.1f" $cell_area]
+  puts $report [format "macro_area_um2 %.1f" $macro_area]
+  puts $report [format "core_um %.3f %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+  puts $report [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+  puts $report [format "worst_slack_ps %.1f" [worst_slack -max]]
+  puts $report [format "tns_ps %.1f" [total_negative_slack -max]]
+  close $report
+
+  report_checks -path_delay max -group_path_count 10 -format end > $::reports/${name}_endpoints.txt
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::reports/${name}_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${name}_electrical.txt
+}

@@ -1,0 +1,309 @@
+# Scan chains by location, lockup latches and the scan_en tree
+
+source flow/config.tcl
+set previous 6_place
+source flow/load.tcl
+source flow/report.tcl
+read_constraints
+set_dont_use $layout_dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock port behind a clock net, through buffers, inverters and clock gates
+array set port_of_net {}
+proc clock_port {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {[info exists ::port_of_net($net)]} {
+    return $::port_of_net($net)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  if {$port eq ""} {
+    set iterm [driver $net]
+    if {$iterm ne ""} {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        set port [clock_port [[$inst findITerm CLK] getNet]]
+      } elseif {[llength [$inst getITerms]] <= 4} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            set port [clock_port [$input getNet]]
+          }
+        }
+      }
+    }
+  }
+  set ::port_of_net($net) $port
+  return $port
+}
+
+# Scan flops by clock domain
+set flops {}
+set domain {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port ni {clk hclk}} {
+    error "scan flop [$inst getName] has no clock from clk or hclk"
+  }
+  lappend flops $inst
+  dict set domain $inst $port
+}
+
+# Synchronizer first stages: flops whose data comes straight from the other clock or from rst_n. No chain may
+# end on one, since its output would then reach a port unsynchronized.
+set first_stage {}
+foreach inst $flops {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "rst_n"} {
+          dict set first_stage $inst 1
+        }
+      }
+      break
+    }
+    set iterm [driver $net]
+    if {$iterm eq ""} break
+    set source [$iterm getInst]
+    if {[dict exists $domain $source]} {
+      if {[dict get $domain $source] ne [dict get $domain $inst]} {
+        dict set first_stage $inst 1
+      }
+      break
+    }
+    if {[string match BUF* [[$source getMaster] getName]]} {
+      set net [[$source findITerm A] getNet]
+      continue
+    }
+    break
+  }
+}
+
+# Chains
+# The flops are cut into one strip a chain from west to east, with sizes that differ by one flop at most. Each
+# chain runs north through the west half of its strip and back south through the east half, so it starts and ends
+# at the south edge next to its scan pins. hclk flops come first, and a lockup latch on hclk hands the data to the
+# clk flops half a cycle later.
+set sorted [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} $flops]
+set total [llength $sorted]
+set base [expr {$total / $scan_chains}]
+set extra [expr {$total % $scan_chains}]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set size [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set strip [lrange $sorted $first [expr {$first + $size - 1}]]
+  incr first $size
+
+  set half [expr {[llength $strip] / 2}]
+  set by_y {apply {{a b} {expr {[lindex [center $a] 1] - [lindex [center $b] 1]}}}}
+  set order [concat [lsort -command $by_y [lrange $strip 0 [expr {$half - 1}]]] \
+                    [lsort -decreasing -command $by_y [lrange $strip $half end]]]
+  set fabric {}
+  set compute {}
+  foreach inst $order {
+    if {[dict get $domain $inst] eq "hclk"} {
+      lappend fabric $inst
+    } else {
+      lappend compute $inst
+    }
+  }
+  set order [concat $fabric $compute]
+  for {set i [expr {[llength $order] - 1}]} {$i > 0 && [dict exists $first_stage [lindex $order end]]} {incr i -1} {
+    set candidate [lindex $order $i]
+    if {![dict exists $first_stage $candidate] && [dict get $domain $candidate] eq [dict get $domain [lindex $order end]]} {
+      set order [lreplace $order $i $i [lindex $order end]]
+      set order [lreplace $order end end $candidate]
+    }
+  }
+  if {[dict exists $first_stage [lindex $order end]]} {
+    error "chain $chain can only end on a synchronizer's first stage"
+  }
+  lappend chains $order
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[plain [$inst getName]]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc place_near {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set lockup_cell [$db findMaster $lockup_master]
+set out_buffer_cell [$db findMaster $scan_buffer_master]
+set die [$block getDieArea]
+set report [open $reports/7_scan_chains.txt w]
+set lockups 0
+set chain 0
+foreach order $chains {
+  set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
+
+  set previous_net $scan_in
+  set previous_domain ""
+  set previous_inst ""
+  foreach inst $order {
+    if {$previous_domain eq "hclk" && [dict get $domain $inst] eq "clk"} {
+      set latch [odb::dbInst_create $block $lockup_cell "scan_lockup_$chain"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $latch_net
+      place_near $latch {*}[center $previous_inst]
+      set previous_net $latch_net
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [output_net $inst QN]
+    set previous_domain [dict get $domain $inst]
+    set previous_inst $inst
+  }
+
+  # The RTL ties each scan output low. The port's buffer, or a new one in place of the tie, now takes the
+  # chain's end.
+  set out_net [$scan_out_port getNet]
+  set out_driver [driver $out_net]
+  if {$out_driver ne "" && [string match BUF* [[[$out_driver getInst] getMaster] getName]]} {
+    set buffer [$out_driver getInst]
+    [$buffer findITerm A] disconnect
+  } else {
+    if {$out_driver ne ""} {
+      $out_driver disconnect
+    }
+    set buffer [odb::dbInst_create $block $out_buffer_cell "scan_out_buffer_$chain"]
+    [$buffer findITerm Y] connect $out_net
+    place_near $buffer {*}[center $previous_inst]
+  }
+  [$buffer findITerm A] connect $previous_net
+
+  # Scan pins at the south edge next to the chain's ends
+  set start_x [lindex [center [lindex $order 0]] 0]
+  set end_x [lindex [center [lindex $order end]] 0]
+  place_pin -pin_name "scan_in\[$chain\]" -layer $north_south_pin_layer -location [list [expr {double($start_x) / $dbu}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $north_south_pin_layer -location [list [expr {double($end_x) / $dbu}] 0] -force_to_die_boundary
+
+  set domains [lmap inst $order { dict get $domain $inst }]
+  puts $report [format "chain %2d: %5d flops, %4d on hclk, %s to %s" $chain [llength $order] \
+    [llength [lsearch -all $domains hclk]] [plain [[lindex $order 0] getName]] [plain [[lindex $order end] getName]]]
+  incr chain
+}
+
+# Ties that drove nothing but scan outputs
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# scan_en tree
+# Loads are cut in halves across the longer side of their box until a group fits one buffer, and each level of
+# buffers is grouped the same way until the port drives few enough.
+proc split_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  lassign [center $inst] x y
+  lappend loads [list $iterm $x $y]
+}
+set buffer_cell [$db findMaster $scan_buffer_master]
+set level 0
+set buffers 0
+while {[llength $loads] > $scan_buffer_fanout} {
+  set next {}
+  set index 0
+  foreach group [split_groups $loads $scan_buffer_fanout] {
+    set name "scan_enable_${level}_$index"
+    set buffer [odb::dbInst_create $block $buffer_cell $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    place_near $buffer $x $y
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+    incr buffers
+  }
+  set loads $next
+  incr level
+}
+global_connect
+
+puts $report "lockup latches $lockups"
+puts $report "scan_en buffers $buffers in $level levels"
+close $report
+
+# New cells among the placed ones, then every cell on a legal site
+global_placement -incremental -density $place_density -random_seed $place_seed
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 7_scan
+
+save_stage 7_scan

@@ -1,0 +1,436 @@
+# Floorplan, grid and scan targets of the engine
+
+# The stage is floorplan (the database after the power grid) or placed (after scan stitching).
+set stage $::env(CHECK_STAGE)
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# A case of tests/cases damages the database before the checks.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  puts "case $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+
+# Targets of the specification
+set target_utilization 0.54
+set utilization_tolerance 0.01
+set target_aspect 1.6
+set aspect_tolerance 0.06
+set halo_x 2.16
+set halo_y 1.08
+set m7_group 0.192
+set m7_reserved 0.144
+set top_signal_layer M7
+set bottom_signal_layer M2
+set chains 16
+set slvt_share 0.25
+set scan_buffer_fanout 32
+set pin_edges {
+  left M6 {in_valid in_data in_ready}
+  right M6 {out_ready out_valid out_data}
+  top M5 {clk rst_n hclk hresetn hsel haddr htrans hwrite hsize hwdata hready hreadyout hrdata hresp}
+  bottom M5 {scan_en scan_in scan_out}
+}
+# Memories with their pins facing east stand in MY, those facing west in R0.
+set memory_orient {
+  fakeram_256x64 MY fakeram_256x128 MY fakeregfile_64x64 MY fakeram7_256x256 MY fakeregfile_128x64 R0
+}
+
+set failures 0
+proc result {ok item text} {
+  if {$ok} {
+    puts "PASS $item: $text"
+  } else {
+    puts "FAIL $item: $text"
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+
+# Outline and utilization
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {$stage eq "floorplan"} {
+  result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
+    [format "%.1f %% of the core at the start, target %.0f %%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+} else {
+  result [expr {$utilization <= 0.75}] utilization [format "%.1f %% of the core after placement" [expr {100 * $utilization}]]
+}
+result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] aspect [format "core %.3f x %.3f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
+
+# Memories: orientation, inside the core, apart
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set orient [$inst getOrient]
+  result [expr {$orient in {R0 MY} && $orient eq [dict get $memory_orient $master]}] orientation \
+    "$name ($master) in $orient, wanted [dict get $memory_orient $master]"
+  set box [$inst getBBox]
+  result [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
+    inside "$name within the core"
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [[lindex $macros $i] getBBox]
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      result 0 overlap "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+    }
+  }
+}
+
+# Data flow: the west columns, the basis ring and the east banks
+set core_width [um [$core dx]]
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  set west [expr {[um [expr {[$box xMin] - [$core xMin]}]] / $core_width}]
+  set east [expr {[um [expr {[$box xMax] - [$core xMin]}]] / $core_width}]
+  switch $master {
+    fakeram_256x64 - fakeram_256x128 - fakeregfile_64x64 {
+      result [expr {$east <= 0.35}] data_flow [format "%s in the west columns (east edge at %.0f %% of the width)" [$inst getName] [expr {100 * $east}]]
+    }
+    fakeregfile_128x64 {
+      result [expr {$west >= 0.75}] data_flow [format "%s at the east side (west edge at %.0f %% of the width)" [$inst getName] [expr {100 * $west}]]
+    }
+  }
+}
+
+# Keep-outs: no row, and no cell, within the halo of a memory
+set rows_in_halo 0
+set cells_in_halo {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - round($halo_x * $dbu)}]
+  set y0 [expr {[$box yMin] - round($halo_y * $dbu)}]
+  set x1 [expr {[$box xMax] + round($halo_x * $dbu)}]
+  set y1 [expr {[$box yMax] + round($halo_y * $dbu)}]
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] < $x1 && $x0 < [$r xMax] && [$r yMin] < $y1 && $y0 < [$r yMax]} {
+      incr rows_in_halo
+    }
+  }
+  if {$stage eq "placed"} {
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+      set c [$cell getBBox]
+      if {[$c xMin] < $x1 && $x0 < [$c xMax] && [$c yMin] < $y1 && $y0 < [$c yMax]} {
+        lappend cells_in_halo [plain [$cell getName]]
+      }
+    }
+  }
+}
+result [expr {$rows_in_halo == 0}] keep-out "$rows_in_halo rows within the memories' halos ($halo_x um by $halo_y um)"
+if {$stage eq "placed"} {
+  result [expr {[llength $cells_in_halo] == 0}] keep-out "[llength $cells_in_halo] cells within the memories' halos [lrange $cells_in_halo 0 4]"
+}
+
+# Pins: edge and layer of every port
+set wrong_pins {}
+foreach {edge layer names} $pin_edges {
+  foreach bterm [$block getBTerms] {
+    set name [plain [$bterm getName]]
+    regsub {\[[0-9]+\]$} $name {} base
+    if {$base ni $names} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set on_edge [switch $edge {
+          left { expr {[$box xMin] == [$die xMin]} }
+          right { expr {[$box xMax] == [$die xMax]} }
+          top { expr {[$box yMax] == [$die yMax]} }
+          bottom { expr {[$box yMin] == [$die yMin]} }
+        }]
+        if {!$on_edge || [[$box getTechLayer] getName] ne $layer} {
+          lappend wrong_pins "$name ([[$box getTechLayer] getName])"
+        }
+      }
+    }
+  }
+}
+result [expr {[llength $wrong_pins] == 0}] pins "[llength $wrong_pins] signal pins off their edge or layer [lrange $wrong_pins 0 4]"
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict incr supply_pins "[$bterm getName] [[$box getTechLayer] getName]"
+    }
+  }
+}
+result [expr {[dict exists $supply_pins "VDD M9"] && [dict exists $supply_pins "VSS M9"] && [dict size $supply_pins] == 2}] \
+  supply_pins "block pins: [dict keys $supply_pins]"
+
+# Routing layers
+set low [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set high [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+result [expr {$low eq $bottom_signal_layer && $high eq $top_signal_layer}] routing_layers "signals on $low to $high"
+
+# M7 track rule: the router has two tracks in three, a blockage lies on every third, and no strap comes near it
+set m7 [$tech findLayer M7]
+set group [expr {round($m7_group * $dbu)}]
+set reserved [expr {round($m7_reserved * $dbu)}]
+set grid [$block findTrackGrid $m7]
+set on_reserved 0
+set xs [$grid getGridX]
+foreach x $xs {
+  if {($x - $reserved) % $group == 0} {
+    incr on_reserved
+  }
+}
+set groups [expr {[$die dx] / $group}]
+result [expr {$on_reserved == 0 && [llength $xs] >= 2 * $groups - 2 && [llength $xs] <= 2 * $groups + 2}] m7_tracks \
+  "[llength $xs] M7 tracks over $groups groups of three, $on_reserved on reserved positions"
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m7} continue
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {($center - $reserved) % $group == 0 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    dict set blocked $center 1
+  }
+}
+set unblocked 0
+for {set x $reserved} {$x < [$die xMax]} {incr x $group} {
+  if {![dict exists $blocked $x]} {
+    incr unblocked
+  }
+}
+result [expr {$unblocked == 0}] m7_blockages "$unblocked reserved M7 tracks without a full-height blockage"
+set half [expr {[$m7 getWidth] / 2}]
+set clearance [expr {[$m7 getWidth] + [$m7 getSpacing]}]
+set straps 0
+set near 0
+set wide 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+      incr straps
+      if {[$box getDX] > [$m7 getWidth]} {
+        incr wide
+      }
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+      set offset [expr {($center - $reserved) % $group}]
+      if {$offset < $clearance || $group - $offset < $clearance} {
+        incr near
+      }
+    }
+  }
+}
+result [expr {$straps > 0 && $near == 0 && $wide == 0}] m7_straps "$straps M7 supply wires, $wide wider than a track, $near too near a reserved track"
+set signal_wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach box [$wire getBoxes] {
+    if {[$box getTechLayer] eq $m7} {
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {($center - $reserved) % $group == 0} {
+        incr signal_wires
+      }
+    }
+  }
+}
+result [expr {$signal_wires == 0}] m7_signals "$signal_wires routed M7 shapes on reserved tracks"
+
+# Memory supplies: M5 straps reach every memory's M4 stripes through vias
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set vias 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach via [$swire getWires] {
+        if {![$via isVia]} continue
+        set bottom [$via getTechLayer]
+        if {[$via getBlockVia] ne "NULL"} {
+          set bottom [[$via getBlockVia] getBottomLayer]
+        } elseif {[$via getTechVia] ne "NULL"} {
+          set bottom [[$via getTechVia] getBottomLayer]
+        }
+        if {[$bottom getName] ne "M4"} continue
+        if {[$via xMin] >= [$box xMin] && [$via xMax] <= [$box xMax] && [$via yMin] >= [$box yMin] && [$via yMax] <= [$box yMax]} {
+          incr vias
+        }
+      }
+    }
+    result [expr {$vias > 0}] memory_supply "[$inst getName] $net_name: $vias vias from M5 onto its M4 stripes"
+  }
+}
+
+if {$stage eq "placed"} {
+  # Vt mix
+  result [expr {double($slvt) / $cells <= $slvt_share}] slvt [format "%.1f %% of %d cells in SLVT" [expr {100.0 * $slvt / $cells}] $cells]
+
+  # Every flop is a scan flop in one of the chains
+  set plain_flops {}
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      dict set scan_flops $inst 1
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] && ![string match DLL* [$master getName]]} {
+      lappend plain_flops [plain [$inst getName]]
+    }
+  }
+  result [expr {[llength $plain_flops] == 0}] scan_flops "[dict size $scan_flops] scan flops, [llength $plain_flops] flops without scan [lrange $plain_flops 0 4]"
+
+  proc clock_port {net} {
+    while {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+        }
+      }
+      set net $next
+    }
+    return ""
+  }
+
+  # Chains, traced from each scan_in port along SI pins to its scan_out port
+  set lengths {}
+  set seen {}
+  set chain_faults {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set domains {}
+    set last ""
+    set ended 0
+    while {!$ended} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ([string match DLL* [[$inst getMaster] getName]] && $pin eq "D") || ([string match BUF* [[$inst getMaster] getName]] && $pin eq "A" && [string match scan_out* [[[$inst findITerm Y] getNet] getName]])} {
+          set next $inst
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          set ended 1
+        }
+      }
+      if {$ended} break
+      if {$next eq ""} {
+        lappend chain_faults "chain $chain breaks after $length flops"
+        break
+      }
+      set master [[$next getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[dict exists $seen $next]} {
+          lappend chain_faults "chain $chain passes [plain [$next getName]] twice"
+          break
+        }
+        dict set seen $next 1
+        incr length
+        lappend domains [clock_port [[$next findITerm CLK] getNet]]
+        set last $next
+        set net [[$next findITerm QN] getNet]
+      } elseif {[string match DLL* $master]} {
+        lappend domains lockup
+        set net [[$next findITerm Q] getNet]
+      } else {
+        set net [[$next findITerm Y] getNet]
+      }
+    }
+    lappend lengths $length
+    set trail [lsearch -all -inline -not -exact $domains lockup]
+    for {set i 1} {$i < [llength $domains]} {incr i} {
+      set before [lindex $domains [expr {$i - 1}]]
+      set here [lindex $domains $i]
+      if {$before eq "hclk" && $here eq "clk"} {
+        lappend chain_faults "chain $chain passes from hclk to clk without a lockup latch"
+      }
+      if {$before eq "clk" && $here in {hclk lockup}} {
+        lappend chain_faults "chain $chain passes from clk back to hclk"
+      }
+    }
+    if {$last ne ""} {
+      set source [[[$last findITerm D] getNet] getITerms]
+      foreach iterm $source {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match SDFH* [[$driver getMaster] getName]] && [clock_port [[$driver findITerm CLK] getNet]] ne [lindex $trail end]} {
+          lappend chain_faults "chain $chain ends on the synchronizer stage [plain [$last getName]]"
+        }
+      }
+      foreach bterm [[[$last findITerm D] getNet] getBTerms] {
+        if {[$bterm getName] eq "rst_n"} {
+          lappend chain_faults "chain $chain ends on the synchronizer stage [plain [$last getName]]"
+        }
+      }
+    }
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  result [expr {[llength $chain_faults] == 0}] chains "$chains chains traced [lrange $chain_faults 0 3]"
+  result [expr {$longest - $shortest <= 1}] chain_balance "chains of $shortest to $longest flops"
+  result [expr {[dict size $seen] == [dict size $scan_flops]}] chain_cover "[dict size $seen] of [dict size $scan_flops] scan flops in the chains"
+
+  # scan_en reaches its loads through a tree of buffers
+  set worst 0
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  set reached 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        incr reached
+      }
+    }
+    set worst [expr {max($worst, $loads)}]
+  }
+  result [expr {$worst <= $scan_buffer_fanout && $reached >= [dict size $scan_flops]}] scan_enable \
+    "scan_en reaches $reached pins, at most $worst loads on one net of its tree"
+}
+
+puts [expr {$failures ? "FAIL $failures items" : "PASS all items"}]
+exit [expr {$failures ? 1 : 0}]
