@@ -1,9 +1,7 @@
 // AHB-Lite slave of the register map. CAPABILITY is answered here without wait
-// states. The other registers live in the compute domain: a transfer to them is
-// handed to the bridge once its handshake is free, and the slave holds hreadyout
-// low until the bridge answers. Every ERROR response takes the two cycles of
-// AHB-Lite, and an access that needs the compute domain while it is in reset
-// gets one at once.
+// states, and a transfer to any other register is handed to the bridge once its
+// handshake is free, with hreadyout low until the bridge answers. An access that
+// needs the compute domain while it is in reset gets an ERROR response at once.
 
 module xcq_ahb_regs #(
   parameter int LANES = 3

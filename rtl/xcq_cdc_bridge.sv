@@ -1,11 +1,8 @@
 // Register bridge between hclk and clk. The hclk half holds one request and
-// toggles a request tag, and the clk half answers it and toggles the acknowledge
-// tag back, each tag through xcq_sync. Requests carry an epoch bit that flips when
-// hresetn is asserted, so the clk half drops a request that was issued before a
-// bus reset and not yet started. After a compute reset the clk half waits until
-// the request tag shows the hclk half's reset value before it serves anything,
-// because the hclk half clears its tag only when its own synchronizer has seen
-// the reset, which can come after the reset has ended in clk.
+// toggles a request tag, and the clk half serves it and toggles the acknowledge
+// tag back, each tag through xcq_sync. A request carries an epoch bit that flips
+// when hresetn is asserted, so the clk half drops a request that was issued
+// before a bus reset and has not started yet.
 
 module xcq_cdc_bridge (
   // hclk half
@@ -145,6 +142,9 @@ module xcq_cdc_bridge (
   assign finish_table = state == STATE_TABLE_DATA;
 
   // clk half: handshake
+  // After a compute reset nothing is served until the request tag shows the hclk
+  // half's reset value, because the hclk half clears its tag only once its own
+  // synchronizer has seen the reset, which can be after the reset has ended here.
   // The acknowledge tag resets one cycle after rst_n, so the hclk half sees the
   // compute reset no later than the tag change and answers ERROR, not OKAY.
   always_ff @(posedge clk) begin
