@@ -66,6 +66,7 @@ $(RESULTS)/$(1).inputs: $(3) FORCE
 $(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
 	@echo "$(1)"
 	@$$(call run_pnr,$(2),$(LOGS)/$(1).log) || (tail -20 $(LOGS)/$(1).log; exit 1)
+	@! grep -E "$(PNR_UNMATCHED)" $(LOGS)/$(1).log || (echo "$(1): a constraint matches nothing"; exit 1)
 endef
 
 $(eval $(call stage,1_setup,flow/setup.tcl,$(NETLIST)))

@@ -37,6 +37,10 @@ set south_pins {scan_en scan_in scan_out}
 set east_west_pin_layer M6
 set north_south_pin_layer M5
 
+# Constraints
+# rst_n has no port budget, since set_max_delay bounds it as an asynchronous input.
+set asynchronous_inputs {rst_n}
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -39,3 +39,40 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::reports/${name}_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${name}_electrical.txt
 }
+
+# Unconstrained endpoints fail the stage, but for those that only an input without a port budget reaches, which a
+# set_max_delay bounds as an asynchronous input.
+proc check_constrained {name} {
+  set file $::reports/${name}_unconstrained.txt
+  check_setup -verbose -unconstrained_endpoints > $file
+  set handle [open $file]
+  set endpoints [lmap line [split [read $handle] "\n"] { if {[string match "  *" $line]} { string trim $line } else continue }]
+  close $handle
+  set asynchronous [lmap port [all_inputs] { if {[get_name $port] in $::asynchronous_inputs} { set port } else continue }]
+  set open {}
+  foreach endpoint $endpoints {
+    set starts [get_fanin -to [get_pins $endpoint] -startpoints_only -flat]
+    set others [lmap start $starts { if {[get_name $start] in $::asynchronous_inputs} continue else { set start } }]
+    if {[llength $others] || ![llength $starts]} {
+      lappend open $endpoint
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] unconstrained endpoints, such as [lrange $open 0 4]"
+  }
+}
+
+# Every cell's supply pins are on the supply nets.
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+  }
+}

@@ -303,6 +303,8 @@ global_placement -incremental -density $place_density -random_seed $place_seed
 detailed_placement
 check_placement
 
+check_supplies
+check_constrained 7_scan
 estimate_parasitics -placement
 report_stage 7_scan
 
