@@ -40,6 +40,7 @@ set north_south_pin_layer M5
 # Constraints
 # rst_n has no port budget, since set_max_delay bounds it as an asynchronous input.
 set asynchronous_inputs {rst_n}
+set fabric_ports h*
 
 # Routing
 set signal_layers M2-M7

@@ -75,35 +75,50 @@ foreach inst [$block getInsts] {
   dict set domain $inst $port
 }
 
-# Synchronizer first stages: flops whose data comes straight from the other clock or from rst_n. No chain may
-# end on one, since its output would then reach a port unsynchronized.
-set first_stage {}
-foreach inst $flops {
-  set net [[$inst findITerm D] getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
+# Synchronizer first stages
+# A flop whose data cone, a few gates deep, holds a flop of the other clock, rst_n or an input of the other clock
+# is taken for a first stage. No chain may end on one, since its output would then reach a port unsynchronized.
+proc port_domain {name} {
+  if {$name in $::asynchronous_inputs} {
+    return async
+  }
+  if {[string match $::fabric_ports $name]} {
+    return hclk
+  }
+  return clk
+}
+
+proc is_first_stage {inst} {
+  set own [dict get $::domain $inst]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
       foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "rst_n"} {
-          dict set first_stage $inst 1
+        if {[port_domain [$bterm getName]] ne $own} {
+          return 1
         }
       }
-      break
-    }
-    set iterm [driver $net]
-    if {$iterm eq ""} break
-    set source [$iterm getInst]
-    if {[dict exists $domain $source]} {
-      if {[dict get $domain $source] ne [dict get $domain $inst]} {
-        dict set first_stage $inst 1
+      set iterm [driver $net]
+      if {$iterm eq ""} continue
+      set source [$iterm getInst]
+      if {[dict exists $::domain $source]} {
+        if {[dict get $::domain $source] ne $own} {
+          return 1
+        }
+        continue
       }
-      break
+      if {[[$source getMaster] isSequential]} continue
+      foreach input [$source getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next [$input getNet]
+        }
+      }
     }
-    if {[string match BUF* [[$source getMaster] getName]]} {
-      set net [[$source findITerm A] getNet]
-      continue
-    }
-    break
+    set nets $next
   }
+  return 0
 }
 
 # Chains
@@ -136,14 +151,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   set order [concat $fabric $compute]
-  for {set i [expr {[llength $order] - 1}]} {$i > 0 && [dict exists $first_stage [lindex $order end]]} {incr i -1} {
+  for {set i [expr {[llength $order] - 2}]} {$i >= 0 && [is_first_stage [lindex $order end]]} {incr i -1} {
     set candidate [lindex $order $i]
-    if {![dict exists $first_stage $candidate] && [dict get $domain $candidate] eq [dict get $domain [lindex $order end]]} {
+    if {[dict get $domain $candidate] eq [dict get $domain [lindex $order end]] && ![is_first_stage $candidate]} {
       set order [lreplace $order $i $i [lindex $order end]]
       set order [lreplace $order end end $candidate]
     }
   }
-  if {[dict exists $first_stage [lindex $order end]]} {
+  if {[is_first_stage [lindex $order end]]} {
     error "chain $chain can only end on a synchronizer's first stage"
   }
   lappend chains $order

@@ -327,6 +327,41 @@ if {$stage eq "placed"} {
     return ""
   }
 
+  # A flop whose data cone, a few gates deep, holds a flop or an input of another clock, or rst_n
+  proc is_first_stage {inst own} {
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+          set name [$bterm getName]
+          if {$name eq "rst_n" || ([string match h* $name] ? "hclk" : "clk") ne $own} {
+            return 1
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set source [$iterm getInst]
+          set master [$source getMaster]
+          if {[string match SDFH* [$master getName]]} {
+            if {[clock_port [[$source findITerm CLK] getNet]] ne $own} {
+              return 1
+            }
+          } elseif {![$master isSequential]} {
+            foreach input [$source getITerms] {
+              if {[$input isInputSignal]} {
+                lappend next [$input getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    return 0
+  }
+
   # Chains, traced from each scan_in port along SI pins to its scan_out port
   set lengths {}
   set seen {}
@@ -386,20 +421,8 @@ if {$stage eq "placed"} {
         lappend chain_faults "chain $chain passes from clk back to hclk"
       }
     }
-    if {$last ne ""} {
-      set source [[[$last findITerm D] getNet] getITerms]
-      foreach iterm $source {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[string match SDFH* [[$driver getMaster] getName]] && [clock_port [[$driver findITerm CLK] getNet]] ne [lindex $trail end]} {
-          lappend chain_faults "chain $chain ends on the synchronizer stage [plain [$last getName]]"
-        }
-      }
-      foreach bterm [[[$last findITerm D] getNet] getBTerms] {
-        if {[$bterm getName] eq "rst_n"} {
-          lappend chain_faults "chain $chain ends on the synchronizer stage [plain [$last getName]]"
-        }
-      }
+    if {$last ne "" && [is_first_stage $last [lindex $trail end]]} {
+      lappend chain_faults "chain $chain ends on the synchronizer stage [plain [$last getName]]"
     }
   }
   set longest [tcl::mathfunc::max {*}$lengths]
