@@ -142,6 +142,20 @@ def fma_cancel(source, count):
         yield "exact_zero", a_trimmed, short, fp32.neg(exact)
 
 
+def fma_partial_cancel(source, count):
+    # The addend matches the product's leading bits and differs below, so every depth of cancellation comes up
+    for _ in range(count):
+        a = source.normal(60, 194)
+        b = source.normal(60, 194)
+        product = fp32.mul(a, b)
+        if exponent_of(product) in (0, 0xFF):
+            continue
+        kept = source.rng.randint(0, 23)
+        low = (1 << (23 - kept)) - 1
+        c = fp32.neg(product) & ~low | (source.rng.getrandbits(23 - kept) if kept < 23 else 0)
+        yield "partial_cancel", a, b, c
+
+
 def fma_zeros(source, count):
     zeros = [0x00000000, 0x80000000]
     for _ in range(count):
@@ -243,6 +257,7 @@ def fma_cases(count, seed):
         fma_ties(source, int(12000 * scale)),
         fma_overflow(source, int(8000 * scale)),
         fma_specials(source, int(6000 * scale)),
+        fma_partial_cancel(source, int(10000 * scale)),
     ]
     for generator in generators:
         for kind, a, b, c in generator:
@@ -279,6 +294,17 @@ def fadd_cancel(source, count):
         yield "exact_zero", a, b
         b = (b & SIGN) | max(MIN_NORMAL, min(MAX_NORMAL, (b & 0x7FFFFFFF) + source.rng.randint(-4, 4)))
         yield "cancel", a, b
+
+
+def fadd_partial_cancel(source, count):
+    for _ in range(count):
+        a = source.normal()
+        kept = source.rng.randint(0, 23)
+        low = (1 << (23 - kept)) - 1
+        b = fp32.neg(a) & ~low | (source.rng.getrandbits(23 - kept) if kept < 23 else 0)
+        if source.rng.getrandbits(1):
+            b = pattern(b >> 31, max(1, exponent_of(b) - 1), b)
+        yield "partial_cancel", a, b
 
 
 def fadd_zeros(source, count):
@@ -355,6 +381,7 @@ def fadd_cases(count, seed):
         fadd_ties(source, int(20000 * scale)),
         fadd_overflow(source, int(8000 * scale)),
         fadd_specials(source, int(4000 * scale)),
+        fadd_partial_cancel(source, int(10000 * scale)),
     ]
     for generator in generators:
         for kind, a, b in generator:
