@@ -62,9 +62,10 @@ set scan_buffer_master BUFx4f_ASAP7_75t_L
 set scan_buffer_fanout 24
 
 # Bit slices
-# Lane registers go by the lane's generate index, scatter registers by their unit.
-set slice_lane_pattern {^g_lane\[([0-9]+)\]\.}
-set slice_scatter_pattern {^u_scatter\.}
+# Every register of a lane goes into its lane's band. Of the scatter unit, the pipeline stages of each bank and
+# its adder go into the bank's band, and the queues stay free.
+set slice_lane_pattern {^u_sequencer\.lane\[([0-9]+)\]\.u_lane\.}
+set slice_scatter_pattern {^u_scatter\.bank\[([0-9]+)\]\.(u_adder\.)?stage[0-9]+_}
 set slice_gap 4.0
 set scatter_width 16.0
 

@@ -313,8 +313,7 @@ puts $report "lockup latches $lockups"
 puts $report "scan_en buffers $buffers in $level levels"
 close $report
 
-# New cells among the placed ones, then every cell on a legal site
-global_placement -incremental -density $place_density -random_seed $place_seed
+# Every cell on a legal site. The new cells stand where their loads are, so legalizing them moves little else.
 detailed_placement
 check_placement
 

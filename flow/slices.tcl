@@ -172,8 +172,9 @@ proc column_is_free {x width ys} {
   return 1
 }
 
-# Slots of one band: a column per stage and register, one row per bit from the south, folding into further
-# columns where the band is too short. Columns step east past taps.
+# Slots of one band: columns from west to east, one or more a stage, one row per bit from the south. Registers of
+# a stage are stacked in a column, each in bit order, and one that no longer fits starts the next column; a
+# register taller than the band folds into further columns. Columns step east past taps.
 set slots [open $reports/5_slices.tsv w]
 puts $slots "instance\tregister\tbit\tx_um\ty_um"
 proc place_band {name flops x_low x_high y_low y_high} {
@@ -194,36 +195,52 @@ proc place_band {name flops x_low x_high y_low y_high} {
     set width [expr {max($width, [[$flop getMaster] getWidth])}]
   }
   set pitch [expr {$site_width * int(ceil(double($width) / $site_width))}]
+  set east_end [expr {round($x_high * $dbu)}]
 
-  set stages [expr {max(1, [tcl::mathfunc::max {*}[dict values $stage]] + 1)}]
+  set stages [expr {[tcl::mathfunc::max {*}[dict values $stage]] + 1}]
   set step [expr {($x_high - $x_low) / $stages}]
   set columns 0
+  set x [expr {round($x_low * $dbu)}]
   for {set s 0} {$s < $stages} {incr s} {
-    set x [expr {round(($x_low + $s * $step) * $dbu)}]
+    set x [expr {max($x, round(($x_low + $s * $step) * $dbu))}]
     set x [expr {$x - $x % $site_width}]
+    set used $height
     foreach register [lsort [dict keys $registers]] {
       if {[dict get $stage $register] != $s} continue
       set bits [lsort -integer [dict keys [dict get $registers $register]]]
-      for {set first 0} {$first < [llength $bits]} {incr first $height} {
-        set column [lrange $bits $first [expr {$first + $height - 1}]]
-        set ys [lrange $band_rows 0 [expr {[llength $column] - 1}]]
-        while {![column_is_free $x $pitch $ys]} {
-          incr x $site_width
+      if {[llength $bits] > $height - $used} {
+        if {$used > 0 && $used < $height} {
+          incr x $pitch
         }
-        if {$x + $pitch > round($x_high * $dbu) + round($step * $dbu)} {
-          puts "Warning: slice band $name runs past its east end at $register"
+        set used 0
+      }
+      foreach bit $bits {
+        if {$used == $height} {
+          incr x $pitch
+          set used 0
         }
-        foreach bit $column y $ys {
-          set flop [dict get $registers $register $bit]
-          $flop setOrient [row_orient $y $x]
-          $flop setLocation $x $y
-          $flop setPlacementStatus FIRM
-          puts $slots [format "%s\t%s\t%d\t%.3f\t%.3f" [plain [$flop getName]] $register $bit [microns $x] [microns $y]]
+        if {$used == 0} {
+          while {![column_is_free $x $pitch $band_rows]} {
+            incr x $site_width
+            if {$x + $pitch > $east_end + round($step * $dbu)} {
+              error "slice band $name has no room east of x = [microns $x] um for $register"
+            }
+          }
+          incr columns
         }
-        incr x $pitch
-        incr columns
+        set y [lindex $band_rows $used]
+        set flop [dict get $registers $register $bit]
+        $flop setOrient [row_orient $y $x]
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        puts $slots [format "%s\t%s\t%d\t%.3f\t%.3f" [plain [$flop getName]] $register $bit [microns $x] [microns $y]]
+        incr used
       }
     }
+    incr x $pitch
+  }
+  if {$x > $east_end} {
+    puts [format "Warning: slice band %s ends %.1f um past its east end" $name [microns [expr {$x - $east_end}]]]
   }
   puts [format "slice band %s: %d registers, %d flops, %d stages, %d columns of %d rows" $name [dict size $registers] [llength $flops] $stages $columns $height]
 }
@@ -249,29 +266,40 @@ set lane_east [expr {$scatter_east - $scatter_width}]
 set lane_south [microns [$basis yMin]]
 set lane_north [microns [$basis yMax]]
 
-# Lanes in horizontal bands, lane 0 at the north
-set lanes {}
-set scatter {}
-foreach inst [$block getInsts] {
-  if {![is_register $inst]} continue
-  set name [plain [$inst getName]]
-  if {[regexp $slice_lane_pattern $name -> lane]} {
-    dict lappend lanes $lane $inst
-  } elseif {[regexp $slice_scatter_pattern $name]} {
-    lappend scatter $inst
+# Lanes in horizontal bands east of the basis ring, lane 0 at the north; the scatter banks' bands east of them,
+# over the height of the potential banks, bank 0 at the north
+proc bands {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst] && [regexp $pattern [plain [$inst getName]] -> index]} {
+      dict lappend found $index $inst
+    }
+  }
+  return $found
+}
+
+proc place_bands {kind found x_low x_high y_low y_high} {
+  if {![dict size $found]} {
+    puts "Warning: no $kind registers for the slices"
+    return
+  }
+  set band [expr {($y_high - $y_low) / [dict size $found]}]
+  set order 0
+  foreach index [lsort -integer [dict keys $found]] {
+    set north [expr {$y_high - $order * $band}]
+    place_band "$kind $index" [dict get $found $index] $x_low $x_high [expr {$north - $band}] $north
+    incr order
   }
 }
-set lane_count [dict size $lanes]
-if {$lane_count} {
-  set band [expr {($lane_north - $lane_south) / $lane_count}]
-  foreach lane [lsort -integer [dict keys $lanes]] {
-    set north [expr {$lane_north - $lane * $band}]
-    place_band "lane $lane" [dict get $lanes $lane] $lane_west $lane_east [expr {$north - $band}] $north
-  }
+
+set bank_south [[$block getDieArea] yMax]
+set bank_north 0
+foreach bank [instances_of fakeregfile_128x64] {
+  set bank_south [expr {min($bank_south, [[$bank getBBox] yMin])}]
+  set bank_north [expr {max($bank_north, [[$bank getBBox] yMax])}]
 }
-if {[llength $scatter]} {
-  place_band scatter $scatter $lane_east $scatter_east $lane_south $lane_north
-}
+place_bands lane [bands $slice_lane_pattern] $lane_west $lane_east $lane_south $lane_north
+place_bands scatter [bands $slice_scatter_pattern] $lane_east $scatter_east [microns $bank_south] [microns $bank_north]
 close $slots
 
 save_stage 5_slices
