@@ -109,7 +109,8 @@ doubles the gradient sums, because the density matrix is symmetric:
    gk = mul(sum_k, 2.0)                               for k = x, y, z
    σ = fma(gz, gz, fma(gy, gy, mul(gx, gx)))
 
-If ρ ≥ θ (the ``THRESHOLD`` register; false for a NaN):
+If ρ ≥ θ (the ``THRESHOLD`` register; false when either is a NaN, and a
+subnormal θ counts as zero):
 
 .. code-block:: text
 
@@ -139,9 +140,17 @@ infinite or NaN t. The variable u is the
 density's mantissa fraction, in [0, 1). ρ below 2^-15 uses the first density
 interval and ρ of 2 or more the last, with u still the fraction.
 
-The threshold keeps a vanishing density from turning the whole block into NaN.
-With ρ below 2^-96, ρ^(-4/3) overflows, so the reset value of θ is 2^-96. A
-point beyond every shell's reach gives ρ = +0 and falls below any positive θ.
+The threshold keeps a vanishing density out of the table. At ρ = 2^-96 and
+below, ρ^(-4/3) overflows, and the table's cubics would be used far outside the
+range they were fitted on. A point beyond every shell's reach gives ρ = +0 and
+falls below any positive θ, so it contributes exact zeros. The reset value of θ
+is 2^-96.
+
+The five t intervals resolve the reduced gradient s only between about 0.1
+and 0.3, and most points of a molecule fall in the last one. Within an
+interval the table is a function of ρ alone, so the functional's gradient
+dependence is coarse. This is a known limit of the table layout, not of the
+arithmetic.
 
 **6. χ.** For q = 0 .. 3, for ν = 0 .. N-1:
 χν = fma(coefficient q, component q of φν, χν), with the coefficients
@@ -170,7 +179,9 @@ Both evaluators use a fixed table and a quadratic, and both run on an FMA.
 
 K0[i], K1[i] and K2[i] are 2^(i/64), 2^(i/64) ln 2 and 2^(i/64) (ln 2)²/2,
 each rounded to binary32. This is the Taylor expansion at the start of each of
-64 intervals. Its largest relative error is (d ln 2)³/6 < 2^-22 at d = 1/64.
+64 intervals, whose truncation error is (d ln 2)³/6 < 2^-22 at d = 1/64. With the
+rounding of y to 2^-23 and of the coefficients and the two fmas, the largest
+relative error seen is about 1.4·2^-22 (3.4·10^-7).
 
 **invpow43(ρ)** returns ρ^(-4/3):
 

@@ -37,7 +37,7 @@ def kernel(chains, w, threshold, table):
     gradient = [mul(sums[k], TWO) for k in (1, 2, 3)]
     sigma = fma(gradient[2], gradient[2], fma(gradient[1], gradient[1], mul(gradient[0], gradient[0])))
 
-    active = not is_nan(rho) and not less_than(rho, threshold)
+    active = not is_nan(rho) and not is_nan(threshold) and not less_than(rho, threshold)
     rows = None
     if active:
         r = invpow43(rho)

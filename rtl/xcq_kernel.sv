@@ -697,7 +697,7 @@ module xcq_kernel (
 
   always_ff @(posedge clk) begin
     if (issue && kind == KIND_PREPARE) begin
-      active <= !rho_nan && !rho_below;
+      active <= !rho_nan && !theta_nan && !rho_below;
       inverse_index <= {phase, rho[22:17]};
       inverse_d <= fraction_value;
       inverse_scale <= -10'sd4 * octaves;
