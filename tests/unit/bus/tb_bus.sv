@@ -233,6 +233,10 @@ module tb_bus;
     end
     read_okay(table_word_address(255, 3), value);
     expect_equal("row 255 word 3", value, 32'(255 * 16 + 3) ^ 32'hA5A5_0000);
+    transfer(table_word_address(255, 3), 1'b0, 3'd2, 32'h0, response);
+    $display("table read: %0d wait cycles", response.waits);
+    transfer(table_word_address(255, 3), 1'b1, 3'd2, 32'(255 * 16 + 3) ^ 32'hA5A5_0000, response);
+    $display("table write: %0d wait cycles", response.waits);
   endtask
 
   task automatic test_errors();
