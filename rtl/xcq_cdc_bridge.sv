@@ -39,6 +39,8 @@ module xcq_cdc_bridge (
   localparam logic [31:0] THRESHOLD_RESET = 32'h0F80_0000;
 
   // hclk half: tags and epoch
+  // hresetn leaves the tags alone, so a handshake in progress at a bus reset runs
+  // to its end and its late acknowledge cannot be taken for that of a new request.
   logic request_tag;
   logic epoch;
   logic hresetn_previous;
