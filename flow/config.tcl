@@ -24,7 +24,7 @@ set macro_halo_x 2.16
 set macro_halo_y 1.08
 set ingress_width 14.0
 set west_channel 8.0
-set logic_before_basis 36.0
+set units_west_of_basis {u_ingress u_shell_table u_radial u_cartesian}
 set bank_channel 10.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

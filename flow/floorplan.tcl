@@ -71,7 +71,8 @@ make_tracks M7 -x_offset [expr {$m7_offset + $m7_pitch}] -x_pitch $m7_group -y_o
 
 # Memories
 # Every memory stands in R0 or MY, so its M4 supply stripes run east-west under the M5 straps. Their pins sit on
-# the west edge in R0 and on the east edge in MY. Memories at the top stand one 2.16 um step below the core's edge.
+# the west edge in R0 and on the east edge in MY. Memories at the top stand on the highest 2.16 um step that
+# leaves them inside the core.
 proc memories {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -115,7 +116,36 @@ place_memory $table $column_b [top_of_core $table] MY
 place_memory $points $column_b $y0 MY
 
 # Basis ring at the head of the lanes, pins facing them
-set basis_x [snap_up [expr {$column_b + [width $table] + $logic_before_basis}] $site_width]
+# The units that feed the basis ring lie west of it. Logic has no unit in its name after synthesis, so their share
+# of the cell area is taken as their share of the registers, and the ring stands where the free core west of it
+# holds that area at the core's mean cell density.
+set registers 0
+set west_registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  incr registers
+  if {[lindex [split [$inst getName] .] 0] in $units_west_of_basis} {
+    incr west_registers
+  }
+}
+set density [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+set west_area [expr {$cell_area * $west_registers / $registers / $density}]
+set west_macros [list $density_0 $density_1 $table $points]
+set x [expr {$x0 + $ingress_width}]
+set free 0.0
+while {$free < $west_area && $x < $x1} {
+  set covered 0.0
+  foreach inst $west_macros {
+    set box [$inst getBBox]
+    if {$x >= [microns [$box xMin]] - $macro_halo_x && $x < [microns [$box xMax]] + $macro_halo_x} {
+      set covered [expr {$covered + [height $inst] + 2 * $macro_halo_y}]
+    }
+  }
+  set free [expr {$free + 0.5 * max(0.0, $core_height - $covered)}]
+  set x [expr {$x + 0.5}]
+}
+set basis_x [snap_up [expr {max($x, $column_b + [width $table] + 2 * $macro_halo_x)}] $site_width]
 set basis_y [snap [expr {$y0 + ($core_height - [height $basis]) / 2}] $height_step]
 place_memory $basis $basis_x $basis_y MY
 
@@ -180,6 +210,7 @@ set report [open $reports/2_floorplan.txt w]
 puts $report [format "cells %.1f um2, memories %.1f um2" $cell_area $macro_area]
 puts $report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 puts $report [format "utilization %.1f %%, aspect %.3f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
+puts $report [format "units west of the basis ring: %d of %d registers, %.0f um2 of free core" $west_registers $registers $west_area]
 foreach inst $placed {
   set box [$inst getBBox]
   puts $report [format "%-24s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
