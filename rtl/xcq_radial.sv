@@ -192,7 +192,8 @@ module xcq_radial (
   // Frame registers
   logic [FRAMES-1:0] frame_shell;
   logic [FRAMES-1:0] frame_parity;
-  logic [2:0]        frame_rewind;
+  logic [2:0]        frame_settle;
+  logic [2:0]        frame_early;
   logic [2:0]        frame_primitives [FRAMES];
   logic [2:0]        frame_context [FRAMES];
 
@@ -225,7 +226,8 @@ module xcq_radial (
   logic [5:0]  shell_index;
   logic [5:0]  first_function;
   logic        all_six;
-  logic        rewind_wait;
+  logic        settling;
+  logic        continue_full;
   logic [31:0] point_x;
   logic [31:0] point_y;
   logic [31:0] point_z;
@@ -242,7 +244,9 @@ module xcq_radial (
   logic       decide_empty;
   logic       decide_shell;
   logic       point_end;
-  logic       need_rewind;
+  logic       full_end;
+  logic       settle;
+  logic       early_end;
 
   assign new_primitives = head_shell[100:98];
   assign new_type = head_shell[97:96] == 2'd3 ? 2'd0 : head_shell[97:96];
@@ -258,16 +262,20 @@ module xcq_radial (
   assign functions_sum = {1'b0, first_function} + {4'd0, new_functions};
   assign new_last = (shell_index == shell_count - 6'd1) | (functions_sum >= 7'd32);
   assign new_all_six = (all_six | ~in_point) & (new_primitives >= 3'd6);
-  assign start_point = ~in_point & (coords_state == COORDS_READY) & table_ready & ~rewind_wait;
+  assign start_point = ~in_point & (coords_state == COORDS_READY) & (continue_full | (table_ready & ~settling));
   assign decide = frame_start & ~context_busy[allocate] & (in_point | start_point);
   assign decide_empty = decide & ~in_point & (shell_count == 6'd0);
   assign decide_shell = decide & ~decide_empty;
   assign point_end = decide_empty | (decide_shell & new_last);
 
+  // Point boundary
   // A point ends early at the shell that reaches the 32nd function, because the shells after it only have
-  // functions that are dropped. A full table that was read to its end is back at its first entries, and its next
-  // point may start before the last primitives have been taken. Any other table rotates past its unused entries.
-  assign need_rewind = decide_shell & new_last & ~((shell_index == 6'd31) & new_all_six);
+  // functions that are dropped, and the table is asked to rewind past them. A full table read to its end is back
+  // at its first entries as soon as the last primitive has gone, so the next point may start at once. After any
+  // other point the table only tells whether it is back once the last frame has taken its primitives.
+  assign full_end = (shell_index == 6'd31) & new_all_six;
+  assign settle = decide_shell & new_last & ~full_end;
+  assign early_end = decide_shell & new_last & (shell_index != shell_count - 6'd1);
 
   logic frame_clk;
 
@@ -281,10 +289,12 @@ module xcq_radial (
   always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       frame_shell <= '0;
-      frame_rewind <= '0;
+      frame_settle <= '0;
+      frame_early <= '0;
     end else begin
       frame_shell <= {frame_shell[FRAMES-2:0], decide_shell};
-      frame_rewind <= {frame_rewind[1:0], need_rewind};
+      frame_settle <= {frame_settle[1:0], settle};
+      frame_early <= {frame_early[1:0], early_end};
     end
   end
 
@@ -321,7 +331,8 @@ module xcq_radial (
       shell_index <= 6'd0;
       first_function <= 6'd0;
       all_six <= 1'b0;
-      rewind_wait <= 1'b0;
+      settling <= 1'b0;
+      continue_full <= 1'b0;
       allocate <= 3'd0;
     end else begin
       if (decide_shell) begin
@@ -331,10 +342,14 @@ module xcq_radial (
         all_six <= new_all_six;
       end
 
-      if (need_rewind) begin
-        rewind_wait <= 1'b1;
-      end else if (rewind) begin
-        rewind_wait <= 1'b0;
+      if (settle) begin
+        settling <= 1'b1;
+      end else if (frame_settle[2] && phase == 5'd4) begin
+        settling <= 1'b0;
+      end
+
+      if (frame_start) begin
+        continue_full <= decide_shell & new_last & full_end;
       end
 
       if (decide) begin
@@ -346,7 +361,7 @@ module xcq_radial (
   // Table side
   assign shell_advance = frame_shell[0] & (phase == 5'd6);
   assign primitive_advance = take & frame_shell[take_frame] & (take_primitive < frame_primitives[take_frame]);
-  assign rewind = frame_rewind[2] & (phase == 5'd4);
+  assign rewind = frame_early[2] & (phase == 5'd4);
 
   // Point coordinates
   // A new point's words land only after the last D operation of the previous point has read the old ones.

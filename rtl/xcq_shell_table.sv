@@ -1,7 +1,7 @@
 // Shell table: 32 shell descriptors and 192 primitives in two rings of registers that shift toward the head.
 // The ingress shifts entries in at the tail, and the radial unit reads the heads and rotates each ring by one
-// entry as it takes one. A position counter per ring counts the rotations since the first entry was at the head,
-// and after a load or a rewind request the ring rotates until its counter is back at zero.
+// entry as it takes one. A position counter per ring counts the rotations since the first entry was at the head.
+// A ring whose loaded entries have all been taken, or that is asked to rewind, rotates until it is back at zero.
 module xcq_shell_table (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,15 +32,21 @@ module xcq_shell_table (
   logic       rewinding;
   logic [4:0] shell_position;
   logic [7:0] primitive_position;
+  logic [7:0] primitive_count;
 
   // Ring motion
+  // A full ring never rotates on its own, since its position wraps to zero with the last entry taken.
+  logic shell_past_end;
+  logic primitive_past_end;
   logic shell_rotate;
   logic primitive_rotate;
   logic shell_shift;
   logic primitive_shift;
 
-  assign shell_rotate = shell_advance | (rewinding & (shell_position != 5'd0));
-  assign primitive_rotate = primitive_advance | (rewinding & (primitive_position != 8'd0));
+  assign shell_past_end = (shell_position != 5'd0) & (rewinding | ({1'b0, shell_position} >= table_shell_count));
+  assign primitive_past_end = (primitive_position != 8'd0) & (rewinding | (primitive_position >= primitive_count));
+  assign shell_rotate = shell_advance | (~loading & shell_past_end);
+  assign primitive_rotate = primitive_advance | (~loading & primitive_past_end);
   assign shell_shift = shell_write | shell_rotate;
   assign primitive_shift = primitive_write | primitive_rotate;
 
@@ -106,6 +112,7 @@ module xcq_shell_table (
       rewinding <= 1'b0;
       shell_position <= 5'd0;
       primitive_position <= 8'd0;
+      primitive_count <= 8'd0;
       table_shell_count <= 6'd0;
       function_count <= 6'd0;
     end else if (shell_load_start) begin
@@ -113,6 +120,7 @@ module xcq_shell_table (
       rewinding <= 1'b0;
       shell_position <= 5'd0;
       primitive_position <= 8'd0;
+      primitive_count <= 8'd0;
       table_shell_count <= shell_count;
       function_count <= 6'd0;
     end else begin
@@ -120,10 +128,14 @@ module xcq_shell_table (
         loading <= 1'b0;
       end
 
-      if (shell_load_end | rewind) begin
+      if (rewind) begin
         rewinding <= 1'b1;
       end else if (shell_position == 5'd0 && primitive_position == 8'd0) begin
         rewinding <= 1'b0;
+      end
+
+      if (primitive_write) begin
+        primitive_count <= primitive_count + 8'd1;
       end
 
       if (shell_write | shell_rotate) begin
@@ -140,6 +152,7 @@ module xcq_shell_table (
     end
   end
 
-  assign table_ready = ~loading & ~rewinding;
+  // Both first entries at the heads
+  assign table_ready = ~loading & ~rewinding & (shell_position == 5'd0) & (primitive_position == 8'd0);
 
 endmodule

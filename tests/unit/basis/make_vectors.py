@@ -120,6 +120,28 @@ def blocks():
     shells = [random_shell(generator, kind=generator.choice((0, 0, 1))) for _ in range(32)]
     result.append((shells, random_points(generator, 32), SLOW_GRANT))
 
+    shells = [random_shell(generator, kind=2, primitives=6) for _ in range(6)]
+    result.append((shells, random_points(generator, 48), MEASURE))
+
+    shells = []
+    for atom in range(2):
+        centre = tuple(from_float(generator.uniform(-3.0, 3.0)) for _ in range(3))
+        for kind, low, high in ((0, 0.3, 700.0), (0, 0.08, 30.0), (1, 0.08, 30.0), (0, 0.05, 2.0), (1, 0.05, 2.0),
+                                (2, 0.2, 2.0)):
+            shells.append(contracted_shell(generator, kind, centre, low, high))
+    shells += [random_shell(generator, kind=0, primitives=6) for _ in range(2)]
+    result.append((shells, random_points(generator, 48), MEASURE))
+
+    # Only the last shell has primitives, so the table looks rewound until the last frame takes them
+    shells = [random_shell(generator, kind=0, primitives=0) for _ in range(3)] + [random_shell(generator, kind=1)]
+    result.append((shells, random_points(generator, 32), 0))
+
+    # The slowest tables: 32 shells and one primitive, and 31 full shells
+    shells = [random_shell(generator, kind=0, primitives=1 if s == 0 else 0) for s in range(32)]
+    result.append((shells, random_points(generator, 48), MEASURE))
+    shells = [random_shell(generator, kind=0, primitives=6) for _ in range(31)]
+    result.append((shells, random_points(generator, 48), MEASURE))
+
     return result
 
 
