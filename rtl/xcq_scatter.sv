@@ -6,7 +6,8 @@
 // by a single cycle waits a cycle, because that sum is still inside the adder.
 
 module xcq_scatter #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  parameter int SPACE_LATENCY = 4
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -29,7 +30,10 @@ module xcq_scatter #(
   output logic [255:0]        potential_write_mask
 );
 
-  localparam int DEPTH = 6 * LANES;
+  // Queue size
+  // Products reach the unit up to SPACE_LATENCY cycles after a cycle in which scatter_space is 1, so a queue
+  // that holds LANES updates must take SPACE_LATENCY + 1 more cycles of LANES updates.
+  localparam int DEPTH = (SPACE_LATENCY + 2) * LANES;
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam int RANK_WIDTH = $clog2(LANES + 1);
 
@@ -251,8 +255,6 @@ module xcq_scatter #(
     assign potential_write_mask[64*b +: 64] = {{32{readout_read || sum_element[0]}}, {32{readout_read || !sum_element[0]}}};
 
     // Queue room and idle state of the next cycle
-    // scatter_space promises room for 5 LANES updates in every queue, which holds the products that reach the
-    // unit up to four cycles after a cycle in which scatter_space is 1.
     assign bank_space[b] = count_next <= COUNT_WIDTH'(LANES);
     assign bank_idle[b] = count_next == '0 && !pop && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
   end

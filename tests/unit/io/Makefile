@@ -1,6 +1,7 @@
 # Ingress, scatter and egress unit tests: make -f tests/unit/io/Makefile from the repository root
 BUILD ?= build/unit/io
 LANE_COUNTS ?= 2 3 4
+SPACE_LATENCY ?= 4
 SEED ?= 1
 VERILATOR ?= verilator
 VFLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
@@ -21,18 +22,20 @@ $(BUILD)/ingress/tb: $(TEST)/xcq_ingress_tb.sv rtl/xcq_ingress.sv $(GATE)
 	$(VERILATOR) $(VFLAGS) --top-module xcq_ingress_tb --Mdir $(BUILD)/ingress/obj -o ../tb $^ >$(BUILD)/ingress/verilate.log
 
 # Scatter, at every lane count
+SCATTER = $(BUILD)/scatter_latency$(SPACE_LATENCY)
+
 unit-scatter: $(foreach lanes,$(LANE_COUNTS),scatter-$(lanes))
 
-scatter-%: $(BUILD)/scatter_%/tb $(BUILD)/scatter_%/cases/cases.txt
-	$(BUILD)/scatter_$*/tb +cases=$(BUILD)/scatter_$*/cases $(RUN_FLAGS)
+scatter-%: $(SCATTER)_%/tb $(BUILD)/scatter_cases_%/cases.txt
+	$(SCATTER)_$*/tb +cases=$(BUILD)/scatter_cases_$* $(RUN_FLAGS)
 
-$(BUILD)/scatter_%/tb: $(TEST)/xcq_scatter_tb.sv $(SCATTER_RTL)
-	mkdir -p $(BUILD)/scatter_$*
-	$(VERILATOR) $(VFLAGS) -GLANES=$* --top-module xcq_scatter_tb --Mdir $(BUILD)/scatter_$*/obj -o ../tb $^ \
-	  >$(BUILD)/scatter_$*/verilate.log
+$(SCATTER)_%/tb: $(TEST)/xcq_scatter_tb.sv $(SCATTER_RTL)
+	mkdir -p $(SCATTER)_$*
+	$(VERILATOR) $(VFLAGS) -GLANES=$* -GSPACE_LATENCY=$(SPACE_LATENCY) --top-module xcq_scatter_tb \
+	  --Mdir $(SCATTER)_$*/obj -o ../tb $^ >$(SCATTER)_$*/verilate.log
 
-$(BUILD)/scatter_%/cases/cases.txt: $(TEST)/make_scatter_cases.py model/fp32.py
-	python3 $(TEST)/make_scatter_cases.py $* $(BUILD)/scatter_$*/cases
+$(BUILD)/scatter_cases_%/cases.txt: $(TEST)/make_scatter_cases.py model/fp32.py
+	python3 $(TEST)/make_scatter_cases.py $* $(BUILD)/scatter_cases_$*
 
 # Egress
 unit-egress: $(BUILD)/egress/tb

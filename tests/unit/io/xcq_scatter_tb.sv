@@ -1,11 +1,11 @@
 // Scatter unit test: update streams from make_scatter_cases.py against the binary32 model
 module xcq_scatter_tb #(
   parameter int LANES = 3,
-  parameter int DELAY = 4
+  parameter int SPACE_LATENCY = 4
 );
 
   localparam int MAX_CYCLES = 16384;
-  localparam int DEPTH = 6 * LANES;
+  localparam int DEPTH = (SPACE_LATENCY + 2) * LANES;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -30,7 +30,8 @@ module xcq_scatter_tb #(
   logic [255:0]        write_mask;
 
   xcq_scatter #(
-    .LANES (LANES)
+    .LANES         (LANES),
+    .SPACE_LATENCY (SPACE_LATENCY)
   ) dut (
     .clk                     (clk),
     .rst_n                   (rst_n),
@@ -69,10 +70,10 @@ module xcq_scatter_tb #(
 
   // Stream
   // A line holds an end flag (bit 175), lane valid bits (171:168), element indices (167:128) and values (127:0).
-  // The lanes are held, as by the sequencer, when scatter_space was 0 DELAY cycles before a product arrives.
+  // The lanes are held, as by the sequencer, when scatter_space was 0 SPACE_LATENCY cycles before a product arrives.
   logic [175:0] stream [MAX_CYCLES];
   logic [255:0] expected [128];
-  logic [175:0] delay_line [DELAY];
+  logic [175:0] delay_line [SPACE_LATENCY];
   logic [175:0] decision;
   logic         running = 1'b0;
   int           position;
@@ -89,7 +90,7 @@ module xcq_scatter_tb #(
         stall_cycles = stall_cycles + 1;
       end
     end
-    for (int k = DELAY - 1; k > 0; k--) begin
+    for (int k = SPACE_LATENCY - 1; k > 0; k--) begin
       delay_line[k] <= delay_line[k-1];
     end
     delay_line[0] <= rst_n ? decision : '0;
@@ -97,9 +98,9 @@ module xcq_scatter_tb #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      product_valid[l] = delay_line[DELAY-1][168+l];
-      product_index[10*l +: 10] = delay_line[DELAY-1][128+10*l +: 10];
-      product_value[32*l +: 32] = delay_line[DELAY-1][32*l +: 32];
+      product_valid[l] = delay_line[SPACE_LATENCY-1][168+l];
+      product_index[10*l +: 10] = delay_line[SPACE_LATENCY-1][128+10*l +: 10];
+      product_value[32*l +: 32] = delay_line[SPACE_LATENCY-1][32*l +: 32];
     end
   end
 
@@ -214,7 +215,7 @@ module xcq_scatter_tb #(
   task automatic wait_idle();
     int cycles;
     cycles = 0;
-    repeat (DELAY + 2) @(negedge clk);
+    repeat (SPACE_LATENCY + 2) @(negedge clk);
     while (!scatter_idle) begin
       @(negedge clk);
       cycles = cycles + 1;
@@ -243,7 +244,7 @@ module xcq_scatter_tb #(
     if (!$value$plusargs("cases=%s", folder)) begin
       $fatal(1, "no +cases=FOLDER");
     end
-    for (int k = 0; k < DELAY; k++) begin
+    for (int k = 0; k < SPACE_LATENCY; k++) begin
       delay_line[k] = '0;
     end
 
