@@ -34,6 +34,7 @@ module xcq_egress (
   logic       header_pending;
   logic       readout_requested;
   logic       first_read;
+  logic       room;
   logic       sweep_done;
   logic       start;
   logic       landing;
@@ -50,11 +51,13 @@ module xcq_egress (
   logic [255:0] beat [QUEUE_DEPTH];
 
   // Queue room
-  // Committed counts the queued beats, the header due next cycle and the two reads in flight.
+  // Committed counts the queued beats, the header due next cycle and the two reads in flight. The first read of a
+  // readout also reserves the place of its header.
   assign committed = 4'(count) + 4'(header_pending) + 4'(read_previous) + 4'(readout_data_valid);
   assign first_read = sweep_output && sweep_count == 8'd0;
 
-  assign readout_read = sweep_active && !sweep_count[7] && (!sweep_output || committed + (first_read ? 4'd2 : 4'd1) <= 4'(QUEUE_DEPTH));
+  assign room = committed + (first_read ? 4'd2 : 4'd1) <= 4'(QUEUE_DEPTH);
+  assign readout_read = sweep_active && !sweep_count[7] && (!sweep_output || room);
   assign readout_word = sweep_count[6:0];
   assign landing = readout_data_valid && sweep_output;
   assign sweep_done = sweep_active && sweep_count[7] && !read_previous && !readout_data_valid;

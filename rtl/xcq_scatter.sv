@@ -252,7 +252,8 @@ module xcq_scatter #(
     assign potential_write_enable[b] = readout_read || sum_valid;
     assign potential_write_address[7*b +: 7] = readout_read ? readout_word : sum_element[7:1];
     assign potential_write_data[64*b +: 64] = {64{!readout_read}} & {sum, sum};
-    assign potential_write_mask[64*b +: 64] = {{32{readout_read || sum_element[0]}}, {32{readout_read || !sum_element[0]}}};
+    assign potential_write_mask[64*b +: 64] = {{32{readout_read || sum_element[0]}},
+                                               {32{readout_read || !sum_element[0]}}};
 
     // Queue room and idle state of the next cycle
     assign bank_space[b] = count_next <= COUNT_WIDTH'(LANES);
