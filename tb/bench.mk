@@ -1,0 +1,78 @@
+# Testbench runs: make bench (all runs, open simulator), bench-lanes (LANES 2 to 4), bench-sim (four-state simulator)
+
+ifndef sim_run
+include tools/sim.mk
+endif
+
+BENCH_TOP := xcq_engine_tb
+BENCH_FILES := tb/xcq_bench_host.sv tb/xcq_engine_tb.sv
+BENCH_LANES_TOP := xcq_engine_lanes_tb
+BENCH_LANES_FILES := tb/xcq_bench_host.sv tb/xcq_engine_lanes_tb.sv
+BENCH_RTL_LIST ?= rtl/files.f
+BENCH_RTL ?= $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(BENCH_RTL_LIST) 2>/dev/null)
+BENCH_MODELS ?= $(sort $(wildcard sim/models/*.v))
+BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL)
+BENCH_BUILD ?= build/bench
+BENCH_PERIOD := 1.176
+BENCH_LANE_COUNTS := 2 3 4
+BENCH_LANE_TARGETS := $(foreach lanes,$(BENCH_LANE_COUNTS),bench-lanes-$(lanes))
+BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
+
+.PHONY: bench bench-lanes bench-sim $(BENCH_LANE_TARGETS)
+
+# One run a line, from the bench entry of design.json, or from tb/bench.json until it is merged there
+$(BENCH_BUILD)/runs.txt: $(wildcard design.json) tb/bench.json
+	@mkdir -p $(@D)
+	python3 -c "import json, os; \
+	  entry = json.load(open('design.json')).get('bench') if os.path.exists('design.json') else None; \
+	  entry = entry or json.load(open('tb/bench.json'))['bench']; \
+	  print('\n'.join(entry['plusargs']))" > $@
+
+# Runners: $(call RUNNER,PLUSARGS,LOG)
+bench_binary_run = $(BENCH_BINARY) $(1) > $(2) 2>&1
+bench_sim_run = $(call sim_run,$(BENCH_TOP),$(BENCH_SOURCES) $(BENCH_FILES) $(1),$(2))
+
+# $(call bench_runs,RUNNER,LOG_DIR,EXTRA): every run of runs.txt, judged by its exit status and its BENCH lines
+define bench_runs
+	@mkdir -p $(2)
+	@passed=0; failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  log=$(2)/$$name.log; \
+	  if $(call $(1),$$args $(3) +period_ns=$(BENCH_PERIOD),$$log) \
+	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name  ($$log)"; \
+	  fi; \
+	done < $(BENCH_BUILD)/runs.txt; \
+	echo "$$passed runs passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+# Open simulator, as sign-off runs the bench
+bench: BENCH_BINARY = $(BENCH_BUILD)/verilator/$(BENCH_TOP)
+bench: $(BENCH_BUILD)/verilator/$(BENCH_TOP) $(BENCH_BUILD)/runs.txt
+	$(call bench_runs,bench_binary_run,$(BENCH_BUILD)/logs,)
+
+$(BENCH_BUILD)/verilator/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_SOURCES) $(BENCH_RTL_LIST)
+	@mkdir -p $(@D)
+	$(BENCH_VERILATOR) --top-module $(BENCH_TOP) --Mdir $(@D) -o $(BENCH_TOP) $(BENCH_SOURCES) $(BENCH_FILES) \
+	  > $(BENCH_BUILD)/verilator.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator.log; exit 1)
+
+# Every lane count against the same expected results, each build with its own LANES
+bench-lanes: $(BENCH_LANE_TARGETS)
+
+$(BENCH_LANE_TARGETS): BENCH_BINARY = $(BENCH_BUILD)/lanes$*/$(BENCH_LANES_TOP)
+$(BENCH_LANE_TARGETS): bench-lanes-%: $(BENCH_BUILD)/lanes%/$(BENCH_LANES_TOP) $(BENCH_BUILD)/runs.txt
+	@echo "LANES = $*"
+	$(call bench_runs,bench_binary_run,$(BENCH_BUILD)/lanes$*/logs,+lanes=$*)
+
+$(BENCH_BUILD)/lanes%/$(BENCH_LANES_TOP): $(BENCH_LANES_FILES) $(BENCH_SOURCES) $(BENCH_RTL_LIST)
+	@mkdir -p $(@D)
+	$(BENCH_VERILATOR) --top-module $(BENCH_LANES_TOP) -GLANES=$* --Mdir $(@D) -o $(BENCH_LANES_TOP) \
+	  $(BENCH_SOURCES) $(BENCH_LANES_FILES) > $(@D)/verilator.log 2>&1 || (tail -40 $(@D)/verilator.log; exit 1)
+
+# Four-state simulator, which compiles for every run
+bench-sim: $(BENCH_BUILD)/runs.txt
+	$(call bench_runs,bench_sim_run,$(BENCH_BUILD)/sim/logs,)

@@ -1,0 +1,35 @@
+// Testbench top with a lane count of its own, built outside sign-off with a parameter override
+module xcq_engine_lanes_tb #(
+  parameter int LANES = 3
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic         clk;
+  logic         rst_n;
+  logic         in_valid;
+  logic [255:0] in_data;
+  logic         in_ready;
+  logic         out_valid;
+  logic [255:0] out_data;
+  logic         out_ready;
+  logic         hclk;
+  logic         hresetn;
+  logic         hsel;
+  logic [15:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  xcq_engine #(.LANES(LANES)) dut (.*);
+
+  xcq_bench_host host (.*);
+endmodule
