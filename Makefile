@@ -7,8 +7,6 @@ THREADS ?= 4
 BUILD ?= build/$(DESIGN)
 RTL_LIST ?= rtl/files.f
 
-include tools/tools.mk
-
 MEMORIES := fakeram_256x64 fakeregfile_128x64 fakeram7_256x256 fakeregfile_64x64 fakeram_256x128
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
@@ -20,7 +18,10 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 RTL_ENTRIES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^ *+/d' $(RTL_LIST) 2>/dev/null)
 RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
 
-.PHONY: all synth floorplan place cts route eco check-floorplan check-floorplan-cases early clean FORCE
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route eco equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -114,6 +115,15 @@ check-floorplan-cases: $(RESULTS)/3_pdn.odb $(RESULTS)/7_scan.odb
 	  grep -q -- "$$expected" $(LOGS)/$$name.log || { echo "$$name: no line '$$expected'" ; exit 1 ; } ; \
 	  echo "$$name: $$(grep -m1 -- "$$expected" $(LOGS)/$$name.log)" ; \
 	done
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/equiv/net/$(DESIGN).v: $(RESULTS)/7_scan.odb flow/netlist.tcl
+	@mkdir -p $(dir $@)
+	@EQUIV_NETLIST=$@ $(call run_pnr,flow/netlist.tcl,$(LOGS)/equiv_netlist.log) || (tail -20 $(LOGS)/equiv_netlist.log; exit 1)
+
+equiv: $(BUILD)/equiv/job.yaml
+	@echo "equivalence of the placed netlist with the RTL"
+	@$(call run_equiv,$(abspath $(LOGS))/equiv.log) ; status=$$? ; tail -5 $(LOGS)/equiv.log ; exit $$status
 
 # Constraints and taps of the placed design, as sign-off reads them
 early: $(RESULTS)/7_scan.odb
