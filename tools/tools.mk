@@ -24,7 +24,7 @@ run_synth = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 run_pnr = $(PNR) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 # Warnings of the layout tool where a constraint matches nothing
-PNR_UNMATCHED := STA-0349|STA-0350|STA-0351|STA-0352|STA-0366|STA-0471
+PNR_UNMATCHED := STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
 
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the build folder's real
