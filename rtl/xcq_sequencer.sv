@@ -736,7 +736,7 @@ module xcq_sequencer #(
   logic [4:0]  elements_used;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b1) begin
       for (int f = 0; f < 3; f++) begin
         busy[f] <= 32'd0;
       end
