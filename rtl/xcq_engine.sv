@@ -7,7 +7,7 @@
 // table.
 
 module xcq_engine #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -428,8 +428,10 @@ module xcq_engine #(
   logic [255:0] potential_write_data;
   logic [255:0] potential_write_mask;
 
+  // A product reaches the scatter unit 6 cycles after the sequencer sampled scatter_space
   xcq_scatter #(
-    .LANES (LANES)
+    .LANES         (LANES),
+    .SPACE_LATENCY (6)
   ) u_scatter (
     .clk                     (clk),
     .rst_n                   (compute_rst_n),
