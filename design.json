@@ -57,9 +57,33 @@
       "sync": true
     }
   ],
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "xcq_engine_tb",
+    "files": [
+      "tb/xcq_bench_host.sv",
+      "tb/xcq_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=small",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=boundary",
+      "+test=threshold",
+      "+test=reset_compute",
+      "+test=reset_bus",
+      "+test=ahb",
+      "+test=reset_pulse"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/xcq_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",
