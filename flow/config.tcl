@@ -26,8 +26,16 @@ set ingress_width 14.0
 set west_channel 8.0
 set units_west_of_basis {u_ingress u_shell_table u_radial u_cartesian}
 set bank_channel 10.0
+set pin_clearance 2.5
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
+
+# Power grid
+# The floorplan keeps the memories' pin edges clear of the M5 straps, so both stages read these.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
 
 # Pins
 set west_pins {in_valid in_data in_ready}

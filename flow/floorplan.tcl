@@ -83,8 +83,33 @@ proc memories {master} {
   lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
+# A memory moves east or west by the least number of 2 nm steps that keeps the M5 straps at least the pin
+# clearance away from its pin edge, so that the wires from its pins have M5 tracks to turn on, and that puts an M5
+# track on its pin edge. With a track just inside the pins instead, the router stacked vias on every pin of a
+# bank's column and left some 600 spacing faults there.
 proc place_memory {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set pitch $::m5_strap_pitch
+  set best ""
+  set grid 0.002
+  for {set step 0} {$step < 2 * $pitch / $grid} {incr step} {
+    foreach shift [list [expr {$step * $grid}] [expr {-$step * $grid}]] {
+      set left [expr {$x + $shift}]
+      if {$orient eq "R0"} {
+        set edge $left
+        set gap [expr {fmod($left - $::x0 - $::m5_strap_offset - $::m5_strap_span + 100 * $pitch, $pitch)}]
+      } else {
+        set edge [expr {$left + [width $inst]}]
+        set gap [expr {fmod($::x0 + $::m5_strap_offset - $::m5_strap_width / 2 + 100 * $pitch - $edge, $pitch)}]
+      }
+      set off_track [expr {abs(fmod($edge - $::m5_track_offset + 0.0005, $::m5_track_pitch)) > 0.001}]
+      if {$gap >= $::pin_clearance && !$off_track} {
+        set best $left
+        break
+      }
+    }
+    if {$best ne ""} break
+  }
+  place_macro -macro_name [$inst getName] -location [list $best $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -101,6 +126,9 @@ proc top_of_core {inst} {
 }
 
 set site_width 0.054
+set m5_track_pitch 0.048
+set m5_track_offset 0.012
+set m5_strap_span [expr {$m5_strap_spacing + 1.5 * $m5_strap_width}]
 lassign [memories fakeram_256x64] density_0 density_1
 set table [lindex [memories fakeram_256x128] 0]
 set points [lindex [memories fakeregfile_64x64] 0]

@@ -181,7 +181,6 @@ proc place_near {inst x y} {
 
 set lockup_cell [$db findMaster $lockup_master]
 set out_buffer_cell [$db findMaster $scan_buffer_master]
-set die [$block getDieArea]
 set report [open $reports/7_scan_chains.txt w]
 set lockups 0
 set chain 0
@@ -255,7 +254,8 @@ foreach inst [$block getInsts] {
 
 # scan_en tree
 # Loads are cut in halves across the longer side of their box until a group fits one buffer, and each level of
-# buffers is grouped the same way until the port drives few enough.
+# buffers is grouped the same way until the port drives few enough. The tree is marked dont_touch, because
+# scan_en is a constant in both modes and timing repair would otherwise merge or remove its buffers.
 proc split_groups {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -279,6 +279,7 @@ foreach iterm [$scan_enable getITerms] {
 set buffer_cell [$db findMaster $scan_buffer_master]
 set level 0
 set buffers 0
+set tree {}
 while {[llength $loads] > $scan_buffer_fanout} {
   set next {}
   set index 0
@@ -300,12 +301,16 @@ while {[llength $loads] > $scan_buffer_fanout} {
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
     place_near $buffer $x $y
+    lappend tree $buffer $net
     lappend next [list [$buffer findITerm A] $x $y]
     incr index
     incr buffers
   }
   set loads $next
   incr level
+}
+foreach object $tree {
+  $object setDoNotTouch 1
 }
 global_connect
 
@@ -315,7 +320,7 @@ close $report
 
 # Every cell on a legal site. The new cells stand where their loads are, so legalizing them moves little else.
 detailed_placement
-check_placement
+check_placement -verbose -report_file_name $reports/7_scan_placement.rpt
 
 check_supplies
 check_constrained 7_scan

@@ -201,17 +201,16 @@ proc place_band {name flops x_low x_high y_low y_high} {
   set step [expr {($x_high - $x_low) / $stages}]
   set columns 0
   set x [expr {round($x_low * $dbu)}]
+  set east $x
   for {set s 0} {$s < $stages} {incr s} {
     set x [expr {max($x, round(($x_low + $s * $step) * $dbu))}]
     set x [expr {$x - $x % $site_width}]
-    set used $height
+    set used 0
     foreach register [lsort [dict keys $registers]] {
       if {[dict get $stage $register] != $s} continue
       set bits [lsort -integer [dict keys [dict get $registers $register]]]
-      if {[llength $bits] > $height - $used} {
-        if {$used > 0 && $used < $height} {
-          incr x $pitch
-        }
+      if {[llength $bits] > $height - $used && $used > 0} {
+        incr x $pitch
         set used 0
       }
       foreach bit $bits {
@@ -233,14 +232,16 @@ proc place_band {name flops x_low x_high y_low y_high} {
         $flop setOrient [row_orient $y $x]
         $flop setLocation $x $y
         $flop setPlacementStatus FIRM
+        dict lappend ::fixed $y [list $x [expr {$x + $pitch}]]
+        set east [expr {max($east, $x + $pitch)}]
         puts $slots [format "%s\t%s\t%d\t%.3f\t%.3f" [plain [$flop getName]] $register $bit [microns $x] [microns $y]]
         incr used
       }
     }
     incr x $pitch
   }
-  if {$x > $east_end} {
-    puts [format "Warning: slice band %s ends %.1f um past its east end" $name [microns [expr {$x - $east_end}]]]
+  if {$east > $east_end} {
+    puts [format "Warning: slice band %s ends %.1f um past its east end" $name [microns [expr {$east - $east_end}]]]
   }
   puts [format "slice band %s: %d registers, %d flops, %d stages, %d columns of %d rows" $name [dict size $registers] [llength $flops] $stages $columns $height]
 }

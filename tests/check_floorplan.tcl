@@ -251,18 +251,47 @@ foreach net [$block getNets] {
   }
 }
 result [expr {$straps > 0 && $near == 0 && $wide == 0}] m7_straps "$straps M7 supply wires, $wide wider than a track, $near too near a reserved track"
+# Routed M7 wires and vias, read from a DEF of the database since the wires' shapes have no Tcl access
 set signal_wires 0
+set routed 0
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach box [$wire getBoxes] {
-    if {[$box getTechLayer] eq $m7} {
-      set center [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {($center - $reserved) % $group == 0} {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set def [file rootname $::env(CHECK_DB)]_check.def
+  write_def $def
+  set handle [open $def]
+  set in_nets 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "NETS *" $line]} {
+      set in_nets 1
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {!$in_nets || ![regexp {(?:ROUTED|NEW) (\S+)(.*)} $line -> layer rest]} continue
+    set previous ""
+    foreach {point x via} [regexp -all -inline {\( ([-0-9*]+) [-0-9*]+(?: [-0-9]+)? \) ?([A-Za-z][A-Za-z0-9_]*)?} $rest] {
+      if {$x eq "*"} {
+        set x $previous
+      }
+      if {$layer eq "M7" && $previous ne ""} {
+        set low [expr {min($x, $previous)}]
+        set high [expr {max($x, $previous)}]
+        set first [expr {$reserved + $group * int(ceil(double($low - $reserved) / $group))}]
+        if {$first <= $high} {
+          incr signal_wires
+        }
+      } elseif {($layer eq "M7" || [regexp -nocase {^via?(67|78|6_7|7_8)} $via]) && ($x - $reserved) % $group == 0} {
         incr signal_wires
       }
+      set previous $x
     }
   }
+  close $handle
+  file delete $def
 }
 result [expr {$signal_wires == 0}] m7_signals "$signal_wires routed M7 shapes on reserved tracks"
 
@@ -362,33 +391,75 @@ if {$stage eq "placed"} {
     return 0
   }
 
-  # Chains, traced from each scan_in port along SI pins to its scan_out port
+  # The scan flop, lockup latch or scan input that drives a net, back through the buffers and inverters that
+  # later stages may add
+  proc chain_source {net} {
+    while {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set source ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getInst]
+        }
+      }
+      if {$source eq ""} {
+        return ""
+      }
+      set master [[$source getMaster] getName]
+      if {[string match SDFH* $master] || [string match DLL* $master]} {
+        return $source
+      }
+      if {![regexp {^(BUF|HB|INV)} $master]} {
+        return ""
+      }
+      set net "NULL"
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    return ""
+  }
+
+  set next_of {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      dict set next_of [chain_source [[$inst findITerm SI] getNet]] $inst
+    } elseif {[string match DLL* $master]} {
+      dict set next_of [chain_source [[$inst findITerm D] getNet]] $inst
+    }
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port ne "NULL"} {
+      dict set next_of [chain_source [$port getNet]] "scan_out\[$chain\]"
+    }
+  }
+
+  # Chains, traced from each scan_in port along the SI pins to its scan_out port
   set lengths {}
   set seen {}
   set chain_faults {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set here "scan_in\[$chain\]"
     set length 0
     set domains {}
     set last ""
-    set ended 0
-    while {!$ended} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || ([string match DLL* [[$inst getMaster] getName]] && $pin eq "D") || ([string match BUF* [[$inst getMaster] getName]] && $pin eq "A" && [string match scan_out* [[[$inst findITerm Y] getNet] getName]])} {
-          set next $inst
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set ended 1
-        }
-      }
-      if {$ended} break
-      if {$next eq ""} {
+    while 1 {
+      if {![dict exists $next_of $here]} {
         lappend chain_faults "chain $chain breaks after $length flops"
+        break
+      }
+      set next [dict get $next_of $here]
+      if {$next eq "scan_out\[$chain\]"} break
+      if {[string match scan_out* $next]} {
+        lappend chain_faults "chain $chain ends at $next"
         break
       }
       set master [[$next getMaster] getName]
@@ -401,13 +472,10 @@ if {$stage eq "placed"} {
         incr length
         lappend domains [clock_port [[$next findITerm CLK] getNet]]
         set last $next
-        set net [[$next findITerm QN] getNet]
-      } elseif {[string match DLL* $master]} {
-        lappend domains lockup
-        set net [[$next findITerm Q] getNet]
       } else {
-        set net [[$next findITerm Y] getNet]
+        lappend domains lockup
       }
+      set here $next
     }
     lappend lengths $length
     set trail [lsearch -all -inline -not -exact $domains lockup]
