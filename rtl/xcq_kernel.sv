@@ -553,6 +553,9 @@ module xcq_kernel (
   assign kernel_done_points = point;
 
   // pending bits
+  logic [1:0] point_read_delay;
+  logic       point_data_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
@@ -576,9 +579,6 @@ module xcq_kernel (
   end
 
   // weight read on the kernel's phase of the point store
-  logic [1:0] point_read_delay;
-  logic       point_data_valid;
-
   assign point_read = issue && kind == KIND_READ_W;
   assign point_read_address = {point[4], point[3:0], 1'b1};
   assign point_data_valid = point_read_delay[1];
