@@ -58,4 +58,4 @@ $(BUILD)/equiv/job.yaml: $(BUILD)/equiv/ref/$(DESIGN).v $(BUILD)/equiv/net/$(DES
 	   echo "report_json: 'report.json'" ) > $@
 
 # $(call run_equiv,LOG): the job in its folder; only exit 0 is a proof
-run_equiv = cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(1) 2>&1
+run_equiv = (cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml) > $(1) 2>&1
