@@ -13,7 +13,7 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
 
-# Targets of the specification
+# Targets of the specification and the floorplan
 set target_utilization 0.54
 set utilization_tolerance 0.01
 set target_aspect 1.6
