@@ -219,9 +219,14 @@ module xcq_cdc_bridge (
   assign table_address = command_row;
   assign table_word = table_read_data[32 * command_word +: 32];
 
+  // Word merge with a constant part-select per word, which every reader of the RTL maps the same way
   always_comb begin
     table_write_data = table_read_data;
-    table_write_data[32 * command_word +: 32] = command_write_data;
+    for (int word = 0; word < 4; word++) begin
+      if (command_word == 2'(word)) begin
+        table_write_data[32 * word +: 32] = command_write_data;
+      end
+    end
   end
 
   // clk half: threshold

@@ -89,8 +89,10 @@ module xcq_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (cart_point_done) begin
-      function_counts[6 * cart_points[3:0] +: 6] <= cart_point_functions;
+    for (int entry = 0; entry < 16; entry++) begin
+      if (cart_point_done && cart_points[3:0] == 4'(entry)) begin
+        function_counts[6 * entry +: 6] <= cart_point_functions;
+      end
     end
   end
 
