@@ -98,7 +98,7 @@ Ports
      - out
      - 16
      - both, in shift mode
-     - scan chain outputs
+     - scan chain outputs, held at 0 while ``scan_en`` is 0
 
 A beat moves on a stream when valid and ready are both 1 at a rising edge of
 ``clk``. Valid never waits for ready. ``in_ready`` comes straight from a

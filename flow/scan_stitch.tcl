@@ -181,6 +181,8 @@ proc place_near {inst x y} {
 
 set lockup_cell [$db findMaster $lockup_master]
 set out_buffer_cell [$db findMaster $scan_buffer_master]
+set out_gate_cell [$db findMaster AND2x2_ASAP7_75t_L]
+unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 set report [open $reports/7_scan_chains.txt w]
 set lockups 0
 set chain 0
@@ -209,7 +211,8 @@ foreach order $chains {
   }
 
   # The RTL ties each scan output low. The port's buffer, or a new one in place of the tie, now takes the
-  # chain's end.
+  # chain's end through an AND with scan_en, so that scan_out stays 0 in functional mode as in the RTL
+  # instead of showing a datapath flop that no reset defines.
   set out_net [$scan_out_port getNet]
   set out_driver [driver $out_net]
   if {$out_driver ne "" && [string match BUF* [[[$out_driver getInst] getMaster] getName]]} {
@@ -223,7 +226,13 @@ foreach order $chains {
     [$buffer findITerm Y] connect $out_net
     place_near $buffer {*}[center $previous_inst]
   }
-  [$buffer findITerm A] connect $previous_net
+  set gate [odb::dbInst_create $block $out_gate_cell "scan_out_gate_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm Y] connect $gate_net
+  place_near $gate {*}[center $previous_inst]
+  [$buffer findITerm A] connect $gate_net
 
   # Scan pins at the south edge next to the chain's ends
   set start_x [lindex [center [lindex $order 0]] 0]

@@ -392,7 +392,7 @@ if {$stage eq "placed"} {
   }
 
   # The scan flop, lockup latch or scan input that drives a net, back through the buffers and inverters that
-  # later stages may add
+  # later stages may add and through the scan_en gate at each chain's end
   proc chain_source {net} {
     while {$net ne "NULL"} {
       foreach bterm [$net getBTerms] {
@@ -412,6 +412,10 @@ if {$stage eq "placed"} {
       set master [[$source getMaster] getName]
       if {[string match SDFH* $master] || [string match DLL* $master]} {
         return $source
+      }
+      if {[string match scan_out_gate_* [$source getName]]} {
+        set net [[$source findITerm A] getNet]
+        continue
       }
       if {![regexp {^(BUF|HB|INV)} $master]} {
         return ""
