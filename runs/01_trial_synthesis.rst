@@ -2,7 +2,9 @@ Trial synthesis and the lane count
 ==================================
 
 The first synthesis of the complete RTL ran at the SS corner with the 1176 ps
-clock, LVT flops and LVT or SLVT logic, registers kept by name. We ran it at
+clock, LVT flops and LVT or SLVT logic, registers kept by name. Cell counts
+include the nine memories, and the areas leave out their 6,834 um² of Liberty
+area. We ran it at
 three and at two lanes to set ``LANES``.
 
 .. list-table::
@@ -11,19 +13,19 @@ three and at two lanes to set ``LANES``.
    * - Lanes
      - Cells
      - Registers
-     - Cell area (um²)
+     - Standard-cell area (um²)
      - Slack by the layout estimate
      - SLVT share
    * - 3
      - 106,317
      - 36,744
-     - 25,588
+     - 18,754
      - +15 ps
      -
    * - 2
      - 95,740
      - 35,247
-     - 23,772
+     - 16,938
      - +2 ps
      - 4.0%
 

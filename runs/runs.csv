@@ -1,6 +1,6 @@
 run,commit,stage,lanes,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,record
-synth_lanes3,d1ca742,synthesis (layout estimate),3,106317,25588,,15,,,,,01_trial_synthesis.rst
-synth_lanes2,d1ca742,synthesis (layout estimate),2,95740,23772,,2,,,,,01_trial_synthesis.rst
+synth_lanes3,d1ca742,synthesis (layout estimate),3,106317,18754,,15,,,,,01_trial_synthesis.rst
+synth_lanes2,d1ca742,synthesis (layout estimate),2,95740,16938,,2,,,,,01_trial_synthesis.rst
 place_restitch,1603fc4,global placement and scan stitching,3,,,,-215,,,,,02_scan_stitch_legalize.rst
 place_legalize,1603fc4,global placement and scan stitching,3,,,,31,0,,,,02_scan_stitch_legalize.rst
 place_lanes2,d58eea3,global placement and scan stitching,2,104816,20628,61.1,33.2,0,,,,03_placement_two_lanes.rst
