@@ -230,7 +230,10 @@ point, so a slot at a block boundary can mix two block sizes.
 The lanes take the slot's items in this order, L at a time (L = ``LANES``),
 from one continuous walk that runs across phase boundaries and across slots. A
 cycle can therefore hold items of two phases. With the lanes never waiting, a
-point costs (2N² + 8N) / L cycles, 768 at N = 32 and L = 3.
+point costs (2N² + 8N) / L cycles. The engine has two lanes (``LANES`` = 2),
+so a point of a full block takes 1152 cycles, or 2304 lane-cycles. The RTL
+also runs at three and four lanes (768 and 576 cycles a point) with the same
+results, and the lane count was set by the trial synthesis (section Size).
 
 Within a phase, consecutive items belong to different chains. At N = 32 a Dφ
 chain comes round every 32 items, a ρ∇ρ chain every 32 items, a χ chain every
@@ -240,7 +243,8 @@ lanes take at most 4 items a cycle, no chain is touched again within the
 
 The kernel of point p runs after ρ∇ρ(p) in slot p and must finish before χ(p)
 in slot p + 1. That leaves it the rest of slot p (V(p-1), 1024 items) and the
-Dφ(p+1) phase, about 680 cycles at N = 32.
+Dφ(p+1) phase, about 1020 cycles at N = 32 with two lanes. The kernel takes at
+most 143 cycles.
 
 The scoreboard
 --------------
@@ -261,25 +265,55 @@ Items issue in order, so a cycle issues the first items that are ready, up to
 L, and stops at the first that is not.
 
 At N = 32 nothing waits. For small blocks the latencies set the rate, because
-a slot has only 2N² + 8N items but the kernel, the χ chains and the FMA latency
-still take their time. The rate of each block size is measured by the
-testbench's small-block run and listed here.
+a slot has only 2N² + 8N items but the radial unit's shell frames, the kernel,
+the χ chains and the FMA latency still take their time. The table gives the
+testbench's figures at two lanes: the small-block run sends one batch a block,
+and a point's figure is the time from the batch header to its energy word,
+divided by 16. It therefore includes the filling of the pipeline.
 
-.. list-table:: Cycles per point by block size (L = 3)
+.. list-table:: Cycles per point by block size (L = 2)
    :header-rows: 1
 
    * - N
      - Items per slot
-     - Cycles per point, ideal
-     - Cycles per point, measured
+     - Ideal
+     - Measured
    * - 32
      - 2304
-     - 768
-     - see the workload run
-   * - 1 to 5, 11 to 13
-     - 2N² + 8N
-     - (2N² + 8N) / 3
-     - measured by the small-block run
+     - 1152
+     - 1152 (workload run, steady state)
+   * - 1
+     - 10
+     - 5
+     - 256
+   * - 2
+     - 24
+     - 12
+     - 278
+   * - 3
+     - 42
+     - 21
+     - 301
+   * - 4
+     - 64
+     - 32
+     - 280
+   * - 5
+     - 90
+     - 45
+     - 303
+   * - 11
+     - 330
+     - 165
+     - 318
+   * - 12
+     - 384
+     - 192
+     - 374
+   * - 13
+     - 442
+     - 221
+     - 357
 
 Block boundaries
 ----------------
@@ -397,16 +431,19 @@ table rotates the unused entries past, so that shell 0 and primitive 0 are at
 the head again. This replaces a 192-way read multiplexer, which would cost as
 many cells as the registers themselves.
 
-The radial unit needs 6 operations a primitive and 7 a shell. For the largest
-table (32 shells of 6 primitives) that is 1376 operations, 688 cycles on its
-two FMAs, inside the 768 of a slot. The Cartesian unit needs at most 9
-operations a function, 288 cycles at N = 32, and the kernel about 50 dependent
-operations.
+The radial unit needs 6 operations a primitive and 7 a shell. It runs a fixed
+frame of 22 cycles a shell on its two FMAs, because each of a primitive's
+operations waits 5 cycles for the one it depends on. The largest table (32
+shells of 6 primitives) takes 704 cycles a point, and the workload's 20
+shells take 550. A table with primitives missing from most shells can take up
+to about 900. All of these are inside the 1152 cycles of a slot at two lanes.
+The Cartesian unit takes 3, 9 and 17 cycles for an s, p and d function, at
+most 597 cycles for 32 functions of d shells, and the kernel at most 143.
 
 The sequencer fetches basis rows from the ring in walk order into a window of
 four rows. Each lane selects its basis operand from any word of the window, so
 a cycle that spans two rows, or two points at a phase boundary, needs no extra
-cycle. At N = 32 a slot reads 40 rows in 768 cycles. The density stream reads
+cycle. At N = 32 a slot reads 40 rows in 1152 cycles. The density stream reads
 four elements a cycle from the two density memories and the lanes take up to L.
 
 Clocks, resets and modes
@@ -437,3 +474,129 @@ domain. Each domain's reset reaches the other through ``xcq_sync``.
 
 Every register group with a load enable of 16 bits or more is clock-gated
 through ``xcq_clock_gate``, whose test enable is ``scan_en``.
+
+Size
+----
+
+The trial synthesis at the SS corner gave 106,317 cells at three lanes and
+95,740 at two, with about 35,000 registers either way. Two lanes come nearest
+the requirements' estimate of 50,000 cells, so the engine has two. The estimate
+itself is corrected here to about 100,000 cells, because storage that does not
+depend on the lane count dominates: the shell table's rings hold 15,555
+registers, the three chain files about 3,000 each, and every FMA (seven in the
+engine at two lanes) is about 3,600 cells. The run records of the trial
+synthesis give the breakdown. No logic was added or removed to meet a size.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area. With 17,396 um² of cells and
+6,960 um² of memories at the starting utilization of 54%, and an aspect near
+1.6:1, the core is 267.840 x 168.480 um (1.59:1) and the die 271.296 x
+172.800 um. The die edge sits 1.728 um from the core in x (nine groups of three
+M7 tracks) and 2.16 um in y (eight rows), so that the reserved M7 tracks and
+the placement sites line up with the die's origin.
+
+Data moves west to east:
+
+.. code-block:: text
+
+   north: clk, rst_n, hclk, hresetn, AHB-Lite (M5)
+   +--------------------------------------------------------------------------+
+   |in  [dens 0] [table ]  shell table, radial,  [basis ]  lane 0 ->  scatter  [pot 0] [pot 1]|out
+   |    [      ] [      ]  Cartesian, kernel,    [ ring ]  lane 1 ->           [     ] [     ]|
+   |in  [dens 1] [points]  ingress, sequencer    [      ]                      [pot 2] [pot 3]|out
+   +--------------------------------------------------------------------------+
+   south: scan_en, scan_in, scan_out (M5)
+
+.. list-table:: Memory placement (core coordinates of the lower-left and upper-right corners, um)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left
+     - Upper right
+   * - ``u_density_0``
+     - MY
+     - 15.120, 127.440
+     - 31.840, 169.440
+   * - ``u_density_1``
+     - MY
+     - 15.120, 2.160
+     - 31.840, 44.160
+   * - ``u_kernel_table``
+     - MY
+     - 40.446, 86.400
+     - 57.166, 170.400
+   * - ``u_points``
+     - MY
+     - 39.690, 2.160
+     - 48.050, 30.160
+   * - ``u_basis``
+     - MY
+     - 173.934, 43.200
+     - 207.184, 127.200
+   * - ``u_potential_0``
+     - R0
+     - 242.838, 88.560
+     - 251.198, 122.160
+   * - ``u_potential_1``
+     - R0
+     - 261.198, 88.560
+     - 269.558, 122.160
+   * - ``u_potential_2``
+     - R0
+     - 242.838, 49.680
+     - 251.198, 83.280
+   * - ``u_potential_3``
+     - R0
+     - 261.198, 49.680
+     - 269.558, 83.280
+
+No memory is rotated, so each one's M4 supply stripes run east-west under the
+M5 straps. The density, point and kernel-table memories stand in two columns
+behind a 14 um ingress strip, mirrored so that their pins face east. The
+basis ring stands where the free core west of it holds the registers of the
+units that feed it, with its pins facing the lanes. The four potential banks
+stand as two columns of two at the east edge with a 10 um channel between the
+columns. Every memory has a halo of 2.16 um in x and 1.08 um in y, and its pin
+edge sits on an M5 track at least 2.5 um from the nearest M5 strap, so that
+the router reaches every pin.
+
+The lanes are horizontal bands with their pipeline stages ordered west to
+east. The slice script places every lane register in its lane's band and every
+scatter pipeline register in its bank's band, one row per bit with bit 0 at
+the south end, and folds a wide register into adjacent columns.
+
+Pins are on M6 on the west and east edges and on M5 on the north and south
+edges. Signals route on M2 to M7, and the router is given only two of every
+three M7 tracks. Tracks are 0.064 um apart from x = 0.016 um, and the third of
+each group (x = 0.144 + 0.192 k) stays empty for the fabric's crossing.
+
+The grid has M1 and M2 rails, M5 straps of 0.12 um every 5.4 um (they cross
+every memory and reach its M4 supply pins), M6 straps of 0.288 um every
+10.8 um, M7 straps of the minimum width 0.032 um on free tracks only, and M8
+and M9 straps of 1.6 um every 21.6 um. The supplies' block pins are on M9.
+
+Budgets
+-------
+
+**Timing.** At SS the period is 1176 ps. Setup uncertainty takes 35 ps, the
+5% derate about 50 ps of a full path, and a flop's clock-to-output and setup
+about 90 ps, which leaves about 1000 ps of logic and wire a stage. Synthesis
+is asked to leave each stage under 850 ps. A stage that starts at a memory
+begins at 240 ps (218 ps typical plus the 10% derate of a typical-only view),
+so every memory's read data goes straight into a register in its wrapper.
+Hold is signed off at FF with 8 ps of uncertainty.
+
+**Ports.** The stream ports have 530 ps of input delay and 590 ps of output
+delay on ``clk``, which leaves 646 ps and 586 ps inside the macro, so every
+stream port is one register from its pin. The AHB-Lite ports have 1.0 ns each
+way on ``hclk``. The scan ports have 3.0 ns each way in the ``shift`` mode.
+
+**Power and drop.** The memories add 3.0, 2.0, 1.2 (twice), 1.0 (four times)
+and 0.5 mW, 11.9 mW in all. The static drop on each rail must stay under 2%
+(14 mV at 0.7 V), fed at the M9 block pins, at the power that the workload run
+gives. The drop is measured by sign-off on the routed design; the grid above
+was sized before that figure existed, and its drop is reported in the run
+records.
