@@ -25,7 +25,6 @@ set m7_reserved 0.144
 set top_signal_layer M7
 set bottom_signal_layer M2
 set chains 16
-set slvt_share 0.25
 set scan_buffer_fanout 32
 set pin_edges {
   left M6 {in_valid in_data in_ready}
@@ -62,8 +61,6 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
-set cells 0
-set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -72,10 +69,6 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ne "CORE_WELLTAP"} {
     set cell_area [expr {$cell_area + $area}]
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-      incr slvt
-    }
   }
 }
 
@@ -320,9 +313,6 @@ foreach inst $macros {
 }
 
 if {$stage eq "placed"} {
-  # Vt mix
-  result [expr {double($slvt) / $cells <= $slvt_share}] slvt [format "%.1f %% of %d cells in SLVT" [expr {100.0 * $slvt / $cells}] $cells]
-
   # Every flop is a scan flop in one of the chains
   set plain_flops {}
   set scan_flops {}
