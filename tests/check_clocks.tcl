@@ -1,0 +1,151 @@
+# Skew and insertion delay of the clock trees at the slow and fast corners
+
+set platform $::env(PLATFORM_DIR)
+set corners {ss SS ff FF}
+set memories {fakeram_256x64 fakeregfile_128x64 fakeram7_256x256 fakeregfile_64x64 fakeram_256x128}
+
+# Libraries of both corners
+define_corners {*}[dict keys $corners]
+dict for {corner suffix} $corners {
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_211120.lib.gz
+    }
+  }
+  foreach memory $memories {
+    read_liberty -corner $corner $platform/lib/NLDM/$memory.lib
+  }
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  puts "case $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+
+set failures 0
+proc result {ok item text} {
+  if {$ok} {
+    puts "PASS $item: $text"
+  } else {
+    puts "FAIL $item: $text"
+    incr ::failures
+  }
+}
+
+# Parasitics: extracted on a routed database, estimated from the placement before routing
+source $platform/setRC.tcl
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# Bounds
+# The stage budget at SS leaves the tree only the setup uncertainty, 3 % of the period, so the skew between any
+# two sinks of a clock, and the spread of the registers behind the stream ports, must stay within it. Under the
+# 5 % early and late derates, two sinks whose paths part at the root lose a tenth of the insertion delay, and that
+# too must fit the uncertainty, so insertion delay is held to ten times it.
+set uncertainty_share 0.03
+set insertion_factor 10
+
+# Sinks of a clock: flops and latches, without clock gates and memories, with their latency at each corner
+# midway between early and late arrival, as the port budgets count it
+proc sinks {clock} {
+  set found {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]]} continue
+    set name [get_full_name $inst]
+    foreach corner [dict keys $::corners] {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+      if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        dict set found $corner $name [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  return $found
+}
+
+proc spread {latencies} {
+  set values [dict values $latencies]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  list $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]
+}
+
+# Registers one step behind the stream ports, by name
+proc named {cells} {
+  set found {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {$name ne ""} {
+      dict set found $name 1
+    }
+  }
+  return $found
+}
+set stream_registers [dict create \
+  input [named [get_fanout -from [get_ports {in_valid in_data[*] out_ready}] -endpoints_only -only_cells]] \
+  output [named [get_fanin -to [get_ports {in_ready out_valid out_data[*]}] -startpoints_only -only_cells]]]
+
+foreach clock {clk hclk} {
+  set period [get_property [get_clocks $clock] period]
+  set skew_bound [expr {$uncertainty_share * $period}]
+  set insertion_bound [expr {$insertion_factor * $skew_bound}]
+
+  # A built tree leaves no register on the port's own net.
+  set port_net [[$block findBTerm $clock] getNet]
+  set direct 0
+  foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr direct
+    }
+  }
+  result [expr {$direct == 0 && [llength [$port_net getITerms]] > 0}] clock_tree \
+    "$clock port drives [llength [$port_net getITerms]] pins, $direct of them registers"
+
+  set latencies [sinks $clock]
+  if {![dict size $latencies]} {
+    result 0 insertion "$clock has no sinks with a latency"
+    continue
+  }
+  dict for {corner by_sink} $latencies {
+    lassign [spread $by_sink] low mean high skew
+    result [expr {$high <= $insertion_bound}] insertion [format "%s %s: %d sinks, %.1f to %.1f ps, mean %.1f ps (at most %.1f ps)" \
+      $clock $corner [dict size $by_sink] $low $high $mean $insertion_bound]
+    result [expr {$skew <= $skew_bound}] skew [format "%s %s: %.1f ps (at most %.1f ps)" $clock $corner $skew $skew_bound]
+
+    if {$clock ne "clk"} continue
+    dict for {side registers} $stream_registers {
+      set at_port [dict filter $by_sink script {name latency} { dict exists $registers $name }]
+      if {![dict size $at_port]} {
+        result 0 stream_skew "$clock $corner: no $side stream registers found"
+        continue
+      }
+      lassign [spread $at_port] port_low port_mean port_high port_skew
+      result [expr {$port_skew <= $skew_bound}] stream_skew [format \
+        "%s %s %s stream: %d registers, %.1f to %.1f ps, %.1f ps from the mean of all sinks, spread %.1f ps (at most %.1f ps)" \
+        $clock $corner $side [dict size $at_port] $port_low $port_high [expr {$port_mean - $mean}] $port_skew $skew_bound]
+    }
+  }
+}
+
+puts [expr {$failures ? "FAIL $failures items" : "PASS all items"}]
+exit [expr {$failures ? 1 : 0}]
