@@ -66,12 +66,19 @@ set insertion_factor 10
 
 # Sinks of a clock: flops and latches, without clock gates and memories, with their latency at each corner
 # midway between early and late arrival, as the port budgets count it
+set not_sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    dict set not_sinks [string map {\\ {}} [$inst getName]] 1
+  }
+}
+
 proc sinks {clock} {
   set found {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set inst [$pin instance]
-    if {[get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]]} continue
-    set name [get_full_name $inst]
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $::not_sinks $name]} continue
     foreach corner [dict keys $::corners] {
       with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
       if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -130,7 +137,9 @@ foreach clock {clk hclk} {
     lassign [spread $by_sink] low mean high skew
     result [expr {$high <= $insertion_bound}] insertion [format "%s %s: %d sinks, %.1f to %.1f ps, mean %.1f ps (at most %.1f ps)" \
       $clock $corner [dict size $by_sink] $low $high $mean $insertion_bound]
-    result [expr {$skew <= $skew_bound}] skew [format "%s %s: %.1f ps (at most %.1f ps)" $clock $corner $skew $skew_bound]
+    set order [lsort -real -stride 2 -index 1 $by_sink]
+    result [expr {$skew <= $skew_bound}] skew [format "%s %s: %.1f ps (at most %.1f ps), earliest %s, latest %s" \
+      $clock $corner $skew $skew_bound [lindex $order 0] [lindex $order end-1]]
 
     if {$clock ne "clk"} continue
     dict for {side registers} $stream_registers {

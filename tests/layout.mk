@@ -1,7 +1,7 @@
 # Bit slices, Vt mix and clock trees of a layout database, included by the Makefile after its stages
 
 LAYOUT_CHECKS := build/layout_checks
-LAYOUT_DB ?= $(RESULTS)/final.odb
+LAYOUT_DB ?= $(RESULTS)/12_final.odb
 LAYOUT_SLOT_SOURCE ?= $(RESULTS)/4_scan_swap.odb
 LAYOUT_SLOTS := $(LAYOUT_CHECKS)/slots/5_slices.tsv
 LAYOUT_CASES := $(wildcard tests/cases/slices_*.tcl tests/cases/vt_*.tcl tests/cases/clocks_*.tcl)
