@@ -7,11 +7,11 @@ EQUIV_FAULT_WALL ?= 900
 EQUIV_NETLIST = $(EQUIV_DIR)/$(EQUIV_STAGE).v
 EQUIV_FAULT_CASE := tests/cases/equiv_bad/swap_gate.awk
 
-# Every clock, scan held off, and the scan outputs left out of both designs, since the RTL ties them low and the
-# layout drives them from the chains.
+# Every clock, and scan held off. The scan outputs stay in: the layout gates each chain's end with scan_en, so
+# they are 0 in functional mode as in the RTL.
 EQUIV_CLOCKS := clk hclk
 EQUIV_CONSTANTS := scan_en=0
-EQUIV_REMOVED := scan_out
+EQUIV_REMOVED :=
 
 # The libraries of synthesis, macros last
 EQUIV_LIBS = $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
