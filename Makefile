@@ -116,18 +116,48 @@ check-floorplan-cases: $(RESULTS)/3_pdn.odb $(RESULTS)/7_scan.odb
 	  echo "$$name: $$(grep -m1 -- "$$expected" $(LOGS)/$$name.log)" ; \
 	done
 
-# Equivalence of the placed netlist with the RTL
-$(BUILD)/equiv/net/$(DESIGN).v: $(RESULTS)/7_scan.odb flow/netlist.tcl
-	@mkdir -p $(dir $@)
-	@EQUIV_NETLIST=$@ $(call run_pnr,flow/netlist.tcl,$(LOGS)/equiv_netlist.log) || (tail -20 $(LOGS)/equiv_netlist.log; exit 1)
-
-equiv: $(BUILD)/equiv/job.yaml
-	@echo "equivalence of the placed netlist with the RTL"
-	@$(call run_equiv,$(abspath $(LOGS))/equiv.log) ; status=$$? ; tail -5 $(LOGS)/equiv.log ; exit $$status
-
 # Constraints and taps of the placed design, as sign-off reads them
 early: $(RESULTS)/7_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/7_scan.def
 
 clean:
 	rm -rf $(BUILD)
+
+# Testbench, RTL lint, scan and unknown-value simulations, layout checks
+include tools/equiv.mk
+include tb/bench.mk
+include rtl/rtl.mk
+include tests/checks.mk
+include tests/layout.mk
+
+# Unit tests and the model, each in a folder of its own
+model-test:
+	python3 tests/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+units:
+	$(MAKE) -f tests/unit/kernel/Makefile BUILD=build/unit/kernel
+	$(MAKE) -f tests/unit/basis/Makefile BUILD=build/unit/basis
+	$(MAKE) -f tests/unit/core/Makefile BUILD=build/unit/core LANES=2
+	$(MAKE) -f tests/unit/io/Makefile BUILD=build/unit/io
+	$(MAKE) -C tests/unit/bus run BUILD=$(abspath build/unit/bus)
+	$(MAKE) -C tests/unit unit-fp
+
+# Sign-off's function checks, with their own output folder
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# The flow through placement and its checks: floorplan and scan targets, equivalence of the placed netlist,
+# sign-off's early checks, scan shift, unknown values, bit slices and the Vt mix on the placed database
+ci-flow: place check-floorplan check-floorplan-cases equiv early scan-shift xcheck-rtl xcheck-stitched
+	$(MAKE) check-slices check-vt LAYOUT_DB=$(RESULTS)/7_scan.odb
+
+ci-tests: model-test units
+
+# Continuous integration: the three groups side by side
+ci:
+	$(MAKE) -j 3 --output-sync=target function ci-tests ci-flow
+
+.PHONY: model-test cases units function ci-flow ci-tests ci
