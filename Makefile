@@ -159,5 +159,6 @@ ci-tests: model-test units
 # Continuous integration: the three groups side by side
 ci:
 	$(MAKE) -j 3 --output-sync=target function ci-tests ci-flow
+	@echo "ci: 3 passed, 0 failed"
 
 .PHONY: model-test cases units function ci-flow ci-tests ci
