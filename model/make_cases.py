@@ -174,10 +174,12 @@ def methane():
     return shells
 
 
-def hydrogen_chain(count, spacing):
+def hydrogen_chain(count, spacing, polarized_index=None):
+    if polarized_index is None:
+        polarized_index = count - 1
     shells = []
     for k in range(count):
-        shells += hydrogen(((k - (count - 1) / 2.0) * spacing, 0.0, 0.0), polarized=(k == count - 1))
+        shells += hydrogen(((k - (count - 1) / 2.0) * spacing, 0.0, 0.0), polarized=(k == polarized_index))
     return shells
 
 
@@ -428,8 +430,11 @@ def small_case(table):
         matrix = density_matrix(shells, seed=200 + index)
         points = to_bits(grid_points(shells, 16, seed=300 + index))
         packets += block(shells, matrix, points)
+
+    # The repeat joins the last marker while that one still waits, and closes an empty block.
+    packets.append(end_packet())
     return {"stream": packets, "threshold": THRESHOLD_RESET,
-            "about": "blocks with N = 1, 2, 3, 4, 5, 11, 12, 13, one batch each"}
+            "about": "blocks with N = 1, 2, 3, 4, 5, 11, 12, 13, one batch each, and an empty block after the last"}
 
 
 def mixed_case(table):
@@ -454,13 +459,33 @@ def mixed_case(table):
     packets += with_header_noise(block(shells, matrix, points, primitive_counts=seven, unused_word=0x7F800000),
                                  generator)
 
-    # N = 32 from 32 shells with a count field of 63, the last two functions past 32 dropped
-    shells = hydrogen_chain(31, 1.8)
+    # N = 32 from 32 shells with a count field of 63. The p shell of the 30th atom reaches the 32nd function, so
+    # its last function and the shell after it are dropped.
+    shells = hydrogen_chain(31, 1.8, polarized_index=29)
     matrix = density_matrix(shells, seed=405)
     points = to_bits(grid_points(shells, 32, seed=406, inner=0.3, outer=4.0))
     packets += block(shells, matrix, points, count_field=63)
+
+    # H2 with infinite weights and an infinite coordinate. The weight of -inf sends +inf to every element, and the
+    # weight of +inf then sends -inf to the first column, so the scatter adds infinities of both signs. The point
+    # at x = +inf has phi = +0 and a NaN gradient, so every update it sends is NaN.
+    shells = hydrogen((0.0, 0.0, -0.7)) + hydrogen((0.0, 0.0, 0.7))
+    near = to_bits(grid_points(shells, 16, seed=407, outer=3.0))
+    infinity = 0x7F800000
+    extreme = [
+        near[6][:3] + (infinity | 0x80000000,),
+        near[7][:3] + (infinity,),
+        (infinity,) + near[8][1:],
+    ]
+    packets += block(shells, h2_density(1.4), near[:6] + extreme + near[9:])
+
+    # Again on the same tables with only the weight of +inf, which sends -inf to every element, so that V' ends
+    # with infinite elements
+    near = to_bits(grid_points(shells, 16, seed=408, outer=3.0))
+    packets += batch_packets(near[:6] + [near[6][:3] + (infinity,)] + near[7:]) + [end_packet()]
     return {"stream": packets, "threshold": THRESHOLD_RESET,
-            "about": "blocks with N = 7, 20 and 32 (32 shells), 2 batches each, with junk headers and unread words"}
+            "about": "blocks with N = 7, 20 and 32 (32 shells, the last one past the 32nd function), 2 batches each, "
+                     "with junk headers and unread words, then two H2 blocks with infinite weights and coordinates"}
 
 
 def boundary_case(table):
@@ -469,8 +494,17 @@ def boundary_case(table):
     packets = block(first, density_matrix(first, seed=501), to_bits(grid_points(first, 32, seed=502)))
     packets += block(second, density_matrix(second, seed=503), to_bits(grid_points(second, 32, seed=504)),
                    shells_first=True)
+    packets.append(end_packet())
+
+    # Three carbons of the second block on its density. Their shells load while the second block's last points
+    # are still on the lanes, and the Cartesian unit runs ahead with the smaller N.
+    third = second[:9]
+    packets.append(shell_packet(third))
+    packets += batch_packets(to_bits(grid_points(third, 16, seed=505)))
+    packets.append(end_packet())
     return {"stream": packets, "threshold": THRESHOLD_RESET,
-            "about": "two N = 32 blocks back to back, the second with its shells ahead of its density"}
+            "about": "two N = 32 blocks back to back, the second with its shells ahead of its density and its end "
+                     "marker repeated, then an N = 15 block with new shells on the same density"}
 
 
 def threshold_case(table):
