@@ -41,7 +41,8 @@ given. A chain is one such sum.
 Work per point
 --------------
 
-A block has N functions (1 to 32) from S shells. For each point (x, y, z, w) the
+A block has N functions (0 to 32) from S shells. A block of no shells (N = 0)
+has no lane items, and its points give zero contributions. For each point (x, y, z, w) the
 engine runs the steps below. Steps 1 and 2 are the basis units, steps 3 to 6
 run on the contraction lanes and the kernel, and step 7 in the scatter unit.
 
