@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views signoff equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -59,10 +59,11 @@ export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl $(SDC_FUNC)
 
-# $(call stage,NAME,SCRIPT,INPUT): the stage's database from its script and the previous stage's database
+# $(call stage,NAME,SCRIPT,INPUT[,MORE]): the stage's database from its script and the previous stage's database,
+# with MORE further files whose content the stage depends on
 define stage
 $(RESULTS)/$(1).inputs: $(3) FORCE
-	$$(call stamp,$$@,$(2) $(FLOW_COMMON) $(3))
+	$$(call stamp,$$@,$(2) $(FLOW_COMMON) $(4) $(3))
 
 $(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
 	@echo "$(1)"
@@ -77,9 +78,15 @@ $(eval $(call stage,4_scan_swap,flow/scan_swap.tcl,$(RESULTS)/3_pdn.odb))
 $(eval $(call stage,5_slices,flow/slices.tcl,$(RESULTS)/4_scan_swap.odb))
 $(eval $(call stage,6_place,flow/place.tcl,$(RESULTS)/5_slices.odb))
 $(eval $(call stage,7_scan,flow/scan_stitch.tcl,$(RESULTS)/6_place.odb))
-$(eval $(call stage,8_cts,flow/cts.tcl,$(RESULTS)/7_scan.odb))
-$(eval $(call stage,9_route,flow/route.tcl,$(RESULTS)/8_cts.odb))
-$(eval $(call stage,10_eco,flow/eco.tcl,$(RESULTS)/9_route.odb))
+
+# From the clock tree on, the stages time both modes at SS and FF together.
+export SDC_SHIFT
+FLOW_CLOSING := flow/closing.tcl flow/scenes.tcl $(SDC_SHIFT)
+$(eval $(call stage,8_cts,flow/cts.tcl,$(RESULTS)/7_scan.odb,$(FLOW_CLOSING)))
+$(eval $(call stage,9_grt,flow/global_route.tcl,$(RESULTS)/8_cts.odb,$(FLOW_CLOSING)))
+$(eval $(call stage,10_route,flow/route.tcl,$(RESULTS)/9_grt.odb,$(FLOW_CLOSING)))
+$(eval $(call stage,11_eco,flow/eco.tcl,$(RESULTS)/10_route.odb,$(FLOW_CLOSING)))
+$(eval $(call stage,12_final,flow/final.tcl,$(RESULTS)/11_eco.odb,$(FLOW_CLOSING)))
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -87,10 +94,57 @@ place: $(RESULTS)/7_scan.odb
 	@cat $(REPORTS)/7_scan.txt
 
 cts: $(RESULTS)/8_cts.odb
+	@cat $(REPORTS)/8_cts_scenes.txt
 
-route: $(RESULTS)/9_route.odb
+global-route: $(RESULTS)/9_grt.odb
+	@cat $(REPORTS)/9_grt_scenes.txt
 
-eco: $(RESULTS)/10_eco.odb
+route: $(RESULTS)/10_route.odb
+	@cat $(REPORTS)/10_route_scenes.txt
+
+eco: $(RESULTS)/11_eco.odb
+	@cat $(REPORTS)/11_eco_scenes.txt
+
+final: $(RESULTS)/12_final.odb
+	@cat $(REPORTS)/12_final_scenes.txt
+
+# GDS of the final DEF, merged by KLayout with the platform's layer map. The memories have no layout in the kit
+# and stay empty cells.
+KLAYOUT ?= klayout
+GDS := $(RESULTS)/12_final.gds
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+GDS_CELLS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(GDS)
+
+$(GDS): $(RESULTS)/12_final.odb flow/merge_gds.py
+	@echo "GDS of $(DESIGN)"
+	@$(KLAYOUT) -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design_def=$(RESULTS)/12_final.def -rd top=$(DESIGN) \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd allow_empty="fake.*" -rd out=$@ \
+	  -r flow/merge_gds.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+
+# Hand-off views: the GDS, an abstract, the netlist, parasitics, constraints, and a timing view at SS and at FF,
+# each written in a session that has only its own corner loaded
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+
+views: $(GDS) $(VIEW_FILES)
+
+$(filter-out %.lib,$(VIEW_FILES)) &: $(RESULTS)/12_final.odb flow/views.tcl $(FLOW_CLOSING)
+	@echo "views of $(DESIGN)"
+	@VIEW=abstract VIEWS_DIR=$(VIEWS) $(call run_pnr,flow/views.tcl,$(LOGS)/views.log) || (tail -20 $(LOGS)/views.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/12_final.odb flow/views.tcl $(FLOW_CLOSING)
+	@echo "timing view of $(DESIGN) at the $* corner"
+	@VIEW=$* VIEWS_DIR=$(VIEWS) $(call run_pnr,flow/views.tcl,$(LOGS)/views_$*.log) || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+# Sign-off of the rebuilt layout. SIGNOFF_ARGS can narrow the run (--only ...) and give it its own --out.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
+signoff: $(GDS)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Floorplan and scan targets, on the database after the power grid and on the placed one
 # $(call check_floorplan,STAGE,CASE,LOG), with STAGE floorplan or placed

@@ -1,18 +1,27 @@
-# ECO rounds on the routed database, one script of eco/ after the other in name order
+# ECO on the routed database: the last timing and limit violations on extracted wires
 
 source flow/config.tcl
-set previous 9_route
-source flow/load.tcl
+source flow/closing.tcl
+set previous 10_route
+source flow/scenes.tcl
 source flow/report.tcl
-read_constraints
 set_dont_use $layout_dont_use
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 
-foreach script [lsort [glob -nocomplain eco/*.tcl]] {
-  puts "ECO $script"
-  source $script
-}
+set rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_scenes 11_eco_before
 
-report_stage 10_eco
-save_stage 10_eco
+set_routing_layers -signal $signal_layers -clock $clock_layers
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $reports/11_eco_drc.rpt]
+
+detailed_route -check_only -output_drc $reports/11_eco_drc.rpt
+set markers [count_markers $reports/11_eco_drc.rpt]
+set wiring [check_wiring]
+puts "router markers $markers, wiring faults $wiring"
+
+save_stage 11_eco
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage 11_eco
+report_scenes 11_eco

@@ -1,21 +1,30 @@
-# Routing
+# Detailed routing and antenna repair
 
 source flow/config.tcl
-set previous 8_cts
-source flow/load.tcl
+source flow/closing.tcl
+set previous 9_grt
+source flow/scenes.tcl
 source flow/report.tcl
-read_constraints
 set_dont_use $layout_dont_use
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route
-estimate_parasitics -global_routing
-repair_timing -setup -hold
-detailed_placement
+detailed_route -output_drc $reports/10_route_drc.rpt
 
-detailed_route -output_drc $reports/9_route_drc.rpt
-report_stage 9_route
+# The kit has no antenna rules, so this is expected to find nothing, and any find is repaired.
+set antennas [check_antennas -report_file $reports/10_route_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas "" -jumper_only
+  detailed_route -output_drc $reports/10_route_drc.rpt
+  set antennas [check_antennas -report_file $reports/10_route_antennas.rpt]
+}
+detailed_route -check_only -output_drc $reports/10_route_drc.rpt
+set markers [count_markers $reports/10_route_drc.rpt]
+set wiring [check_wiring]
+puts "antenna violations $antennas, router markers $markers, wiring faults $wiring"
 
-save_stage 9_route
+# Extraction drops the router's patches, so the database is written first.
+save_stage 10_route
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage 10_route
+report_scenes 10_route

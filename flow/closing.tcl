@@ -1,0 +1,20 @@
+# Settings of the stages from the clock tree to the final database
+
+# Ports
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
+
+# Clock tree
+set clock_ports {clk hclk}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+
+# Timing repair, in ps
+set setup_margin 10
+set hold_margin 5
+
+# Fill
+# Decap cells are left out, because those placed after routing can break spacing to the wires.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

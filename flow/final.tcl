@@ -1,0 +1,24 @@
+# Fill and the final database
+
+source flow/config.tcl
+source flow/closing.tcl
+set previous 11_eco
+source flow/scenes.tcl
+source flow/report.tcl
+
+# Every gap in the rows is filled, and the taps stay as they are.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose -report_file_name $reports/12_final_placement.rpt
+check_supplies
+
+detailed_route -check_only -output_drc $reports/12_final_drc.rpt
+set markers [count_markers $reports/12_final_drc.rpt]
+puts "router markers $markers"
+
+save_stage 12_final
+
+# Cell figures stand in the ECO stage's report, since fillers would count here.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_scenes 12_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_final_electrical.txt
