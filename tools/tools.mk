@@ -23,5 +23,8 @@ run_synth = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 # $(call run_pnr,SCRIPT,LOG): one layout stage, a Tcl file of OpenROAD commands
 run_pnr = $(PNR) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
+# Procedures of the layout stages that use the layout tool's own commands (layout_*)
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Warnings of the layout tool where a constraint matches nothing
 PNR_UNMATCHED := STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
