@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views signoff equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views picture signoff equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -57,7 +57,7 @@ $(NETLIST): $(BUILD)/synth.inputs
 export DESIGN THREADS NETLIST SDC_FUNC
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
-FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl $(SDC_FUNC)
+FLOW_COMMON := flow/config.tcl flow/load.tcl flow/report.tcl $(LAYOUT_HOOKS) $(SDC_FUNC)
 
 # $(call stage,NAME,SCRIPT,INPUT[,MORE]): the stage's database from its script and the previous stage's database,
 # with MORE further files whose content the stage depends on
@@ -138,6 +138,13 @@ $(filter-out %.lib,$(VIEW_FILES)) &: $(RESULTS)/12_final.odb flow/views.tcl $(FL
 $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/12_final.odb flow/views.tcl $(FLOW_CLOSING)
 	@echo "timing view of $(DESIGN) at the $* corner"
 	@VIEW=$* VIEWS_DIR=$(VIEWS) $(call run_pnr,flow/views.tcl,$(LOGS)/views_$*.log) || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+# Picture of the final layout for the README, drawn by KLayout from the GDS without a display
+PICTURE := doc/layout.png
+
+picture: $(GDS) flow/picture.py
+	@$(KLAYOUT) -zz -rd gds=$(GDS) -rd out=$(PICTURE) -rd width=900 -r flow/picture.py > $(LOGS)/picture.log 2>&1 \
+	  || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # Sign-off of the rebuilt layout. SIGNOFF_ARGS can narrow the run (--only ...) and give it its own --out.
 SIGNOFF_JOBS ?= 4

@@ -6,6 +6,8 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 set_thread_count $::env(THREADS)
+# The layout tool's own steps, as procedures (layout_*)
+source $::env(LAYOUT_HOOKS)
 
 # Kit
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef

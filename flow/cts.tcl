@@ -41,8 +41,7 @@ foreach inst [$block getInsts] {
 # Trees
 # Clock wires run on M5 and above, so the tree is planned with M5's resistance and not the platform's figure.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
-  -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+layout_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
 
 # Memories on the register tree
 # Each memory gets a buffer of its own, of the leaf buffers' size, fed by the net that feeds the nearest leaf
@@ -126,15 +125,15 @@ dict for {inst pins} $memory_clocks {
 global_connect
 detailed_placement
 puts "memories hung on the register tree: $hung"
-repair_clock_tree -max_skew $clock_max_skew
+layout_balance_clock_trees $clock_max_skew
 
 # Port budgets now count from the mean arrival at the registers.
 read_constraints 1
 
 # Repair at both corners
-# scan_en is constant in both modes, so its nets are repaired for slew only when asked by -case_ports.
+# scan_en is constant in both modes; its nets are repaired for slew with those of the other ports.
 estimate_parasitics -placement
-repair_design -case_ports
+layout_repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $reports/8_cts_placement.rpt

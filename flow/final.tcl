@@ -12,13 +12,13 @@ global_connect
 check_placement -verbose -report_file_name $reports/12_final_placement.rpt
 check_supplies
 
-detailed_route -check_only -output_drc $reports/12_final_drc.rpt
+layout_route_check $reports/12_final_drc.rpt
 set markers [count_markers $reports/12_final_drc.rpt]
 puts "router markers $markers"
 
 save_stage 12_final
 
 # Cell figures stand in the ECO stage's report, since fillers would count here.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+layout_extract $platform/rcx_patterns.rules
 report_scenes 12_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_final_electrical.txt

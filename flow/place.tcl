@@ -10,7 +10,7 @@ set_dont_use $layout_dont_use
 # scan_en gets its own tree once the chains are stitched, so placement leaves its net alone.
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+layout_global_placement $place_density $place_seed
 
 estimate_parasitics -placement
 report_stage 6_place

@@ -17,14 +17,14 @@ if {$antennas > 0} {
   detailed_route -output_drc $reports/10_route_drc.rpt
   set antennas [check_antennas -report_file $reports/10_route_antennas.rpt]
 }
-detailed_route -check_only -output_drc $reports/10_route_drc.rpt
+layout_route_check $reports/10_route_drc.rpt
 set markers [count_markers $reports/10_route_drc.rpt]
-set wiring [check_wiring]
+set wiring [layout_wiring_faults]
 puts "antenna violations $antennas, router markers $markers, wiring faults $wiring"
 
 # Extraction drops the router's patches, so the database is written first.
 save_stage 10_route
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+layout_extract $platform/rcx_patterns.rules
 report_stage 10_route
 report_scenes 10_route

@@ -30,10 +30,10 @@ if {$view eq "abstract"} {
   write_verilog -remove_cells [concat $tap_cell $filler_cells] $views/$design.v
   extract_parasitics -ext_model_file $rules
   write_spef $views/$design.spef
-  write_sdc -mode func $views/${design}_func.sdc
-  write_sdc -mode shift $views/${design}_shift.sdc
+  layout_write_mode_sdc func $views/${design}_func.sdc
+  layout_write_mode_sdc shift $views/${design}_shift.sdc
 } else {
   file delete $copy
-  extract_parasitics -for_timing -ext_model_file $rules
+  layout_extract $rules
   write_timing_model -scene func_$view -library_name ${design}_$view $views/${design}_$view.lib
 }

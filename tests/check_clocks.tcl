@@ -1,6 +1,8 @@
 # Skew and insertion delay of the clock trees at the slow and fast corners
 
 set platform $::env(PLATFORM_DIR)
+# The layout tool's own steps, as procedures (layout_*)
+source $::env(LAYOUT_HOOKS)
 set corners {ss SS ff FF}
 set memories {fakeram_256x64 fakeregfile_128x64 fakeram7_256x256 fakeregfile_64x64 fakeram_256x128}
 
@@ -47,7 +49,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  layout_extract $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
