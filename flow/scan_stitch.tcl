@@ -77,7 +77,8 @@ foreach inst [$block getInsts] {
 
 # Synchronizer first stages
 # A flop whose data cone, a few gates deep, holds a flop of the other clock, rst_n or an input of the other clock
-# is taken for a first stage. No chain may end on one, since its output would then reach a port unsynchronized.
+# is taken for a first stage, as is every flop of a synchronizer's first_stage register. No chain may end on one,
+# since its output would then reach a port unsynchronized.
 proc port_domain {name} {
   if {$name in $::asynchronous_inputs} {
     return async
@@ -89,6 +90,9 @@ proc port_domain {name} {
 }
 
 proc is_first_stage {inst} {
+  if {[string match *first_stage* [$inst getName]]} {
+    return 1
+  }
   set own [dict get $::domain $inst]
   set nets [list [[$inst findITerm D] getNet]]
   for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
@@ -121,6 +125,18 @@ proc is_first_stage {inst} {
   return 0
 }
 
+# A list of flops of one chain with a flop that is not a first stage moved to its end, swapped with the last one
+proc end_clear {order} {
+  for {set i [expr {[llength $order] - 2}]} {$i >= 0 && [is_first_stage [lindex $order end]]} {incr i -1} {
+    set candidate [lindex $order $i]
+    if {[dict get $::domain $candidate] eq [dict get $::domain [lindex $order end]] && ![is_first_stage $candidate]} {
+      set order [lreplace $order $i $i [lindex $order end]]
+      set order [lreplace $order end end $candidate]
+    }
+  }
+  return $order
+}
+
 # Chains
 # The flops are cut into one strip a chain from west to east, with sizes that differ by one flop at most. Each
 # chain runs north through the west half of its strip and back south through the east half, so it starts and ends
@@ -150,16 +166,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend compute $inst
     }
   }
-  set order [concat $fabric $compute]
-  for {set i [expr {[llength $order] - 2}]} {$i >= 0 && [is_first_stage [lindex $order end]]} {incr i -1} {
-    set candidate [lindex $order $i]
-    if {[dict get $domain $candidate] eq [dict get $domain [lindex $order end]] && ![is_first_stage $candidate]} {
-      set order [lreplace $order $i $i [lindex $order end]]
-      set order [lreplace $order end end $candidate]
-    }
+  # Neither the chain's end nor the last hclk flop ahead of the lockup latch may be a first stage: the first
+  # would reach a port unsynchronized, the second would hand its unsettled value to the clk flops.
+  if {[llength $compute]} {
+    set fabric [end_clear $fabric]
   }
-  if {[is_first_stage [lindex $order end]]} {
-    error "chain $chain can only end on a synchronizer's first stage"
+  set order [end_clear [concat $fabric $compute]]
+  if {[is_first_stage [lindex $order end]] || ([llength $fabric] && [llength $compute] && [is_first_stage [lindex $fabric end]])} {
+    error "chain $chain can only end or leave hclk on a synchronizer's first stage"
   }
   lappend chains $order
 }
