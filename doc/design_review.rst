@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding below comes
 with the case that broke the plan, the change that answers it, and the test or
-run that covers it. A second reading of the plan added the cases S1 to S4.
+run that covers it. A second reading of the plan added the cases S1 to S4, and the gate-level simulations with a random start state the case S5.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,8 @@ run that covers it. A second reading of the plan added the cases S1 to S4.
      - serious
      - The shell header waits until the Cartesian unit has written the last basis row of every point accepted before it.
      - Testbench run ``boundary`` with the shells of the second block sent first.
+   * - S5
+     - At power-up, with ``rst_n`` low from time 0 and ``out_ready`` high, the netlists' random start state showed ``out_valid`` high in ``clk`` cycles 0 to 2, before the reset reached the domain, and the testbench took those beats. The interface had promised ``out_valid`` = 0 from the first cycle of a reset.
+     - minor
+     - None in the design: the raw reset may reach only its synchronizer, so no register or output has a defined value before the fourth edge. The interface now states the entry latency and that the stream partners ignore those power-up cycles; the testbench takes no beat before the first reset window begins and checks ``in_ready`` and ``out_valid`` from its first cycle.
+     - Sign-off's gate-level simulations of every testbench run from random and all-ones start states; the testbench's reset window check in every run.

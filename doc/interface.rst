@@ -306,9 +306,15 @@ threshold carry on.
 synchronizer. The synchronized reset is then stretched to at least 8 ``clk``
 cycles, and this registered reset is what the compute domain and the ``hclk``
 half see. A pulse shorter than one ``clk`` period may be missed altogether.
-While the compute domain is in reset, ``in_ready`` and ``out_valid`` are 0 from
-the first cycle on. No beat is accepted or offered, and a beat that was
-offered and not taken is lost.
+The compute domain enters reset at the fourth rising ``clk`` edge that sees
+``rst_n`` low (two synchronizer stages, the stretch register, then the
+registers' own synchronous reset); until then it runs on. While it is in
+reset, ``in_ready`` and ``out_valid`` are 0 from its first cycle on. No beat is
+accepted or offered, and a beat that was offered and not taken is lost. At
+power-up, before that fourth edge, no register of the domain has a defined
+value, ``in_ready`` and ``out_valid`` included: a source offers no beat and a
+sink takes none in those cycles. Since the raw reset may reach nothing but its
+synchronizer, no output can be forced to 0 any earlier.
 
 After the reset ends, the compute domain is idle, with the threshold at 2^-96,
 batch and block numbers at 0, and no points, shells or density block held. The

@@ -605,6 +605,9 @@ module xcq_bench_host (
   int rst_fall_cycle = 0;
   int rst_rise_cycle = -100;
   bit rst_sampled_low = 1'b0;
+  // At power-up the engine's registers hold no defined value until the first reset window begins, so out_valid
+  // offers no beat before then, whatever it shows.
+  bit engine_defined = 1'b0;
 
   always @(negedge clk) begin
     int window_end;
@@ -620,6 +623,7 @@ module xcq_bench_host (
     window_end = rst_fall_cycle + 10;
     if (rst_rise_cycle >= rst_fall_cycle && rst_rise_cycle + 2 > window_end) window_end = rst_rise_cycle + 2;
     in_reset_window = int'(cycle) >= rst_fall_cycle + 3 && (rst_sampled_low || int'(cycle) <= window_end);
+    if (in_reset_window) engine_defined = 1'b1;
     if (in_reset_window) begin
       if (in_ready !== 1'b0) fail($sformatf("in_ready is %b in a reset cycle", in_ready));
       if (out_valid !== 1'b0) fail($sformatf("out_valid is %b in a reset cycle", out_valid));
@@ -653,7 +657,7 @@ module xcq_bench_host (
     offered_last = out_valid === 1'b1 && out_ready !== 1'b1;
     offered_data = out_data;
 
-    if (out_valid === 1'b1 && out_ready === 1'b1) begin
+    if (engine_defined && out_valid === 1'b1 && out_ready === 1'b1) begin
       take_beat(out_data);
       last_activity = cycle;
       if (hold_after_beats >= 0 && potential_seen == hold_after_beats) begin
