@@ -67,7 +67,10 @@ on the placed design, the scan shift and unknown-value simulations, and the
 bit-slice and Vt checks on the placed database.
 
 `make signoff` rebuilds the design from this checkout to GDS and runs the whole
-sign-off; `make check-layout` runs the project's own layout checks on it.
+sign-off; `make check-layout` runs the project's own layout checks on it. Other targets: `make bench` (the ten
+testbench runs), `make bench-lanes` (the same at 2, 3 and 4 lanes),
+`make synth`, `make place`, `make route`, `make final`, `make gds`,
+`make views`, `make picture`.
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6d here), and the
 synthesis, layout, simulation and equivalence tools named in
