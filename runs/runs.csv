@@ -5,5 +5,5 @@ place_restitch,1603fc4,global placement and scan stitching,3,,,,-215,,,,,02_scan
 place_legalize,1603fc4,global placement and scan stitching,3,,,,31,0,,,,02_scan_stitch_legalize.rst
 place_lanes2,d58eea3,global placement and scan stitching,2,104816,20628,61.1,33.2,0,,,,03_placement_two_lanes.rst
 place_scan_gate,538624c,global placement and scan stitching,2,104832,20630,61.1,37.7,0,,,,03_placement_two_lanes.rst
-route_grid_m8_21p6,1de15b8,routed and extracted (final),2,123887,,65.5,38.1,0,5.9,0,0,04_power_grid.rst
+route_grid_m8_21p6,1de15b8,routed and extracted (final),2,,,,38.1,0,5.9,0,0,04_power_grid.rst
 route_grid_m6_m8_aligned,d604fbc,routed and extracted (final),2,125582,22554,65.4,32.3,0,5.3,0,0,04_power_grid.rst

@@ -22,7 +22,7 @@ power-up rule); **flow**, the layout flow's own reports at `b8259d1`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk` | 1.176 ns (850 MHz) | setup slack +54 ps at SS, func | full2 |
-| Setup at SS, extracted, 5% OCV | ≥ 0 | see quick below; flow +32.3 ps | quick, flow |
+| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, electrical 13 of 13 pass; flow +32.3 ps setup at SS | quick, flow |
 | Hold at FF | ≥ 0 | +5.0 ps (full2), flow +5.3 ps | full2, flow |
 | Static IR drop, each rail | ≤ 2% | 1.13% VDD, 1.06% VSS | ir |
 | Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | full2 |
@@ -33,7 +33,7 @@ power-up rule); **flow**, the layout flow's own reports at `b8259d1`.
 | Power, workload at TT | (no limit) | 74.9 mW, of which memories 45.2 mW by their Liberty | full2 |
 | DRC | no error beyond a stock block's | 0 (63,400 markers in 12 stock rules) | full2 |
 | LVS, equivalence, RTL match | pass | pass | full2 |
-| Crossings, structure | pass | pass (7 of 7 each) | full2, quick |
+| Crossings, structure | pass | 7 of 7 each | full2, quick |
 | Gate-level simulations | all runs | 20 of 20 | gatesim |
 | Coverage | sign-off's bars | 96.7% lines, 96.9% branches | full2 |
 | Mutants | sign-off's bars | 93.3% (28 of 30), control 90% (18 of 20) | full2 |
@@ -58,6 +58,8 @@ edges after power-up (interface, Resets).
 The test command, which CI runs, is
 
     make ci
+
+(a clean clone at commit `23f775c` passed it in 12 min 46 s: `ci: 3 passed, 0 failed`)
 
 It runs the reference model's tests, the unit tests, sign-off's function checks
 (`signoff run signoff/xcq_engine.toml --only lock,design,bench,coverage,mutants`),
