@@ -7,3 +7,4 @@ place_lanes2,d58eea3,global placement and scan stitching,2,104816,20628,61.1,33.
 place_scan_gate,538624c,global placement and scan stitching,2,104832,20630,61.1,37.7,0,,,,03_placement_two_lanes.rst
 route_grid_m8_21p6,1de15b8,routed and extracted (final),2,,,,38.1,0,5.9,0,0,04_power_grid.rst
 route_grid_m6_m8_aligned,d604fbc,routed and extracted (final),2,125582,22554,65.4,32.3,0,5.3,0,0,04_power_grid.rst
+signoff_full2,1de15b8,whole sign-off,2,,,65.1,54.2,0,5.0,0,0,05_signoff_first_pass.rst
