@@ -21,10 +21,11 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
 # where they cross both, and no current runs along M7, whose straps are one wire wide (12.5 ohm a micron). The
 # M6 pitch also bounds the run of current along the M5 straps to a memory's M4 supply stripes.
 set m6_m8_pitch 5.4
+set m6_m8_offset 1.0
 set m6_width 0.288
 set m8_width 1.2
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_m8_pitch / 2 - $m6_width}] \
-  -pitch $m6_m8_pitch -offset 1.0
+  -pitch $m6_m8_pitch -offset $m6_m8_offset
 
 # M7 straps are one wire wide and lie on tracks that the router keeps, so no strap reaches a reserved track.
 # The core's west edge is a whole number of track groups from the die's and the offset is a strap's centre, so
@@ -34,7 +35,7 @@ set m7_strap_spacing [expr {5 * $m7_group - $m7_wire}]
 add_pdn_stripe -grid core -layer M7 -width $m7_wire -spacing $m7_strap_spacing -pitch $m7_strap_pitch -offset $m7_offset
 
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m6_m8_pitch / 2 - $m8_width}] \
-  -pitch $m6_m8_pitch -offset 1.0
+  -pitch $m6_m8_pitch -offset $m6_m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
