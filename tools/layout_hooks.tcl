@@ -18,6 +18,14 @@ proc layout_balance_clock_trees {max_skew} {
   repair_clock_tree -max_skew $max_skew
 }
 
+# Skew repair on the routed database: the trees are evened out against the extracted wires, rerouted and
+# extracted again, and a round is kept only where skew falls and the worst slack holds; up to four rounds, and
+# rounds that are made again do not count
+proc layout_balance_routed_clock_trees {max_skew rules drc_report} {
+  repair_clock_tree -max_skew $max_skew -rounds 4 -more_rounds -extract_args [list -ext_model_file $rules] \
+    -route_args [list -output_drc $drc_report]
+}
+
 # Slew, capacitance and fanout repair, nets of ports held by case analysis included
 proc layout_repair_design {} {
   repair_design -case_ports
