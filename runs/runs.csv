@@ -8,3 +8,4 @@ place_scan_gate,538624c,global placement and scan stitching,2,104832,20630,61.1,
 route_grid_m8_21p6,1de15b8,routed and extracted (final),2,,,,38.1,0,5.9,0,0,04_power_grid.rst
 route_grid_m6_m8_aligned,d604fbc,routed and extracted (final),2,125582,22554,65.4,32.3,0,5.3,0,0,04_power_grid.rst
 signoff_full2,1de15b8,whole sign-off,2,,,65.1,54.2,0,5.0,0,0,05_signoff_first_pass.rst
+route_clock_leaves,4e4929a,routed and extracted (final),2,125594,22547,65.4,37.9,0,5.3,0,0,06_routed_clock_skew.rst

@@ -37,16 +37,18 @@ power-up rule); **flow**, the layout flow's own reports at `b8259d1`.
 | Gate-level simulations | all runs | 20 of 20 | gatesim |
 | Coverage | sign-off's bars | 96.7% lines, 96.9% branches | full2 |
 | Mutants | sign-off's bars | 93.3% (28 of 30), control 90% (18 of 20) | full2 |
-| Own clock check, `clk` skew at SS | ≤ 35.3 ps | 47.3 ps (**open**) | `make check-clocks` at `b8259d1` |
+| Own clock check, `clk` skew at SS | ≤ 35.3 ps | 30.6 ps (FF 27.0 ps) | `make check-clocks` at `4e4929a` |
 
 Closed: the testbench, coverage and mutants, synthesis at two lanes, the
 floorplan, scan, clock trees, routing with 0 overflow and 0 router markers,
 the routed ECO, GDS, and every sign-off check of the whole run full2 except
 gatesim and ir, both since fixed.
 
-Open (listed in `signoff/pending`): the whole sign-off has not yet run on the
-current layout, so `runs/signoff.csv` (`--record`) is not written; the
-project's own bound on `clk` skew over all sinks at SS. Known weaknesses:
+Open (listed in `signoff/pending`): no whole sign-off run has yet ended on
+the layout of the current scripts, so `runs/signoff.csv` (`--record`) is not
+written. The project's own bound on `clk` skew over all registers at SS is
+met since the routed ECO's skew repair (commit `4e4929a`, run record
+`runs/06_routed_clock_skew.rst`). Known weaknesses:
 the interval tables of the kernel are coarse, as the specification notes; the
 RTL reads past the end of some arrays whose size is not a power of two (x in
 the equivalence reference); a stream partner must ignore the first four `clk`
@@ -59,7 +61,7 @@ The test command, which CI runs, is
 
     make ci
 
-(a clean clone at commit `23f775c` passed it in 12 min 46 s: `ci: 3 passed, 0 failed`)
+(a clean clone at commit `4e4929a` passed it in 15 min 33 s, beside a sign-off run: `ci: 3 passed, 0 failed`)
 
 It runs the reference model's tests, the unit tests, sign-off's function checks
 (`signoff run signoff/xcq_engine.toml --only lock,design,bench,coverage,mutants`),
