@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views picture signoff equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views picture signoff check-final check-routed equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -151,11 +151,26 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 signoff: $(GDS)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	@status=0 ; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1 ; \
+	  $(MAKE) --no-print-directory check-final || status=1 ; exit $$status
+
+# The project's own checks on the final database: the floorplan, grid, M7 track and scan targets, the bit slices,
+# the Vt mix, the clock trees' skew and insertion delay, the scan shift through all 16 chains and the unknown-value
+# simulation of the final netlist. Each runs, and the target fails if any of them failed.
+FINAL_CHECKS := check-routed check-slices check-vt check-clocks scan-shift xcheck-stitched
+
+check-final: $(RESULTS)/12_final.odb
+	@status=0 ; for check in $(FINAL_CHECKS) ; do \
+	  $(MAKE) --no-print-directory $$check SCAN_SHIFT_STAGE=12_final || { status=1 ; echo "check-final: $$check failed" ; } ; \
+	done ; exit $$status
+
+check-routed: $(RESULTS)/12_final.odb
+	@$(call check_floorplan,routed,,$(LOGS)/check_routed.log) ; status=$$? ; \
+	  grep -E "^(PASS|FAIL)" $(LOGS)/check_routed.log ; exit $$status
 
 # Floorplan and scan targets, on the database after the power grid and on the placed one
 # $(call check_floorplan,STAGE,CASE,LOG), with STAGE floorplan or placed
-check_database = $(RESULTS)/$$(case $(1) in floorplan) echo 3_pdn ;; *) echo 7_scan ;; esac).odb
+check_database = $(RESULTS)/$$(case $(1) in floorplan) echo 3_pdn ;; routed) echo 12_final ;; *) echo 7_scan ;; esac).odb
 check_floorplan = CHECK_STAGE=$(1) CHECK_DB=$(call check_database,$(1)) CHECK_CASE=$(2) $(call run_pnr,tests/check_floorplan.tcl,$(3))
 
 check-floorplan: $(RESULTS)/3_pdn.odb $(RESULTS)/7_scan.odb

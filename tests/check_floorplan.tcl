@@ -1,6 +1,7 @@
 # Floorplan, grid and scan targets of the engine
 
-# The stage is floorplan (the database after the power grid) or placed (after scan stitching).
+# The stage is floorplan (the database after the power grid), placed (after scan stitching) or routed (the final
+# database); the last two get the same checks. Tap and filler cells count in no utilization.
 set stage $::env(CHECK_STAGE)
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -67,7 +68,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -79,7 +80,7 @@ if {$stage eq "floorplan"} {
   result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
     [format "%.1f %% of the core at the start, target %.0f %%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 } else {
-  result [expr {$utilization <= 0.75}] utilization [format "%.1f %% of the core after placement" [expr {100 * $utilization}]]
+  result [expr {$utilization <= 0.75}] utilization [format "%.1f %% of the core after %s" [expr {100 * $utilization}] [expr {$stage eq "routed" ? "routing" : "placement"}]]
 }
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] aspect [format "core %.3f x %.3f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
 
