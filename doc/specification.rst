@@ -498,6 +498,13 @@ The outline follows from the synthesized area. With 17,396 um² of cells and
 M7 tracks) and 2.16 um in y (eight rows), so that the reserved M7 tracks and
 the placement sites line up with the die's origin.
 
+RTL freeze. The RTL is frozen at the two-lane netlist of commit ``d58eea3``,
+the last change to the RTL. Its outline is the one above: core 267.840 x
+168.480 um (1.59:1) at 54.0% starting utilization, and die 271.296 x
+172.800 um, that is 46,880 um², the figure that the sign-off configuration
+holds as the goal on ``die_area_um2``. A later RTL change needs a reason from a
+report, a review or a failing test.
+
 Data moves west to east:
 
 .. code-block:: text
@@ -575,9 +582,10 @@ three M7 tracks. Tracks are 0.064 um apart from x = 0.016 um, and the third of
 each group (x = 0.144 + 0.192 k) stays empty for the fabric's crossing.
 
 The grid has M1 and M2 rails, M5 straps of 0.12 um every 5.4 um (they cross
-every memory and reach its M4 supply pins), M6 straps of 0.288 um every
-10.8 um, M7 straps of the minimum width 0.032 um on free tracks only, and M8
-and M9 straps of 1.6 um every 21.6 um. The supplies' block pins are on M9.
+every memory and reach its M4 supply pins), M6 straps of 0.288 um in VDD and
+VSS pairs every 5.4 um, M7 straps of the minimum width 0.032 um on free tracks
+only, M8 straps of 1.2 um over the M6 straps of the same net, and M9 straps of
+1.6 um every 21.6 um. The supplies' block pins are on M9.
 
 Budgets
 -------
