@@ -517,7 +517,7 @@ Data moves west to east:
    +--------------------------------------------------------------------------+
    south: scan_en, scan_in, scan_out (M5)
 
-.. list-table:: Memory placement (core coordinates of the lower-left and upper-right corners, um)
+.. list-table:: Memory placement (die coordinates of the lower-left and upper-right corners, um, as the floorplan script places them in the final layout of commit ``4e4929a``)
    :header-rows: 1
 
    * - Instance
@@ -526,40 +526,40 @@ Data moves west to east:
      - Upper right
    * - ``u_density_0``
      - MY
-     - 15.120, 127.440
-     - 31.840, 169.440
+     - 15.116, 127.440
+     - 31.836, 169.440
    * - ``u_density_1``
      - MY
-     - 15.120, 2.160
-     - 31.840, 44.160
+     - 15.116, 2.160
+     - 31.836, 44.160
    * - ``u_kernel_table``
      - MY
-     - 40.446, 86.400
-     - 57.166, 170.400
+     - 40.460, 86.400
+     - 57.180, 170.400
    * - ``u_points``
      - MY
-     - 39.690, 2.160
-     - 48.050, 30.160
+     - 39.700, 2.160
+     - 48.060, 30.160
    * - ``u_basis``
      - MY
-     - 173.934, 43.200
-     - 207.184, 127.200
+     - 173.930, 43.200
+     - 207.180, 127.200
    * - ``u_potential_0``
      - R0
-     - 242.838, 88.560
-     - 251.198, 122.160
+     - 242.844, 88.560
+     - 251.204, 122.160
    * - ``u_potential_1``
      - R0
-     - 261.198, 88.560
-     - 269.558, 122.160
+     - 261.180, 88.560
+     - 269.540, 122.160
    * - ``u_potential_2``
      - R0
-     - 242.838, 49.680
-     - 251.198, 83.280
+     - 242.844, 49.680
+     - 251.204, 83.280
    * - ``u_potential_3``
      - R0
-     - 261.198, 49.680
-     - 269.558, 83.280
+     - 261.180, 49.680
+     - 269.540, 83.280
 
 No memory is rotated, so each one's M4 supply stripes run east-west under the
 M5 straps. The density, point and kernel-table memories stand in two columns
