@@ -143,7 +143,8 @@ $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/12_final.odb flow/views.tcl $(FLOW_CLOSING)
 PICTURE := doc/layout.png
 
 picture: $(GDS) flow/picture.py
-	@$(KLAYOUT) -zz -rd gds=$(GDS) -rd out=$(PICTURE) -rd width=900 -r flow/picture.py > $(LOGS)/picture.log 2>&1 \
+	@$(KLAYOUT) -zz -rd gds=$(GDS) -rd def=$(RESULTS)/12_final.def -rd lefs="$(GDS_LEFS)" -rd out=$(PICTURE) -rd width=900 \
+	  -r flow/picture.py > $(LOGS)/picture.log 2>&1 \
 	  || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # Sign-off of the rebuilt layout. SIGNOFF_ARGS can narrow the run (--only ...) and give it its own --out.
