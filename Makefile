@@ -148,7 +148,7 @@ picture: $(GDS) flow/picture.py
 	  || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # Sign-off of the rebuilt layout. SIGNOFF_ARGS can narrow the run (--only ...) and give it its own --out.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
 signoff: $(GDS)

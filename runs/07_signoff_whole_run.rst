@@ -54,10 +54,52 @@ Two checks failed, neither on the design:
 - ``record`` failed because the pending row ``xcq_engine:record`` had nothing
   left under it, as the check asks: the row was removed.
 
-``full4`` wrote the run's figures to ``runs/signoff.csv``. The run ``full5``
-repeats the whole sign-off with nothing else running beside it.
+``full5`` repeated the whole sign-off (same command, folder of its own) on
+the same layout, with nothing else running beside it and the pending list
+empty. It wrote ``runs/signoff.csv`` and ended ``SIGNOFF PASS``:
 
-Figures of ``full4`` (from its report):
+.. code-block:: text
+
+   full5   N/A   frozen       the configuration freezes nothing
+   full5   PASS  lock         2 of 2 items passed, 0 s
+   full5   N/A   rebuilt      no [[rebuilt]] view is listed
+   full5   PASS  size         2 of 2 items passed, 78 s
+   full5   N/A   antenna      the kit has no antenna rules
+   full5   PASS  design       14 of 14 items passed, 127 s
+   full5   PASS  structure    7 of 7 items passed, 142 s
+   full5   PASS  placement    4 of 4 items passed, 174 s
+   full5   PASS  grid         7 of 7 items passed, 348 s
+   full5   PASS  coverage     3 of 3 items passed, 390 s
+   full5   PASS  crossings    7 of 7 items passed, 394 s
+   full5   PASS  equiv        6 of 6 items passed, 708 s
+   full5   PASS  bench        14 of 14 items passed, 1009 s
+   full5   PASS  lvs          7 of 7 items passed, 1460 s
+   full5   PASS  rtl          6 of 6 items passed, 2415 s
+   full5   PASS  power        4 of 4 items passed, 3225 s
+   full5   PASS  electrical   13 of 13 items passed, 3263 s
+   full5   PASS  parasitics   3 of 3 items passed, 3267 s
+   full5   PASS  slack        36 of 36 items passed, 3282 s
+   full5   PASS  corners      11 of 11 items passed, 3282 s
+   full5   PASS  gatesim      20 of 20 items passed, 3820 s
+   full5   PASS  ir           2 of 2 items passed, 4077 s
+   full5   PASS  macros       23 of 23 items passed, 4202 s
+   full5   PASS  drc          3 of 3 items passed, 4302 s
+   full5   PASS  mutants      2 of 2 items passed, 4672 s
+   full5   PASS  exceptions   3 of 3 items passed, 5818 s
+   full5   PASS  clocks       16 of 16 items passed, 5822 s
+   full5   PASS  constrained  19 of 19 items passed, 5823 s
+   full5   PASS  sdc          23 of 23 items passed, 5824 s
+   full5   PASS  routing      6 of 6 items passed, 6779 s
+   full5   N/A   levels       no macro is a hardened block with a gds and no netlist
+   full5   PASS  goals        4 of 4 items passed, 0 s
+   full5   N/A   faults       no [[fault]] is listed for this run
+   full5   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   full5   SIGNOFF PASS xcq_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures below equal those of ``full4`` item by item. The DRC deck ran on
+101 of the die's 504 windows, which the run draws; ``--seed`` draws others.
+
+Figures of ``full4`` and ``full5`` (from their reports):
 
 .. code-block:: text
 

@@ -10,50 +10,52 @@ AHB-Lite slave on a 400 MHz fabric clock.
 
 ![Routed layout of xcq_engine](doc/layout.png)
 
-**Status: not signed off.** The table gives each target, the figure measured
-for it and the run that measured it. Open items stand in `signoff/pending`.
+**Status: signed off.** The whole sign-off run **full5** ended `SIGNOFF PASS
+xcq_engine: 28 passed` (not applicable: frozen, antenna, rebuilt, levels,
+faults, record). The table gives each target, the figure measured for it and
+the run that measured it. Open items stand in `signoff/pending`.
 
-Figures come from sign-off runs named in the last column: **full2**, the
-whole sign-off on the layout of the scripts at commit `1de15b8` (the power
-grid before `d604fbc`); **quick**, **ir** and **gatesim**, runs of some checks
-alone on the layout of commit `b8259d1` (this grid and the testbench's
-power-up rule); **flow**, the layout flow's own reports at `b8259d1`.
+Figures come from **full5**, the whole sign-off (`signoff run
+signoff/xcq_engine.toml -j 6 --record`) on the layout of the scripts at commit
+`4e4929a` (run records `runs/07_signoff_whole_run.rst` and `runs/signoff.csv`),
+from **flow**, the layout flow's own reports of that build, and from
+**own**, the project's own checks on its final database (`make check-final`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.176 ns (850 MHz) | setup slack +54 ps at SS, func | full2 |
-| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, electrical 13 of 13 pass; flow +32.3 ps setup at SS | quick, flow |
-| Hold at FF | ≥ 0 | +5.0 ps (full2), flow +5.3 ps | full2, flow |
-| Static IR drop, each rail | ≤ 2% | 1.13% VDD, 1.06% VSS | ir |
-| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | full2 |
-| Lanes | 2 to 4 | 2 | full2 |
-| Planned size | 100,000 cells | 98,992 synthesized, 121,127 placed | full2 |
-| Outline (RTL freeze) | 46,880 um² | 271.296 x 172.800 um, 65.1% utilization | full2 |
-| Top signal layer | M7, one M7 track in three empty | 0 nets above M7 | full2 |
-| Power, workload at TT | (no limit) | 74.9 mW, of which memories 45.2 mW by their Liberty | full2 |
-| DRC | no error beyond a stock block's | 0 (63,400 markers in 12 stock rules) | full2 |
-| LVS, equivalence, RTL match | pass | pass | full2 |
-| Crossings, structure | pass | 7 of 7 each | full2, quick |
-| Gate-level simulations | all runs | 20 of 20 | gatesim |
-| Coverage | sign-off's bars | 96.7% lines, 96.9% branches | full2 |
-| Mutants | sign-off's bars | 93.3% (28 of 30), control 90% (18 of 20) | full2 |
-| Own clock check, `clk` skew at SS | ≤ 35.3 ps | 30.6 ps (FF 27.0 ps) | `make check-clocks` at `4e4929a` |
+| Clock `clk` | 1.176 ns (850 MHz) | setup slack +49.9 ps at SS, func (flow +37.9 ps) | full5, flow |
+| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, electrical 13 of 13, corners 11 of 11 | full5 |
+| Hold at FF | ≥ 0 | +3.8 ps (hwdata[14] to the bus bridge), flow +5.3 ps | full5, flow |
+| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.13% VDD, 1.06% VSS | full5 |
+| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | full5 |
+| Lanes | 2 to 4 | 2 | full5 |
+| Planned size | 100,000 cells | 98,992 synthesized (98,836 without buffers and ties), 125,594 routed | full5, flow |
+| Outline (RTL freeze) | 46,880 um² | 271.296 x 172.800 um, 65.4% utilization after routing | full5, own |
+| Top signal layer | M7, one M7 track in three empty | 0 nets above M7, 0 routed shapes on reserved tracks | full5, own |
+| Power, workload at TT | (no limit) | 75.2 mW, memories by their Liberty | full5 |
+| DRC | no error beyond a stock block's | 0 on the 101 of 504 windows that the run drew (82,102 markers in 12 stock rules) | full5 |
+| LVS, equivalence, RTL match | pass | pass | full5 |
+| Crossings, structure | pass | 7 of 7 each | full5 |
+| Gate-level simulations | all runs | 20 of 20 | full5 |
+| Coverage | 90% lines and branches | 96.7% lines, 96.9% branches | full5 |
+| Mutants | 85%, control 70% | 93.3% (28 of 30), control 90% (18 of 20) | full5 |
+| `clk` skew over all registers | ≤ 35.3 ps | 30.6 ps at SS, 27.0 ps at FF | own |
+| SLVT share | ≤ 25% of cells | 1.98% | own |
+| Scan shift, 16 chains | every bit | pass, chains of 2246 to 2247 flops | own |
+| Control outputs after reset, four-state | known | known in every sample | own |
 
 Closed: the testbench, coverage and mutants, synthesis at two lanes, the
-floorplan, scan, clock trees, routing with 0 overflow and 0 router markers,
-the routed ECO, GDS, and every sign-off check of the whole run full2 except
-gatesim and ir, both since fixed.
+floorplan, scan, clock trees with the routed skew repair, routing with no
+overflow and 0 router markers, the routed ECO, GDS and hand-off views, the
+project's own checks, and the RTL freeze (commit `d58eea3`, declared with its
+outline in the specification, Floorplan).
 
-Open (listed in `signoff/pending`): no whole sign-off run has yet ended on
-the layout of the current scripts, so `runs/signoff.csv` (`--record`) is not
-written. The project's own bound on `clk` skew over all registers at SS is
-met since the routed ECO's skew repair (commit `4e4929a`, run record
-`runs/06_routed_clock_skew.rst`). Known weaknesses:
-the interval tables of the kernel are coarse, as the specification notes; the
-RTL reads past the end of some arrays whose size is not a power of two (x in
-the equivalence reference); a stream partner must ignore the first four `clk`
-edges after power-up (interface, Resets).
-
+Open: nothing is listed in `signoff/pending`. Known weaknesses: the interval tables of the kernel are coarse, as the
+specification notes; the RTL reads past the end of some arrays whose size is
+not a power of two (x in the equivalence reference); a stream partner must
+ignore the first four `clk` edges after power-up (interface, Resets); hold at
+FF has 3.8 ps of slack on the AHB write-data inputs, and a top that adds flat
+timing should leave that margin in view.
 
 ## Running
 
@@ -70,8 +72,13 @@ checks, equivalence of the placed netlist with the RTL, sign-off's early checks
 on the placed design, the scan shift and unknown-value simulations, and the
 bit-slice and Vt checks on the placed database.
 
-`make signoff` rebuilds the design from this checkout to GDS and runs the whole
-sign-off; `make check-layout` runs the project's own layout checks on it. Other targets: `make bench` (the ten
+`make signoff` rebuilds the design from this checkout to GDS, runs the whole
+sign-off and then the project's own checks on the final database (`make
+check-final`: floorplan, grid, M7 track and scan targets, bit slices, Vt mix,
+clock skew and insertion delay, the scan shift through all 16 chains and the
+four-state simulation of the final netlist); it fails if any of them fails.
+A whole sign-off run takes about 1 h 40 min with `-j 6` and needs most of a
+48 GB machine: run nothing large beside it. Other targets: `make bench` (the ten
 testbench runs), `make bench-lanes` (the same at 2, 3 and 4 lanes),
 `make synth`, `make place`, `make route`, `make final`, `make gds`,
 `make views`, `make picture`.
