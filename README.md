@@ -63,7 +63,7 @@ The test command, which CI runs, is
 
     make ci
 
-(a clean clone at commit `4e4929a` passed it in 15 min 33 s, beside a sign-off run: `ci: 3 passed, 0 failed`)
+(a clean clone at commit `84fb174` passed it in 14 min 23 s: `ci: 3 passed, 0 failed`)
 
 It runs the reference model's tests, the unit tests, sign-off's function checks
 (`signoff run signoff/xcq_engine.toml --only lock,design,bench,coverage,mutants`),
