@@ -27,9 +27,8 @@ report_scenes 11_eco_balanced
 # The tree's repair counts clock gates among the sinks, so registers of one gated branch can stay late. Each
 # register's latency at SS is taken midway between its early and late arrival, as the project's clock check takes
 # it; where a register lies more than the aim behind the earliest one, its leaf buffer is made one size larger.
-# The resized cells are legalized and their nets routed again.
+# The resized cells are legalized and their nets routed again. The sizes are those of the tree, smallest first.
 set leaf_aim 30
-set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 proc register_latencies {clock scene} {
   set found {}
@@ -61,7 +60,7 @@ proc late_leaves {clock scene aim sizes} {
   return $leaves
 }
 
-set leaves [late_leaves clk func_slow $leaf_aim $leaf_sizes]
+set leaves [late_leaves clk func_slow $leaf_aim $clock_buffers]
 if {[dict size $leaves]} {
   global_route -start_incremental
   dict for {leaf size} $leaves {
