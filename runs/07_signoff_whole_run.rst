@@ -121,3 +121,11 @@ every item of the routed floorplan, grid, M7 track and scan checks, the bit
 slices, the Vt mix (1.98 % SLVT) and the clock trees passes, the scan shift
 passes through all 16 chains (2246 to 2247 flops), and the unknown-value
 simulation of the final netlist finds every control output known.
+
+Each of the project's own layout checks was also seen to fail on a damaged
+copy of this final database (``make check-layout-cases``): a slice register
+moved 1.62 um (slot_distance), two bits swapped (bit_order), 69.5 % SLVT
+(slvt), a stream register clocked 30 ps after the root (stream_skew) and a
+weakened tree (insertion, 559.5 ps against 352.8 ps). The SLVT case first
+stopped on a dont_touch cell of the scan enable's tree, which exists only
+from the clock-tree stage on; it now leaves dont_touch cells as they are.

@@ -5,6 +5,8 @@ set db [ord::get_db]
 set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Cells that the flow holds as dont_touch (the scan enable's tree on the final database) keep their master.
+  if {[$inst isDoNotTouch]} continue
   if {![$master isBlock] && ![$master isSequential] && [$master getType] eq "CORE" && [string match *_L [$master getName]]} {
     lappend logic $inst
   }
