@@ -35,6 +35,15 @@ Fix (commits ``c982dd9`` and ``4e4929a``), in the routed ECO stage
    and their nets routed again. On this layout that resized four leaf
    buffers of the branch above from BUFx4 to BUFx8 (largest move 1.6 um).
 
+The two steps were judged on copies of the routed database of this build,
+each ECO stage run alone with the project's clock check after it:
+
+.. code-block:: text
+
+   tree repair, bound 25 ps, default rounds (1 kept)      clk ss 40.7 ps, func SS setup +38.1 ps
+   tree repair, bound 20 ps, up to 4 rounds (2 kept)      clk ss 35.9 ps, func SS setup +37.9 ps
+   the same, then the late-leaf step (4 buffers)          clk ss 30.6 ps, func SS setup +37.9 ps
+
 Results on the rebuilt layout (scripts at ``4e4929a``, the flow's reports and
 the project's layout checks):
 

@@ -11,3 +11,5 @@ signoff_full2,1de15b8,whole sign-off,2,,,65.1,54.2,0,5.0,0,0,05_signoff_first_pa
 route_clock_leaves,4e4929a,routed and extracted (final),2,125594,22547,65.4,37.9,0,5.3,0,0,06_routed_clock_skew.rst
 signoff_full4,4e4929a,whole sign-off,2,125594,22547,65.4,49.9,0,3.8,0,0,07_signoff_whole_run.rst
 signoff_full5,4e4929a,whole sign-off,2,125594,22547,65.4,49.9,0,3.8,0,0,07_signoff_whole_run.rst
+eco_tree_repair_25,4e71e4e,routed ECO trial (tree repair alone),2,,,,38.1,0,,0,0,06_routed_clock_skew.rst
+eco_tree_repair_20_rounds,4e71e4e,routed ECO trial (tree repair in rounds),2,,,,37.9,0,5.1,0,0,06_routed_clock_skew.rst

@@ -17,7 +17,8 @@ the run that measured it. Open items stand in `signoff/pending`.
 
 Figures come from **full5**, the whole sign-off (`signoff run
 signoff/xcq_engine.toml -j 6 --record`) on the layout of the scripts at commit
-`4e4929a` (run records `runs/07_signoff_whole_run.rst` and `runs/signoff.csv`),
+`4e4929a` (run records `runs/07_signoff_whole_run.rst` and `runs/signoff.csv`;
+the later script change `6aba0e8` rebuilds a byte-identical layout),
 from **flow**, the layout flow's own reports of that build, and from
 **own**, the project's own checks on its final database (`make check-final`).
 
