@@ -2,8 +2,9 @@ Whole sign-off runs on the layout with the routed skew repair
 =============================================================
 
 An earlier whole run, ``full3``, on the layout of commit ``4e71e4e`` (before
-the skew repair), was stopped after 49 minutes with every check so far passed,
-when the skew repair changed the layout; its results count for nothing here.
+the skew repair), was stopped after about 68 minutes, when the skew repair changed the layout;
+every check that had ended by then (the last, power, at 49 minutes) had passed.
+Its results count for nothing here.
 
 ``full4``: the whole sign-off (``signoff run signoff/xcq_engine.toml -j 6
 --record``) on the layout of the scripts at commit ``4e4929a``, rebuilt from
