@@ -88,3 +88,8 @@ max = 2310
 figure = "bench_lanes"
 min = 2
 max = 4
+
+# Outline fixed at RTL freeze: die 271.296 x 172.800 um (core 267.840 x 168.480 um at 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 46880

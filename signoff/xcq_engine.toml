@@ -79,8 +79,3 @@ reason = "the response stays still from the acknowledge toggle until the next re
 
 [power]
 workload = "test=workload"
-
-# RTL freeze: the outline of the layout (271.296 x 172.800 um) joins the limits.
-[[goal]]
-figure = "die_area_um2"
-max = 46880
