@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding below comes
 with the case that broke the plan, the change that answers it, and the test or
-run that covers it. A second reading of the plan added the cases S1 to S4, and the gate-level simulations with a random start state the case S5.
+run that covers it. A second reading of the plan added the cases S1 to S4, and the gate-level simulations with a random start state the case S5. The
+review of the kernel's band selection, which scales the table by ρ^(1/3) and
+ρ^(-4/3) and runs each cubic over t, added the cases K1 to K8.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +112,43 @@ run that covers it. A second reading of the plan added the cases S1 to S4, and t
      - minor
      - None in the design: the raw reset may reach only its synchronizer, so no register or output has a defined value before the fourth edge. The interface now states the entry latency and that the stream partners ignore those power-up cycles; the testbench takes no beat before the first reset window begins and checks ``in_ready`` and ``out_valid`` from its first cycle.
      - Sign-off's gate-level simulations of every testbench run from random and all-ones start states; the testbench's reset window check in every run.
+   * - K1
+     - ρ = θ = 2^-96 (the reset ``THRESHOLD``) with σ = 0. invpow43 returns +∞, so x, m and all three P are infinite, e = -∞ and every b_k = v · 0 is NaN. Just above θ, P2 is -2.1e34 and v overflows for w above 8142.
+     - high
+     - ``THRESHOLD`` resets to 2^-47 (0x28000000), where r, x, m and r·r are finite. The specification states that a θ below 2^-47 lets the scale overflow.
+     - Testbench run ``threshold`` with ρ at, just below and just above θ, and the model test at the same densities.
+   * - K2
+     - ρ = 2^-50 with σ = 0. r·r overflows, t = 0 · ∞ is NaN and the point reads the last gradient band at u = 1, so ε is 1.71 times and vσ 0.015 times the s = 0 values. Every ρ below 2^-48 is treated as s above 5.17.
+     - low
+     - The threshold of K1 keeps such points out of the table.
+     - The model test that t is finite for every ρ at or above the reset θ.
+   * - K3
+     - PBE exchange and correlation in the default cut. At s = 0, ε_c/ε_x is 0.40 at ρ = 2^-12 and 0.17 at 2^-4, so ε_xc/ρ^(1/3) changes by 17% across density band 1 and any constant leaves 9.1% error. Bands of one octave still leave 1.2% and take 30 bands, which leaves two gradient bands within 80 rows.
+     - high
+     - Piecewise constant density bands cannot hold a correlation part. The cubic needs a term in the position of ρ within its band (for example c3 times that position, with a quadratic in t), or correlation gets its own scale, and the model test sizes the choice.
+     - The model test of the kernel's fit with PBE exchange and correlation, its figure stated in the specification.
+   * - K4
+     - s = 10 at ρ = 3.4e-5, which a hydrogen tail reaches inside the density range. t = 3828 reads the value held at t = 1024, so vσ is 11.6 times too large, vρ 11% and ε 3.9% too small in magnitude. At s = 20 (ρ = 4.2e-6) vσ is 176 times too large.
+     - medium
+     - The gradient bands run to t = 2^16 (s about 41), which is Nt = 37 at half octaves and leaves two density bands. The held value is kept only above that.
+     - The model test with s up to 30 over the whole density range.
+   * - K5
+     - A write to ``KERNEL_GRADIENT_BANDS`` (or ``KERNEL_DENSITY_BANDS`` or ``THRESHOLD``) while 16 points are in flight. Which points use the new cut depends on when the bridge write lands against each point's band step, and the interface gives no outcome.
+     - medium
+     - A write to any of the three while a point is in flight ends with ERROR and changes nothing, as for the kernel table.
+     - Testbench case writing each register with points in flight, expecting ERROR and the old value on read-back.
+   * - K6
+     - Bt = 255. The band-0 scale word has exponent field 255 (+∞), so σ = 0 gives u = NaN and every point returns NaN. Bt = 254 gives +0, because 2^-127 is subnormal, and band 0 loses its slope.
+     - low
+     - Bt of 254 and 255 act as 253, as St = 3 acts as 2. The field reads back as written.
+     - Testbench case with the band registers at their extremes (Bt = 0, 253, 254, 255, St = 3, counts 0 and 127) against the model.
+   * - K7
+     - PBE exchange in the default cut through the bit-exact model over ρ from 1e-6 to 640 and s from 0.1 to 5. ε and vρ reach 1.9e-5 and 2.3e-5, but vσ reaches 7.0e-4 in the band t = 512 to 768, and 5.3e-4 even with a near-minimax fit. One limit for all three outputs would be set by vσ and would not guard ε and vρ.
+     - low
+     - The specification states one limit for each output, and the firmware fits by relative error.
+     - The model test of the kernel's fit.
+   * - K8
+     - The kernel's serial path. u now waits for t, where it was formed from ρ beside t, and the scale mul follows each cubic, so two FMA latencies and six steps are added. The 143-cycle figure and the small-block cycle table (N = 1 to 13) no longer hold.
+     - low
+     - The specification gives the kernel's new worst case and the small-block table is measured again.
+     - Testbench run ``small`` and the workload run.
