@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding below comes
 with the case that broke the plan, the change that answers it, and the test or
 run that covers it. A second reading of the plan added the cases S1 to S4, and the gate-level simulations with a random start state the case S5. The
-review of the kernel's band selection, which scales the table by ρ^(1/3) and
-ρ^(-4/3) and runs each cubic over t, added the cases K1 to K8.
+review of the kernel's band selection, in the form that scaled the table by
+ρ^(1/3) and ρ^(-4/3) and ran one cubic over t, added the cases K1 to K8, and
+the two-row form of the kernel answers K3 and K4.
 
 .. list-table::
    :header-rows: 1
@@ -125,12 +126,12 @@ review of the kernel's band selection, which scales the table by ρ^(1/3) and
    * - K3
      - PBE exchange and correlation in the default cut. At s = 0, ε_c/ε_x is 0.40 at ρ = 2^-12 and 0.17 at 2^-4, so ε_xc/ρ^(1/3) changes by 17% across density band 1 and any constant leaves 9.1% error. Bands of one octave still leave 1.2% and take 30 bands, which leaves two gradient bands within 80 rows.
      - high
-     - Piecewise constant density bands cannot hold a correlation part. The cubic needs a term in the position of ρ within its band (for example c3 times that position, with a quadratic in t), or correlation gets its own scale, and the model test sizes the choice.
+     - Each function reads two rows. A cubic over t's position in its gradient band is scaled by ρ^(1/3) (ρ^(-4/3) for vσ), and a cubic over ρ's position in its density band is added, so exchange is held by the first and the uniform-gas correlation by the second. Only the gradient correction of correlation is approximated, and the specification states that error.
      - The model test of the kernel's fit with PBE exchange and correlation, its figure stated in the specification.
    * - K4
      - s = 10 at ρ = 3.4e-5, which a hydrogen tail reaches inside the density range. t = 3828 reads the value held at t = 1024, so vσ is 11.6 times too large, vρ 11% and ε 3.9% too small in magnitude. At s = 20 (ρ = 4.2e-6) vσ is 176 times too large.
      - medium
-     - The gradient bands run to t = 2^16 (s about 41), which is Nt = 37 at half octaves and leaves two density bands. The held value is kept only above that.
+     - The gradient bands run to t = 2^16 (s about 41), 37 half-octave bands in the gradient part's 48 rows. The density part has its own 32 rows, so the two ranges no longer compete. The held value is kept only above 2^16.
      - The model test with s up to 30 over the whole density range.
    * - K5
      - A write to ``KERNEL_GRADIENT_BANDS`` (or ``KERNEL_DENSITY_BANDS`` or ``THRESHOLD``) while 16 points are in flight. Which points use the new cut depends on when the bridge write lands against each point's band step, and the interface gives no outcome.
@@ -140,7 +141,7 @@ review of the kernel's band selection, which scales the table by ρ^(1/3) and
    * - K6
      - Bt = 255. The band-0 scale word has exponent field 255 (+∞), so σ = 0 gives u = NaN and every point returns NaN. Bt = 254 gives +0, because 2^-127 is subnormal, and band 0 loses its slope.
      - low
-     - Bt of 254 and 255 act as 253, as St = 3 acts as 2. The field reads back as written.
+     - A base of 254 or 255 acts as 253, a shift of 3 as 2, a count of 0 as 1, and a count above the part's rows (48 or 32) as that count, in both band registers. The fields read back as written.
      - Testbench case with the band registers at their extremes (Bt = 0, 253, 254, 255, St = 3, counts 0 and 127) against the model.
    * - K7
      - PBE exchange in the default cut through the bit-exact model over ρ from 1e-6 to 640 and s from 0.1 to 5. ε and vρ reach 1.9e-5 and 2.3e-5, but vσ reaches 7.0e-4 in the band t = 512 to 768, and 5.3e-4 even with a near-minimax fit. One limit for all three outputs would be set by vσ and would not guard ε and vρ.
