@@ -195,7 +195,9 @@ relative error seen is about 1.4·2^-22 (3.4·10^-7).
 
 With x0 = 2^k (1 + i/64), the coefficients are x0^(-4/3), -(4/3) 2^k x0^(-7/3)
 and (14/9) 2^(2k) x0^(-10/3), rounded to binary32. The largest relative error
-is about 7·10^-6 (the cubic term, (140/81) (1/64)³).
+is about 7·10^-6 (the cubic term, (140/81) (1/64)³). The table has 192 rows on
+an 8-bit index. Since k is at most 2, rows 192 to 255 are never read, and the
+generated table gives zero coefficients for them.
 
 ``model/tables.py`` computes both tables. It also writes ``rtl/xcq_exp2_table.sv``
 and ``rtl/xcq_invpow43_table.sv``, which say that they are generated.

@@ -114,6 +114,18 @@ module xcq_cartesian (
 
   assign diagonal = index_i == index_j;
 
+  // Index 3 names no coordinate and reads zero.
+  function automatic logic [31:0] coordinate(input logic [1:0] index);
+    logic [31:0] value;
+    value = 32'd0;
+    for (int k = 0; k < 3; k++) begin
+      if (index == 2'(k)) begin
+        value = delta[k];
+      end
+    end
+    return value;
+  endfunction
+
   always_comb begin
     if (shell_type == 2'd2) begin
       axis = 2'(step - 5'd14);
@@ -148,19 +160,19 @@ module xcq_cartesian (
           case (step)
             5'd0: begin
               issue = 1'b1;
-              left_next = delta[index_i];
+              left_next = coordinate(index_i);
               right_next = radial_slope;
               destination = TO_H;
             end
             5'd1: begin
               issue = 1'b1;
-              left_next = delta[index_i];
+              left_next = coordinate(index_i);
               right_next = radial_value;
               destination = TO_ROW;
             end
             5'd6, 5'd7, 5'd8: begin
               issue = 1'b1;
-              left_next = delta[axis];
+              left_next = coordinate(axis);
               right_next = value_h;
               addend_next = axis == index_i ? radial_value : 32'd0;
               destination = TO_ROW;
@@ -174,15 +186,15 @@ module xcq_cartesian (
           case (step)
             5'd0: begin
               issue = 1'b1;
-              left_next = delta[index_i];
-              right_next = delta[index_j];
+              left_next = coordinate(index_i);
+              right_next = coordinate(index_j);
               destination = TO_P;
             end
             5'd1: begin
               issue = 1'b1;
-              left_next = diagonal ? delta[index_i] : delta[index_j];
+              left_next = diagonal ? coordinate(index_i) : coordinate(index_j);
               right_next = diagonal ? ONE : radial_value;
-              addend_next = diagonal ? delta[index_i] : 32'd0;
+              addend_next = diagonal ? coordinate(index_i) : 32'd0;
               destination = TO_QA;
             end
             5'd6: begin
@@ -199,13 +211,13 @@ module xcq_cartesian (
             end
             5'd8: begin
               issue = 1'b1;
-              left_next = diagonal ? value_qa : delta[index_i];
+              left_next = diagonal ? value_qa : coordinate(index_i);
               right_next = radial_value;
               destination = TO_QB;
             end
             5'd14, 5'd15, 5'd16: begin
               issue = 1'b1;
-              left_next = delta[axis];
+              left_next = coordinate(axis);
               right_next = value_h;
               addend_next = gradient_addend;
               destination = TO_ROW;
@@ -217,7 +229,7 @@ module xcq_cartesian (
         end
         default: begin
           issue = 1'b1;
-          left_next = delta[axis];
+          left_next = coordinate(axis);
           right_next = radial_slope;
           destination = TO_ROW;
           destination_component = axis + 2'd1;

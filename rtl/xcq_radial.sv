@@ -247,6 +247,18 @@ module xcq_radial (
   logic       full_end;
   logic       settle;
   logic       early_end;
+  logic       allocate_busy;
+
+  // Contexts are read by comparing the index with each one, so that an index past the last context reads zero
+  // (and busy) instead of x.
+  always_comb begin
+    allocate_busy = 1'b1;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (allocate == 3'(i)) begin
+        allocate_busy = context_busy[i];
+      end
+    end
+  end
 
   assign new_primitives = head_shell[100:98];
   assign new_type = head_shell[97:96] == 2'd3 ? 2'd0 : head_shell[97:96];
@@ -263,7 +275,7 @@ module xcq_radial (
   assign new_last = (shell_index == shell_count - 6'd1) | (functions_sum >= 7'd32);
   assign new_all_six = (all_six | ~in_point) & (new_primitives >= 3'd6);
   assign start_point = ~in_point & (coords_state == COORDS_READY) & (continue_full | (table_ready & ~settling));
-  assign decide = frame_start & ~context_busy[allocate] & (in_point | start_point);
+  assign decide = frame_start & ~allocate_busy & (in_point | start_point);
   assign decide_empty = decide & ~in_point & (shell_count == 6'd0);
   assign decide_shell = decide & ~decide_empty;
   assign point_end = decide_empty | (decide_shell & new_last);
@@ -549,8 +561,18 @@ module xcq_radial (
     end
   end
 
-  assign a_store_beta = store[frame_parity[a_frame]][a_primitive][31:0];
-  assign b_store_entry = store[frame_parity[b_frame]][b_primitive];
+  always_comb begin
+    a_store_beta = 32'd0;
+    b_store_entry = 64'd0;
+    for (int j = 0; j < 6; j++) begin
+      if (a_primitive == 3'(j)) begin
+        a_store_beta = store[frame_parity[a_frame]][j][31:0];
+      end
+      if (b_primitive == 3'(j)) begin
+        b_store_entry = store[frame_parity[b_frame]][j];
+      end
+    end
+  end
 
   // r^2 of the shells in frames of either parity
   logic [31:0] r2 [2];
@@ -583,8 +605,16 @@ module xcq_radial (
   logic [31:0] shell_dy;
   logic [31:0] shell_dz;
 
-  assign shell_dy = context_dy[frame_context[0]];
-  assign shell_dz = context_dz[frame_context[0]];
+  always_comb begin
+    shell_dy = 32'd0;
+    shell_dz = 32'd0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (frame_context[0] == 3'(i)) begin
+        shell_dy = context_dy[i];
+        shell_dz = context_dz[i];
+      end
+    end
+  end
   assign a_enabled = frame_shell[a_frame] & ((a_operation < A_P1) | (a_primitive < frame_primitives[a_frame]));
 
   always_comb begin
@@ -864,16 +894,32 @@ module xcq_radial (
     end
   end
 
-  assign record_valid = context_busy[retire] & context_complete[retire];
-  assign record_type = context_type[retire];
-  assign record_first_function = context_first[retire];
-  assign record_dx = context_dx[retire];
-  assign record_dy = context_dy[retire];
-  assign record_dz = context_dz[retire];
-  assign record_r = context_r[retire];
-  assign record_r_prime = context_r_prime[retire];
-  assign record_last = context_last[retire];
-  assign record_empty = context_empty[retire];
+  always_comb begin
+    record_valid = 1'b0;
+    record_type = 2'd0;
+    record_first_function = 6'd0;
+    record_dx = 32'd0;
+    record_dy = 32'd0;
+    record_dz = 32'd0;
+    record_r = 32'd0;
+    record_r_prime = 32'd0;
+    record_last = 1'b0;
+    record_empty = 1'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (retire == 3'(i)) begin
+        record_valid = context_busy[i] & context_complete[i];
+        record_type = context_type[i];
+        record_first_function = context_first[i];
+        record_dx = context_dx[i];
+        record_dy = context_dy[i];
+        record_dz = context_dz[i];
+        record_r = context_r[i];
+        record_r_prime = context_r_prime[i];
+        record_last = context_last[i];
+        record_empty = context_empty[i];
+      end
+    end
+  end
   assign record_functions = function_count;
 
 endmodule

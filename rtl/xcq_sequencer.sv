@@ -351,9 +351,55 @@ module xcq_sequencer #(
   logic [3:0]       head_index [LANES];
   logic             all_ready;
 
+  // Head entries
+  // Each lane's entry is taken by comparing its index with every entry, so that an index past the last entry
+  // reads an empty item instead of x.
+  logic [1:0] head_kind [LANES];
+  logic       head_empty [LANES];
+  logic       head_first [LANES];
+  logic [4:0] head_distance [LANES];
+  logic [4:0] head_row [LANES];
+  logic [4:0] head_chain [LANES];
+  logic [4:0] head_operand [LANES];
+  logic [4:0] head_element [LANES];
+  logic [2:0] head_word [LANES];
+  logic       head_row_last [LANES];
+  logic       head_phase_last [LANES];
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      logic [3:0] index;
+      head_index[i] = queue_wrap({1'b0, queue_read} + 5'(i));
+      head_kind[i] = 2'd0;
+      head_empty[i] = 1'b1;
+      head_first[i] = 1'b0;
+      head_distance[i] = 5'd0;
+      head_row[i] = 5'd0;
+      head_chain[i] = 5'd0;
+      head_operand[i] = 5'd0;
+      head_element[i] = 5'd0;
+      head_word[i] = 3'd0;
+      head_row_last[i] = 1'b0;
+      head_phase_last[i] = 1'b0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (head_index[i] == 4'(e)) begin
+          head_kind[i] = queue_kind[e];
+          head_empty[i] = queue_empty[e];
+          head_first[i] = queue_first[e];
+          head_distance[i] = queue_distance[e];
+          head_row[i] = queue_row[e];
+          head_chain[i] = queue_chain[e];
+          head_operand[i] = queue_operand[e];
+          head_element[i] = queue_element[e];
+          head_word[i] = queue_word[e];
+          head_row_last[i] = queue_row_last[e];
+          head_phase_last[i] = queue_phase_last[e];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
       logic [4:0] element_lag;
       logic [4:0] row_lag;
       logic       chain_ready;
@@ -361,16 +407,14 @@ module xcq_sequencer #(
       logic       row_ready;
       logic       space_ready;
 
-      index = queue_wrap({1'b0, queue_read} + 5'(i));
-      head_index[i] = index;
       head_valid[i] = queue_count > 4'(i);
-      element_lag = elements_arrived - queue_element[index] - 5'd1;
-      row_lag = rows_arrived - queue_row[index] - 5'd1;
-      chain_ready = queue_distance[index] > recent_plus[i];
-      element_ready = (queue_kind[index] != KIND_DPHI) | ~element_lag[4];
+      element_lag = elements_arrived - head_element[i] - 5'd1;
+      row_lag = rows_arrived - head_row[i] - 5'd1;
+      chain_ready = head_distance[i] > recent_plus[i];
+      element_ready = (head_kind[i] != KIND_DPHI) | ~element_lag[4];
       row_ready = ~row_lag[4];
-      space_ready = (queue_kind[index] != KIND_V) | scatter_space;
-      ready[i] = head_valid[i] & (queue_empty[index] | (chain_ready & element_ready & row_ready & space_ready));
+      space_ready = (head_kind[i] != KIND_V) | scatter_space;
+      ready[i] = head_valid[i] & (head_empty[i] | (chain_ready & element_ready & row_ready & space_ready));
     end
 
     all_ready = 1'b1;
@@ -401,20 +445,18 @@ module xcq_sequencer #(
     v_last_issued = 1'b0;
     v_issued = 1'b0;
     for (int i = 0; i < LANES; i++) begin
-      logic [3:0] index;
-      logic       real_item;
-      logic       last;
+      logic real_item;
+      logic last;
 
-      index = head_index[i];
-      real_item = issue[i] & ~queue_empty[index];
-      last = issue[i] & queue_phase_last[index];
-      elements_consumed = elements_consumed + 3'(real_item & (queue_kind[index] == KIND_DPHI));
-      rows_retired = rows_retired + 3'(real_item & queue_row_last[index]);
-      dphi_last_issued = dphi_last_issued | (last & (queue_kind[index] == KIND_DPHI));
-      chi_last_issued = chi_last_issued | (last & (queue_kind[index] == KIND_CHI));
-      rho_last_issued = rho_last_issued | (last & (queue_kind[index] == KIND_RHO));
-      v_last_issued = v_last_issued | (last & (queue_kind[index] == KIND_V));
-      v_issued = v_issued | (real_item & (queue_kind[index] == KIND_V));
+      real_item = issue[i] & ~head_empty[i];
+      last = issue[i] & head_phase_last[i];
+      elements_consumed = elements_consumed + 3'(real_item & (head_kind[i] == KIND_DPHI));
+      rows_retired = rows_retired + 3'(real_item & head_row_last[i]);
+      dphi_last_issued = dphi_last_issued | (last & (head_kind[i] == KIND_DPHI));
+      chi_last_issued = chi_last_issued | (last & (head_kind[i] == KIND_CHI));
+      rho_last_issued = rho_last_issued | (last & (head_kind[i] == KIND_RHO));
+      v_last_issued = v_last_issued | (last & (head_kind[i] == KIND_V));
+      v_issued = v_issued | (real_item & (head_kind[i] == KIND_V));
     end
   end
 
@@ -434,14 +476,14 @@ module xcq_sequencer #(
     xcq_lane u_lane (
       .clk              (clk),
       .rst_n            (rst_n),
-      .issue_in_valid   (issue[l] & ~queue_empty[head_index[l]]),
-      .issue_in_kind    (queue_kind[head_index[l]]),
-      .issue_in_first   (queue_first[head_index[l]]),
-      .issue_in_chain   (queue_chain[head_index[l]]),
-      .issue_in_operand (queue_operand[head_index[l]]),
-      .issue_in_element (queue_element[head_index[l]][3:0]),
-      .issue_in_slot    (queue_row[head_index[l]][1:0]),
-      .issue_in_word    (queue_word[head_index[l]]),
+      .issue_in_valid   (issue[l] & ~head_empty[l]),
+      .issue_in_kind    (head_kind[l]),
+      .issue_in_first   (head_first[l]),
+      .issue_in_chain   (head_chain[l]),
+      .issue_in_operand (head_operand[l]),
+      .issue_in_element (head_element[l][3:0]),
+      .issue_in_slot    (head_row[l][1:0]),
+      .issue_in_word    (head_word[l]),
       .window           (window),
       .density          (density_queue),
       .coefficients     (coefficients),
