@@ -61,6 +61,7 @@
     "top": "xcq_engine_tb",
     "files": [
       "tb/xcq_bench_host.sv",
+      "tb/xcq_bounds.sv",
       "tb/xcq_engine_tb.sv"
     ],
     "inc": [],
@@ -79,7 +80,8 @@
       "+test=reset_compute",
       "+test=reset_bus",
       "+test=ahb",
-      "+test=reset_pulse"
+      "+test=reset_pulse",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,9 +5,9 @@ include tools/sim.mk
 endif
 
 BENCH_TOP := xcq_engine_tb
-BENCH_FILES := tb/xcq_bench_host.sv tb/xcq_engine_tb.sv
+BENCH_FILES := tb/xcq_bench_host.sv tb/xcq_bounds.sv tb/xcq_engine_tb.sv
 BENCH_LANES_TOP := xcq_engine_lanes_tb
-BENCH_LANES_FILES := tb/xcq_bench_host.sv tb/xcq_engine_lanes_tb.sv
+BENCH_LANES_FILES := tb/xcq_bench_host.sv tb/xcq_bounds.sv tb/xcq_engine_lanes_tb.sv
 BENCH_RTL_LIST ?= rtl/files.f
 BENCH_RTL ?= $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(BENCH_RTL_LIST) 2>/dev/null)
 BENCH_MODELS ?= $(sort $(wildcard sim/models/*.v))
@@ -76,3 +76,4 @@ $(BENCH_BUILD)/lanes%/$(BENCH_LANES_TOP): $(BENCH_LANES_FILES) $(BENCH_SOURCES) 
 # Four-state simulator, which compiles for every run
 bench-sim: $(BENCH_BUILD)/runs.txt
 	$(call bench_runs,bench_sim_run,$(BENCH_BUILD)/sim/logs,)
+

@@ -1338,6 +1338,56 @@ module xcq_bench_host (
     run_case(plusarg_string("case", "tb_selftest/end_only"));
   endtask
 
+  // Point counter wrap
+  // Blocks without shells run 16,640 points, past bit 14 of every point counter, with their all-zero outputs
+  // checked, and a model case then runs with its batch and block numbers moved on by those blocks.
+  localparam int WRAP_BATCHES = 520;
+  localparam int WRAP_BLOCKS = 2;
+
+  task automatic empty_blocks(input int batch_base, input int block_base);
+    case_name = "empty blocks";
+    stream_count = 0;
+    stream_beats[stream_count++] = 256'h2;
+    for (int b = 0; b < WRAP_BATCHES; b++) begin
+      stream_beats[stream_count++] = 256'h3;
+      for (int k = 0; k < 8; k++) stream_beats[stream_count++] = '0;
+      energy_beats[b] = {160'd0, 32'd0, 16'd0, 16'(batch_base + b), 32'd1};
+    end
+    stream_beats[stream_count++] = 256'h4;
+    energy_count = WRAP_BATCHES;
+    potential_count = 129;
+    potential_beats[0] = {192'd0, 16'd0, 16'(block_base), 32'd2};
+    for (int k = 1; k < 129; k++) potential_beats[k] = '0;
+    parse_stream();
+    expect_outputs(EXACT);
+    start_stream();
+    wait_for_outputs();
+  endtask
+
+  task automatic test_wrap();
+    string name;
+    int batch_base;
+    int block_base;
+    name = plusarg_string("case", "boundary");
+    read_case(name);
+    load_table();
+    write_threshold(case_threshold);
+    for (int k = 0; k < WRAP_BLOCKS; k++) begin
+      empty_blocks(k * WRAP_BATCHES, k);
+    end
+    batch_base = WRAP_BLOCKS * WRAP_BATCHES;
+    block_base = WRAP_BLOCKS;
+    $display("wrap: %0d points in %0d blocks without shells, done at clk cycle %0d", 16 * batch_base, block_base, cycle);
+
+    read_case(name);
+    for (int e = 0; e < energy_count; e++) energy_beats[e][63:32] += 32'(batch_base);
+    for (int b = 0; b < potential_count; b += 129) potential_beats[b][63:32] += 32'(block_base);
+    expect_outputs(EXACT);
+    start_stream();
+    wait_for_outputs();
+    check_status_idle(16 * (batch_base + batch_count));
+  endtask
+
   // Main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1361,6 +1411,7 @@ module xcq_bench_host (
       "reset_bus": test_reset_bus();
       "ahb": test_ahb();
       "reset_pulse": test_reset_pulse();
+      "wrap": test_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
