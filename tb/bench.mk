@@ -1,4 +1,5 @@
-# Testbench runs: make bench (all runs, open simulator), bench-lanes (LANES 2 to 4), bench-sim (four-state simulator)
+# Testbench runs: make bench (all runs, open simulator), bench-lanes (LANES 2 to 4), bench-sim (four-state simulator),
+# bench-bounds (each index assertion on a forced bad index)
 
 ifndef sim_run
 include tools/sim.mk
@@ -18,7 +19,7 @@ BENCH_LANE_COUNTS := 2 3 4
 BENCH_LANE_TARGETS := $(foreach lanes,$(BENCH_LANE_COUNTS),bench-lanes-$(lanes))
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
-.PHONY: bench bench-lanes bench-sim $(BENCH_LANE_TARGETS)
+.PHONY: bench bench-lanes bench-sim bench-bounds $(BENCH_LANE_TARGETS)
 
 # One run a line, from the bench entry of design.json, or from tb/bench.json until it is merged there
 $(BENCH_BUILD)/runs.txt: $(wildcard design.json) tb/bench.json
@@ -77,3 +78,29 @@ $(BENCH_BUILD)/lanes%/$(BENCH_LANES_TOP): $(BENCH_LANES_FILES) $(BENCH_SOURCES) 
 bench-sim: $(BENCH_BUILD)/runs.txt
 	$(call bench_runs,bench_sim_run,$(BENCH_BUILD)/sim/logs,)
 
+# Each line of the case list forces one index past its array, and its run must fail on that index's assertion.
+BOUNDS_TOP := xcq_bounds_selftest_tb
+BOUNDS_FILES := tb/xcq_bench_host.sv tb/xcq_bounds.sv tb/xcq_bounds_selftest_tb.sv
+BOUNDS_CASES := tests/cases/tb_selftest/bad_index
+BOUNDS_TEST ?= +test=small
+
+$(BENCH_BUILD)/bounds/$(BOUNDS_TOP): $(BOUNDS_FILES) $(BENCH_SOURCES) $(BENCH_RTL_LIST)
+	@mkdir -p $(@D)
+	$(BENCH_VERILATOR) --top-module $(BOUNDS_TOP) --Mdir $(@D) -o $(BOUNDS_TOP) $(BENCH_SOURCES) $(BOUNDS_FILES) \
+	  > $(@D)/verilator.log 2>&1 || (tail -40 $(@D)/verilator.log; exit 1)
+
+bench-bounds: $(BENCH_BUILD)/bounds/$(BOUNDS_TOP)
+	@caught=0; missed=0; \
+	while read -r name expected; do \
+	  case "$$name" in ""|\#*) continue ;; esac; \
+	  log=$(BENCH_BUILD)/bounds/$$name.log; \
+	  if $< $(BOUNDS_TEST) +bad_index=$$name +period_ns=$(BENCH_PERIOD) > $$log 2>&1 ; then \
+	    missed=$$((missed + 1)); echo "MISSED  $$name: the run passed ($$log)"; \
+	  elif grep -qF -- "$$expected" $$log; then \
+	    caught=$$((caught + 1)); echo "caught  $$name: $$(grep -m1 -F -- "$$expected" $$log | sed 's/.*bounds: /bounds: /')"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED  $$name: no line '$$expected' ($$log)"; \
+	  fi; \
+	done < $(BOUNDS_CASES); \
+	echo "$$caught forced indices caught, $$missed missed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
