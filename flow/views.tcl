@@ -35,5 +35,44 @@ if {$view eq "abstract"} {
 } else {
   file delete $copy
   layout_extract $rules
-  write_timing_model -scene func_$view -library_name ${design}_$view $views/${design}_$view.lib
+  set model $views/${design}_$view.lib
+  write_timing_model -scene func_$view -library_name ${design}_$view $model
+
+  # Operating conditions of the corner
+  # The model comes out with the timer's default conditions (0.7 V, 25 C) at either corner, so the nominal
+  # figures, the supply and the operating conditions are taken over from the kit's library of the same corner.
+  set handle [open [lindex [dict get $libraries $view] 0]]
+  set kit [read $handle]
+  close $handle
+  if {![regexp {operating_conditions\s*\(\s*(\w+)\s*\)\s*\{([^\}]*)\}} $kit -> conditions body]} {
+    error "no operating conditions in the kit's library of the $view corner"
+  }
+  foreach key {process temperature voltage} {
+    regexp "\\m$key\\s*:\\s*(\[-0-9.\]+)" $body -> figure($key)
+  }
+
+  set handle [open $model]
+  set text [read $handle]
+  close $handle
+  set group "nom_voltage : $figure(voltage);\n\n  operating_conditions($conditions) {\n"
+  foreach key {process temperature voltage} {
+    append group "    $key : $figure($key);\n"
+  }
+  append group "  }\n  default_operating_conditions : $conditions;"
+  set edits [list \
+    {nom_process : [^;]*;} "nom_process : $figure(process);" \
+    {nom_temperature : [^;]*;} "nom_temperature : $figure(temperature);" \
+    {nom_voltage : [^;]*;} $group \
+    {voltage_map\("VDD", [^)]*\)} "voltage_map(\"VDD\", $figure(voltage))"]
+  if {[regexp {operating_conditions} $text]} {
+    error "$model has operating conditions of its own"
+  }
+  foreach {pattern replacement} $edits {
+    if {[regsub -all $pattern $text $replacement text] != 1} {
+      error "$model: no single line matches $pattern"
+    }
+  }
+  set handle [open $model w]
+  puts -nonewline $handle $text
+  close $handle
 }
