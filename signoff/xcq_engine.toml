@@ -79,3 +79,12 @@ reason = "the response stays still from the acknowledge toggle until the next re
 
 [power]
 workload = "test=workload"
+
+# Hand-off views, as committed and as built from the final layout
+[[rebuilt]]
+committed = "views/xcq_engine.lef"
+built = "build/xcq_engine/views/xcq_engine.lef"
+
+[[rebuilt]]
+committed = "views/xcq_engine_*.lib"
+built = "build/xcq_engine/views/xcq_engine_*.lib"
