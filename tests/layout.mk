@@ -6,7 +6,7 @@ LAYOUT_SLOT_SOURCE ?= $(RESULTS)/4_scan_swap.odb
 LAYOUT_SLOTS := $(LAYOUT_CHECKS)/slots/5_slices.tsv
 LAYOUT_CASES := $(wildcard tests/cases/slices_*.tcl tests/cases/vt_*.tcl tests/cases/clocks_*.tcl)
 
-.PHONY: check-layout check-slices check-vt check-clocks check-layout-cases
+.PHONY: check-layout check-slices check-vt check-clocks check-layout-cases layout-damage
 
 # Slots
 # The slice script runs again on its own input database, in a folder of its own, and its table of slots is the
@@ -53,3 +53,10 @@ check-layout-cases: $(LAYOUT_DB) $(LAYOUT_SLOTS)
 	  grep -q -- "$$expected" $$log || { echo "$$name: no line '$$expected'" ; tail -5 $$log ; exit 1 ; } ; \
 	  echo "$$name: $$(grep -m1 -- "$$expected" $$log)" ; \
 	done
+
+# LAYOUT_DB damaged in place by the case CHECK_CASE, for fault runs on a copy of the build. It has no
+# prerequisites, so that it never rebuilds the database that it is about to damage.
+layout-damage:
+	@mkdir -p $(LAYOUT_CHECKS)
+	@CHECK_DB=$(LAYOUT_DB) CHECK_CASE=$(CHECK_CASE) $(call run_pnr,tests/damage_layout.tcl,$(LAYOUT_CHECKS)/damage.log) || (tail -20 $(LAYOUT_CHECKS)/damage.log; exit 1)
+	@grep -m1 "^case" $(LAYOUT_CHECKS)/damage.log
