@@ -165,7 +165,7 @@ check-views: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib fast.lib) tests/check_view
 	@mkdir -p $(VIEW_CHECKS)
 	@status=0 ; for corner in slow fast ; do \
 	  $(call view_check,$$corner,,$(VIEW_CHECKS)/$$corner.log) || status=1 ; \
-	  grep -E "^(PASS|FAIL)" $(VIEW_CHECKS)/$$corner.log | sed "s/^/$$corner: /" || tail -5 $(VIEW_CHECKS)/$$corner.log ; \
+	  { grep -E "^(PASS|FAIL)" $(VIEW_CHECKS)/$$corner.log || tail -5 $(VIEW_CHECKS)/$$corner.log ; } | sed "s/^/$$corner: /" ; \
 	done ; exit $$status
 
 check-views-cases: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib fast.lib) tests/check_views.tcl
