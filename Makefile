@@ -131,7 +131,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef _func.sdc _shift.sdc 
 
 views: $(GDS) $(VIEW_FILES)
 
-$(filter-out %.lib,$(VIEW_FILES)) &: $(RESULTS)/12_final.odb flow/views.tcl $(FLOW_CLOSING)
+$(filter-out %.lib,$(VIEW_FILES)) &: $(RESULTS)/12_final.odb flow/views.tcl flow/abstract.tcl $(FLOW_CLOSING)
 	@echo "views of $(DESIGN)"
 	@VIEW=abstract VIEWS_DIR=$(VIEWS) $(call run_pnr,flow/views.tcl,$(LOGS)/views.log) || (tail -20 $(LOGS)/views.log; exit 1)
 

@@ -26,7 +26,7 @@ source flow/scenes.tcl
 
 set rules $platform/rcx_patterns.rules
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  source flow/abstract.tcl
   write_verilog -remove_cells [concat $tap_cell $filler_cells] $views/$design.v
   extract_parasitics -ext_model_file $rules
   write_spef $views/$design.spef
