@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views picture signoff check-final check-routed equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views picture signoff check-final check-routed check-lef check-lef-cases equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -139,6 +139,30 @@ $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/12_final.odb flow/views.tcl $(FLOW_CLOSING)
 	@echo "timing view of $(DESIGN) at the $* corner"
 	@VIEW=$* VIEWS_DIR=$(VIEWS) $(call run_pnr,flow/views.tcl,$(LOGS)/views_$*.log) || (tail -20 $(LOGS)/views_$*.log; exit 1)
 
+# The abstract against the final database: reserved M7 tracks open, the metal of M7 to M9 covered, the pins as laid
+# out. Each case changes the abstract in one way, and the check must fail on it with the line that the case expects.
+LEF_CHECKS := build/lef_checks
+LEF_CASES := $(wildcard tests/cases/lef_*.tcl)
+lef_check = CHECK_DB=$(RESULTS)/12_final.odb CHECK_LEF=$(VIEWS)/$(DESIGN).lef CHECK_CASE=$(1) CHECK_DIR=$(LEF_CHECKS) \
+  $(call run_pnr,tests/check_lef.tcl,$(2))
+
+check-lef: $(VIEWS)/$(DESIGN).lef $(RESULTS)/12_final.odb tests/check_lef.tcl
+	@mkdir -p $(LEF_CHECKS)
+	@echo "abstract $(VIEWS)/$(DESIGN).lef"
+	@$(call lef_check,,$(LEF_CHECKS)/check_lef.log) ; status=$$? ; \
+	  grep -E "^(PASS|FAIL)" $(LEF_CHECKS)/check_lef.log || tail -5 $(LEF_CHECKS)/check_lef.log ; exit $$status
+
+check-lef-cases: $(VIEWS)/$(DESIGN).lef $(RESULTS)/12_final.odb tests/check_lef.tcl
+	@mkdir -p $(LEF_CHECKS)
+	@for case in $(LEF_CASES) ; do \
+	  name=$$(basename $$case .tcl) ; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case) ; \
+	  log=$(LEF_CHECKS)/$$name.log ; \
+	  if $(call lef_check,$$case,$$log) ; then echo "$$name: the check passed a bad abstract" ; exit 1 ; fi ; \
+	  grep -q -- "$$expected" $$log || { echo "$$name: no line '$$expected'" ; tail -5 $$log ; exit 1 ; } ; \
+	  echo "$$name: $$(grep -m1 -- "$$expected" $$log)" ; \
+	done
+
 # Picture of the final layout for the README, drawn by KLayout from the GDS without a display
 PICTURE := doc/layout.png
 
@@ -156,9 +180,9 @@ signoff: $(GDS)
 	  $(MAKE) --no-print-directory check-final || status=1 ; exit $$status
 
 # The project's own checks on the final database: the floorplan, grid, M7 track and scan targets, the bit slices,
-# the Vt mix, the clock trees' skew and insertion delay, the scan shift through all 16 chains and the unknown-value
+# the Vt mix, the clock trees' skew and insertion delay, the abstract, the scan shift through all 16 chains and the unknown-value
 # simulation of the final netlist. Each runs, and the target fails if any of them failed.
-FINAL_CHECKS := check-routed check-slices check-vt check-clocks scan-shift xcheck-stitched
+FINAL_CHECKS := check-routed check-slices check-vt check-clocks check-lef scan-shift xcheck-stitched
 
 check-final: $(RESULTS)/12_final.odb
 	@status=0 ; for check in $(FINAL_CHECKS) ; do \
