@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views picture signoff check-final check-routed check-lef check-lef-cases equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views picture signoff check-final check-routed check-lef check-lef-cases top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -162,6 +162,16 @@ check-lef-cases: $(VIEWS)/$(DESIGN).lef $(RESULTS)/12_final.odb tests/check_lef.
 	  grep -q -- "$$expected" $$log || { echo "$$name: no line '$$expected'" ; tail -5 $$log ; exit 1 ; } ; \
 	  echo "$$name: $$(grep -m1 -- "$$expected" $$log)" ; \
 	done
+
+# Routing trial of a small top with two abutted copies of the abstract, crossed on every reserved M7 track.
+# TOP_TRIAL_LEF can name another abstract.
+TOP_TRIAL := $(BUILD)/top_trial
+TOP_TRIAL_LEF ?= $(VIEWS)/$(DESIGN).lef
+
+top-trial: $(TOP_TRIAL_LEF) flow/top_trial.tcl
+	@mkdir -p $(TOP_TRIAL)
+	@TRIAL_DIR=$(TOP_TRIAL) ABSTRACT_LEF=$(TOP_TRIAL_LEF) $(call run_pnr,flow/top_trial.tcl,$(TOP_TRIAL)/top_trial.log) ; \
+	  status=$$? ; cat $(TOP_TRIAL)/top_trial.txt 2>/dev/null || tail -20 $(TOP_TRIAL)/top_trial.log ; exit $$status
 
 # Picture of the final layout for the README, drawn by KLayout from the GDS without a display
 PICTURE := doc/layout.png
