@@ -20,7 +20,7 @@ Views
    * - ``xcq_engine.gds``
      - layout, standard cells merged, memories as the kit's abstract cells
    * - ``xcq_engine.lef``
-     - abstract for placement and routing at the top
+     - abstract for placement and routing at the top, with the reserved M7 tracks open
    * - ``xcq_engine_SS.lib``, ``xcq_engine_FF.lib``
      - timing views at SS (0.63 V, 100 C) and FF, each written with one corner loaded
    * - ``xcq_engine.v``
@@ -60,6 +60,19 @@ never occupy a reserved M7 track, and M8 and M9 carry only the supply straps.
    * - south
      - M5
      - ``scan_en``, ``scan_in``, ``scan_out``
+
+The abstract blocks M1 to M6 and M8 over the whole macro. On M7 it blocks
+each free track with one wire-wide (0.032 um) strip over the full height, so a
+fabric wire on a reserved track has the kit's 0.032 um spacing on both sides
+and can cross the macro anywhere. M9 holds only the supply pins. ``make
+check-lef`` holds the abstract against the final layout, and the run record
+"Abstract with open reserved M7 tracks, and a top-level crossing" gives a
+routed trial of 1413 crossing nets over two copies with no router markers.
+Note that two copies cannot abut north to south, because their M5 pins touch
+across the shared edge. The trial keeps a channel of 2.16 um between them.
+With every reserved track in use the crossing fills all of M7 over the macro,
+and a global router that keeps a share of each gcell in reserve will not
+converge there, so the trial's global route has no capacity limit.
 
 Clocks and budgets
 ------------------

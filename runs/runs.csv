@@ -13,3 +13,5 @@ signoff_full4,4e4929a,whole sign-off,2,125594,22547,65.4,49.9,0,3.8,0,0,07_signo
 signoff_full5,4e4929a,whole sign-off,2,125594,22547,65.4,49.9,0,3.8,0,0,07_signoff_whole_run.rst
 eco_tree_repair_25,4e71e4e,routed ECO trial (tree repair alone),2,,,,38.1,0,,0,0,06_routed_clock_skew.rst
 eco_tree_repair_20_rounds,4e71e4e,routed ECO trial (tree repair in rounds),2,,,,37.9,0,5.1,0,0,06_routed_clock_skew.rst
+top_trial_blocked,5db356e,top routing trial (two copies of the abstract),2,,,,,,,,2878,08_top_crossing.rst
+top_trial,5db356e,top routing trial (two copies of the abstract),2,,,,,,,,0,08_top_crossing.rst
