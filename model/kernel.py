@@ -1,31 +1,82 @@
 """Step 5 of the specification: the functional kernel of one point."""
 
-from fp32 import POS_ZERO, ONE, add, fma, mul, less_than, is_nan, from_float
+from fp32 import POS_ZERO, ONE, add, fma, mul, less_than, is_nan
 from evaluators import invpow43
 
 TWO = 0x40000000
 HALF = 0x3F000000
 MINUS_ONE = 0xBF800000
 
-
-def density_segment(rho):
-    exponent = (rho >> 23) & 0xFF
-    return min(max(exponent - 112, 0), 15)
-
-
-def gradient_segment(t):
-    exponent = (t >> 23) & 0xFF
-    return min(max(exponent - 125, 0), 4)
+DENSITY_BANDS_RESET = 0x001F026B
+GRADIENT_BANDS_RESET = 0x0025017D
+GRADIENT_ROWS = 48
+DENSITY_ROWS = 32
 
 
-def table_row(function, t, rho):
-    return 80 * function + 16 * gradient_segment(t) + density_segment(rho)
+def band_fields(word, rows):
+    """(base, shift, count) of a band register as the kernel reads it.
+
+    A base of 254 or 255 reads as 253, a shift of 3 as 2, and a count of 0 as 1. A count above
+    the part's own rows reads as that number of rows.
+    """
+    return min(word & 0xFF, 253), min((word >> 8) & 0x3, 2), min(max((word >> 16) & 0x7F, 1), rows)
 
 
-def kernel(chains, w, threshold, table):
+def exponent_field(x):
+    return (x >> 23) & 0xFF
+
+
+def quarter_octave(x):
+    return 4 * exponent_field(x) + ((x >> 21) & 3)
+
+
+def band_zero_scale(base):
+    """2^(127 - base): the word with exponent field 254 - base and a zero mantissa."""
+    return (254 - base) << 23
+
+
+def band(x, word, rows):
+    """Returns (band, u) of a magnitude x: its band and its position within that band."""
+    base, shift, count = band_fields(word, rows)
+    d = quarter_octave(x) - 4 * base
+    if d < 0:
+        return 0, mul(x, band_zero_scale(base))
+    j = d >> shift
+    if exponent_field(x) == 255 or j >= count - 1:
+        return count - 1, ONE
+
+    # u is the mantissa left over below the band's leading bits, as 1.f' - 1.0 (an exact add)
+    kept = 2 - shift
+    fraction = ((x & 0x7FFFFF) << kept) & 0x7FFFFF
+    return j + 1, add(0x3F800000 | fraction, MINUS_ONE)
+
+
+def gradient_band(t, word):
+    return band(t & 0x7FFFFFFF, word, GRADIENT_ROWS)
+
+
+def density_band(rho, word):
+    return band(rho & 0x7FFFFFFF, word, DENSITY_ROWS)
+
+
+def gradient_row(function, index):
+    return 80 * function + index
+
+
+def density_row(function, index):
+    return 80 * function + GRADIENT_ROWS + index
+
+
+def cubic(coefficients, u):
+    c0, c1, c2, c3 = coefficients
+    return fma(fma(fma(c3, u, c2), u, c1), u, c0)
+
+
+def kernel(chains, w, threshold, table, density_word=DENSITY_BANDS_RESET, gradient_word=GRADIENT_BANDS_RESET):
     """chains[q][j] for q = rho, gx, gy, gz and j = 0..7; table[row] = (c0, c1, c2, c3).
 
-    Returns a dict with rho, g, sigma, p (epsilon, v_rho, v_sigma), a, b and e.
+    Returns a dict with rho, g, sigma, p (epsilon, v_rho, v_sigma), a, b and e, and for an active point
+    its t, the positions u of t and rho in their bands and the rows read (gradient, density for each function).
     """
     sums = []
     for quantity in range(4):
@@ -39,17 +90,26 @@ def kernel(chains, w, threshold, table):
 
     active = not is_nan(rho) and not is_nan(threshold) and not less_than(rho, threshold)
     rows = None
+    t = None
+    u = None
     if active:
         r = invpow43(rho)
         t = mul(sigma, mul(r, r))
-        u = add(0x3F800000 | (rho & 0x7FFFFF), MINUS_ONE)
-        polynomials = []
+
+        # uniform-gas scale: x = rho^(-1/3), m = rho^(1/3)
+        x = mul(rho, r)
+        m = mul(mul(rho, x), x)
+
+        gradient_index, gradient_u = gradient_band(t, gradient_word)
+        density_index, density_u = density_band(rho, density_word)
+        u = (gradient_u, density_u)
         rows = []
-        for function in range(3):
-            row = table_row(function, t, rho)
-            rows.append(row)
-            c0, c1, c2, c3 = table[row]
-            polynomials.append(fma(fma(fma(c3, u, c2), u, c1), u, c0))
+        polynomials = []
+        for function, scale in enumerate((m, m, r)):
+            rows += [gradient_row(function, gradient_index), density_row(function, density_index)]
+            gradient_part = cubic(table[rows[-2]], gradient_u)
+            density_part = cubic(table[rows[-1]], density_u)
+            polynomials.append(fma(scale, gradient_part, density_part))
     else:
         polynomials = [POS_ZERO, POS_ZERO, POS_ZERO]
 
@@ -57,7 +117,7 @@ def kernel(chains, w, threshold, table):
     v = mul(mul(w, polynomials[2]), TWO)
     b = [mul(v, g) for g in gradient]
     e = mul(mul(w, rho), polynomials[0])
-    return {"rho": rho, "gradient": gradient, "sigma": sigma, "active": active, "rows": rows,
+    return {"rho": rho, "gradient": gradient, "sigma": sigma, "active": active, "rows": rows, "t": t, "u": u,
             "p": polynomials, "a": a, "b": b, "e": e}
 
 

@@ -5,9 +5,9 @@ from collections import namedtuple
 from fp32 import POS_ZERO, add
 from basis import cartesian, radial
 from core import chains, chi, dphi, v_products
-from kernel import kernel
+from kernel import DENSITY_BANDS_RESET, GRADIENT_BANDS_RESET, kernel
 
-THRESHOLD_RESET = 0x0F800000
+THRESHOLD_RESET = 0x28000000
 DENSITY_BEATS = 128
 BATCH_BEATS = 8
 POTENTIAL_BEATS = 128
@@ -81,7 +81,8 @@ class Engine:
     The kernel table survives a compute reset, everything else starts afresh.
     """
 
-    def __init__(self, table=None, threshold=THRESHOLD_RESET, trace=False):
+    def __init__(self, table=None, threshold=THRESHOLD_RESET, trace=False,
+                 density_bands=DENSITY_BANDS_RESET, gradient_bands=GRADIENT_BANDS_RESET):
         self.table = KernelTable()
         if table is not None:
             for row, coefficients in enumerate(table):
@@ -90,9 +91,13 @@ class Engine:
         self.trace = trace
         self.reset()
         self.threshold = threshold
+        self.density_bands = density_bands
+        self.gradient_bands = gradient_bands
 
     def reset(self):
         self.threshold = THRESHOLD_RESET
+        self.density_bands = DENSITY_BANDS_RESET
+        self.gradient_bands = GRADIENT_BANDS_RESET
         self.batch_number = 0
         self.block_number = 0
         self.density = None
@@ -170,7 +175,8 @@ class Engine:
         if n and self.density is None:
             raise EngineError("a point arrived before any density block")
         density_sums = dphi(self.density, functions, n) if n else []
-        result = kernel(chains(functions, density_sums, n), point[3], self.threshold, self.table)
+        result = kernel(chains(functions, density_sums, n), point[3], self.threshold, self.table,
+                        self.density_bands, self.gradient_bands)
         chi_values = chi([result["a"]] + result["b"], functions, n)
         return functions, result, chi_values
 

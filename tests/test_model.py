@@ -1,4 +1,4 @@
-"""Checks of the reference model: physics in double precision, evaluator accuracy, lane-count independence."""
+"""Checks of the reference model: physics in double precision, evaluator and fit accuracy, lane-count independence."""
 
 import filecmp
 import math
@@ -12,14 +12,23 @@ from fractions import Fraction
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import functional_fit  # noqa: E402
 import make_cases  # noqa: E402
 from evaluators import exp2, invpow43  # noqa: E402
 from fp32 import QNAN, add, fma, from_float, is_inf, is_nan, mul, to_float  # noqa: E402
-from kernel import kernel  # noqa: E402
+from kernel import (DENSITY_BANDS_RESET, DENSITY_ROWS, GRADIENT_BANDS_RESET, GRADIENT_ROWS, density_band,  # noqa: E402
+                    density_row, gradient_band, gradient_row, kernel)
 from xcq_model import THRESHOLD_RESET, Engine, words_of  # noqa: E402
 
 UNIT_ROUNDOFF = 2.0 ** -24
-TABLE = make_cases.kernel_table()
+TABLE = functional_fit.exchange_correlation_table()
+EXCHANGE_TABLE = functional_fit.exchange_table()
+
+# largest relative errors of epsilon, v_rho and v_sigma for PBE exchange on the reset bands, for s up to 5 and
+# for s from 5 to 30
+FIT_BOUNDS = (2.5e-5, 3.0e-5, 5.0e-4)
+FIT_BOUNDS_LARGE_S = (2.5e-5, 3.0e-5, 1.1e-3)
+XC_LIMITS = (1.0, 1.0, 1.0)
 
 
 # random blocks
@@ -342,8 +351,8 @@ def test_walk_check_rejects_missing_scoreboard():
 
 # tests: R7 and the threshold
 def threshold_block():
-    case = make_cases.threshold_case(TABLE)
-    engine = Engine(TABLE, case["threshold"], trace=True)
+    case = make_cases.threshold_case()
+    engine = Engine(make_cases.layout_table(*make_cases.case_bands(case)), case["threshold"], trace=True)
     for packet in case["stream"]:
         engine.run(packet)
     return case, engine
@@ -364,14 +373,19 @@ def test_far_point_contributes_nothing():
         assert not any(is_nan(word) or is_inf(word) for word in words_of(beat))
 
 
-def test_far_point_finite_without_threshold():
-    """With a zero threshold a point of rho = 0 reaches the table with t = NaN and must stay finite."""
-    shells = make_cases.hydrogen((0.0, 0.0, 0.0))
-    matrix = make_cases.h2_density(1.4)
-    points = make_cases.to_bits([(90.0, 0.0, 0.0, 1.0), (0.3, 0.2, 0.1, 0.5)])
-    engine, potential, energies = run_block(shells, matrix, points, threshold=0)
-    assert engine.points[0]["kernel"]["active"]
-    assert not any(is_nan(word) or is_inf(word) for word in potential + energies)
+def test_zero_threshold_lets_scale_overflow():
+    """With a zero threshold a point of rho = 0 reaches the table with r = +inf, so its outputs are NaN."""
+    chains = [[0] * 8, [0] * 8, [0] * 8, [0] * 8]
+    result = kernel(chains, from_float(1.0), 0, TABLE)
+    assert result["active"] and all(is_nan(value) for value in result["p"][:2])
+
+
+def test_scale_finite_from_reset_threshold():
+    """At rho = 2^-47 and a large gradient r, r r, x, m and t stay finite, and so do the outputs."""
+    chains = [[THRESHOLD_RESET] + [0] * 7, [from_float(1e-6)] + [0] * 7, [0] * 8, [0] * 8]
+    result = kernel(chains, from_float(1.0), THRESHOLD_RESET, TABLE)
+    assert result["active"] and not is_inf(result["t"])
+    assert not any(is_nan(value) or is_inf(value) for value in result["p"] + result["b"] + [result["a"], result["e"]])
 
 
 def test_threshold_straddle():
@@ -544,15 +558,152 @@ def test_reset_clears_numbers_and_store():
 def test_cases_are_current():
     """The committed cases are exactly what the generator writes now."""
     with tempfile.TemporaryDirectory() as folder:
-        table = make_cases.kernel_table()
         for name, make in make_cases.CASES.items():
-            make_cases.write_case(folder, name, make(table), table)
+            make_cases.write_case(folder, name, make())
+        make_cases.write_bad_inputs(folder)
         committed = os.path.join(ROOT, "tests", "cases")
-        for name in make_cases.CASES:
-            for file_name in ("sizes.hex", "stream.hex", "energy.hex", "potential.hex", "table.hex"):
-                generated = os.path.join(folder, name, file_name)
-                assert filecmp.cmp(generated, os.path.join(committed, name, file_name), shallow=False), \
-                    f"tests/cases/{name}/{file_name} differs from the generator"
+        files = [(name, file_name) for name in make_cases.CASES
+                 for file_name in ("sizes.hex", "stream.hex", "energy.hex", "potential.hex", "table.hex")]
+        files.append(("fit_intervals", "table.hex"))
+        for name, file_name in files:
+            generated = os.path.join(folder, name, file_name)
+            assert filecmp.cmp(generated, os.path.join(committed, name, file_name), shallow=False), \
+                f"tests/cases/{name}/{file_name} differs from the generator"
+
+
+# tests: band selection
+def test_gradient_bands_at_reset():
+    """Band 0 is linear below 1/4, half octaves follow up to 2^16, and the value at 2^16 is held beyond."""
+    cases = [(0.0, 0, 0.0), (0.125, 0, 0.5), (0.25, 1, 0.0), (0.3125, 1, 0.5), (0.375, 2, 0.0), (1.0, 5, 0.0),
+             (1.5, 6, 0.0), (49151.0, 35, 0.99993896484375), (49152.0, 36, 0.0), (65536.0, 36, 1.0),
+             (3.0e38, 36, 1.0)]
+    for t, band, u in cases:
+        assert gradient_band(from_float(t), GRADIENT_BANDS_RESET) == (band, from_float(u)), f"t = {t}"
+    for word in (0x7F800000, 0x7FC00000):
+        assert gradient_band(word, GRADIENT_BANDS_RESET) == (36, from_float(1.0)), f"t word {word:08X}"
+
+
+def test_density_bands_at_reset():
+    """Band 0 is linear below 2^-20, octaves follow up to 2^10, and the sign of rho is ignored."""
+    cases = [(0.0, 0, 0.0), (2.0 ** -21, 0, 0.5), (2.0 ** -20, 1, 0.0), (3.0 * 2.0 ** -20, 2, 0.5), (100.0, 27, 0.5625),
+             (640.0, 30, 0.25), (1024.0, 30, 1.0), (-100.0, 27, 0.5625)]
+    for rho, band, u in cases:
+        assert density_band(from_float(rho), DENSITY_BANDS_RESET) == (band, from_float(u)), f"rho = {rho}"
+
+
+def test_band_fields_at_their_limits():
+    # a shift of 3 reads as 2, a count of 0 as 1, and a count above the rows as the rows
+    assert gradient_band(from_float(3.0), 0x00280376) == gradient_band(from_float(3.0), 0x00280276) == (11, from_float(0.5))
+    assert gradient_band(from_float(3.0), 0x0000007D) == (0, from_float(1.0))
+    assert gradient_band(from_float(0.125), 0x0000007D) == (0, from_float(0.5))
+    assert gradient_band(from_float(2.0 ** 60), 0x007F017D) == (47, from_float(1.0))
+    assert density_band(from_float(2.0 ** 60), 0x007F026B) == (31, from_float(1.0))
+
+    # bases of 254 and 255 read as 253, whose band 0 scale word is 2^-126
+    for word in (0x000101FE, 0x000101FF, 0x000101FD):
+        assert gradient_band(from_float(5.0), word) == (0, from_float(5.0 * 2.0 ** -126))
+        assert gradient_band(from_float(0.5), word) == (0, 0)
+
+    # base 1, band 0 scale word 2^126
+    assert gradient_band(0, 0x007F0201) == (0, 0)
+    assert gradient_band(from_float(2.0 ** -100), 0x007F0201) == (27, 0)
+
+    # quarter-octave bands
+    assert density_band(from_float(0.078125), 0x0008007B) == (2, 0)
+    assert density_band(from_float(0.0625 * 0.999), 0x0008007B)[0] == 0
+
+
+def test_rows_stay_in_their_function():
+    gradient_rows = {gradient_row(f, j) for f in range(3) for j in range(GRADIENT_ROWS)}
+    density_rows = {density_row(f, i) for f in range(3) for i in range(DENSITY_ROWS)}
+    assert not gradient_rows & density_rows
+    assert gradient_rows | density_rows == set(range(240))
+
+
+# tests: the fit of PBE exchange
+def fit_grid(s_low, s_high, count):
+    """(rho, half gradient) words over rho in [1e-6, 640] and s in [s_low, s_high], both log spaced."""
+    grid = []
+    for i in range(61):
+        rho = 1e-6 * (640.0 / 1e-6) ** (i / 60)
+        for k in range(count):
+            s = s_low * (s_high / s_low) ** (k / (count - 1))
+            sigma = functional_fit.REDUCED_GRADIENT_SCALE * s * s * rho ** (8.0 / 3.0)
+            grid.append((from_float(rho), from_float(math.sqrt(sigma) / 2.0)))
+    return grid
+
+
+def fit_errors(table, grid, layout="bands", correlation=False):
+    """Largest relative errors of epsilon, v_rho and v_sigma against PBE of the same binary32 rho and sigma.
+
+    With correlation, an error is taken relative to the sum of the exchange and correlation magnitudes,
+    because v_sigma of the two parts can cancel.
+    """
+    worst = [0.0, 0.0, 0.0]
+    for rho, half_gradient in grid:
+        chains = [[rho] + [0] * 7, [half_gradient] + [0] * 7, [0] * 8, [0] * 8]
+        result = kernel(chains, from_float(1.0), THRESHOLD_RESET, table)
+        if layout == "intervals":
+            values = functional_fit.interval_kernel(result["rho"], result["t"], table)
+        else:
+            values = result["p"]
+        rho_value = to_float(result["rho"])
+        t = to_float(result["sigma"]) * rho_value ** (-8.0 / 3.0)
+        exchange = functional_fit.pbe_exchange(rho_value, t)
+        if correlation:
+            part = functional_fit.pbe_correlation(rho_value, t)
+            exact = [x + c for x, c in zip(exchange, part)]
+            sizes = [abs(x) + abs(c) for x, c in zip(exchange, part)]
+        else:
+            exact = exchange
+            sizes = [abs(x) for x in exchange]
+        for f in range(3):
+            worst[f] = max(worst[f], abs(to_float(values[f]) - exact[f]) / sizes[f])
+    return worst
+
+
+def within(worst, bounds):
+    return all(error <= bound for error, bound in zip(worst, bounds))
+
+
+def report_errors(label, worst):
+    print(f"     {label}: epsilon {worst[0]:.3e}, v_rho {worst[1]:.3e}, v_sigma {worst[2]:.3e}")
+
+
+def test_exchange_fit_accuracy():
+    worst = fit_errors(EXCHANGE_TABLE, fit_grid(0.1, 5.0, 201))
+    report_errors("exchange, s 0.1 to 5", worst)
+    assert within(worst, FIT_BOUNDS), f"errors {worst} above {FIT_BOUNDS}"
+    worst = fit_errors(EXCHANGE_TABLE, fit_grid(5.0, 30.0, 61))
+    report_errors("exchange, s 5 to 30", worst)
+    assert within(worst, FIT_BOUNDS_LARGE_S), f"errors {worst} above {FIT_BOUNDS_LARGE_S}"
+
+
+def test_exchange_correlation_fit_limit():
+    """Correlation's gradient correction is fitted at one density, so this error is a limit of the layout."""
+    worst = fit_errors(TABLE, fit_grid(0.1, 5.0, 101), correlation=True)
+    report_errors("exchange and correlation, s 0.1 to 5", worst)
+    assert within(worst, XC_LIMITS), f"errors {worst} above {XC_LIMITS}"
+
+
+def read_table(path):
+    table = [None] * 256
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("//"):
+                continue
+            row = int(line[0:2], 16)
+            words = [int(line[2 + 8 * k:10 + 8 * k], 16) for k in range(4)]
+            table[row] = tuple(reversed(words))
+    return table
+
+
+def test_fit_check_rejects_interval_layout():
+    """Test of the test: the exponent-interval layout that preceded the bands must fail the accuracy check."""
+    table = read_table(os.path.join(ROOT, "tests", "cases", "fit_intervals", "table.hex"))
+    worst = fit_errors(table, fit_grid(0.1, 5.0, 201), layout="intervals")
+    report_errors("intervals, s 0.1 to 5", worst)
+    assert not within(worst, FIT_BOUNDS), "the interval layout passed the accuracy check"
 
 
 def main():
