@@ -28,7 +28,7 @@ EXCHANGE_TABLE = functional_fit.exchange_table()
 # for s from 5 to 30
 FIT_BOUNDS = (2.5e-5, 3.0e-5, 5.0e-4)
 FIT_BOUNDS_LARGE_S = (2.5e-5, 3.0e-5, 1.1e-3)
-XC_LIMITS = (1.0, 1.0, 1.0)
+XC_LIMITS = (0.3, 0.3, 0.6)
 
 
 # random blocks
@@ -621,11 +621,11 @@ def test_rows_stay_in_their_function():
 
 
 # tests: the fit of PBE exchange
-def fit_grid(s_low, s_high, count):
-    """(rho, half gradient) words over rho in [1e-6, 640] and s in [s_low, s_high], both log spaced."""
+def fit_grid(s_low, s_high, count, rho_low=1e-6, rho_high=640.0):
+    """(rho, half gradient) words over rho in [rho_low, rho_high] and s in [s_low, s_high], both log spaced."""
     grid = []
     for i in range(61):
-        rho = 1e-6 * (640.0 / 1e-6) ** (i / 60)
+        rho = rho_low * (rho_high / rho_low) ** (i / 60)
         for k in range(count):
             s = s_low * (s_high / s_low) ** (k / (count - 1))
             sigma = functional_fit.REDUCED_GRADIENT_SCALE * s * s * rho ** (8.0 / 3.0)
@@ -681,9 +681,10 @@ def test_exchange_fit_accuracy():
 
 def test_exchange_correlation_fit_limit():
     """Correlation's gradient correction is fitted at one density, so this error is a limit of the layout."""
-    worst = fit_errors(TABLE, fit_grid(0.1, 5.0, 101), correlation=True)
-    report_errors("exchange and correlation, s 0.1 to 5", worst)
-    assert within(worst, XC_LIMITS), f"errors {worst} above {XC_LIMITS}"
+    for low, high in ((1e-6, 1e-3), (1e-3, 0.1), (0.1, 640.0)):
+        worst = fit_errors(TABLE, fit_grid(0.1, 5.0, 41, low, high), correlation=True)
+        report_errors(f"exchange and correlation, rho {low:g} to {high:g}, s 0.1 to 5", worst)
+        assert within(worst, XC_LIMITS), f"errors {worst} above {XC_LIMITS}"
 
 
 def read_table(path):
