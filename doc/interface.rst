@@ -261,15 +261,27 @@ register ends with an ERROR response, and has no effect.
    * - 0x0004
      - ``THRESHOLD``
      - RW
-     - 0x0F800000
+     - 0x28000000
      - ``clk``
-     - density threshold θ, binary32 (2^-96 at reset)
+     - density threshold θ, binary32 (2^-47 at reset)
    * - 0x0008
      - ``STATUS``
      - RO
      - 0
      - ``clk``
      - bit 0: points in flight; bit 1: potential readout pending; bits 31:16: points accepted since reset
+   * - 0x000C
+     - ``KERNEL_DENSITY_BANDS``
+     - RW
+     - 0x001F026B
+     - ``clk``
+     - density bands of the kernel table (fields below)
+   * - 0x0010
+     - ``KERNEL_GRADIENT_BANDS``
+     - RW
+     - 0x0025017D
+     - ``clk``
+     - reduced-gradient bands of the kernel table (fields below)
    * - 0x1000 to 0x1FFC
      - ``KERNEL_TABLE``
      - RW
@@ -277,11 +289,52 @@ register ends with an ERROR response, and has no effect.
      - ``clk``
      - word w of row r at 0x1000 + 16r + 4w (coefficient cw of the row's cubic)
 
+The two band registers have the same fields. Bits that the table does not list
+are ignored on a write and read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - ``KERNEL_DENSITY_BANDS`` reset
+     - ``KERNEL_GRADIENT_BANDS`` reset
+     - Meaning
+   * - 7:0
+     - base B
+     - 107 (2^-20)
+     - 125 (2^-2)
+     - biased exponent where band 1 starts; 254 and 255 act as 253
+   * - 9:8
+     - shift S
+     - 2 (octave)
+     - 1 (half octave)
+     - band width of 2^S quarter octaves; 3 acts as 2
+   * - 22:16
+     - count N
+     - 31
+     - 37
+     - number of bands including band 0; 0 acts as 1, and a count above 32 (density) or 48 (gradient) acts as that number
+
+A read returns the word as written, fields outside their range included. The
+specification ("Work per point", step 5) gives how the kernel selects a band
+and a row from these fields.
+
 A point is in flight from the cycle its batch is accepted until the kernel has
 finished it. The kernel table can only be read or written while no point is in
 flight. An access to it at any other time ends with an ERROR response and has no
 effect. A table write reads the 128-bit row, replaces one word, and writes the
-row back.
+row back. The same holds for writes to ``THRESHOLD``, ``KERNEL_DENSITY_BANDS``
+and ``KERNEL_GRADIENT_BANDS``: while a point is in flight a write ends with an
+ERROR response and the register keeps its value, so that every point of a batch
+is computed with one threshold and one set of bands. These three registers can
+be read at any time.
+
+**Kernel table.** Each function f (0 ε, 1 vρ, 2 vσ) owns rows 80f to 80f + 79.
+Rows 80f to 80f + 47 are its gradient rows, one for each band of the reduced
+gradient, and rows 80f + 48 to 80f + 79 its density rows, one for each density
+band. Rows 240 to 255 are never read by the kernel, but can be written and
+read back. A row that the bands do not reach is never read.
 
 The ``hclk`` half answers ``CAPABILITY`` without wait states. Every other
 register sits in the compute domain and is reached through a one-transfer
@@ -299,8 +352,8 @@ after the release, which the slave takes. While ``hresetn`` is low,
 ``hreadyout`` is 1 and ``hresp`` is OKAY. ``hresetn`` also clears the compute half
 of the register bridge through a synchronizer. A kernel-table write that the
 compute half has already started is finished, and its response is dropped.
-``hresetn`` touches nothing else in the compute domain: streams, stores and the
-threshold carry on.
+``hresetn`` touches nothing else in the compute domain: streams, stores, the
+threshold and the band registers carry on.
 
 ``rst_n`` resets the compute domain. It is asynchronous and passes a two-flop
 synchronizer. The synchronized reset is then stretched to at least 8 ``clk``
@@ -316,8 +369,8 @@ value, ``in_ready`` and ``out_valid`` included: a source offers no beat and a
 sink takes none in those cycles. Since the raw reset may reach nothing but its
 synchronizer, no output can be forced to 0 any earlier.
 
-After the reset ends, the compute domain is idle, with the threshold at 2^-96,
-batch and block numbers at 0, and no points, shells or density block held. The
+After the reset ends, the compute domain is idle, with the threshold and the
+band registers at their reset values, batch and block numbers at 0, and no points, shells or density block held. The
 engine then writes zeros into the whole potential store (128 cycles), because
 the memories keep their contents through a reset. Input beats are taken from
 the first cycle after the reset ends. The first block's potential updates wait
@@ -343,6 +396,8 @@ Where requests meet
      - Both are queued and written in lane order. The lanes stall while a bank queue lacks room.
    * - AHB access to the kernel table while points are in flight
      - ERROR response, table unchanged.
+   * - AHB write to ``THRESHOLD`` or a band register while points are in flight
+     - ERROR response, register unchanged. A read is answered.
    * - AHB access to a compute-domain register while that domain is in reset
      - ERROR response at once.
    * - ``rst_n`` while an AHB transfer waits on the compute domain

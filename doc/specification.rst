@@ -117,14 +117,17 @@ subnormal θ counts as zero):
 
    r = invpow43(ρ)                                    ρ^(-4/3)
    t = mul(σ, mul(r, r))                              reduced-gradient variable
-   rs = clamp(Eρ - 112, 0, 15)                        Eρ, Et: biased exponent fields
-   ts = clamp(Et - 125, 0, 4)
-   u = add(ρ with sign 0 and exponent field 127, -1.0)
-   for f = 0, 1, 2 (ε, vρ, vσ):
-       (c0, c1, c2, c3) = table row 80f + 16 ts + rs
-       Pf = fma(fma(fma(c3, u, c2), u, c1), u, c0)
+   x = mul(ρ, r)                                      ρ^(-1/3)
+   m = mul(mul(ρ, x), x)                              ρ^(1/3)
+   (jt, ut) = band of t in KERNEL_GRADIENT_BANDS
+   (jρ, uρ) = band of ρ, sign cleared, in KERNEL_DENSITY_BANDS
+   for f = 0, 1, 2 (ε, vρ, vσ), with scale s0 = s1 = m and s2 = r:
+       Gf = cubic(row 80f + jt, ut)
+       Hf = cubic(row 80f + 48 + jρ, uρ)
+       Pf = fma(sf, Gf, Hf)
 
-Otherwise P0 = P1 = P2 = +0. The kernel then returns
+where cubic(row, u) = fma(fma(fma(c3, u, c2), u, c1), u, c0) with the row's
+coefficients. Otherwise P0 = P1 = P2 = +0. The kernel then returns
 
 .. code-block:: text
 
@@ -134,24 +137,158 @@ Otherwise P0 = P1 = P2 = +0. The kernel then returns
    e = mul(mul(w, ρ), P0)
    E = add(E, e)                                      batch energy, points in order
 
-t is σ ρ^(-8/3), the square of the reduced gradient up to the factor
-4 (3π²)^(2/3), which the table's firmware absorbs. The intervals of t are
-below 1/2, [1/2, 1), [1, 2), [2, 4), and 4 or more, the last one also taking an
-infinite or NaN t. The variable u is the
-density's mantissa fraction, in [0, 1). ρ below 2^-15 uses the first density
-interval and ρ of 2 or more the last, with u still the fraction.
+t is σ ρ^(-8/3), the square of the reduced gradient s up to a constant:
+t = 4 (3π²)^(2/3) s² = 38.28 s².
 
-The threshold keeps a vanishing density out of the table. At ρ = 2^-96 and
-below, ρ^(-4/3) overflows, and the table's cubics would be used far outside the
-range they were fitted on. A point beyond every shell's reach gives ρ = +0 and
-falls below any positive θ, so it contributes exact zeros. The reset value of θ
-is 2^-96.
+**Bands.** Both band registers have the same fields: a base B (a biased
+exponent), a shift S and a count N. The kernel reads a base of 254 or 255 as
+253, a shift of 3 as 2, a count of 0 as 1, and a count above the part's own rows
+(48 for the gradient part, 32 for the density part) as that number of rows. For
+a value v (t, or ρ with its sign bit cleared) with exponent field Ev, the
+quarter-octave key is 4 Ev plus mantissa bits 22:21, and d = key - 4B:
 
-The five t intervals resolve the reduced gradient s only between about 0.1
-and 0.3, and most points of a molecule fall in the last one. Within an
-interval the table is a function of ρ alone, so the functional's gradient
-dependence is coarse. This is a known limit of the table layout, not of the
-arithmetic.
+* d < 0 gives band 0, with u = mul(v, 2^(127-B)). The constant is the word
+  with exponent field 254 - B and a zero mantissa.
+* Otherwise j = d >> S. If Ev = 255 (v infinite or NaN) or j ≥ N - 1, the band
+  is N - 1 and u = 1.0, the end of the last band, whose value is held for any
+  larger v.
+* Otherwise the band is j + 1, and u = add(1.f', -1.0), where f' is the
+  mantissa shifted left by 2 - S bits, modulo 2^23. This add is exact.
+
+So band 0 is linear in v from 0 up to 2^(B-127), and bands 1 to N - 1 each
+cover a quarter, half or whole octave (S = 0, 1, 2), with u running from 0 to
+just below 1 across each. The selection itself is integer logic on the
+exponent and mantissa fields and costs no FMA step. For example, with the reset
+value of ``KERNEL_GRADIENT_BANDS`` (B = 125, S = 1), t = 3 has key 514 and
+d = 14, so it falls in band 8, which covers [3, 4), at u = 0.
+
+**Why the scale.** A GGA's outputs scale with density as the uniform gas does.
+For exchange this is exact:
+
+.. code-block:: text
+
+   ε = ρ^(1/3) G0(t)      vρ = ρ^(1/3) G1(t)      vσ = ρ^(-4/3) G2(t)
+
+with G1 = (4/3) G0 - (8/3) t G0'(t) and G2 = G0'(t). The kernel applies
+ρ^(1/3) and ρ^(-4/3) itself, so the gradient rows only have to follow a
+dimensionless function of t, and exchange needs no density rows at all. The
+density rows take what depends on ρ alone, such as the correlation of the
+uniform gas. A term that depends on ρ and t together in any other way can only
+be approximated. This is the layout's limit: for PBE correlation, whose
+gradient correction is such a term, the table's firmware fits that correction
+into the gradient rows at one density.
+
+**The reset cut.** ``KERNEL_GRADIENT_BANDS`` resets to 0x0025017D (B = 125,
+S = 1, N = 37) and ``KERNEL_DENSITY_BANDS`` to 0x001F026B (B = 107, S = 2,
+N = 31). We chose them as follows:
+
+* Band 0 of t ends at 1/4 (s = 0.081). Below it a GGA goes as 1 + μ s², which
+  is linear in t, so a cubic there is almost exact.
+* Half-octave bands 1 to 36 run from 1/4 to 2^16 (s = 0.081 to 41). A cubic's
+  error falls by roughly ten with each halving of the band. In double precision,
+  PBE exchange fitted on octave bands is off by up to 8.3·10^-3 in vσ, on half
+  octaves by 1.0·10^-3, and on quarter octaves by 9.5·10^-5. Quarter octaves
+  would take 73 rows, more than the 48 of the gradient part.
+* Density band 0 ends at 2^-20 (9.5·10^-7), and octave bands 1 to 30 run from
+  there to 2^10. This covers ρ from about 10^-6 up to the density at the
+  nucleus of every first- and second-row atom (about 2Z³/π, which is near 140
+  for carbon and 640 for neon), with one octave to spare.
+
+This uses 37 + 31 = 68 of each function's 80 rows.
+
+**Threshold.** The reset value of θ is 2^-47 (0x28000000). At and above it,
+r, x, m and mul(r, r) stay finite. A lower θ lets the scale overflow: below
+2^-48 mul(r, r) is infinite, so t is infinite (or a NaN where σ = 0), and at
+2^-96 and below r itself is infinite, so x, m and the outputs are infinite or
+NaN. A point beyond every shell's reach gives ρ = +0 and falls below any
+positive θ, so it contributes exact zeros.
+
+**Accuracy.** The model test fits PBE exchange (Perdew, Burke and Ernzerhof,
+Phys. Rev. Lett. 77, 3865 (1996), κ = 0.804, μ = 0.2195149727645171) on the
+reset cut in double precision, rounds the coefficients to binary32, and runs
+the bit-exact kernel over 61 densities from 10^-6 to 640 and over 201 values
+of s from 0.1 to 5 (61 from 5 to 30), all log spaced. The largest relative errors against PBE exchange of the same binary32
+ρ and σ are these (model test ``test_exchange_fit_accuracy``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - s from 0.1 to 5
+     - s from 5 to 30
+     - Test limit (s to 5, s to 30)
+   * - ε
+     - 2.0·10^-5
+     - 1.8·10^-5
+     - 2.5·10^-5, 2.5·10^-5
+   * - vρ
+     - 2.4·10^-5
+     - 2.6·10^-5
+     - 3.0·10^-5, 3.0·10^-5
+   * - vσ
+     - 4.7·10^-4
+     - 9.8·10^-4
+     - 5.0·10^-4, 1.1·10^-3
+
+invpow43's error of about 7·10^-6 enters m twice, so ε and vρ carry about
+1.4·10^-5 from the scale and the rest from the fit. vσ follows G0', which falls
+as t^-2 at large t, and its error is that of the cubic over the upper half
+octaves.
+
+The layout before the bands took the table's cubic over ρ's mantissa with
+fixed exponent intervals of ρ and t and no scale. Fitted the same way, it is
+off by a factor of 2.4 in ε and vρ and by far more in vσ on the same grid,
+because every s above 0.32 read the same rows and ρ of 2 and above read the
+rows of ρ in [1, 2). The model test keeps that table and checks that the
+accuracy test rejects it (``test_fit_check_rejects_interval_layout``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Exponent intervals
+     - Bands and scale
+   * - ε
+     - 2.4
+     - 2.0·10^-5
+   * - vρ
+     - 2.3
+     - 2.4·10^-5
+   * - vσ
+     - 2.0·10^5
+     - 4.7·10^-4
+
+With PW92 correlation (Perdew and Wang, Phys. Rev. B 45, 13244 (1992)) in the
+density rows and the PBE gradient correction fitted into the gradient rows at
+ρ = 0.1, the layout's limit shows. Taken relative to the sum of the exchange
+and correlation magnitudes, because the two parts of vσ can cancel, the largest
+errors for s from 0.1 to 5 are these (model test
+``test_exchange_correlation_fit_limit``, which only checks them against 0.3,
+0.3 and 0.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ρ
+     - ε
+     - vρ
+     - vσ
+   * - 10^-6 to 10^-3
+     - 0.28
+     - 0.29
+     - 0.47
+   * - 10^-3 to 0.1
+     - 0.11
+     - 0.11
+     - 0.26
+   * - 0.1 to 640
+     - 0.088
+     - 0.085
+     - 0.57
+
+A firmware that needs a full exchange-correlation functional to better than
+this must split its correlation differently or treat the gradient correction
+outside the engine.
 
 **6. χ.** For q = 0 .. 3, for ν = 0 .. N-1:
 χν = fma(coefficient q, component q of φν, χν), with the coefficients
@@ -204,11 +341,18 @@ The kernel table
 ----------------
 
 The kernel table holds 256 rows of four coefficients (c0 in bits 31:0 up to c3
-in bits 127:96). Rows 0 to 79 hold ε, rows 80 to 159 vρ and rows 160 to 239 vσ.
-Within each function, row 16 ts + rs is the cubic for density interval rs
-(ρ in [2^(rs-15), 2^(rs-14))) and reduced-gradient interval ts. Rows 240 to
-255 are not read. The firmware fits the functional's ε, vρ and vσ on these
-intervals, so the table fixes which functional the engine computes.
+in bits 127:96). Each function f (0 ε, 1 vρ, 2 vσ) owns rows 80f to 80f + 79.
+Its first 48 rows are the gradient rows (row 80f + jt for gradient band jt), and
+the next 32 are the density rows (row 80f + 48 + jρ). Rows 240 to 255 are
+never read. Since the kernel limits both counts to their parts' rows, every
+row it forms lies inside its function's own range, whatever the band
+registers hold.
+
+The firmware fits each row's cubic by relative error over its band, with the
+band registers that it will use. The table and the two registers together fix
+which functional the engine computes. ``model/functional_fit.py`` is the
+reference fit, for PBE exchange alone and for PBE exchange and correlation, and
+the testbench cases use the latter.
 
 Slots and the lane walk
 -----------------------
