@@ -158,7 +158,8 @@ quarter-octave key is 4 Ev plus mantissa bits 22:21, and d = key - 4B:
 So band 0 is linear in v from 0 up to 2^(B-127), and bands 1 to N - 1 each
 cover a quarter, half or whole octave (S = 0, 1, 2), with u running from 0 to
 just below 1 across each. The selection itself is integer logic on the
-exponent and mantissa fields and costs no FMA step. For example, with the reset
+exponent and mantissa fields. Only u takes an FMA step, the mul of band 0 or
+the exact add of the others. For example, with the reset
 value of ``KERNEL_GRADIENT_BANDS`` (B = 125, S = 1), t = 3 has key 514 and
 d = 14, so it falls in band 8, which covers [3, 4), at u = 0.
 

@@ -646,9 +646,9 @@ def bands_3_case():
 
 
 def bands_4_case():
-    return band_case(0x007F006E, 0x007F0201, [2.0 ** -79], [2.0 ** -17, 2.0 ** -10, 1.46484375e-3],
+    return band_case(0x007F006E, 0x007F0201, [2.0 ** -80, 2.0 ** -79], [2.0 ** -17, 2.0 ** -10, 1.46484375e-3],
                      "counts of 127 (read as 32 and 48), t octave bands from base 1 (band 0 scale word 2^126), "
-                     "quarter-octave rho bands from 2^-17, threshold 2^-60; t on and below the clamp at 2^-79, rho on "
+                     "quarter-octave rho bands from 2^-17, threshold 2^-60; t on and below 2^-80 and the clamp at 2^-79, rho on "
                      "and below 2^-17, 2^-10 and the clamp at 1.5 2^-10, t = 0, NaN and inf, then methane", 1500,
                      LOW_THRESHOLD)
 

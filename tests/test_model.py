@@ -16,8 +16,8 @@ import functional_fit  # noqa: E402
 import make_cases  # noqa: E402
 from evaluators import exp2, invpow43  # noqa: E402
 from fp32 import QNAN, add, fma, from_float, is_inf, is_nan, mul, to_float  # noqa: E402
-from kernel import (DENSITY_BANDS_RESET, DENSITY_ROWS, GRADIENT_BANDS_RESET, GRADIENT_ROWS, density_band,  # noqa: E402
-                    density_row, gradient_band, gradient_row, kernel)
+from kernel import (DENSITY_BANDS_RESET, DENSITY_ROWS, GRADIENT_BANDS_RESET, GRADIENT_ROWS, band_fields,  # noqa: E402
+                    density_band, density_row, gradient_band, gradient_row, kernel)
 from xcq_model import THRESHOLD_RESET, Engine, words_of  # noqa: E402
 
 UNIT_ROUNDOFF = 2.0 ** -24
@@ -618,6 +618,35 @@ def test_rows_stay_in_their_function():
     density_rows = {density_row(f, i) for f in range(3) for i in range(DENSITY_ROWS)}
     assert not gradient_rows & density_rows
     assert gradient_rows | density_rows == set(range(240))
+
+
+def test_band_cases_reach_the_edges():
+    """Every band case holds t exactly on a band's start, the clamp, and both ends of the density bands."""
+    for name in ("bands_0", "bands_1", "bands_2", "bands_4"):
+        case = make_cases.CASES[name]()
+        density_word, gradient_word = make_cases.case_bands(case)
+        engine = Engine(make_cases.layout_table(density_word, gradient_word), case["threshold"], trace=True,
+                        density_bands=density_word, gradient_bands=gradient_word)
+        for packet in case["stream"]:
+            engine.run(packet)
+        gradient_count = band_fields(gradient_word, GRADIENT_ROWS)[2]
+        density_count = band_fields(density_word, DENSITY_ROWS)[2]
+        seen = set()
+        for record in engine.points:
+            result = record["kernel"]
+            if not result["active"]:
+                continue
+            gradient_index, gradient_u = gradient_band(result["t"], gradient_word)
+            density_index = density_band(result["rho"], density_word)[0]
+            if gradient_index > 0 and gradient_u == 0:
+                seen.add("t on a band start")
+            if gradient_index == gradient_count - 1 and gradient_u == from_float(1.0) and not is_nan(result["t"]):
+                seen.add("t clamped")
+            if result["t"] == 0:
+                seen.add("t zero")
+            seen.add(("rho band", density_index))
+        assert {"t on a band start", "t clamped", "t zero", ("rho band", 0), ("rho band", density_count - 1)} <= seen, \
+            f"{name} reaches only {sorted(map(str, seen))}"
 
 
 # tests: the fit of PBE exchange
