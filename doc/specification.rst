@@ -159,9 +159,9 @@ So band 0 is linear in v from 0 up to 2^(B-127), and bands 1 to N - 1 each
 cover a quarter, half or whole octave (S = 0, 1, 2), with u running from 0 to
 just below 1 across each. The selection itself is integer logic on the
 exponent and mantissa fields. Only u takes an FMA step, the mul of band 0 or
-the exact add of the others. For example, with the reset
-value of ``KERNEL_GRADIENT_BANDS`` (B = 125, S = 1), t = 3 has key 514 and
-d = 14, so it falls in band 8, which covers [3, 4), at u = 0.
+the exact add of the others. For example, with the reset value of
+``KERNEL_GRADIENT_BANDS`` (B = 125, S = 1), t = 3 has key 514 and d = 14, so
+it falls in band 8, which covers [3, 4), at u = 0.
 
 **Why the scale.** A GGA's outputs scale with density as the uniform gas does.
 For exchange this is exact:
@@ -188,8 +188,9 @@ N = 31). We chose them as follows:
 * Half-octave bands 1 to 36 run from 1/4 to 2^16 (s = 0.081 to 41). A cubic's
   error falls by roughly ten with each halving of the band. In double precision,
   PBE exchange fitted on octave bands is off by up to 8.3·10^-3 in vσ, on half
-  octaves by 1.0·10^-3, and on quarter octaves by 9.5·10^-5. Quarter octaves
-  would take 73 rows, more than the 48 of the gradient part.
+  octaves by 1.0·10^-3, and on quarter octaves by 9.5·10^-5 (model test
+  ``test_band_width_choice``). Quarter octaves would take 73 rows, more than
+  the 48 of the gradient part.
 * Density band 0 ends at 2^-20 (9.5·10^-7), and octave bands 1 to 30 run from
   there to 2^10. This covers ρ from about 10^-6 up to the density at the
   nucleus of every first- and second-row atom (about 2Z³/π, which is near 140
@@ -208,8 +209,9 @@ positive θ, so it contributes exact zeros.
 Phys. Rev. Lett. 77, 3865 (1996), κ = 0.804, μ = 0.2195149727645171) on the
 reset cut in double precision, rounds the coefficients to binary32, and runs
 the bit-exact kernel over 61 densities from 10^-6 to 640 and over 201 values
-of s from 0.1 to 5 (61 from 5 to 30), all log spaced. The largest relative errors against PBE exchange of the same binary32
-ρ and σ are these (model test ``test_exchange_fit_accuracy``):
+of s from 0.1 to 5 (61 from 5 to 30), all log spaced. The largest relative
+errors against PBE exchange of the same binary32 ρ and σ are these (model test
+``test_exchange_fit_accuracy``):
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +239,8 @@ as t^-2 at large t, and its error is that of the cubic over the upper half
 octaves.
 
 The layout before the bands took the table's cubic over ρ's mantissa with
-fixed exponent intervals of ρ and t and no scale. Fitted the same way, it is
-off by a factor of 2.4 in ε and vρ and by far more in vσ on the same grid,
+fixed exponent intervals of ρ and t and no scale. Fitted the same way, its
+relative error on the same grid reaches 2.4 in ε and vρ and far more in vσ,
 because every s above 0.32 read the same rows and ρ of 2 and above read the
 rows of ρ in [1, 2). The model test keeps that table and checks that the
 accuracy test rejects it (``test_fit_check_rejects_interval_layout``):

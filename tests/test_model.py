@@ -716,6 +716,31 @@ def test_exchange_correlation_fit_limit():
         assert within(worst, XC_LIMITS), f"errors {worst} above {XC_LIMITS}"
 
 
+def band_width_error(gradient_word):
+    """Largest relative error in double of PBE exchange's G fitted on the bands of gradient_word up to t = 2^16."""
+    count = band_fields(gradient_word, 1 << 7)[2]
+    worst = [0.0, 0.0, 0.0]
+    for index in range(count):
+        start, width = functional_fit.band_span(index, gradient_word, 1 << 7)
+        for f in range(3):
+            def target(u):
+                return functional_fit.pbe_exchange_scaled(start + u * width)[f]
+            coefficients = functional_fit.fit_cubic(target)
+            for k in range(101):
+                worst[f] = max(worst[f], abs(functional_fit.cubic(coefficients, k / 100) / target(k / 100) - 1.0))
+    return worst
+
+
+def test_band_width_choice():
+    """Half octaves are the narrowest bands from 1/4 to 2^16 that fit in 48 rows; octaves are far worse."""
+    errors = {}
+    for label, word in (("octave", 0x0013027D), ("half octave", 0x0025017D), ("quarter octave", 0x0049007D)):
+        errors[label] = band_width_error(word)
+        report_errors(f"exchange in double, {label} bands", errors[label])
+    assert errors["half octave"][2] < 2e-3 < errors["octave"][2]
+    assert band_fields(0x0049007D, 1 << 7)[2] > GRADIENT_ROWS >= band_fields(0x0025017D, 1 << 7)[2]
+
+
 def read_table(path):
     table = [None] * 256
     with open(path) as handle:
