@@ -207,7 +207,8 @@ INTERVAL_T = (0.25, 0.75, 1.5, 3.0, 16.0)
 
 
 def interval_table():
-    """The old layout's table, fitted at one t for each interval of t as its generator did."""
+    """The old layout's table: like its own generator, one t for each interval of t and a least-squares fit of
+    the relative error over each interval of rho."""
     rows = [None] * 256
     for f in range(3):
         for ts in range(5):

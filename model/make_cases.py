@@ -568,7 +568,8 @@ def crossing(engine, quantity, target):
     on = None
     below = None
     over = None
-    steps = sorted(((dx, dy) for dx in range(-12, 13) for dy in range(-3, 4)), key=lambda step: abs(step[0]) + abs(step[1]))
+    steps = sorted(((dx, dy) for dx in range(-12, 13) for dy in range(-3, 4)),
+                   key=lambda step: abs(step[0]) + abs(step[1]))
     for dx, dy in steps:
         point = (start[0] + dx, start[1] + dy) + start[2:]
         value = probe_value(engine, point, quantity)
@@ -605,7 +606,8 @@ def band_case(density_bands, gradient_bands, t_edges, rho_edges, about, seed, th
 
     molecule = methane()
     packets = block(shells, matrix, points)
-    packets += block(molecule, density_matrix(molecule, seed=seed + 1), to_bits(grid_points(molecule, 16, seed=seed + 2)))
+    molecule_points = to_bits(grid_points(molecule, 16, seed=seed + 2))
+    packets += block(molecule, density_matrix(molecule, seed=seed + 1), molecule_points)
     return {"stream": packets, "threshold": threshold, "density_bands": density_bands,
             "gradient_bands": gradient_bands, "about": about}
 
@@ -648,7 +650,8 @@ def bands_3_case():
 def bands_4_case():
     return band_case(0x007F006E, 0x007F0201, [2.0 ** -80, 2.0 ** -79], [2.0 ** -17, 2.0 ** -10, 1.46484375e-3],
                      "counts of 127 (read as 32 and 48), t octave bands from base 1 (band 0 scale word 2^126), "
-                     "quarter-octave rho bands from 2^-17, threshold 2^-60; t on and below 2^-80 and the clamp at 2^-79, rho on "
+                     "quarter-octave rho bands from 2^-17, threshold 2^-60; t on and below 2^-80 and the clamp at "
+                     "2^-79, rho on "
                      "and below 2^-17, 2^-10 and the clamp at 1.5 2^-10, t = 0, NaN and inf, then methane", 1500,
                      LOW_THRESHOLD)
 

@@ -593,7 +593,8 @@ def test_density_bands_at_reset():
 
 def test_band_fields_at_their_limits():
     # a shift of 3 reads as 2, a count of 0 as 1, and a count above the rows as the rows
-    assert gradient_band(from_float(3.0), 0x00280376) == gradient_band(from_float(3.0), 0x00280276) == (11, from_float(0.5))
+    three = from_float(3.0)
+    assert gradient_band(three, 0x00280376) == gradient_band(three, 0x00280276) == (11, from_float(0.5))
     assert gradient_band(from_float(3.0), 0x0000007D) == (0, from_float(1.0))
     assert gradient_band(from_float(0.125), 0x0000007D) == (0, from_float(0.5))
     assert gradient_band(from_float(2.0 ** 60), 0x007F017D) == (47, from_float(1.0))
