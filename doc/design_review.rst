@@ -51,7 +51,7 @@ the two-row form of the kernel answers K3 and K4.
    * - R7
      - A point beyond every shell gives ρ = 0. ρ^(-4/3) is then infinite, and the reduced gradient, all 1024 potential values and the energy became NaN, even for w = 0.
      - serious
-     - Below the ``THRESHOLD`` register (2^-96 at reset) the kernel returns ε = vρ = vσ = 0, and the reduced gradient is clamped to the table's last interval.
+     - Below the ``THRESHOLD`` register (2^-47 at reset, after K1) the kernel returns ε = vρ = vσ = 0, and an infinite or NaN reduced gradient reads the end of the last gradient band.
      - Testbench run ``threshold`` (points beyond every shell, ρ just below and above θ) and the model test.
    * - R8
      - A host sent the next density block right after the last batch and overwrote D while 16 points still needed Dφ. With ``out_ready`` low for 300 cycles, the next block's updates landed on sums not yet read out.
