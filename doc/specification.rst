@@ -491,19 +491,48 @@ synthesis give the breakdown. No logic was added or removed to meet a size.
 Floorplan
 ---------
 
-The outline follows from the synthesized area. With 17,396 um² of cells and
-6,960 um² of memories at the starting utilization of 54%, and an aspect near
-1.6:1, the core is 267.840 x 168.480 um (1.59:1) and the die 271.296 x
-172.800 um. The die edge sits 1.728 um from the core in x (nine groups of three
-M7 tracks) and 2.16 um in y (eight rows), so that the reserved M7 tracks and
-the placement sites line up with the die's origin.
+The outline and the memory positions were worked out from the synthesized
+netlist of the RTL freeze (commit ``d58eea3``, the two-lane netlist and the
+last change to the RTL) and then frozen. From the freeze on they are settings
+of the floorplan, so a later netlist change moves neither the outline, nor a
+memory, nor the die area that the sign-off configuration holds as the goal on
+``die_area_um2``. A later RTL change needs a reason from a report, a review or
+a failing test. We keep the derivation below because it is where the frozen
+figures came from.
 
-RTL freeze. The RTL is frozen at the two-lane netlist of commit ``d58eea3``,
-the last change to the RTL. Its outline is the one above: core 267.840 x
-168.480 um (1.59:1) at 54.0% starting utilization, and die 271.296 x
-172.800 um, that is 46,880 um², the figure that the sign-off configuration
-holds as the goal on ``die_area_um2``. A later RTL change needs a reason from a
-report, a review or a failing test.
+The core area is the area of cells and memories divided by the starting
+utilization of 54%. The core height is a multiple of 2.16 um, the step at
+which rows and the memories' M4 pins both fall on their grids, and the width a
+multiple of 1.728 um, the step of whole sites and groups of three M7 tracks.
+We take the height just below and just above the square root of the area
+over 1.6, and for each the width just below and just above the area over that
+height. Of these four outlines the one with the least sum of its relative
+misses from 54% and from 1.6:1 is used. At the freeze, 17,396 um² of cells and
+6,960 um² of memories gave a core of 267.840 x 168.480 um (1.59:1, 54.0%).
+The die edge sits 1.728 um from the core in x (nine groups of three M7 tracks)
+and 2.16 um in y (eight rows), so that the reserved M7 tracks and the
+placement sites line up with the die's origin. The die is 271.296 x
+172.800 um, that is 46,880 um².
+
+The memory positions were derived as follows:
+
+* The density memories, the kernel table and the point store stand in two
+  columns. The first starts 14 um (the ingress strip) east of the core's west
+  edge, the second 8 um east of the first. The upper memory of each column
+  stands on the highest 2.16 um step that keeps it inside the core, the
+  lower one on the core's south edge.
+* The basis ring stands where the free core west of it holds the cell area of
+  the units that feed it (ingress, shell table, radial and Cartesian units)
+  at the core's mean cell density. Cells carry no unit name after synthesis,
+  so their area was taken as their share of the registers, 21,607 of 36,250,
+  which gave 22,749 um² of free core. It is centred in y on a 2.16 um step.
+* The four potential banks stand as two columns of two. The east column
+  touches the core's east edge and the west column stands 10 um further west.
+  The two rows stand either side of the core's middle on 2.16 um steps, at
+  least 4.32 um apart (5.28 um as placed).
+* Each memory then moved east or west by the least number of 2 nm steps that
+  puts its pin edge on an M5 track at least 2.5 um from the nearest M5 strap,
+  so that the router reaches every pin.
 
 Data moves west to east:
 
@@ -517,7 +546,7 @@ Data moves west to east:
    +--------------------------------------------------------------------------+
    south: scan_en, scan_in, scan_out (M5)
 
-.. list-table:: Memory placement (die coordinates of the lower-left and upper-right corners, um, as the floorplan script places them in the final layout of commit ``4e4929a``)
+.. list-table:: Memory placement (frozen settings of the floorplan, die coordinates of the lower-left and upper-right corners, um)
    :header-rows: 1
 
    * - Instance
@@ -562,14 +591,12 @@ Data moves west to east:
      - 269.540, 83.280
 
 No memory is rotated, so each one's M4 supply stripes run east-west under the
-M5 straps. The density, point and kernel-table memories stand in two columns
-behind a 14 um ingress strip, mirrored so that their pins face east. The
-basis ring stands where the free core west of it holds the registers of the
-units that feed it, with its pins facing the lanes. The four potential banks
-stand as two columns of two at the east edge with a 10 um channel between the
-columns. Every memory has a halo of 2.16 um in x and 1.08 um in y, and its pin
-edge sits on an M5 track at least 2.5 um from the nearest M5 strap, so that
-the router reaches every pin.
+M5 straps. The memories in the west columns are mirrored so that their pins
+face east, and so is the basis ring, whose pins face the lanes. The potential
+banks stand in R0 with their pins facing west. Every memory has a halo of
+2.16 um in x and 1.08 um in y. The floorplan check fails when the built die
+or core, or a memory's lower-left corner or orientation, differs from these
+settings by a single database unit (1 nm).
 
 The lanes are horizontal bands with their pipeline stages ordered west to
 east. The slice script places every lane register in its lane's band and every

@@ -16,24 +16,29 @@ set site asap7sc7p5t
 set memories {fakeram_256x64 fakeregfile_128x64 fakeram7_256x256 fakeregfile_64x64 fakeram_256x128}
 
 # Floorplan
-set utilization 0.54
-set aspect 1.6
+# The outline and the memories were frozen with the RTL at commit d58eea3, so a later netlist moves neither.
 # Die edges sit 1.728 um (9 groups of three M7 tracks, 32 sites) from the core in x and 2.16 um (8 rows) in y,
 # so the M7 track groups and the sites line up with the die's origin.
-set core_margin_x 1.728
-set core_margin_y 2.16
+set die_area {0 0 271.296 172.800}
+set core_area {1.728 2.160 269.568 170.640}
+# Instance, orientation and lower-left corner in die coordinates (um)
+set memory_placement {
+  u_density_0.u_macro    MY  15.116 127.440
+  u_density_1.u_macro    MY  15.116   2.160
+  u_kernel_table.u_macro MY  40.460  86.400
+  u_points.u_macro       MY  39.700   2.160
+  u_basis.u_macro        MY 173.930  43.200
+  u_potential_0.u_macro  R0 242.844  88.560
+  u_potential_1.u_macro  R0 261.180  88.560
+  u_potential_2.u_macro  R0 242.844  49.680
+  u_potential_3.u_macro  R0 261.180  49.680
+}
 set macro_halo_x 2.16
 set macro_halo_y 1.08
-set ingress_width 14.0
-set west_channel 8.0
-set units_west_of_basis {u_ingress u_shell_table u_radial u_cartesian}
-set bank_channel 10.0
-set pin_clearance 2.5
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Power grid
-# The floorplan keeps the memories' pin edges clear of the M5 straps, so both stages read these.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4

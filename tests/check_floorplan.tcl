@@ -14,6 +14,11 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
 
+# The flow's own settings, kept apart from the check's names
+namespace eval flow {
+  source flow/config.tcl
+}
+
 # Targets of the specification and the floorplan
 set target_utilization 0.54
 set utilization_tolerance 0.01
@@ -83,6 +88,28 @@ if {$stage eq "floorplan"} {
   result [expr {$utilization <= 0.75}] utilization [format "%.1f %% of the core after %s" [expr {100 * $utilization}] [expr {$stage eq "routed" ? "routing" : "placement"}]]
 }
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] aspect [format "core %.3f x %.3f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
+
+# Frozen outline and memory positions
+proc rect_um {rect} {
+  format "%.3f %.3f %.3f %.3f" [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]
+}
+proc frozen {values} {
+  format "%.3f %.3f %.3f %.3f" {*}$values
+}
+result [expr {[rect_um $die] eq [frozen $flow::die_area]}] outline "die [rect_um $die], frozen [frozen $flow::die_area]"
+result [expr {[rect_um $core] eq [frozen $flow::core_area]}] outline "core [rect_um $core], frozen [frozen $flow::core_area]"
+foreach {name orient x y} $flow::memory_placement {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    result 0 memory_place "$name is missing"
+    continue
+  }
+  set box [$inst getBBox]
+  set built [format "%s %.3f %.3f" [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+  set wanted [format "%s %.3f %.3f" $orient $x $y]
+  result [expr {$built eq $wanted && [$inst getPlacementStatus] in {FIRM LOCKED}}] memory_place \
+    "$name $built ([string tolower [$inst getPlacementStatus]]), frozen $wanted"
+}
 
 # Memories: orientation, inside the core, apart
 foreach inst $macros {
