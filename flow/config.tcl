@@ -39,18 +39,28 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Power grid
+# The pin plan keeps clear of the M5 and M6 straps, so both stages read these.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
+set m6_m8_pitch 5.4
+set m6_m8_offset 1.0
+set m6_width 0.288
 
 # Pins
-set west_pins {in_valid in_data in_ready}
-set east_pins {out_ready out_valid out_data}
-set north_pins {clk rst_n hclk hresetn hsel haddr htrans hwrite hsize hwdata hready hreadyout hrdata hresp}
-set south_pins {scan_en scan_in scan_out}
+# Bit 0 of a bus is its southern or western pin. West and east groups are centred on the core's middle, and each
+# scan chain's pair on the middle of its sixteenth of the core's width.
 set east_west_pin_layer M6
 set north_south_pin_layer M5
+set west_pins {in_valid in_ready in_data}
+set east_pins {out_valid out_ready out_data}
+set fabric_pins {hwdata haddr htrans hsize hwrite hsel hready hclk hresetn hreadyout hresp hrdata}
+set fabric_pins_centre 66.0
+set compute_clock_pins {rst_n clk}
+set scan_pins {scan_in scan_out}
+# Spacing of a pin to a supply strap, the kit's rule for wires wider than minimum on M5 and M6
+set pin_strap_spacing 0.072
 
 # Constraints
 # rst_n has no port budget, since set_max_delay bounds it as an asynchronous input.

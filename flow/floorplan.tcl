@@ -84,18 +84,12 @@ foreach inst $placed {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Pins
-proc ports {names} {
-  set found {}
-  foreach name $names {
-    lappend found {*}[get_ports -quiet $name] {*}[get_ports -quiet "$name\[*\]"]
-  }
-  return $found
+source flow/pins.tcl
+dict for {port place} $pin_plan {
+  lassign $place edge layer at
+  set location [dict get [list west [list 0 $at] east [list $die_x1 $at] north [list $at $die_y1] south [list $at 0]] $edge]
+  place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
 }
-set_io_pin_constraint -pin_names [ports $west_pins] -region left:*
-set_io_pin_constraint -pin_names [ports $east_pins] -region right:*
-set_io_pin_constraint -pin_names [ports $north_pins] -region top:*
-set_io_pin_constraint -pin_names [ports $south_pins] -region bottom:*
-place_pins -hor_layers $east_west_pin_layer -ver_layers $north_south_pin_layer -corner_avoidance 4
 
 set report [open $reports/2_floorplan.txt w]
 puts $report [format "cells %.1f um2, memories %.1f um2" $cell_area $macro_area]
@@ -104,6 +98,15 @@ puts $report [format "utilization %.1f %%, aspect %.3f" [expr {100 * ($cell_area
 foreach inst $placed {
   set box [$inst getBBox]
   puts $report [format "%-24s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set groups {}
+dict for {port place} $pin_plan {
+  regsub {\[[0-9]+\]$} $port {} name
+  dict lappend groups $name $place
+}
+dict for {name places} $groups {
+  lassign [lindex $places 0] edge layer first
+  puts $report [format "%-10s %-5s %s %3d pins %8.3f to %8.3f" $name $edge $layer [llength $places] $first [lindex $places end 2]]
 }
 close $report
 

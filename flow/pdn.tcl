@@ -20,9 +20,6 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
 # and each M8 strap lies over the M6 strap of its net. The stack of vias from M8 to M6 then meets the M7 straps
 # where they cross both, and no current runs along M7, whose straps are one wire wide (12.5 ohm a micron). The
 # M6 pitch also bounds the run of current along the M5 straps to a memory's M4 supply stripes.
-set m6_m8_pitch 5.4
-set m6_m8_offset 1.0
-set m6_width 0.288
 set m8_width 1.2
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_m8_pitch / 2 - $m6_width}] \
   -pitch $m6_m8_pitch -offset $m6_m8_offset

@@ -248,12 +248,6 @@ foreach order $chains {
   place_near $gate {*}[center $previous_inst]
   [$buffer findITerm A] connect $gate_net
 
-  # Scan pins at the south edge next to the chain's ends
-  set start_x [lindex [center [lindex $order 0]] 0]
-  set end_x [lindex [center [lindex $order end]] 0]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $north_south_pin_layer -location [list [expr {double($start_x) / $dbu}] 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $north_south_pin_layer -location [list [expr {double($end_x) / $dbu}] 0] -force_to_die_boundary
-
   set domains [lmap inst $order { dict get $domain $inst }]
   puts $report [format "chain %2d: %5d flops, %4d on hclk, %s to %s" $chain [llength $order] \
     [llength [lsearch -all $domains hclk]] [plain [[lindex $order 0] getName]] [plain [[lindex $order end] getName]]]

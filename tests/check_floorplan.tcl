@@ -17,6 +17,7 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 # The flow's own settings, kept apart from the check's names
 namespace eval flow {
   source flow/config.tcl
+  source flow/pins.tcl
 }
 
 # Targets of the specification and the floorplan
@@ -202,6 +203,92 @@ foreach {edge layer names} $pin_edges {
   }
 }
 result [expr {[llength $wrong_pins] == 0}] pins "[llength $wrong_pins] signal pins off their edge or layer [lrange $wrong_pins 0 4]"
+
+# Pin plan: every port at its place, clear of the straps of its layer, and two tracks or more from its neighbour
+set planned 0
+set misplaced {}
+set pin_spans {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [plain [$bterm getName]]
+  if {![dict exists $flow::pin_plan $name]} {
+    lappend misplaced "$name (unplanned)"
+    continue
+  }
+  incr planned
+  lassign [dict get $flow::pin_plan $name] edge layer at
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  set ok [expr {[llength $boxes] == 1}]
+  foreach box $boxes {
+    if {$edge in {west east}} {
+      set low [$box yMin]
+      set high [$box yMax]
+    } else {
+      set low [$box xMin]
+      set high [$box xMax]
+    }
+    set touches [dict get [list west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+      north [expr {[$box yMax] == [$die yMax]}] south [expr {[$box yMin] == [$die yMin]}]] $edge]
+    if {!$touches || [[$box getTechLayer] getName] ne $layer || $low + $high != 2 * round($at * $dbu)} {
+      set ok 0
+    }
+    dict lappend pin_spans "$edge $layer" [list $low $high $name]
+  }
+  if {!$ok} {
+    lappend misplaced $name
+  }
+}
+result [expr {[llength $misplaced] == 0}] pin_plan "[expr {$planned - [llength $misplaced]}] of $planned ports at their planned places [lrange $misplaced 0 4]"
+
+set strap_spans {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M5 M6}} continue
+      if {[$box getDX] > [$box getDY]} {
+        dict lappend strap_spans "$layer y" [list [$box yMin] [$box yMax]]
+      } else {
+        dict lappend strap_spans "$layer x" [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set pin_strap_spacing [expr {round(0.072 * $dbu)}]
+set near_straps {}
+set crowded {}
+dict for {key spans} $pin_spans {
+  lassign $key edge layer
+  set axis [expr {$edge in {west east} ? "y" : "x"}]
+  set straps [expr {[dict exists $strap_spans "$layer $axis"] ? [dict get $strap_spans "$layer $axis"] : {}}]
+  foreach span $spans {
+    lassign $span low high name
+    foreach strap $straps {
+      if {$low < [lindex $strap 1] + $pin_strap_spacing && [lindex $strap 0] - $pin_strap_spacing < $high} {
+        lappend near_straps $name
+        break
+      }
+    }
+  }
+  set grid [[$block findTrackGrid [$tech findLayer $layer]] getGrid[string toupper $axis]]
+  set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  set sorted [lsort -integer -index 0 $spans]
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set before [lindex $sorted [expr {$i - 1}]]
+    set here [lindex $sorted $i]
+    if {[lindex $here 0] + [lindex $here 1] - [lindex $before 0] - [lindex $before 1] < 4 * $pitch} {
+      lappend crowded "[lindex $before 2] [lindex $here 2]"
+    }
+  }
+}
+result [expr {[dict size $strap_spans] == 2 && [llength $near_straps] == 0}] pin_straps \
+  "[llength $near_straps] signal pins within [um $pin_strap_spacing] um of an M5 or M6 strap [lrange $near_straps 0 4]"
+result [expr {[llength $crowded] == 0}] pin_spacing "[llength $crowded] pairs of neighbouring pins less than two tracks apart [lrange $crowded 0 2]"
+
 set supply_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} continue
