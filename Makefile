@@ -72,7 +72,7 @@ $(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
 endef
 
 $(eval $(call stage,1_setup,flow/setup.tcl,$(NETLIST)))
-$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_setup.odb))
+$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_setup.odb,flow/pins.tcl))
 $(eval $(call stage,3_pdn,flow/pdn.tcl,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,4_scan_swap,flow/scan_swap.tcl,$(RESULTS)/3_pdn.odb))
 $(eval $(call stage,5_slices,flow/slices.tcl,$(RESULTS)/4_scan_swap.odb))

@@ -5,9 +5,12 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-lassign [list [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] die_x1 die_y1
-lassign [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}]] core_x0 core_y0
-lassign [list [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]] core_x1 core_y1
+set die_x1 [expr {double([$die xMax]) / $dbu}]
+set die_y1 [expr {double([$die yMax]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
 
 # Ports of one name in bit order, or the single port of that name
 proc bus_ports {block name} {

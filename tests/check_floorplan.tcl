@@ -8,16 +8,16 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
+# The flow's settings and pin plan, kept apart from the check's names and made before a case damages the database
+namespace eval flow {
+  source flow/config.tcl
+  source flow/pins.tcl
+}
+
 # A case of tests/cases damages the database before the checks.
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   puts "case $::env(CHECK_CASE)"
   source $::env(CHECK_CASE)
-}
-
-# The flow's own settings, kept apart from the check's names
-namespace eval flow {
-  source flow/config.tcl
-  source flow/pins.tcl
 }
 
 # Targets of the specification and the floorplan
