@@ -603,8 +603,7 @@ east. The slice script places every lane register in its lane's band and every
 scatter pipeline register in its bank's band, one row per bit with bit 0 at
 the south end, and folds a wide register into adjacent columns.
 
-Pins are on M6 on the west and east edges and on M5 on the north and south
-edges. Signals route on M2 to M7, and the router is given only two of every
+Signals route on M2 to M7, and the router is given only two of every
 three M7 tracks. Tracks are 0.064 um apart from x = 0.016 um, and the third of
 each group (x = 0.144 + 0.192 k) stays empty for the fabric's crossing.
 
@@ -613,6 +612,117 @@ every memory and reach its M4 supply pins), M6 straps of 0.288 um in VDD and
 VSS pairs every 5.4 um, M7 straps of the minimum width 0.032 um on free tracks
 only, M8 straps of 1.2 um over the M6 straps of the same net, and M9 straps of
 1.6 um every 21.6 um. The supplies' block pins are on M9.
+
+Pins
+~~~~
+
+Every pin has a fixed place, because the tile fabric wires all 64 engines to
+the same pin positions. The pin plan finds the ports by name and places each
+group on its edge from the frozen outline and grid settings alone, so a
+netlist change moves no pin. A bus runs in bit order with bit 0 at its south
+or west end.
+
+West and east pins are on M6, north and south pins on M5. A pin may stand on
+every second track of its layer counted from the die's origin, that is at
+y = 0.016 + 0.128 k um on M6 and x = 0.012 + 0.096 k um on M5, so neighbouring
+pins are two tracks apart. A place is skipped when the pin would come within
+0.072 um (the kit's spacing to a wide wire on M5 and M6) of a supply strap of
+its own layer. For the 0.288 um M6 straps, which stand every 2.7 um from
+y = 3.160 um, that closes the places within 0.232 um of a strap's centre. For
+the 0.12 um M5 straps, in pairs 0.192 um apart every 5.4 um from x = 2.028 um,
+it closes the places within 0.144 um of a strap's centre. A run of pins
+therefore steps over an M6 strap in a gap of 0.512 or 0.640 um and over an M5
+pair in a gap of 0.576 um. Each 0.192 um group of M7 tracks spans four M5
+tracks, and the two that can take a pin (x = 0.012 and 0.108 um within the
+group) both lie clear of the reserved M7 track at 0.144 um.
+
+Each group stands where its logic is:
+
+* The input stream faces the ingress strip and the output stream faces the
+  egress, which drives its pins over the potential banks on M6. Both are
+  centred on the core's middle (y = 86.4 um), with valid and ready below
+  bit 0.
+* The AHB-Lite pins are centred on x = 66 um, just east of the kernel-table
+  column, above the register file and bridge. The order is ``hwdata``,
+  ``haddr``, ``htrans``, ``hsize``, ``hwrite``, ``hsel``, ``hready``, ``hclk``,
+  ``hresetn``, ``hreadyout``, ``hresp`` and ``hrdata``, so inputs lie west,
+  outputs east and ``hclk`` near the middle of its registers.
+* ``clk`` roots the largest tree (about 36,000 registers), so it and ``rst_n``
+  stand at the middle of the north edge.
+* The scan stitch cuts the flops into 16 strips of equal count from west to
+  east, and each chain starts and ends at the south edge in its strip. The
+  pair ``scan_in[c]``, ``scan_out[c]`` therefore stands at the middle of the
+  c-th sixteenth of the core's width, x = 1.728 + 16.74 (c + 0.5) um, and
+  ``scan_en``, which roots a buffer tree over the whole core, at the middle of
+  the south edge.
+
+.. list-table:: Pin plan (die coordinates of the pin centres along the edge, um)
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - First
+     - Last
+     - Pitch
+   * - ``in_valid``, ``in_ready``, ``in_data[0]`` to ``[255]``
+     - west
+     - M6
+     - 66.576
+     - 106.128
+     - 0.128, with 15 gaps at straps
+   * - ``out_valid``, ``out_ready``, ``out_data[0]`` to ``[255]``
+     - east
+     - M6
+     - 66.576
+     - 106.128
+     - 0.128, with 15 gaps at straps
+   * - ``hwdata[0]`` to ``[31]``
+     - north
+     - M5
+     - 61.164
+     - 64.620
+     - 0.096, with one gap at a strap pair
+   * - ``haddr[0]`` to ``[15]``
+     - north
+     - M5
+     - 64.716
+     - 66.156
+     - 0.096
+   * - ``htrans[0]`` to ``hresp``
+     - north
+     - M5
+     - 66.252
+     - 67.788
+     - 0.096, with one gap at a strap pair
+   * - ``hrdata[0]`` to ``[31]``
+     - north
+     - M5
+     - 67.884
+     - 70.860
+     - 0.096
+   * - ``rst_n``, ``clk``
+     - north
+     - M5
+     - 135.564
+     - 135.660
+     - 0.096
+   * - ``scan_in[c]``, ``scan_out[c]``, c = 0 to 15
+     - south
+     - M5
+     - 10.092
+     - 261.612
+     - pairs about 16.74 apart, 0.096 within a pair (0.576 for c = 5 and 15)
+   * - ``scan_en``
+     - south
+     - M5
+     - 135.660
+     - 135.660
+     -
+
+The floorplan check fails when a port is not at its planned place to the
+nanometre, when a signal pin comes within 0.072 um of an M5 or M6 strap, or
+when two neighbouring pins on an edge are less than two tracks apart.
 
 Budgets
 -------
