@@ -640,19 +640,48 @@ synthesis give the breakdown. No logic was added or removed to meet a size.
 Floorplan
 ---------
 
-The outline follows from the synthesized area. With 17,396 um² of cells and
-6,960 um² of memories at the starting utilization of 54%, and an aspect near
-1.6:1, the core is 267.840 x 168.480 um (1.59:1) and the die 271.296 x
-172.800 um. The die edge sits 1.728 um from the core in x (nine groups of three
-M7 tracks) and 2.16 um in y (eight rows), so that the reserved M7 tracks and
-the placement sites line up with the die's origin.
+The outline and the memory positions were worked out from the synthesized
+netlist of the RTL freeze (commit ``d58eea3``, the two-lane netlist and the
+last change to the RTL) and then frozen. From the freeze on they are settings
+of the floorplan, so a later netlist change moves neither the outline, nor a
+memory, nor the die area that the sign-off configuration holds as the goal on
+``die_area_um2``. A later RTL change needs a reason from a report, a review or
+a failing test. We keep the derivation below because it is where the frozen
+figures came from.
 
-RTL freeze. The RTL is frozen at the two-lane netlist of commit ``d58eea3``,
-the last change to the RTL. Its outline is the one above: core 267.840 x
-168.480 um (1.59:1) at 54.0% starting utilization, and die 271.296 x
-172.800 um, that is 46,880 um², the figure that the sign-off configuration
-holds as the goal on ``die_area_um2``. A later RTL change needs a reason from a
-report, a review or a failing test.
+The core area is the area of cells and memories divided by the starting
+utilization of 54%. The core height is a multiple of 2.16 um, the step at
+which rows and the memories' M4 pins both fall on their grids, and the width a
+multiple of 1.728 um, the step of whole sites and groups of three M7 tracks.
+We take the height just below and just above the square root of the area
+over 1.6, and for each the width just below and just above the area over that
+height. Of these four outlines the one with the least sum of its relative
+misses from 54% and from 1.6:1 is used. At the freeze, 17,396 um² of cells and
+6,960 um² of memories gave a core of 267.840 x 168.480 um (1.59:1, 54.0%).
+The die edge sits 1.728 um from the core in x (nine groups of three M7 tracks)
+and 2.16 um in y (eight rows), so that the reserved M7 tracks and the
+placement sites line up with the die's origin. The die is 271.296 x
+172.800 um, that is 46,880 um².
+
+The memory positions were derived as follows:
+
+* The density memories, the kernel table and the point store stand in two
+  columns. The first starts 14 um (the ingress strip) east of the core's west
+  edge, the second 8 um east of the first. The upper memory of each column
+  stands on the highest 2.16 um step that keeps it inside the core, the
+  lower one on the core's south edge.
+* The basis ring stands where the free core west of it holds the cell area of
+  the units that feed it (ingress, shell table, radial and Cartesian units)
+  at the core's mean cell density. Cells carry no unit name after synthesis,
+  so their area was taken as their share of the registers, 21,607 of 36,250,
+  which gave 22,749 um² of free core. It is centred in y on a 2.16 um step.
+* The four potential banks stand as two columns of two. The east column
+  touches the core's east edge and the west column stands 10 um further west.
+  The two rows stand either side of the core's middle on 2.16 um steps, at
+  least 4.32 um apart (5.28 um as placed).
+* Each memory then moved east or west by the least number of 2 nm steps that
+  puts its pin edge on an M5 track at least 2.5 um from the nearest M5 strap,
+  so that the router reaches every pin.
 
 Data moves west to east:
 
@@ -666,7 +695,7 @@ Data moves west to east:
    +--------------------------------------------------------------------------+
    south: scan_en, scan_in, scan_out (M5)
 
-.. list-table:: Memory placement (die coordinates of the lower-left and upper-right corners, um, as the floorplan script places them in the final layout of commit ``4e4929a``)
+.. list-table:: Memory placement (frozen settings of the floorplan, die coordinates of the lower-left and upper-right corners, um)
    :header-rows: 1
 
    * - Instance
@@ -711,22 +740,19 @@ Data moves west to east:
      - 269.540, 83.280
 
 No memory is rotated, so each one's M4 supply stripes run east-west under the
-M5 straps. The density, point and kernel-table memories stand in two columns
-behind a 14 um ingress strip, mirrored so that their pins face east. The
-basis ring stands where the free core west of it holds the registers of the
-units that feed it, with its pins facing the lanes. The four potential banks
-stand as two columns of two at the east edge with a 10 um channel between the
-columns. Every memory has a halo of 2.16 um in x and 1.08 um in y, and its pin
-edge sits on an M5 track at least 2.5 um from the nearest M5 strap, so that
-the router reaches every pin.
+M5 straps. The memories in the west columns are mirrored so that their pins
+face east, and so is the basis ring, whose pins face the lanes. The potential
+banks stand in R0 with their pins facing west. Every memory has a halo of
+2.16 um in x and 1.08 um in y. The floorplan check fails when the built die
+or core, or a memory's lower-left corner or orientation, differs from these
+settings by a single database unit (1 nm).
 
 The lanes are horizontal bands with their pipeline stages ordered west to
 east. The slice script places every lane register in its lane's band and every
 scatter pipeline register in its bank's band, one row per bit with bit 0 at
 the south end, and folds a wide register into adjacent columns.
 
-Pins are on M6 on the west and east edges and on M5 on the north and south
-edges. Signals route on M2 to M7, and the router is given only two of every
+Signals route on M2 to M7, and the router is given only two of every
 three M7 tracks. Tracks are 0.064 um apart from x = 0.016 um, and the third of
 each group (x = 0.144 + 0.192 k) stays empty for the fabric's crossing.
 
@@ -735,6 +761,117 @@ every memory and reach its M4 supply pins), M6 straps of 0.288 um in VDD and
 VSS pairs every 5.4 um, M7 straps of the minimum width 0.032 um on free tracks
 only, M8 straps of 1.2 um over the M6 straps of the same net, and M9 straps of
 1.6 um every 21.6 um. The supplies' block pins are on M9.
+
+Pins
+~~~~
+
+Every pin has a fixed place, because the tile fabric wires all 64 engines to
+the same pin positions. The pin plan finds the ports by name and places each
+group on its edge from the frozen outline and grid settings alone, so a
+netlist change moves no pin. A bus runs in bit order with bit 0 at its south
+or west end.
+
+West and east pins are on M6, north and south pins on M5. A pin may stand on
+every second track of its layer counted from the die's origin, that is at
+y = 0.016 + 0.128 k um on M6 and x = 0.012 + 0.096 k um on M5, so neighbouring
+pins are two tracks apart. A place is skipped when the pin would come within
+0.072 um (the kit's spacing to a wide wire on M5 and M6) of a supply strap of
+its own layer. For the 0.288 um M6 straps, which stand every 2.7 um from
+y = 3.160 um, that closes the places within 0.232 um of a strap's centre. For
+the 0.12 um M5 straps, in pairs 0.192 um apart every 5.4 um from x = 2.028 um,
+it closes the places within 0.144 um of a strap's centre. A run of pins
+therefore steps over an M6 strap in a gap of 0.512 or 0.640 um and over an M5
+pair in a gap of 0.576 um. Each 0.192 um group of M7 tracks spans four M5
+tracks, and the two that can take a pin (x = 0.012 and 0.108 um within the
+group) both lie clear of the reserved M7 track at 0.144 um.
+
+Each group stands where its logic is:
+
+* The input stream faces the ingress strip and the output stream faces the
+  egress, which drives its pins over the potential banks on M6. Both are
+  centred on the core's middle (y = 86.4 um), with valid and ready below
+  bit 0.
+* The AHB-Lite pins are centred on x = 66 um, just east of the kernel-table
+  column, above the register file and bridge. The order is ``hwdata``,
+  ``haddr``, ``htrans``, ``hsize``, ``hwrite``, ``hsel``, ``hready``, ``hclk``,
+  ``hresetn``, ``hreadyout``, ``hresp`` and ``hrdata``, so inputs lie west,
+  outputs east and ``hclk`` near the middle of its registers.
+* ``clk`` roots the largest tree (about 36,000 registers), so it and ``rst_n``
+  stand at the middle of the north edge.
+* The scan stitch cuts the flops into 16 strips of equal count from west to
+  east, and each chain starts and ends at the south edge in its strip. The
+  pair ``scan_in[c]``, ``scan_out[c]`` therefore stands at the middle of the
+  c-th sixteenth of the core's width, x = 1.728 + 16.74 (c + 0.5) um, and
+  ``scan_en``, which roots a buffer tree over the whole core, at the middle of
+  the south edge.
+
+.. list-table:: Pin plan (die coordinates of the pin centres along the edge, um)
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - First
+     - Last
+     - Pitch
+   * - ``in_valid``, ``in_ready``, ``in_data[0]`` to ``[255]``
+     - west
+     - M6
+     - 66.576
+     - 106.128
+     - 0.128, with 15 gaps at straps
+   * - ``out_valid``, ``out_ready``, ``out_data[0]`` to ``[255]``
+     - east
+     - M6
+     - 66.576
+     - 106.128
+     - 0.128, with 15 gaps at straps
+   * - ``hwdata[0]`` to ``[31]``
+     - north
+     - M5
+     - 61.164
+     - 64.620
+     - 0.096, with one gap at a strap pair
+   * - ``haddr[0]`` to ``[15]``
+     - north
+     - M5
+     - 64.716
+     - 66.156
+     - 0.096
+   * - ``htrans[0]`` to ``hresp``
+     - north
+     - M5
+     - 66.252
+     - 67.788
+     - 0.096, with one gap at a strap pair
+   * - ``hrdata[0]`` to ``[31]``
+     - north
+     - M5
+     - 67.884
+     - 70.860
+     - 0.096
+   * - ``rst_n``, ``clk``
+     - north
+     - M5
+     - 135.564
+     - 135.660
+     - 0.096
+   * - ``scan_in[c]``, ``scan_out[c]``, c = 0 to 15
+     - south
+     - M5
+     - 10.092
+     - 261.612
+     - pairs about 16.74 apart, 0.096 within a pair (0.576 for c = 5 and 15)
+   * - ``scan_en``
+     - south
+     - M5
+     - 135.660
+     - 135.660
+     -
+
+The floorplan check fails when a port is not at its planned place to the
+nanometre, when a signal pin comes within 0.072 um of an M5 or M6 strap, or
+when two neighbouring pins on an edge are less than two tracks apart.
 
 Budgets
 -------
