@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases picture signoff check-final check-routed check-lef check-lef-cases top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases picture signoff check-final check-routed check-lef check-lef-cases lef-damage top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -193,6 +193,13 @@ check-lef: $(VIEWS)/$(DESIGN).lef $(RESULTS)/12_final.odb tests/check_lef.tcl
 	@echo "abstract $(VIEWS)/$(DESIGN).lef"
 	@$(call lef_check,,$(LEF_CHECKS)/check_lef.log) ; status=$$? ; \
 	  grep -E "^(PASS|FAIL)" $(LEF_CHECKS)/check_lef.log || tail -5 $(LEF_CHECKS)/check_lef.log ; exit $$status
+
+# The built abstract damaged in place by one case, for the sign-off's faults
+lef-damage:
+	@mkdir -p $(LEF_CHECKS)
+	@CHECK_DB=$(RESULTS)/12_final.odb CHECK_LEF=$(VIEWS)/$(DESIGN).lef CHECK_CASE=$(CHECK_CASE) CHECK_DIR=$(LEF_CHECKS) \
+	  $(call run_pnr,tests/damage_lef.tcl,$(LEF_CHECKS)/damage.log) || (tail -20 $(LEF_CHECKS)/damage.log; exit 1)
+	@grep -m1 "^case" $(LEF_CHECKS)/damage.log
 
 check-lef-cases: $(VIEWS)/$(DESIGN).lef $(RESULTS)/12_final.odb tests/check_lef.tcl
 	@mkdir -p $(LEF_CHECKS)

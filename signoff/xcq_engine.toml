@@ -121,21 +121,21 @@ needs = ["build/xcq_engine/results/12_final.odb"]
 
 [[fault]]
 name = "pin_moved"
-build = "make layout-damage CHECK_CASE=tests/cases/floorplan_pin_side.tcl"
+build = "make layout-damage CHECK_CASE=tests/cases/floorplan_moved_pin.tcl"
 command = "make -o build/xcq_engine/results/12_final.odb check-routed"
-says = "FAIL pins"
+says = "FAIL pin_plan"
 needs = ["build/xcq_engine/results/12_final.odb"]
 
 [[fault]]
 name = "memory_moved"
-build = "make layout-damage CHECK_CASE=tests/cases/floorplan_memory_moved.tcl"
+build = "make layout-damage CHECK_CASE=tests/cases/floorplan_moved_memory.tcl"
 command = "make -o build/xcq_engine/results/12_final.odb check-routed"
-says = "FAIL memory_position"
+says = "FAIL memory_place"
 needs = ["build/xcq_engine/results/12_final.odb"]
 
 [[fault]]
 name = "reserved_track_obstructed"
-build = "cp tests/cases/lef_obstructed.lef build/xcq_engine/views/xcq_engine.lef"
+build = "make -o build/xcq_engine/results/12_final.odb -o build/xcq_engine/views/xcq_engine.lef lef-damage CHECK_CASE=tests/cases/lef_blocked.tcl"
 command = "make -o build/xcq_engine/results/12_final.odb -o build/xcq_engine/views/xcq_engine.lef check-lef"
-says = "FAIL reserved"
-needs = ["build/xcq_engine/results/12_final.odb"]
+says = "FAIL m7_reserved"
+needs = ["build/xcq_engine/results/12_final.odb", "build/xcq_engine/views/xcq_engine.lef"]
