@@ -239,6 +239,14 @@ module xcq_cartesian (
     end
   end
 
+  // Index ranges
+  always_ff @(posedge clk) begin
+    if (rst_n && issue) begin
+      assert (index_i < 2'd3) else $error("bounds: xcq_cartesian index_i %0d past coordinate 2", index_i);
+      assert (index_j < 2'd3) else $error("bounds: xcq_cartesian index_j %0d past coordinate 2", index_j);
+    end
+  end
+
   // FMA
   logic        fma_valid;
   logic [31:0] fma_result;

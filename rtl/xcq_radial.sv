@@ -922,4 +922,24 @@ module xcq_radial (
   end
   assign record_functions = function_count;
 
+  // Index ranges
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (allocate < 3'(CONTEXTS)) else $error("bounds: xcq_radial allocate %0d past context 4", allocate);
+      assert (retire < 3'(CONTEXTS)) else $error("bounds: xcq_radial retire %0d past context 4", retire);
+      for (int k = 0; k < FRAMES; k++) begin
+        if (frame_shell[k]) begin
+          assert (frame_context[k] < 3'(CONTEXTS))
+            else $error("bounds: xcq_radial frame_context[%0d] %0d past context 4", k, frame_context[k]);
+        end
+      end
+      if (a_enabled) begin
+        assert (a_primitive < 3'd6) else $error("bounds: xcq_radial a_primitive %0d past entry 5", a_primitive);
+      end
+      if (b_enabled) begin
+        assert (b_primitive < 3'd6) else $error("bounds: xcq_radial b_primitive %0d past entry 5", b_primitive);
+      end
+    end
+  end
+
 endmodule

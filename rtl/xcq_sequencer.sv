@@ -429,6 +429,22 @@ module xcq_sequencer #(
     end
   end
 
+  // Index ranges
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (queue_read < 4'(QUEUE_DEPTH))
+        else $error("bounds: xcq_sequencer queue_read %0d past entry 11", queue_read);
+      assert (queue_write < 4'(QUEUE_DEPTH))
+        else $error("bounds: xcq_sequencer queue_write %0d past entry 11", queue_write);
+      for (int i = 0; i < LANES; i++) begin
+        if (head_valid[i]) begin
+          assert (head_index[i] < 4'(QUEUE_DEPTH))
+            else $error("bounds: xcq_sequencer head_index[%0d] %0d past entry 11", i, head_index[i]);
+        end
+      end
+    end
+  end
+
   // Issue events
   logic       dphi_last_issued;
   logic       chi_last_issued;
