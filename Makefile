@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views picture signoff check-final check-routed equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views picture picture-units signoff check-final check-routed equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -146,6 +146,16 @@ picture: $(GDS) flow/picture.py
 	@$(KLAYOUT) -zz -rd gds=$(GDS) -rd def=$(RESULTS)/12_final.def -rd lefs="$(GDS_LEFS)" -rd out=$(PICTURE) -rd width=900 \
 	  -r flow/picture.py > $(LOGS)/picture.log 2>&1 \
 	  || (tail -20 $(LOGS)/picture.log; exit 1)
+
+# Placement picture for the README, the standard cells coloured by unit and the memories outlined, drawn by KLayout
+# from the final DEF without a display
+UNITS_PICTURE := doc/floorplan_units.png
+
+picture-units: $(RESULTS)/12_final.odb flow/picture_units.py
+	@$(KLAYOUT) -zz -rd def=$(RESULTS)/12_final.def -rd lefs="$(GDS_LEFS)" -rd out=$(UNITS_PICTURE) -rd width=1000 \
+	  -r flow/picture_units.py > $(LOGS)/picture_units.log 2>&1 \
+	  || (tail -20 $(LOGS)/picture_units.log; exit 1)
+	@head -1 $(LOGS)/picture_units.log
 
 # Sign-off of the rebuilt layout. SIGNOFF_ARGS can narrow the run (--only ...) and give it its own --out.
 SIGNOFF_JOBS ?= 6
