@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views picture picture-units signoff check-final check-routed equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views picture picture-units signoff release check-final check-routed equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -161,9 +161,24 @@ picture-units: $(RESULTS)/12_final.odb flow/picture_units.py
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
+# The sign-off's command line holds no sub-make, so that make -n prints it instead of running it. Its failure is
+# kept in a file until the own checks have run.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 signoff: $(GDS)
-	@status=0 ; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1 ; \
-	  $(MAKE) --no-print-directory check-final || status=1 ; exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory check-final
+	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: the sign-off run failed" ; exit 1 ; }
+
+# Release: every result rebuilt from this commit, the sign-off with the release bars, under which no item may stay
+# open, and the project's own checks on the final database. A checkout with changes is refused, so that the release
+# is exactly a commit.
+release:
+	@git diff --quiet HEAD && test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes" ; exit 1 ; }
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 # The project's own checks on the final database: the floorplan, grid, M7 track and scan targets, the bit slices,
 # the Vt mix, the clock trees' skew and insertion delay, the scan shift through all 16 chains and the unknown-value
