@@ -8,7 +8,11 @@ batch energy, bit-exact in IEEE binary32. It is one flat ASAP7 hard macro,
 `xcq_engine`, with two 256-bit streams on an 850 MHz compute clock and an
 AHB-Lite slave on a 400 MHz fabric clock.
 
-![Routed layout of xcq_engine](doc/layout.png)
+![Placement of xcq_engine, cells coloured by unit](doc/floorplan_units.png)
+
+The picture shows the final placement of the layout at commit `4e4929a`,
+with every standard cell coloured by its unit and the nine memories outlined
+(`make picture-units`). Data enters at the west edge and leaves at the east.
 
 **Status: signed off.** The whole sign-off run **full5** ended `SIGNOFF PASS
 xcq_engine: 28 passed` (not applicable: frozen, antenna, rebuilt, levels,
@@ -82,7 +86,17 @@ A whole sign-off run takes about 1 h 40 min with `-j 6` and needs most of a
 48 GB machine: run nothing large beside it. Other targets: `make bench` (the ten
 testbench runs), `make bench-lanes` (the same at 2, 3 and 4 lanes),
 `make synth`, `make place`, `make route`, `make final`, `make gds`,
-`make views`, `make picture`.
+`make views`, `make picture`, `make picture-units`.
+
+Release. `make release` builds a release from a checkout without local
+changes. It removes the build folder, rebuilds every result from synthesis to
+GDS and the hand-off views, runs the sign-off with the release bars (`signoff
+run signoff/xcq_engine.toml --release`, which fails while any item is still
+open) and then `make check-final`, and fails if either fails. `THREADS` and
+`SIGNOFF_JOBS` work as for `make signoff`. The sign-off part alone ran for
+113 minutes in the whole run full5, on top of the layout build, so the machine
+should be left to it. `make -n release` prints the steps in order without
+running them. No release run has been made yet.
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6d here), and the
 synthesis, layout, simulation and equivalence tools named in
@@ -94,7 +108,7 @@ Python 3 with `mpmath` runs the model.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification notes, layout picture |
+| `doc/` | specification, interface, integration notes, design review, verification notes, layout pictures |
 | `rtl/` | SystemVerilog of the engine, one module per file (`rtl/files.f`) |
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tb/` | the top-level testbench |
