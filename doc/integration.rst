@@ -1,98 +1,398 @@
 Integration notes
 =================
 
-``xcq_engine`` is delivered as a hard macro for the accelerator's tile fabric,
-64 copies to a chip. This page collects what the chip team needs beyond the
-interface description: the views, the outline and pins, the clocks, the power
-connection and the test setup.
+``xcq_engine`` is one flat ASAP7 hard macro, and the accelerator places 64 of
+them under its tile fabric. Each copy takes a 256-bit input stream on its west
+edge and returns a 256-bit output stream on its east edge, both on the
+850 MHz compute clock ``clk``, and is configured over an AHB-Lite slave on the
+400 MHz fabric clock ``hclk``. The fabric crosses every copy on M7, so the
+macro leaves one M7 track in three free and takes its supplies on M9. What
+happens at the ports is defined in the interface description.
+
+The figures below come from these runs of the layout at commit ``4e4929a``:
+the whole sign-off run full5 (run record "Whole sign-off runs on the layout
+with the routed skew repair"), the project's own checks on its final database
+(``make check-final``), the abstract check and top-level routing trial (run
+record "Abstract with open reserved M7 tracks, and a top-level crossing") and
+the comparison of the timing views with the block's own timing (run record
+"Timing views against the block's own timing").
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into
-``build/xcq_engine/views/``:
+Every view is made from the final database by a make target. ``make gds``
+writes the GDS, and ``make views`` writes the rest into
+``build/xcq_engine/views/``. The abstract and both timing views are also
+committed in ``views/`` with a first line that marks them as generated.
+``make views-commit`` copies them there after a layout that is to be handed
+off, and the sign-off holds the committed copies equal to the views that it
+has just rebuilt.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Use
-   * - ``xcq_engine.gds``
-     - layout, standard cells merged, memories as the kit's abstract cells
-   * - ``xcq_engine.lef``
-     - abstract for placement and routing at the top
-   * - ``xcq_engine_SS.lib``, ``xcq_engine_FF.lib``
-     - timing views at SS (0.63 V, 100 C) and FF, each written with one corner loaded
-   * - ``xcq_engine.v``
-     - netlist
-   * - ``xcq_engine.spef``
-     - parasitics
-   * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints, by mode
+     - File
+     - How it is made
+   * - Layout
+     - ``build/xcq_engine/results/12_final.gds``
+     - final DEF merged with the kit's standard-cell layouts (``make gds``)
+   * - Abstract
+     - ``xcq_engine.lef``
+     - the router's abstract of the final database, with M7 and M9 redrawn
+       from the layout's own shapes (see below)
+   * - Netlist
+     - ``xcq_engine.v``
+     - final netlist without tap and filler cells
+   * - Parasitics
+     - ``xcq_engine.spef``
+     - extracted from the final database with the kit's extraction rules
+   * - Constraints
+     - ``xcq_engine_func.sdc``, ``xcq_engine_shift.sdc``
+     - the block's constraints of each mode, written from the final database
+   * - Timing at SS
+     - ``xcq_engine_slow.lib``
+     - functional mode, 0.63 V and 100 C (``PVT_0P63V_100C``)
+   * - Timing at FF
+     - ``xcq_engine_fast.lib``
+     - functional mode, 0.77 V and 0 C (``PVT_0P77V_0C``)
 
-The memories have typical-only timing views, so every timing figure of the
-macro rests partly on estimates. The block was timed with a 10% derate on the
-memories, on top of the 5% on-chip variation of the cells and nets.
+Each timing view is written in a session that has only its own corner loaded,
+with extracted parasitics, from the functional constraints without their
+``set_driving_cell``. They cover the functional mode only, and the shift mode
+is timed with the netlist, the parasitics and the shift constraints. The
+views' setup and
+hold arcs carry the block's derates (5% on cells and nets, 10% on the
+memories), while the delay arcs leave them out, so the top's timer derates
+them once. Compared with the final database's timing at the same slew and
+load, the arcs of ``in_data[0]``, ``out_data[0]``, ``hwdata[0]`` and
+``hrdata[0]`` agree within 0.3 ps at both corners.
+
+The memories are the kit's example macros. They have no layout, so the GDS
+holds them as empty cells of the macro's name, and they have typical-only
+timing, so every timing figure of this page that passes through a memory is
+an estimate.
 
 Outline and pins
 ----------------
 
-The die is 271.296 x 172.800 um, with its origin on the M7 track grid, so
-that the fabric's reserved tracks (the third of every group of three, at
-x = 0.144 + 0.192 k um) line up across every copy. Signals use M2 to M7 and
-never occupy a reserved M7 track, and M8 and M9 carry only the supply straps.
+The die is 271.296 x 172.800 um (46,880 um²). The core sits 1.728 um inside
+the die in x and 2.16 um in y, so the die's origin lies on the M7 track grid
+and on the placement rows. The outline is frozen with the RTL. The cells are
+placed so that data moves from west to east, as the picture in the README
+shows.
+
+Every pin has a fixed place from the pin plan, which the floorplan check holds
+to the nanometre, so that the fabric can wire all 64 copies alike. A bus runs
+in bit order with bit 0 at its south or west end. Pins stand on every second
+track of their layer and keep at least 0.072 um from the supply straps of
+that layer, so a run of pins has a wider gap where it steps over a strap.
+
+.. list-table:: Pin plan (die coordinates of the pin centres along the edge, um)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - First
+     - Last
+     - Pitch
+   * - ``in_valid``, ``in_ready``, ``in_data[0]`` to ``[255]``
+     - west
+     - M6
+     - 66.576
+     - 106.128
+     - 0.128, with 15 gaps at straps
+   * - ``out_valid``, ``out_ready``, ``out_data[0]`` to ``[255]``
+     - east
+     - M6
+     - 66.576
+     - 106.128
+     - 0.128, with 15 gaps at straps
+   * - ``hwdata[0]`` to ``[31]``
+     - north
+     - M5
+     - 61.164
+     - 64.620
+     - 0.096, with one gap at a strap pair
+   * - ``haddr[0]`` to ``[15]``
+     - north
+     - M5
+     - 64.716
+     - 66.156
+     - 0.096
+   * - ``htrans``, ``hsize``, ``hwrite``, ``hsel``, ``hready``, ``hclk``,
+       ``hresetn``, ``hreadyout``, ``hresp``
+     - north
+     - M5
+     - 66.252
+     - 67.788
+     - 0.096, with one gap at a strap pair
+   * - ``hrdata[0]`` to ``[31]``
+     - north
+     - M5
+     - 67.884
+     - 70.860
+     - 0.096
+   * - ``rst_n``, ``clk``
+     - north
+     - M5
+     - 135.564
+     - 135.660
+     - 0.096
+   * - ``scan_in[c]``, ``scan_out[c]``, c = 0 to 15
+     - south
+     - M5
+     - 10.092
+     - 261.612
+     - pairs about 16.74 apart
+   * - ``scan_en``
+     - south
+     - M5
+     - 135.660
+     - 135.660
+     -
+
+The specification (Floorplan, Pins) gives each group's exact places and why
+it stands where it does. Note that two copies stacked north to south must not
+abut, because the north pins of one then touch the south pins of the other.
+The routing trial kept a channel of 2.16 um between them and routed cleanly.
+East to west abutment was not tried.
+
+Reserved M7 tracks and the abstract
+-----------------------------------
+
+M7 tracks are 0.064 um apart from x = 0.016 um, in die coordinates. Of every
+group of three, the third track (x = 0.144 + 0.192 k um, 1413 tracks over the
+die) is reserved for the fabric and holds no shape of the macro. The router
+was given only the other two, and the grid's minimum-width M7 straps stand on
+them too. In the final layout no routed shape lies on a reserved track and no
+net uses a layer above M7 (full5 and ``make check-final``).
+
+The abstract shows the top the following:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Layer
-     - Pins
-   * - west
-     - M6
-     - input stream (``in_valid``, ``in_data``, ``in_ready``)
-   * - east
-     - M6
-     - output stream (``out_ready``, ``out_valid``, ``out_data``)
-   * - north
-     - M5
-     - ``clk``, ``rst_n``, ``hclk``, ``hresetn`` and the AHB-Lite slave
-   * - south
-     - M5
-     - ``scan_en``, ``scan_in``, ``scan_out``
+   * - Layer
+     - In the abstract
+   * - M1 to M6
+     - blocked over the whole macro, except the signal pins on M5 and M6
+   * - M7
+     - one blockage 0.032 um wide and as tall as the die on every free track,
+       so a fabric wire on a reserved track has the kit's 0.032 um spacing on
+       both sides
+   * - M8
+     - blocked over the whole macro (the macro's own straps fill it)
+   * - M9
+     - only the ``VDD`` and ``VSS`` pins
 
-Clocks and budgets
-------------------
+``make check-lef`` holds the abstract against the final layout, and it found
+0 of 1413 reserved tracks closed and no M7 to M9 shape of the layout left
+uncovered. In the routing trial, two copies one above the other were crossed
+by a net on each of the 1413 reserved tracks, with the top's M9 straps on the
+copies' supply pins, and the router reported 0 violations. The global router
+did not converge with every reserved track in use, because it holds back a
+share of each tile's tracks. The trial therefore routed globally without a
+capacity limit and left the crossing to the detailed router, and the top
+should do the same wherever the fabric fills every reserved track.
 
-``clk`` (1.176 ns) and ``hclk`` (2.5 ns) are asynchronous and may come from
-unrelated sources. The port budgets are 530 ps of input delay and 590 ps of
-output delay on the stream ports, and 1.0 ns each way on the AHB-Lite ports,
-counted from the mean clock arrival at the macro's port registers. The timing
-views include the clock insertion delay, so the top's tree must balance the
-macro's clock pins against its own registers with the views' latency, not
-with zero.
+Clocks
+------
 
-Every stream port is one register from its pin. The only port-to-port path is
-``hresetn`` to ``hreadyout`` and ``hresp``, which holds the slave's outputs at
-their reset values while the bus reset is low.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Latency at SS, registers
+     - Latency at FF, registers
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 35.3 ps, 8 ps
+     - 283.1 to 313.7 ps, mean 294.1 ps
+     - 162.3 to 189.3 ps, mean 173.5 ps
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 75 ps, 8 ps
+     - 85.7 to 89.2 ps, mean 87.3 ps
+     - 50.2 to 52.4 ps, mean 51.2 ps
+
+The two clocks are asynchronous and may come from unrelated sources. The
+latencies are the insertion delays from each clock pin to the registers,
+taken from the project's clock check (``make check-clocks``) on the final
+database. The registers of the two stream ports lie within 12.9 ps of each
+other at SS (290.2 to 303.1 ps), so both streams see the mean latency. The
+memories' clock pins are not counted in these figures.
+
+The timing views carry this latency in two forms. Each clock pin has
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (for ``clk`` at a
+20 ps slew, 274.3 and 359.9 ps at SS and 160.2 and 206.2 ps at FF), and the
+setup, hold and clock-to-output arcs are measured from the clock pin, so they
+already contain the tree. The top's clock tree must therefore balance the
+macro's clock pin as a sink that lies one macro latency earlier than its own
+registers. The top's edge should reach the ``clk`` pin about 294 ps (SS)
+ahead of the top's registers that talk to the streams. A top that balances
+the pin like one of its own registers lets the macro's registers run about
+294 ps late, and the output paths then lose that much setup slack.
+
+Port budgets
+------------
+
+The functional constraints give each port a budget outside the macro,
+counted from the mean clock arrival at the macro's own port registers. The
+top must meet these budgets, because the macro was closed against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``in_valid``, ``in_data``, ``out_ready``
+     - ``clk``
+     - 530 ps, 0
+     -
+   * - ``in_ready``, ``out_valid``, ``out_data``
+     - ``clk``
+     -
+     - 590 ps, 0
+   * - AHB-Lite inputs and ``hresetn``
+     - ``hclk``
+     - 1000 ps, 0
+     -
+   * - ``hreadyout``, ``hrdata``, ``hresp``
+     - ``hclk``
+     -
+     - 1000 ps, 0
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - both
+     - 530 ps, 0
+     - 590 ps, 0
+   * - every other port (shift mode)
+     - both
+     - 3000 ps, 0
+     - 3000 ps, 0
+
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output sees
+10 fF. ``rst_n`` is asynchronous and has no budget. Its path to the
+synchronizer is bounded to 1.176 ns. Every stream port is one register from
+its pin. The only path from an input to an output is ``hresetn`` to
+``hreadyout`` and ``hresp``.
+
+Hold at FF has the least margin on the AHB-Lite write data (+3.8 ps from
+``hwdata[14]`` in full5). A top that adds flat timing must keep that margin
+in view, since its own clock skew at the macro's ``hclk`` pin adds to it or
+takes from it.
 
 Power
 -----
 
-VDD and VSS have their block pins on M9, as straps of 1.6 um every 21.6 um
-across the whole macro. The top must connect every M9 strap. The static drop
-inside the macro, measured from those pins at the workload's power, is given
-in the run records. The requirement's 2% per rail covers the whole path from
-the bump to the cells, so the chip's own grid must stay within 2% less the
-macro's drop at the M9 pins.
+``VDD`` and ``VSS`` have their block pins on M9, as straps of 1.6 um every
+21.6 um over the whole macro (13 pin shapes a net). The top must connect
+every one of them. The macro's own grid has M1 and M2 rails and straps on
+M5 to M8 down to the memories' M4 supply pins.
 
-Test
+The static drop may be at most 2% (14 mV at 0.7 V) on each rail, from the
+bump to the cells. The macro takes part of that itself, so the chip's grid
+gets the rest. In full5, with the workload's power of 75.2 mW at TT (about
+107 mA), the drop inside the macro from its M9 pins was as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop inside the macro
+     - Left for the chip's grid, to the M9 pins
+   * - ``VDD``
+     - 1.13% (7.94 mV, worst at ``u_points``)
+     - 0.87% (6.06 mV)
+   * - ``VSS``
+     - 1.06% (7.43 mV, worst at ``u_points``)
+     - 0.94% (6.57 mV)
+
+The memories' power in that run comes from their Liberty views, which are
+typical-only, so the drop is an estimate.
+
+Resets
+------
+
+Each clock domain has its own reset, and the interface description (Resets)
+defines both in full. In short:
+
+* ``rst_n`` is asynchronous. It passes a two-flop synchronizer and is
+  stretched to at least 8 ``clk`` cycles, and the compute domain enters reset
+  at the fourth rising ``clk`` edge that sees it low. ``clk`` must therefore
+  run while ``rst_n`` is low.
+* ``hresetn`` is the synchronous reset of the ``hclk`` domain and is released
+  after an ``hclk`` edge, as AMBA prescribes.
+
+At power-up both resets should be held low with both clocks running, and
+``rst_n`` for at least four rising ``clk`` edges, since the compute domain
+enters reset only at the fourth. Until then no register of the
+compute domain has a defined value, ``in_ready`` and ``out_valid`` included,
+so the stream partners must move no beat in those cycles.
+
+The first cycle after each reset is usable, as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset ends
+     - First cycle after it
+   * - ``hresetn``
+     - A transfer that the master starts at once is taken. ``CAPABILITY``
+       answers without wait states at any time.
+   * - ``rst_n``
+     - ``in_ready`` may be 1, and an input beat is taken. The engine clears
+       its potential store in the next 128 cycles, and the first block's
+       updates wait for that.
+   * - ``rst_n``, seen from the bus
+     - Every access that needs the compute domain gets an ERROR response
+       until two ``hclk`` cycles after the stretched reset has ended, so
+       firmware should retry or wait that long.
+
+Either reset may also come alone in mid-traffic. ``rst_n`` alone drops any
+beat that was offered and not taken, and ``hresetn`` alone leaves the streams
+and the stores running. ``rst_n`` must be applied once after power-up before
+the AHB-Lite slave serves any register of the compute domain.
+
+Kernel table and registers
+--------------------------
+
+The register map, with the addresses, reset values and the kernel table's
+window, is in the interface description (Register map), and only that copy
+is maintained. Firmware loads the functional's piecewise-cubic table over
+AHB-Lite after ``rst_n`` and before the first point batch. Every write is one
+32-bit word and becomes a read-modify-write of its 128-bit row, with about
+8 ``hclk`` cycles of wait states, so the 1024 words of a full table take
+roughly 10,000 ``hclk`` cycles. The table can only be read or written while
+no point is in flight (``STATUS`` bit 0 is 0). At any other time the access
+ends with ERROR and changes nothing.
+
+Scan
 ----
 
-The macro has 16 scan chains of 2246 or 2247 flops, stitched by location,
-with a lockup latch where a chain passes from ``hclk`` to ``clk`` flops. In
-the ``shift`` mode both clock ports run at 10 ns with ``scan_en`` at 1, and
-the scan ports have 3.0 ns each way. ``scan_en`` also opens every clock gate.
-Each ``scan_out`` is 0 while ``scan_en`` is 0. ``rst_n`` must be applied once
-after power-up before the AHB-Lite slave serves any register of the compute
-domain.
+The macro has 16 scan chains of 2246 or 2247 flops, stitched by placement
+from west to east, each starting and ending at its pair of pins on the south
+edge. A chain that passes from ``hclk`` to ``clk`` flops has a lockup latch
+there. In the shift mode the tester drives ``clk`` and ``hclk`` from one
+100 MHz source with ``scan_en`` at 1, and the shift constraints give every
+port 3.0 ns each way. ``scan_en`` also enables every clock gate, and each
+``scan_out`` is held at 0 while ``scan_en`` is 0. The scan shift simulation
+of the final netlist passes through all 16 chains (``make check-final``).
+
+Known limits
+------------
+
+* The interval tables of the kernel are coarse in the reduced gradient, as
+  the specification (The kernel table) explains.
+* The RTL reads past the end of some arrays whose size is not a power of
+  two, and the equivalence reference takes those bits as unknown.
+* A stream partner must ignore the first four ``clk`` edges after power-up.
+* Hold at FF has 3.8 ps of slack on the AHB-Lite write-data inputs.
+* The memories are the kit's example macros, with typical-only timing and no
+  layout, so the figures that rest on them are estimates.
+* The DRC deck of the sign-off ran on 101 of the die's 504 windows in full5.
