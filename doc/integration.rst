@@ -61,10 +61,9 @@ Each timing view is written in a session that has only its own corner loaded,
 with extracted parasitics, from the functional constraints without their
 ``set_driving_cell``. They cover the functional mode only, and the shift mode
 is timed with the netlist, the parasitics and the shift constraints. The
-views' setup and
-hold arcs carry the block's derates (5% on cells and nets, 10% on the
-memories), while the delay arcs leave them out, so the top's timer derates
-them once. Compared with the final database's timing at the same slew and
+setup and hold arcs carry the block's derates (5% on cells and nets, 10% on
+the memories), while the delay arcs leave them out, so the top's timer
+derates them once. Compared with the final database's timing at the same slew and
 load, the arcs of ``in_data[0]``, ``out_data[0]``, ``hwdata[0]`` and
 ``hrdata[0]`` agree within 0.3 ps at both corners.
 
