@@ -24,7 +24,7 @@ module xcq_ahb_regs #(
   input  logic        compute_rst_n_hclk,
 
   output logic        request_valid,
-  output logic [1:0]  request_register,
+  output logic [2:0]  request_register,
   output logic [7:0]  request_row,
   output logic [1:0]  request_word,
   output logic        request_write,
@@ -34,9 +34,11 @@ module xcq_ahb_regs #(
   input  logic        response_error
 );
 
-  localparam logic [1:0] REGISTER_THRESHOLD = 2'd0;
-  localparam logic [1:0] REGISTER_STATUS = 2'd1;
-  localparam logic [1:0] REGISTER_TABLE = 2'd2;
+  localparam logic [2:0] REGISTER_THRESHOLD = 3'd0;
+  localparam logic [2:0] REGISTER_STATUS = 3'd1;
+  localparam logic [2:0] REGISTER_TABLE = 3'd2;
+  localparam logic [2:0] REGISTER_DENSITY_BANDS = 3'd3;
+  localparam logic [2:0] REGISTER_GRADIENT_BANDS = 3'd4;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -49,7 +51,7 @@ module xcq_ahb_regs #(
   logic        hreadyout_q;
   logic        hresp_q;
   logic [31:0] hrdata_q;
-  logic [1:0]  bus_register;
+  logic [2:0]  bus_register;
   logic [7:0]  bus_row;
   logic [1:0]  bus_word;
   logic        bus_write;
@@ -59,6 +61,8 @@ module xcq_ahb_regs #(
   logic is_capability;
   logic is_threshold;
   logic is_status;
+  logic is_density_bands;
+  logic is_gradient_bands;
   logic is_table;
   logic access_error;
   logic compute_access;
@@ -68,8 +72,10 @@ module xcq_ahb_regs #(
   assign is_capability = haddr == 16'h0000;
   assign is_threshold = haddr == 16'h0004;
   assign is_status = haddr == 16'h0008;
+  assign is_density_bands = haddr == 16'h000C;
+  assign is_gradient_bands = haddr == 16'h0010;
   assign is_table = haddr[15:12] == 4'h1 && haddr[1:0] == 2'b00;
-  assign compute_access = is_threshold || is_status || is_table;
+  assign compute_access = is_threshold || is_status || is_density_bands || is_gradient_bands || is_table;
   assign access_error = hsize != 3'd2 || !(is_capability || compute_access) || (hwrite && (is_capability || is_status));
   assign compute_error = compute_access && !compute_rst_n_hclk;
 
@@ -126,7 +132,17 @@ module xcq_ahb_regs #(
   // Transfer held for the bridge
   always_ff @(posedge hclk) begin
     if (state == STATE_IDLE && transfer) begin
-      bus_register <= is_threshold ? REGISTER_THRESHOLD : (is_status ? REGISTER_STATUS : REGISTER_TABLE);
+      if (is_threshold) begin
+        bus_register <= REGISTER_THRESHOLD;
+      end else if (is_status) begin
+        bus_register <= REGISTER_STATUS;
+      end else if (is_density_bands) begin
+        bus_register <= REGISTER_DENSITY_BANDS;
+      end else if (is_gradient_bands) begin
+        bus_register <= REGISTER_GRADIENT_BANDS;
+      end else begin
+        bus_register <= REGISTER_TABLE;
+      end
       bus_row <= haddr[11:4];
       bus_word <= haddr[3:2];
       bus_write <= hwrite;

@@ -10,7 +10,7 @@ module xcq_cdc_bridge (
   input  logic         hresetn,
   input  logic         compute_rst_n_hclk,
   input  logic         request_valid,
-  input  logic [1:0]   request_register,
+  input  logic [2:0]   request_register,
   input  logic [7:0]   request_row,
   input  logic [1:0]   request_word,
   input  logic         request_write,
@@ -27,6 +27,8 @@ module xcq_cdc_bridge (
   input  logic [15:0]  kernel_done_points,
   input  logic         readout_pending,
   output logic [31:0]  threshold,
+  output logic [31:0]  density_bands,
+  output logic [31:0]  gradient_bands,
   output logic         table_access,
   output logic         table_write,
   output logic [7:0]   table_address,
@@ -34,9 +36,14 @@ module xcq_cdc_bridge (
   input  logic [127:0] table_read_data
 );
 
-  localparam logic [1:0] REGISTER_THRESHOLD = 2'd0;
-  localparam logic [1:0] REGISTER_STATUS = 2'd1;
-  localparam logic [31:0] THRESHOLD_RESET = 32'h0F80_0000;
+  localparam logic [2:0] REGISTER_THRESHOLD = 3'd0;
+  localparam logic [2:0] REGISTER_STATUS = 3'd1;
+  localparam logic [2:0] REGISTER_TABLE = 3'd2;
+  localparam logic [2:0] REGISTER_DENSITY_BANDS = 3'd3;
+  localparam logic [2:0] REGISTER_GRADIENT_BANDS = 3'd4;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h2800_0000;
+  localparam logic [31:0] DENSITY_BANDS_RESET = 32'h001F_026B;
+  localparam logic [31:0] GRADIENT_BANDS_RESET = 32'h0025_017D;
 
   // hclk half: tags and epoch
   // hresetn leaves the tags alone, so a handshake in progress at a bus reset runs
@@ -79,7 +86,7 @@ module xcq_cdc_bridge (
 
   // hclk half: held request
   logic        held_clk;
-  logic [1:0]  held_register;
+  logic [2:0]  held_register;
   logic [7:0]  held_row;
   logic [1:0]  held_word;
   logic        held_write;
@@ -131,16 +138,27 @@ module xcq_cdc_bridge (
   logic   points_in_flight;
   logic   table_request;
   logic   table_start;
+  logic   register_write;
+  logic   write_refused;
   logic   write_threshold;
+  logic   write_density_bands;
+  logic   write_gradient_bands;
   logic   load_response;
   logic   finish_table;
 
   assign new_request = state == STATE_IDLE && request_tag_clk != acknowledge_tag;
   assign serve = new_request && held_epoch == epoch_clk;
   assign points_in_flight = accepted_points != kernel_done_points;
-  assign table_request = serve && held_register != REGISTER_THRESHOLD && held_register != REGISTER_STATUS;
+  assign table_request = serve && held_register == REGISTER_TABLE;
   assign table_start = table_request && !points_in_flight;
-  assign write_threshold = serve && held_register == REGISTER_THRESHOLD && held_write;
+
+  // A point reads the threshold and band words several times on its way through the kernel, so they are only
+  // written while no point is in flight, and a write at any other time is refused like a table access.
+  assign register_write = serve && held_write && held_register != REGISTER_TABLE && held_register != REGISTER_STATUS;
+  assign write_refused = register_write && points_in_flight;
+  assign write_threshold = register_write && !points_in_flight && held_register == REGISTER_THRESHOLD;
+  assign write_density_bands = register_write && !points_in_flight && held_register == REGISTER_DENSITY_BANDS;
+  assign write_gradient_bands = register_write && !points_in_flight && held_register == REGISTER_GRADIENT_BANDS;
   assign finish_table = state == STATE_TABLE_DATA;
 
   // clk half: handshake
@@ -168,7 +186,7 @@ module xcq_cdc_bridge (
               state <= STATE_TABLE_READ;
             end else begin
               acknowledge_tag <= request_tag_clk;
-              response_error <= table_request;
+              response_error <= table_request || write_refused;
             end
           end
         end
@@ -247,6 +265,45 @@ module xcq_cdc_bridge (
     end
   end
 
+  // clk half: band registers, count in bits 22:16, shift in 9:8 and base in 7:0
+  logic [16:0] density_fields;
+  logic [16:0] gradient_fields;
+  logic        density_bands_clk;
+  logic        gradient_bands_clk;
+
+  xcq_clock_gate u_density_bands_gate (
+    .clk       (clk),
+    .enable    (write_density_bands || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (density_bands_clk)
+  );
+
+  always_ff @(posedge density_bands_clk) begin
+    if (!rst_n) begin
+      density_fields <= {DENSITY_BANDS_RESET[22:16], DENSITY_BANDS_RESET[9:0]};
+    end else begin
+      density_fields <= {held_write_data[22:16], held_write_data[9:0]};
+    end
+  end
+
+  xcq_clock_gate u_gradient_bands_gate (
+    .clk       (clk),
+    .enable    (write_gradient_bands || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (gradient_bands_clk)
+  );
+
+  always_ff @(posedge gradient_bands_clk) begin
+    if (!rst_n) begin
+      gradient_fields <= {GRADIENT_BANDS_RESET[22:16], GRADIENT_BANDS_RESET[9:0]};
+    end else begin
+      gradient_fields <= {held_write_data[22:16], held_write_data[9:0]};
+    end
+  end
+
+  assign density_bands = {9'd0, density_fields[16:10], 6'd0, density_fields[9:0]};
+  assign gradient_bands = {9'd0, gradient_fields[16:10], 6'd0, gradient_fields[9:0]};
+
   // clk half: response data
   logic        response_clk;
   logic [31:0] status;
@@ -258,10 +315,13 @@ module xcq_cdc_bridge (
   always_comb begin
     if (finish_table) begin
       next_response = table_word;
-    end else if (held_register == REGISTER_STATUS) begin
-      next_response = status;
     end else begin
-      next_response = threshold;
+      case (held_register)
+        REGISTER_STATUS: next_response = status;
+        REGISTER_DENSITY_BANDS: next_response = density_bands;
+        REGISTER_GRADIENT_BANDS: next_response = gradient_bands;
+        default: next_response = threshold;
+      endcase
     end
   end
 

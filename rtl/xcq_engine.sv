@@ -3,8 +3,8 @@
 // The radial and Cartesian units build each point's basis rows, the sequencer
 // runs the lanes over them, the kernel evaluates the functional, and the scatter
 // unit accumulates the potential that the egress reads out. The register bridge
-// connects the AHB-Lite slave on hclk to the threshold, the status and the kernel
-// table.
+// connects the AHB-Lite slave on hclk to the threshold, the two band registers,
+// the status and the kernel table.
 
 module xcq_engine #(
   parameter int LANES = 2
@@ -358,6 +358,8 @@ module xcq_engine #(
 
   // Functional kernel
   logic [31:0]  threshold;
+  logic [31:0]  density_bands;
+  logic [31:0]  gradient_bands;
   logic         table_access;
   logic         table_write;
   logic [7:0]   table_address;
@@ -386,6 +388,8 @@ module xcq_engine #(
     .kernel_by            (kernel_by),
     .kernel_bz            (kernel_bz),
     .threshold            (threshold),
+    .density_bands        (density_bands),
+    .gradient_bands       (gradient_bands),
     .point_port_phase     (point_port_phase),
     .point_read           (kernel_point_read),
     .point_read_address   (kernel_point_read_address),
@@ -524,7 +528,7 @@ module xcq_engine #(
 
   // Register slave and bridge
   logic        request_valid;
-  logic [1:0]  request_register;
+  logic [2:0]  request_register;
   logic [7:0]  request_row;
   logic [1:0]  request_word;
   logic        request_write;
@@ -581,6 +585,8 @@ module xcq_engine #(
     .kernel_done_points (kernel_done_points),
     .readout_pending    (readout_pending),
     .threshold          (threshold),
+    .density_bands      (density_bands),
+    .gradient_bands     (gradient_bands),
     .table_access       (table_access),
     .table_write        (table_write),
     .table_address      (table_address),

@@ -1,9 +1,9 @@
 // Functional kernel: turns a point's density and gradient chains into the
 // potential coefficients a, bx, by, bz and the point's energy. A fixed program
-// of about 70 steps runs on one FMA, and a pending bit on each register holds a
+// of about 90 steps runs on one FMA, and a pending bit on each register holds a
 // step until its operands have come back, so independent steps overlap. The
-// density threshold, the invpow43 reduction and the table indexing are plain
-// logic steps between the FMA steps.
+// density threshold, the invpow43 reduction and the band selection of the
+// density and the reduced gradient are plain logic steps between the FMA steps.
 module xcq_kernel (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,6 +20,8 @@ module xcq_kernel (
   output logic [31:0]  kernel_bz,
 
   input  logic [31:0]  threshold,
+  input  logic [31:0]  density_bands,
+  input  logic [31:0]  gradient_bands,
 
   input  logic         point_port_phase,
   output logic         point_read,
@@ -64,7 +66,12 @@ module xcq_kernel (
   localparam int REG_BZ = 18;
   localparam int REG_E = 19;
   localparam int REG_BATCH = 20;
-  localparam int REGISTERS = 21;
+  localparam int REG_X = 21;
+  localparam int REG_M = 22;
+  localparam int REG_H0 = 23;
+  localparam int REG_H1 = 24;
+  localparam int REG_H2 = 25;
+  localparam int REGISTERS = 26;
 
   // operand sources beyond the register file
   localparam int SRC_ZERO = 32;
@@ -77,7 +84,9 @@ module xcq_kernel (
   localparam int SRC_INV_C1 = 39;
   localparam int SRC_INV_C2 = 40;
   localparam int SRC_INV_D = 41;
-  localparam int SRC_RHO_ONE = 42;
+  localparam int SRC_BAND_A = 42;
+  localparam int SRC_BAND_B = 43;
+  localparam int SRC_BAND_C = 44;
   localparam int SRC_ROW = 48;
 
   // step kinds
@@ -87,7 +96,7 @@ module xcq_kernel (
   localparam logic [3:0] KIND_PREPARE = 4'd3;
   localparam logic [3:0] KIND_SKIP = 4'd4;
   localparam logic [3:0] KIND_SCALE = 4'd5;
-  localparam logic [3:0] KIND_SEGMENT = 4'd6;
+  localparam logic [3:0] KIND_BAND = 4'd6;
   localparam logic [3:0] KIND_READ_ROW = 4'd7;
   localparam logic [3:0] KIND_JUMP = 4'd8;
   localparam logic [3:0] KIND_ZERO_P = 4'd9;
@@ -95,10 +104,9 @@ module xcq_kernel (
   localparam logic [3:0] KIND_CLEAR_BATCH = 4'd11;
 
   localparam logic [6:0] STEP_SUMS = 7'd6;
-  localparam logic [6:0] STEP_ACTIVE = 7'd44;
-  localparam logic [6:0] STEP_ZERO_P = 7'd62;
-  localparam logic [6:0] STEP_OUTPUTS = 7'd63;
-  localparam logic [6:0] STEP_LAST = 7'd73;
+  localparam logic [6:0] STEP_OUTPUTS = 7'd82;
+  localparam logic [6:0] STEP_LAST = 7'd91;
+  localparam logic [6:0] STEP_ZERO_P = 7'd92;
 
   logic        running;
   logic        start_pending;
@@ -115,11 +123,15 @@ module xcq_kernel (
   logic [4:0]  destination;
   logic [4:0]  chain_index;
   logic [1:0]  row_function;
+  logic        band_density;
   logic [6:0]  jump_target;
   logic [6:0]  sum_step;
 
   assign sum_step = step - STEP_SUMS;
 
+  // Steps issue in order and take their operands at issue, so U, the row registers and the band results serve
+  // the density part and then the gradient part: the gradient band, its u and its row reads must stay behind
+  // every density step that reads them. The order was chosen for the shortest run, on which sigma is critical.
   always_comb begin
     kind = KIND_FMA;
     source_a = 6'(SRC_ZERO);
@@ -128,6 +140,7 @@ module xcq_kernel (
     destination = 5'd0;
     chain_index = 5'd0;
     row_function = 2'd0;
+    band_density = 1'b0;
     jump_target = 7'd0;
 
     case (step)
@@ -155,209 +168,319 @@ module xcq_kernel (
         chain_index = 5'd24;
       end
 
-      // gradient doubling
-      7'd34: begin
+      // threshold, invpow43, sigma and the density cubics, interleaved
+      7'd34: kind = KIND_PREPARE;
+      7'd35: begin
         source_a = 6'(REG_GX);
         source_b = 6'(SRC_TWO);
         destination = 5'(REG_GX);
       end
-      7'd35: begin
-        source_a = 6'(REG_GY);
-        source_b = 6'(SRC_TWO);
-        destination = 5'(REG_GY);
-      end
       7'd36: begin
-        source_a = 6'(REG_GZ);
-        source_b = 6'(SRC_TWO);
-        destination = 5'(REG_GZ);
-      end
-
-      // sigma
-      7'd37: begin
-        source_a = 6'(REG_GX);
-        source_b = 6'(REG_GX);
-        destination = 5'(REG_SIGMA);
-      end
-      7'd38: begin
-        source_a = 6'(REG_GY);
-        source_b = 6'(REG_GY);
-        source_c = 6'(REG_SIGMA);
-        destination = 5'(REG_SIGMA);
-      end
-      7'd39: begin
-        source_a = 6'(REG_GZ);
-        source_b = 6'(REG_GZ);
-        source_c = 6'(REG_SIGMA);
-        destination = 5'(REG_SIGMA);
-      end
-
-      // threshold and invpow43 reduction
-      7'd40: kind = KIND_PREPARE;
-      7'd41: begin
-        kind = KIND_SKIP;
-        jump_target = STEP_ZERO_P;
-      end
-
-      // invpow43 quadratic
-      7'd42: begin
         source_a = 6'(SRC_INV_C2);
         source_b = 6'(SRC_INV_D);
         source_c = 6'(SRC_INV_C1);
         destination = 5'(REG_POLY);
       end
+      7'd37: begin
+        source_a = 6'(REG_GY);
+        source_b = 6'(SRC_TWO);
+        destination = 5'(REG_GY);
+      end
+      7'd38: begin
+        kind = KIND_BAND;
+        band_density = 1'b1;
+      end
+      7'd39: begin
+        source_a = 6'(SRC_BAND_A);
+        source_b = 6'(SRC_BAND_B);
+        source_c = 6'(SRC_BAND_C);
+        destination = 5'(REG_U);
+      end
+      7'd40: begin
+        kind = KIND_READ_ROW;
+        row_function = 2'd0;
+      end
+      7'd41: begin
+        source_a = 6'(REG_GX);
+        source_b = 6'(REG_GX);
+        destination = 5'(REG_SIGMA);
+      end
+      7'd42: begin
+        kind = KIND_READ_ROW;
+        row_function = 2'd1;
+      end
       7'd43: begin
+        kind = KIND_READ_ROW;
+        row_function = 2'd2;
+      end
+      7'd44: begin
         source_a = 6'(REG_POLY);
         source_b = 6'(SRC_INV_D);
         source_c = 6'(SRC_INV_C0);
         destination = 5'(REG_POLY);
       end
-      STEP_ACTIVE: kind = KIND_SCALE;
-
-      // reduced gradient and density fraction
       7'd45: begin
+        source_a = 6'(REG_GZ);
+        source_b = 6'(SRC_TWO);
+        destination = 5'(REG_GZ);
+      end
+      7'd46: begin
+        source_a = 6'(SRC_ROW + 3);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 2);
+        destination = 5'(REG_H0);
+      end
+      7'd47: begin
+        source_a = 6'(REG_GY);
+        source_b = 6'(REG_GY);
+        source_c = 6'(REG_SIGMA);
+        destination = 5'(REG_SIGMA);
+      end
+      7'd48: begin
+        source_a = 6'(SRC_ROW + 7);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 6);
+        destination = 5'(REG_H1);
+      end
+      7'd49: begin
+        source_a = 6'(SRC_ROW + 11);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 10);
+        destination = 5'(REG_H2);
+      end
+      7'd50: kind = KIND_SCALE;
+      7'd51: begin
         source_a = 6'(REG_R);
         source_b = 6'(REG_R);
         destination = 5'(REG_RR);
       end
-      7'd46: begin
-        source_a = 6'(SRC_RHO_ONE);
-        source_b = 6'(SRC_ONE);
-        source_c = 6'(SRC_MINUS_ONE);
-        destination = 5'(REG_U);
+      7'd52: begin
+        source_a = 6'(REG_H0);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 1);
+        destination = 5'(REG_H0);
       end
-      7'd47: begin
+      7'd53: begin
+        source_a = 6'(REG_GZ);
+        source_b = 6'(REG_GZ);
+        source_c = 6'(REG_SIGMA);
+        destination = 5'(REG_SIGMA);
+      end
+      7'd54: begin
+        source_a = 6'(REG_H1);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 5);
+        destination = 5'(REG_H1);
+      end
+      7'd55: begin
+        source_a = 6'(REG_H2);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 9);
+        destination = 5'(REG_H2);
+      end
+      7'd56: begin
+        source_a = 6'(REG_W);
+        source_b = 6'(REG_RHO);
+        destination = 5'(REG_E);
+      end
+
+      // points below the threshold leave here
+      7'd57: begin
+        kind = KIND_SKIP;
+        jump_target = STEP_ZERO_P;
+      end
+
+      // last density steps, t and the scale
+      7'd58: begin
+        source_a = 6'(REG_H0);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 0);
+        destination = 5'(REG_H0);
+      end
+      7'd59: begin
         source_a = 6'(REG_SIGMA);
         source_b = 6'(REG_RR);
         destination = 5'(REG_T);
       end
-      7'd48: kind = KIND_SEGMENT;
-      7'd49: begin
-        kind = KIND_READ_ROW;
-        row_function = 2'd0;
+      7'd60: begin
+        source_a = 6'(REG_H1);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 4);
+        destination = 5'(REG_H1);
       end
-      7'd50: begin
-        kind = KIND_READ_ROW;
-        row_function = 2'd1;
+      7'd61: begin
+        source_a = 6'(REG_H2);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 8);
+        destination = 5'(REG_H2);
       end
-      7'd51: begin
+      7'd62: begin
+        source_a = 6'(REG_RHO);
+        source_b = 6'(REG_R);
+        destination = 5'(REG_X);
+      end
+
+      // gradient band and its rows
+      7'd63: kind = KIND_BAND;
+      7'd64: begin
+        source_a = 6'(SRC_BAND_A);
+        source_b = 6'(SRC_BAND_B);
+        source_c = 6'(SRC_BAND_C);
+        destination = 5'(REG_U);
+      end
+      7'd65: begin
         kind = KIND_READ_ROW;
         row_function = 2'd2;
       end
+      7'd66: begin
+        kind = KIND_READ_ROW;
+        row_function = 2'd0;
+      end
+      7'd67: begin
+        kind = KIND_READ_ROW;
+        row_function = 2'd1;
+      end
 
-      // three cubics, interleaved
-      7'd52: begin
-        source_a = 6'(SRC_ROW + 3);
-        source_b = 6'(REG_U);
-        source_c = 6'(SRC_ROW + 2);
-        destination = 5'(REG_P0);
+      // gradient cubics and the scale, interleaved
+      7'd68: begin
+        source_a = 6'(REG_RHO);
+        source_b = 6'(REG_X);
+        destination = 5'(REG_M);
       end
-      7'd53: begin
-        source_a = 6'(SRC_ROW + 7);
-        source_b = 6'(REG_U);
-        source_c = 6'(SRC_ROW + 6);
-        destination = 5'(REG_P1);
-      end
-      7'd54: begin
+      7'd69: begin
         source_a = 6'(SRC_ROW + 11);
         source_b = 6'(REG_U);
         source_c = 6'(SRC_ROW + 10);
         destination = 5'(REG_P2);
       end
-      7'd55: begin
-        source_a = 6'(REG_P0);
+      7'd70: begin
+        source_a = 6'(SRC_ROW + 3);
         source_b = 6'(REG_U);
-        source_c = 6'(SRC_ROW + 1);
+        source_c = 6'(SRC_ROW + 2);
         destination = 5'(REG_P0);
       end
-      7'd56: begin
-        source_a = 6'(REG_P1);
+      7'd71: begin
+        source_a = 6'(SRC_ROW + 7);
         source_b = 6'(REG_U);
-        source_c = 6'(SRC_ROW + 5);
+        source_c = 6'(SRC_ROW + 6);
         destination = 5'(REG_P1);
       end
-      7'd57: begin
+      7'd72: begin
+        source_a = 6'(REG_M);
+        source_b = 6'(REG_X);
+        destination = 5'(REG_M);
+      end
+      7'd73: begin
         source_a = 6'(REG_P2);
         source_b = 6'(REG_U);
         source_c = 6'(SRC_ROW + 9);
         destination = 5'(REG_P2);
       end
-      7'd58: begin
+      7'd74: begin
         source_a = 6'(REG_P0);
         source_b = 6'(REG_U);
-        source_c = 6'(SRC_ROW + 0);
+        source_c = 6'(SRC_ROW + 1);
         destination = 5'(REG_P0);
       end
-      7'd59: begin
+      7'd75: begin
         source_a = 6'(REG_P1);
         source_b = 6'(REG_U);
-        source_c = 6'(SRC_ROW + 4);
+        source_c = 6'(SRC_ROW + 5);
         destination = 5'(REG_P1);
       end
-      7'd60: begin
+      7'd76: begin
         source_a = 6'(REG_P2);
         source_b = 6'(REG_U);
         source_c = 6'(SRC_ROW + 8);
         destination = 5'(REG_P2);
       end
-      7'd61: begin
-        kind = KIND_JUMP;
-        jump_target = STEP_OUTPUTS;
+      7'd77: begin
+        source_a = 6'(REG_P0);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 0);
+        destination = 5'(REG_P0);
       end
-      STEP_ZERO_P: kind = KIND_ZERO_P;
+      7'd78: begin
+        source_a = 6'(REG_P1);
+        source_b = 6'(REG_U);
+        source_c = 6'(SRC_ROW + 4);
+        destination = 5'(REG_P1);
+      end
+
+      // scaled gradient part plus density part
+      7'd79: begin
+        source_a = 6'(REG_R);
+        source_b = 6'(REG_P2);
+        source_c = 6'(REG_H2);
+        destination = 5'(REG_P2);
+      end
+      7'd80: begin
+        source_a = 6'(REG_M);
+        source_b = 6'(REG_P0);
+        source_c = 6'(REG_H0);
+        destination = 5'(REG_P0);
+      end
+      7'd81: begin
+        source_a = 6'(REG_M);
+        source_b = 6'(REG_P1);
+        source_c = 6'(REG_H1);
+        destination = 5'(REG_P1);
+      end
 
       // coefficients and energy
-      7'd63: begin
-        source_a = 6'(REG_W);
-        source_b = 6'(REG_P1);
-        destination = 5'(REG_A);
-      end
-      7'd64: begin
+      STEP_OUTPUTS: begin
         source_a = 6'(REG_W);
         source_b = 6'(REG_P2);
         destination = 5'(REG_V);
       end
-      7'd65: begin
-        source_a = 6'(REG_W);
-        source_b = 6'(REG_RHO);
-        destination = 5'(REG_E);
-      end
-      7'd66: begin
-        source_a = 6'(REG_A);
-        source_b = 6'(SRC_HALF);
-        destination = 5'(REG_A);
-      end
-      7'd67: begin
-        source_a = 6'(REG_V);
-        source_b = 6'(SRC_TWO);
-        destination = 5'(REG_V);
-      end
-      7'd68: begin
+      7'd83: begin
         source_a = 6'(REG_E);
         source_b = 6'(REG_P0);
         destination = 5'(REG_E);
       end
-      7'd69: begin
-        source_a = 6'(REG_V);
-        source_b = 6'(REG_GX);
-        destination = 5'(REG_BX);
+      7'd84: begin
+        source_a = 6'(REG_W);
+        source_b = 6'(REG_P1);
+        destination = 5'(REG_A);
       end
-      7'd70: begin
+      7'd85: begin
         source_a = 6'(REG_V);
-        source_b = 6'(REG_GY);
-        destination = 5'(REG_BY);
+        source_b = 6'(SRC_TWO);
+        destination = 5'(REG_V);
       end
-      7'd71: begin
-        source_a = 6'(REG_V);
-        source_b = 6'(REG_GZ);
-        destination = 5'(REG_BZ);
-      end
-      7'd72: begin
+      7'd86: begin
         source_a = 6'(REG_BATCH);
         source_b = 6'(SRC_ONE);
         source_c = 6'(REG_E);
         destination = 5'(REG_BATCH);
       end
+      7'd87: begin
+        source_a = 6'(REG_A);
+        source_b = 6'(SRC_HALF);
+        destination = 5'(REG_A);
+      end
+      7'd88: begin
+        source_a = 6'(REG_V);
+        source_b = 6'(REG_GX);
+        destination = 5'(REG_BX);
+      end
+      7'd89: begin
+        source_a = 6'(REG_V);
+        source_b = 6'(REG_GY);
+        destination = 5'(REG_BY);
+      end
+      7'd90: begin
+        source_a = 6'(REG_V);
+        source_b = 6'(REG_GZ);
+        destination = 5'(REG_BZ);
+      end
       STEP_LAST: kind = KIND_FINISH;
+
+      // P of a point below the threshold, then the outputs
+      STEP_ZERO_P: begin
+        kind = KIND_ZERO_P;
+        jump_target = STEP_OUTPUTS;
+      end
 
       default: begin
         // chain sums, rounds 1 to 7 of the four quantities
@@ -376,10 +499,8 @@ module xcq_kernel (
     endcase
   end
 
-  // reduction and segment state
+  // reduction and band state
   logic        active;
-  logic [3:0]  density_segment;
-  logic [2:0]  gradient_segment;
   logic [7:0]  inverse_index;
   logic [31:0] inverse_d;
   logic signed [9:0] inverse_scale;
@@ -389,6 +510,10 @@ module xcq_kernel (
   logic [31:0] inverse_c2;
   logic [127:0] rows [3];
   logic [2:0]  row_pending;
+  logic [6:0]  band_row;
+  logic [31:0] band_a;
+  logic [7:0]  band_b_exponent;
+  logic        band_c_negative;
 
   xcq_invpow43_table u_inverse_table (
     .index (inverse_index),
@@ -405,7 +530,12 @@ module xcq_kernel (
       value = registers[source[4:0]];
     end
     else if (source >= 6'(SRC_ROW)) begin
-      value = rows[(source - 6'(SRC_ROW)) / 4][32 * ((source - 6'(SRC_ROW)) % 4) +: 32];
+      case (source[3:2])
+        2'd0: value = rows[0][32 * source[1:0] +: 32];
+        2'd1: value = rows[1][32 * source[1:0] +: 32];
+        2'd2: value = rows[2][32 * source[1:0] +: 32];
+        default: value = 32'h0000_0000;
+      endcase
     end
     else begin
       case (source)
@@ -418,7 +548,9 @@ module xcq_kernel (
         6'(SRC_INV_C1): value = inverse_c1;
         6'(SRC_INV_C2): value = inverse_c2;
         6'(SRC_INV_D): value = inverse_d;
-        6'(SRC_RHO_ONE): value = {9'b0_0111_1111, registers[REG_RHO][22:0]};
+        6'(SRC_BAND_A): value = band_a;
+        6'(SRC_BAND_B): value = {1'b0, band_b_exponent, 23'd0};
+        6'(SRC_BAND_C): value = band_c_negative ? 32'hBF80_0000 : 32'h0000_0000;
         default: value = 32'h0000_0000;
       endcase
     end
@@ -432,7 +564,7 @@ module xcq_kernel (
       busy = flags[source[4:0]];
     end
     else if (source >= 6'(SRC_ROW)) begin
-      busy = row_flags[(source - 6'(SRC_ROW)) / 4];
+      busy = source[3:2] != 2'd3 && row_flags[source[3:2]];
     end
     return busy;
   endfunction
@@ -456,7 +588,7 @@ module xcq_kernel (
       KIND_PREPARE: ready = !pending[REG_RHO];
       KIND_SKIP: ready = 1'b1;
       KIND_SCALE: ready = !pending[REG_POLY];
-      KIND_SEGMENT: ready = !pending[REG_T];
+      KIND_BAND: ready = band_density ? !pending[REG_RHO] : !pending[REG_T];
       KIND_READ_ROW: ready = !table_busy;
       KIND_JUMP: ready = 1'b1;
       KIND_ZERO_P: ready = 1'b1;
@@ -540,7 +672,7 @@ module xcq_kernel (
           running <= 1'b0;
           point <= point + 16'd1;
         end
-        else if (kind == KIND_JUMP || (kind == KIND_SKIP && !active)) begin
+        else if (kind == KIND_JUMP || kind == KIND_ZERO_P || (kind == KIND_SKIP && !active)) begin
           step <= jump_target;
         end
         else begin
@@ -713,15 +845,6 @@ module xcq_kernel (
       else begin
         inverse_special <= 2'd0;
       end
-      if (rho_exponent < 8'd112) begin
-        density_segment <= 4'd0;
-      end
-      else if (rho_exponent > 8'd127) begin
-        density_segment <= 4'd15;
-      end
-      else begin
-        density_segment <= 4'(rho_exponent - 8'd112);
-      end
     end
   end
 
@@ -749,17 +872,99 @@ module xcq_kernel (
     endcase
   end
 
-  // reduced-gradient interval
+  // Band settings, taken at the start of each point. Writes to the band registers are refused while a point is
+  // in flight, so a point sees one setting throughout.
+  logic [7:0] density_base;
+  logic [1:0] density_shift;
+  logic [5:0] density_last;
+  logic [7:0] gradient_base;
+  logic [1:0] gradient_shift;
+  logic [5:0] gradient_last;
+
+  function automatic logic [7:0] effective_base(input logic [31:0] word);
+    return word[7:1] == 7'h7F ? 8'd253 : word[7:0];
+  endfunction
+
+  function automatic logic [1:0] effective_shift(input logic [31:0] word);
+    return word[9:8] == 2'd3 ? 2'd2 : word[9:8];
+  endfunction
+
+  // last band, count - 1, with a count of 0 taken as 1 and counts above the part's rows as that number
+  function automatic logic [5:0] last_band(input logic [31:0] word, input logic [6:0] rows_in_part);
+    logic [6:0] count;
+    count = word[22:16];
+    if (count == 7'd0) begin
+      count = 7'd1;
+    end
+    else if (count > rows_in_part) begin
+      count = rows_in_part;
+    end
+    return 6'(count - 7'd1);
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (issue && kind == KIND_SEGMENT) begin
-      if (registers[REG_T][30:23] < 8'd125) begin
-        gradient_segment <= 3'd0;
+    if (issue && kind == KIND_CLEAR_BATCH) begin
+      density_base <= effective_base(density_bands);
+      density_shift <= effective_shift(density_bands);
+      density_last <= last_band(density_bands, 7'd32);
+      gradient_base <= effective_base(gradient_bands);
+      gradient_shift <= effective_shift(gradient_bands);
+      gradient_last <= last_band(gradient_bands, 7'd48);
+    end
+  end
+
+  // Band of |rho| or t. The band's row within its function's part goes to band_row, and the operands of the FMA
+  // step that forms u go to band_a, band_b and band_c: x times 2^(127-B) in band 0, 1.0 times 1.0 in the last
+  // band, and (1.f' - 1.0) in between, f' being the mantissa bits below the band's leading ones.
+  logic [31:0] band_x;
+  logic [7:0]  band_base;
+  logic [1:0]  band_shift;
+  logic [5:0]  band_last;
+  logic [6:0]  band_first_row;
+  logic [9:0]  band_key;
+  logic [10:0] band_distance;
+  logic        band_below;
+  logic [9:0]  band_above_base;
+  logic        band_top;
+  logic [6:0]  band_middle_row;
+  logic [6:0]  band_last_row;
+  logic [22:0] band_fraction;
+
+  assign band_x = band_density ? {1'b0, registers[REG_RHO][30:0]} : registers[REG_T];
+  assign band_base = band_density ? density_base : gradient_base;
+  assign band_shift = band_density ? density_shift : gradient_shift;
+  assign band_last = band_density ? density_last : gradient_last;
+  assign band_first_row = band_density ? 7'd48 : 7'd0;
+
+  // quarter-octave key against the base
+  assign band_key = {band_x[30:23], band_x[22:21]};
+  assign band_distance = {1'b0, band_key} - {1'b0, band_base, 2'b00};
+  assign band_below = band_distance[10];
+  assign band_above_base = band_distance[9:0] >> band_shift;
+  assign band_top = band_x[30:23] == 8'hFF || band_above_base >= 10'(band_last);
+  assign band_middle_row = band_first_row + 7'(band_above_base[5:0]) + 7'd1;
+  assign band_last_row = band_first_row + 7'(band_last);
+  assign band_fraction = band_x[22:0] << (2'd2 - band_shift);
+
+  always_ff @(posedge clk) begin
+    if (issue && kind == KIND_BAND) begin
+      if (band_below) begin
+        band_row <= band_first_row;
+        band_a <= band_x;
+        band_b_exponent <= 8'd254 - band_base;
+        band_c_negative <= 1'b0;
       end
-      else if (registers[REG_T][30:23] > 8'd129) begin
-        gradient_segment <= 3'd4;
+      else if (band_top) begin
+        band_row <= band_last_row;
+        band_a <= 32'h3F80_0000;
+        band_b_exponent <= 8'd127;
+        band_c_negative <= 1'b0;
       end
       else begin
-        gradient_segment <= 3'(registers[REG_T][30:23] - 8'd125);
+        band_row <= band_middle_row;
+        band_a <= {9'b0_0111_1111, band_fraction};
+        band_b_exponent <= 8'd127;
+        band_c_negative <= 1'b1;
       end
     end
   end
@@ -769,7 +974,7 @@ module xcq_kernel (
   logic [1:0]  row_delay_function [2];
   logic [1:0]  row_delay_valid;
 
-  assign row_address = 8'(8'd80 * row_function) + {1'b0, gradient_segment, density_segment};
+  assign row_address = 8'(8'd80 * row_function) + {1'b0, band_row};
 
   assign table_ce = table_access || (issue && kind == KIND_READ_ROW);
   assign table_we = table_access && table_write;

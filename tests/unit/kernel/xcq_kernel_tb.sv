@@ -2,7 +2,7 @@
 module xcq_kernel_tb;
 
   localparam int POINTS = 256;
-  localparam int WORDS = 38;
+  localparam int WORDS = 40;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -23,6 +23,8 @@ module xcq_kernel_tb;
   logic [31:0]  kernel_by;
   logic [31:0]  kernel_bz;
   logic [31:0]  threshold;
+  logic [31:0]  density_bands;
+  logic [31:0]  gradient_bands;
   logic         point_port_phase = 1'b0;
   logic         point_read;
   logic [5:0]   point_read_address;
@@ -57,6 +59,8 @@ module xcq_kernel_tb;
     .kernel_by            (kernel_by),
     .kernel_bz            (kernel_bz),
     .threshold            (threshold),
+    .density_bands        (density_bands),
+    .gradient_bands       (gradient_bands),
     .point_port_phase     (point_port_phase),
     .point_read           (point_read),
     .point_read_address   (point_read_address),
@@ -78,6 +82,8 @@ module xcq_kernel_tb;
 
   assign chain_read_data = point_words[current * WORDS + 32'(chain_read_index)];
   assign threshold = point_words[current * WORDS + 33];
+  assign density_bands = point_words[current * WORDS + 34];
+  assign gradient_bands = point_words[current * WORDS + 35];
 
   // memories with the wrappers' two-cycle read
   logic [127:0] table_stage;
@@ -132,11 +138,11 @@ module xcq_kernel_tb;
         longest = cycles;
       end
       @(negedge clk);
-      if (kernel_a !== point_words[point * WORDS + 34] || kernel_bx !== point_words[point * WORDS + 35]
-          || kernel_by !== point_words[point * WORDS + 36] || kernel_bz !== point_words[point * WORDS + 37]) begin
+      if (kernel_a !== point_words[point * WORDS + 36] || kernel_bx !== point_words[point * WORDS + 37]
+          || kernel_by !== point_words[point * WORDS + 38] || kernel_bz !== point_words[point * WORDS + 39]) begin
         $error("point %0d: a %08h bx %08h by %08h bz %08h, expected %08h %08h %08h %08h", point,
-               kernel_a, kernel_bx, kernel_by, kernel_bz, point_words[point * WORDS + 34],
-               point_words[point * WORDS + 35], point_words[point * WORDS + 36], point_words[point * WORDS + 37]);
+               kernel_a, kernel_bx, kernel_by, kernel_bz, point_words[point * WORDS + 36],
+               point_words[point * WORDS + 37], point_words[point * WORDS + 38], point_words[point * WORDS + 39]);
         errors++;
       end
     end
