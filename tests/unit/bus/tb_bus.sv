@@ -5,7 +5,9 @@
 module tb_bus;
 
   localparam int LANES = 3;
-  localparam logic [31:0] THRESHOLD_RESET = 32'h0F80_0000;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h2800_0000;
+  localparam logic [31:0] DENSITY_BANDS_RESET = 32'h001F_026B;
+  localparam logic [31:0] GRADIENT_BANDS_RESET = 32'h0025_017D;
   localparam int CLK_HALF = 588;
   localparam int HCLK_HALF = 1250;
 
@@ -43,7 +45,7 @@ module tb_bus;
   logic         compute_rst_n;
   logic         compute_rst_n_hclk;
   logic         request_valid;
-  logic [1:0]   request_register;
+  logic [2:0]   request_register;
   logic [7:0]   request_row;
   logic [1:0]   request_word;
   logic         request_write;
@@ -52,6 +54,8 @@ module tb_bus;
   logic [31:0]  response_data;
   logic         response_error;
   logic [31:0]  threshold;
+  logic [31:0]  density_bands;
+  logic [31:0]  gradient_bands;
   logic         table_access;
   logic         table_write;
   logic [7:0]   table_address;
@@ -114,6 +118,8 @@ module tb_bus;
     .kernel_done_points (kernel_done_points),
     .readout_pending    (readout_pending),
     .threshold          (threshold),
+    .density_bands      (density_bands),
+    .gradient_bands     (gradient_bands),
     .table_access       (table_access),
     .table_write        (table_write),
     .table_address      (table_address),
@@ -195,6 +201,22 @@ module tb_bus;
     end
     $display("THRESHOLD read: %0d wait cycles", response.waits);
 
+    // Band registers keep their fields only
+    read_okay(16'h000C, value);
+    expect_equal("KERNEL_DENSITY_BANDS after reset", value, DENSITY_BANDS_RESET);
+    read_okay(16'h0010, value);
+    expect_equal("KERNEL_GRADIENT_BANDS after reset", value, GRADIENT_BANDS_RESET);
+    write_okay(16'h000C, 32'hFFFF_FFFF);
+    read_okay(16'h000C, value);
+    expect_equal("KERNEL_DENSITY_BANDS all ones", value, 32'h007F_03FF);
+    expect_equal("density band output", density_bands, 32'h007F_03FF);
+    write_okay(16'h0010, 32'h5A5A_5A5A);
+    read_okay(16'h0010, value);
+    expect_equal("KERNEL_GRADIENT_BANDS pattern", value, 32'h005A_025A);
+    expect_equal("gradient band output", gradient_bands, 32'h005A_025A);
+    read_okay(16'h000C, value);
+    expect_equal("KERNEL_DENSITY_BANDS kept", value, 32'h007F_03FF);
+
     accepted_points = 16'h0030;
     kernel_done_points = 16'h0030;
     readout_pending = 1'b0;
@@ -249,7 +271,7 @@ module tb_bus;
     expect_error("halfword read of the table", 16'h1000, 1'b0, 3'd1, 32'h0, 1);
 
     // Addresses outside the map
-    expect_error("read of 0x000C", 16'h000C, 1'b0, 3'd2, 32'h0, 1);
+    expect_error("read of 0x0014", 16'h0014, 1'b0, 3'd2, 32'h0, 1);
     expect_error("read of 0x0FFC", 16'h0FFC, 1'b0, 3'd2, 32'h0, 1);
     expect_error("write of 0x2000", 16'h2000, 1'b1, 3'd2, 32'h0, 1);
     expect_error("read of 0xF004", 16'hF004, 1'b0, 3'd2, 32'h0, 1);
@@ -267,12 +289,25 @@ module tb_bus;
 
     // Table access with points in flight
     write_okay(table_word_address(7, 1), 32'h0707_0707);
+    write_okay(16'h000C, DENSITY_BANDS_RESET);
+    write_okay(16'h0010, GRADIENT_BANDS_RESET);
     accepted_points = 16'h0010;
     kernel_done_points = 16'h000F;
     expect_error("table write with points in flight", table_word_address(7, 1), 1'b1, 3'd2, 32'h0BAD_0BAD, 20);
     expect_error("table read with points in flight", table_word_address(7, 1), 1'b0, 3'd2, 32'h0, 20);
     read_okay(16'h0004, value);
     expect_equal("THRESHOLD readable with points in flight", value, 32'h4000_0000);
+
+    // Threshold and band writes with points in flight
+    expect_error("THRESHOLD write with points in flight", 16'h0004, 1'b1, 3'd2, 32'h3000_0000, 20);
+    expect_error("KERNEL_DENSITY_BANDS write with points in flight", 16'h000C, 1'b1, 3'd2, 32'h0001_0001, 20);
+    expect_error("KERNEL_GRADIENT_BANDS write with points in flight", 16'h0010, 1'b1, 3'd2, 32'h0001_0001, 20);
+    read_okay(16'h0004, value);
+    expect_equal("THRESHOLD unchanged by a write in flight", value, 32'h4000_0000);
+    read_okay(16'h000C, value);
+    expect_equal("KERNEL_DENSITY_BANDS unchanged by a write in flight", value, DENSITY_BANDS_RESET);
+    read_okay(16'h0010, value);
+    expect_equal("KERNEL_GRADIENT_BANDS unchanged by a write in flight", value, GRADIENT_BANDS_RESET);
     kernel_done_points = 16'h0010;
     read_okay(table_word_address(7, 1), value);
     expect_equal("table unchanged by refused write", value, 32'h0707_0707);
@@ -300,7 +335,7 @@ module tb_bus;
 
   // Back-to-back transfers: each address phase in the last cycle of the previous data phase
   task automatic test_pipelined();
-    logic [15:0] addresses [5] = '{16'h0000, 16'h0004, 16'h000C, 16'h0004, 16'h0000};
+    logic [15:0] addresses [5] = '{16'h0000, 16'h0004, 16'h0014, 16'h0004, 16'h0000};
     bit          writes [5] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
     logic [31:0] expected [5] = '{32'(LANES), 32'h0, 32'h0, 32'h3E00_0000, 32'(LANES)};
     bit          errors_expected [5] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0};

@@ -5,7 +5,7 @@
 module tb_engine_bus;
 
   localparam int LANES = 3;
-  localparam logic [31:0] THRESHOLD_RESET = 32'h0F80_0000;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h2800_0000;
   localparam int CLK_HALF = 588;
   localparam int HCLK_HALF = 1250;
 
