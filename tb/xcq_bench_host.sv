@@ -31,8 +31,15 @@ module xcq_bench_host (
   localparam logic [15:0] CAPABILITY = 16'h0000;
   localparam logic [15:0] THRESHOLD = 16'h0004;
   localparam logic [15:0] STATUS = 16'h0008;
+  localparam logic [15:0] DENSITY_BANDS = 16'h000C;
+  localparam logic [15:0] GRADIENT_BANDS = 16'h0010;
   localparam logic [15:0] KERNEL_TABLE = 16'h1000;
-  localparam logic [31:0] THRESHOLD_RESET = 32'h0F80_0000;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h2800_0000;
+  localparam logic [31:0] DENSITY_BANDS_RESET = 32'h001F_026B;
+  localparam logic [31:0] GRADIENT_BANDS_RESET = 32'h0025_017D;
+
+  // Count, shift and base of a band register; its other bits read 0
+  localparam logic [31:0] BAND_FIELDS = 32'h007F_03FF;
 
   // Bus encodings and outcomes
   localparam logic [1:0] IDLE = 2'b00;
@@ -57,7 +64,7 @@ module xcq_bench_host (
   localparam real HCLK_PERIOD = 2.5;
 
   // Addresses outside the map, some of which alias a register if address bits are ignored
-  logic [15:0] unmapped [10] = '{16'h000C, 16'h0010, 16'h0040, 16'h0400, 16'h0FFC, 16'h2000, 16'h2004, 16'h3000, 16'h8004, 16'hFFFC};
+  logic [15:0] unmapped [10] = '{16'h0014, 16'h0018, 16'h0040, 16'h0400, 16'h0FFC, 16'h2000, 16'h2004, 16'h3000, 16'h8004, 16'hFFFC};
 
   real clk_period = 1.176;
   int unsigned cycle = 0;
@@ -132,7 +139,8 @@ module xcq_bench_host (
 
   // Case files
 
-  logic [31:0]  case_sizes [5];
+  // One bit wider than a word, so that the sentinel can never be read from the file
+  logic [32:0]  case_sizes [7];
   logic [255:0] stream_beats [STREAM_DEPTH];
   logic [255:0] energy_beats [ENERGY_DEPTH];
   logic [255:0] potential_beats [POTENTIAL_DEPTH];
@@ -143,6 +151,8 @@ module xcq_bench_host (
   int potential_count = 0;
   int row_count = 0;
   logic [31:0] case_threshold = THRESHOLD_RESET;
+  logic [31:0] case_density_bands = DENSITY_BANDS_RESET;
+  logic [31:0] case_gradient_bands = GRADIENT_BANDS_RESET;
 
   int batch_count = 0;
   int block_count = 0;
@@ -213,9 +223,9 @@ module xcq_bench_host (
     string folder;
     folder = {case_root, "/", name};
     case_name = name;
-    foreach (case_sizes[k]) case_sizes[k] = 32'hFFFF_FFFF;
+    foreach (case_sizes[k]) case_sizes[k] = '1;
     $readmemh({folder, "/sizes.hex"}, case_sizes);
-    if (case_sizes[4] === 32'hFFFF_FFFF) begin
+    if (case_sizes[6] === '1) begin
       fail($sformatf("case %s: sizes.hex is missing or short", folder));
       finish_run();
     end
@@ -223,7 +233,9 @@ module xcq_bench_host (
     energy_count = int'(case_sizes[1]);
     potential_count = int'(case_sizes[2]);
     row_count = int'(case_sizes[3]);
-    case_threshold = case_sizes[4];
+    case_threshold = case_sizes[4][31:0];
+    case_density_bands = case_sizes[5][31:0];
+    case_gradient_bands = case_sizes[6][31:0];
     if (stream_count > STREAM_DEPTH || energy_count > ENERGY_DEPTH || potential_count > POTENTIAL_DEPTH
         || row_count > 256 || potential_count % 129 != 0) begin
       fail($sformatf("case %s: sizes out of range", folder));
@@ -252,8 +264,9 @@ module xcq_bench_host (
     end
 
     parse_stream();
-    $display("case %s: %0d input beats, %0d batches, %0d blocks, %0d energy words, %0d potential blocks, %0d table rows, threshold %h",
-             name, stream_count, batch_count, block_count, energy_count, potential_count / 129, row_count, case_threshold);
+    $display("case %s: %0d input beats, %0d batches, %0d blocks, %0d energy words, %0d potential blocks, %0d table rows, threshold %h, bands %h %h",
+             name, stream_count, batch_count, block_count, energy_count, potential_count / 129, row_count, case_threshold,
+             case_density_bands, case_gradient_bands);
     if (energy_count != 0 && energy_count != batch_count) fail($sformatf("case %s: %0d energy words for %0d batches", name, energy_count, batch_count));
     if (potential_count != 0 && potential_count != 129 * block_count) fail($sformatf("case %s: %0d potential beats for %0d blocks", name, potential_count, block_count));
   endtask
@@ -524,6 +537,7 @@ module xcq_bench_host (
   bit stream_stop = 1'b0;
   bit stream_busy = 1'b0;
   bit batch_gate = 1'b1;
+  bit stream_at_gate = 1'b0;
   bit input_gaps = 1'b0;
   int beats_accepted = 0;
   int batches_accepted = 0;
@@ -551,7 +565,9 @@ module xcq_bench_host (
       end
       if (batch_header && !batch_gate) begin
         in_valid = 1'b0;
+        stream_at_gate = 1'b1;
         while (!batch_gate) @(negedge clk);
+        stream_at_gate = 1'b0;
       end
 
       in_valid = 1'b1;
@@ -843,6 +859,30 @@ module xcq_bench_host (
     read_expect(THRESHOLD, value, "THRESHOLD read-back");
   endtask
 
+  task automatic write_bands(input logic [31:0] density, input logic [31:0] gradient);
+    write_okay(DENSITY_BANDS, density);
+    read_expect(DENSITY_BANDS, density & BAND_FIELDS, "KERNEL_DENSITY_BANDS read-back");
+    write_okay(GRADIENT_BANDS, gradient);
+    read_expect(GRADIENT_BANDS, gradient & BAND_FIELDS, "KERNEL_GRADIENT_BANDS read-back");
+  endtask
+
+  task automatic write_case_settings();
+    write_threshold(case_threshold);
+    write_bands(case_density_bands, case_gradient_bands);
+  endtask
+
+  task automatic check_settings(input logic [31:0] threshold, input logic [31:0] density, input logic [31:0] gradient,
+                                input string what);
+    read_expect(THRESHOLD, threshold, {"THRESHOLD ", what});
+    read_expect(DENSITY_BANDS, density & BAND_FIELDS, {"KERNEL_DENSITY_BANDS ", what});
+    read_expect(GRADIENT_BANDS, gradient & BAND_FIELDS, {"KERNEL_GRADIENT_BANDS ", what});
+  endtask
+
+  function automatic bit case_settings_at_reset();
+    return case_threshold == THRESHOLD_RESET && (case_density_bands & BAND_FIELDS) == DENSITY_BANDS_RESET
+           && (case_gradient_bands & BAND_FIELDS) == GRADIENT_BANDS_RESET;
+  endfunction
+
   task automatic check_status_idle(input int points);
     logic [31:0] data;
     read_okay(STATUS, data);
@@ -851,11 +891,11 @@ module xcq_bench_host (
     end
   endtask
 
-  // Table and threshold of the loaded case, then its stream, with every output checked
+  // Table, threshold and band words of the loaded case, then its stream, with every output checked
   task automatic run_case(input string name);
     read_case(name);
     load_table();
-    write_threshold(case_threshold);
+    write_case_settings();
     expect_outputs(EXACT);
     start_stream();
     wait_for_outputs();
@@ -923,6 +963,16 @@ module xcq_bench_host (
     run_case(plusarg_string("case", "threshold"));
   endtask
 
+  // Any case of tests/cases, with its own threshold and band words
+  task automatic test_case();
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      fail("test case needs +case=NAME");
+      return;
+    end
+    run_case(name);
+  endtask
+
   function automatic bit store_in_use();
     int block;
     if (energy_seen == 0 || energy_seen > BATCH_DEPTH) return 1'b0;
@@ -955,15 +1005,23 @@ module xcq_bench_host (
       int status;
       int waits;
       logic [31:0] data;
-      case (step % 4)
+      case (step % 6)
         0: address = THRESHOLD;
         1: address = STATUS;
         2: address = CAPABILITY;
+        3: address = DENSITY_BANDS;
+        4: address = GRADIENT_BANDS;
         default: address = table_address(SPARE_ROW, 0);
       endcase
-      // THRESHOLD writes go out only inside the reset, where they must have no effect
+      // Threshold and band writes go out only inside the reset, where they must have no effect
       write = step % 8 == 4 && rst_n === 1'b0;
-      if (write) address = THRESHOLD;
+      if (write) begin
+        case ((step / 8) % 3)
+          0: address = THRESHOLD;
+          1: address = DENSITY_BANDS;
+          default: address = GRADIENT_BANDS;
+        endcase
+      end
       ahb_transfer(write, address, WORD, 32'h3F80_0000, status, data, waits);
       if (log_count < LOG_DEPTH) begin
         log_address[log_count] = address;
@@ -1014,6 +1072,9 @@ module xcq_bench_host (
     string cut_case;
     string fresh_case;
     logic [31:0] after_threshold;
+    logic [31:0] after_density_bands;
+    logic [31:0] after_gradient_bands;
+    bit after_at_reset;
     int after_points;
     int edges;
     logic [31:0] data;
@@ -1025,9 +1086,12 @@ module xcq_bench_host (
     read_case(fresh_case);
     load_table();
     after_threshold = case_threshold;
+    after_density_bands = case_density_bands;
+    after_gradient_bands = case_gradient_bands;
+    after_at_reset = case_settings_at_reset();
     read_case(cut_case);
     load_table();
-    write_threshold(case_threshold);
+    write_case_settings();
     learn_table_row(SPARE_ROW);
 
     expect_outputs((energy_count + potential_count > 0) ? PREFIX : UNCHECKED);
@@ -1060,7 +1124,7 @@ module xcq_bench_host (
     read_case(fresh_case);
     after_points = 16 * batch_count;
     expect_outputs(EXACT);
-    batch_gate = after_threshold == THRESHOLD_RESET;
+    batch_gate = after_at_reset;
     start_stream();
     wait_clk(30);
     set_rst_n(1'b1);
@@ -1080,10 +1144,13 @@ module xcq_bench_host (
 
     read_retry(THRESHOLD, data);
     if (data !== THRESHOLD_RESET) fail($sformatf("THRESHOLD is %h after the compute reset", data));
+    read_expect(DENSITY_BANDS, DENSITY_BANDS_RESET, "KERNEL_DENSITY_BANDS after the compute reset");
+    read_expect(GRADIENT_BANDS, GRADIENT_BANDS_RESET, "KERNEL_GRADIENT_BANDS after the compute reset");
     read_okay(STATUS, data);
     if (int'(data[31:16]) > 16 * batches_accepted) fail($sformatf("STATUS %h after the reset counts points from before it", data));
     if (!batch_gate) begin
       write_threshold(after_threshold);
+      write_bands(after_density_bands, after_gradient_bands);
       batch_gate = 1'b1;
     end
 
@@ -1112,6 +1179,18 @@ module xcq_bench_host (
     wait_hclk(3);
   endtask
 
+  // Release after an hclk edge with the address phase of a read in the same cycle. Reads are taken with points in
+  // flight too, where a write would end with ERROR.
+  task automatic release_bus_with_read(input logic [15:0] address, input logic [31:0] expected);
+    int status;
+    int waits;
+    logic [31:0] data;
+    hresetn = 1'b1;
+    ahb_transfer_now(1'b0, address, WORD, 32'h0, status, data, waits);
+    if (status != OKAY) fail($sformatf("read of %h in the first cycle after hresetn ended with %s", address, status_name(status)));
+    else if (data !== expected) fail($sformatf("read of %h in the first cycle after hresetn gives %h, expected %h", address, data, expected));
+  endtask
+
   // Release after an hclk edge with the address phase of a write in the same cycle, then read it back
   task automatic release_bus_with_write(input logic [31:0] value);
     int status;
@@ -1130,7 +1209,7 @@ module xcq_bench_host (
 
     read_case(plusarg_string("case", "mixed"));
     load_table();
-    write_threshold(case_threshold);
+    write_case_settings();
     row = row_count > 0 ? int'(table_rows[0][135:128]) : SPARE_ROW;
     if (!table_known[row]) learn_table_row(row);
     old_value = table_image[row][31:0];
@@ -1149,34 +1228,54 @@ module xcq_bench_host (
     write_threshold(case_threshold);
     batch_gate = 1'b1;
 
-    // Again with points in flight, during a read and during a write
+    // Again with points in flight, during a read and during a write. The write repeats the value held, which is
+    // kept whether the write is carried out or refused.
     while (energy_seen == 0 && energy_count > 0) @(negedge clk);
     bus_reset_during(1'b0, STATUS, 32'h0, 2);
-    release_bus_with_write(case_threshold);
+    release_bus_with_read(THRESHOLD, case_threshold);
     bus_reset_during(1'b1, THRESHOLD, case_threshold, 1);
-    release_bus_with_write(case_threshold);
+    release_bus_with_read(GRADIENT_BANDS, case_gradient_bands & BAND_FIELDS);
     read_okay(STATUS, value);
 
     wait_for_outputs();
     check_status_idle(16 * batch_count);
-    read_expect(THRESHOLD, case_threshold, "THRESHOLD at the end");
+    check_settings(case_threshold, case_density_bands, case_gradient_bands, "at the end");
   endtask
+
+  function automatic bit all_placed(input int counts [5]);
+    foreach (counts[k]) begin
+      if (counts[k] == 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   task automatic test_ahb();
     logic [31:0] data;
     logic [31:0] scratch;
     logic [31:0] capability;
+    logic [31:0] band_patterns [6] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'hFF80_FC00, 32'h007F_03FF};
     int row;
-    int bracketed_reads;
-    int bracketed_writes;
     int attempts;
-    bit write_turn;
 
     check_capability();
     capability = 32'(lanes);
-    read_expect(THRESHOLD, THRESHOLD_RESET, "THRESHOLD after reset");
+    check_settings(THRESHOLD_RESET, DENSITY_BANDS_RESET, GRADIENT_BANDS_RESET, "after reset");
     wait_clk(200);
     read_expect(STATUS, 32'h0, "STATUS after reset");
+
+    // Band registers keep their count, shift and base fields, and each its own
+    foreach (band_patterns[k]) begin
+      write_okay(DENSITY_BANDS, band_patterns[k]);
+      write_okay(GRADIENT_BANDS, ~band_patterns[k]);
+      read_expect(DENSITY_BANDS, band_patterns[k] & BAND_FIELDS, "KERNEL_DENSITY_BANDS pattern");
+      read_expect(GRADIENT_BANDS, ~band_patterns[k] & BAND_FIELDS, "KERNEL_GRADIENT_BANDS pattern");
+    end
+    read_expect(THRESHOLD, THRESHOLD_RESET, "THRESHOLD after band writes");
+    ahb_pair(1'b1, DENSITY_BANDS, 32'h0012_0134, 1'b0, DENSITY_BANDS, 32'h0, scratch, data);
+    if (data !== 32'h0012_0134) fail($sformatf("KERNEL_DENSITY_BANDS read right behind its write gives %h", data));
+    ahb_pair(1'b1, GRADIENT_BANDS, 32'h0056_0278, 1'b0, DENSITY_BANDS, 32'h0, scratch, data);
+    if (data !== 32'h0012_0134) fail($sformatf("KERNEL_DENSITY_BANDS read right behind a gradient band write gives %h", data));
+    read_expect(GRADIENT_BANDS, 32'h0056_0278, "KERNEL_GRADIENT_BANDS after a pipelined write");
 
     // Table load and read-back
     read_case(plusarg_string("case", "ahb"));
@@ -1198,6 +1297,7 @@ module xcq_bench_host (
     write_threshold(32'h1234_5678);
     ahb_pair(1'b1, THRESHOLD, case_threshold, 1'b0, THRESHOLD, 32'h0, scratch, data);
     if (data !== case_threshold) fail($sformatf("THRESHOLD read right behind its write gives %h", data));
+    write_bands(case_density_bands, case_gradient_bands);
     ahb_pair(1'b1, table_address(SPARE_ROW, 1), 32'h0BAD_F00D, 1'b0, CAPABILITY, 32'h0, scratch, data);
     if (data !== capability) fail($sformatf("CAPABILITY read behind a table write gives %h", data));
     table_image[SPARE_ROW][63:32] = 32'h0BAD_F00D;
@@ -1215,13 +1315,19 @@ module xcq_bench_host (
       expect_error(1'b0, CAPABILITY, 3'(s), "size");
       expect_error(1'b0, THRESHOLD, 3'(s), "size");
       expect_error(1'b0, STATUS, 3'(s), "size");
+      expect_error(1'b0, DENSITY_BANDS, 3'(s), "size");
+      expect_error(1'b0, GRADIENT_BANDS, 3'(s), "size");
       expect_error(1'b0, table_address(SPARE_ROW, 1), 3'(s), "size");
       expect_error(1'b1, THRESHOLD, 3'(s), "size");
+      expect_error(1'b1, DENSITY_BANDS, 3'(s), "size");
+      expect_error(1'b1, GRADIENT_BANDS, 3'(s), "size");
       expect_error(1'b1, table_address(SPARE_ROW, 1), 3'(s), "size");
     end
     expect_error(1'b1, THRESHOLD + 16'd1, 3'd0, "byte");
     expect_error(1'b1, THRESHOLD + 16'd2, 3'd1, "halfword");
     expect_error(1'b0, THRESHOLD + 16'd3, 3'd0, "byte");
+    expect_error(1'b1, DENSITY_BANDS + 16'd2, 3'd1, "halfword");
+    expect_error(1'b1, GRADIENT_BANDS + 16'd1, 3'd0, "byte");
 
     // Addresses outside the map
     foreach (unmapped[k]) begin
@@ -1235,43 +1341,92 @@ module xcq_bench_host (
 
     // None of these may have changed anything
     read_expect(CAPABILITY, capability, "CAPABILITY after ERROR cases");
-    read_expect(THRESHOLD, case_threshold, "THRESHOLD after ERROR cases");
+    check_settings(case_threshold, case_density_bands, case_gradient_bands, "after ERROR cases");
     read_expect(STATUS, 32'h0, "STATUS after ERROR cases");
     for (int r = 0; r < 256; r++) begin
       if (table_known[r]) check_table_row(r, "table after ERROR cases");
     end
 
-    // Kernel table while points are in flight. An access counts when STATUS shows the same accepted count with
-    // points in flight before and after it, because the same points were then in flight throughout.
+    // Kernel table accesses, and threshold and band writes, while points are in flight. An access counts when
+    // STATUS shows the same accepted count with points in flight before and after it, because the same points were
+    // then in flight throughout, and it must end with ERROR. Batches after the first are held back while the
+    // accesses go on, so that a register write which lands once the points have left reaches no point: it is put
+    // back before the next batch goes in.
     row = row_count > 0 ? int'(table_rows[0][135:128]) : SPARE_ROW;
     expect_outputs(EXACT);
     hold_after_beats = 17;
     hold_cycles = 400;
     start_stream();
-    bracketed_reads = 0;
-    bracketed_writes = 0;
-    attempts = 0;
-    write_turn = 1'b0;
-    while ((bracketed_reads == 0 || bracketed_writes == 0) && attempts < 400 && (stream_busy || outputs_pending())) begin
-      logic [31:0] first_status;
-      logic [31:0] second_status;
-      int status;
-      attempts++;
-      read_okay(STATUS, first_status);
-      if (first_status[0] !== 1'b1) continue;
-      if (write_turn) bus_write(table_address(SPARE_ROW, 0), 32'hF00D_0000 + 32'(attempts), status);
-      else bus_read(table_address(row, 0), data, status);
-      read_okay(STATUS, second_status);
-      if (status == OKAY && write_turn) table_image[SPARE_ROW][31:0] = 32'hF00D_0000 + 32'(attempts);
-      if (second_status[0] === 1'b1 && second_status[31:16] === first_status[31:16]) begin
-        if (status != ERROR) fail($sformatf("table %s with points in flight (STATUS %h) ended with %s",
-                                           access_name(write_turn), first_status, status_name(status)));
-        if (write_turn) bracketed_writes++;
-        else bracketed_reads++;
-        write_turn = !write_turn;
+    while (stream_busy && batches_accepted == 0) @(negedge clk);
+    batch_gate = 1'b0;
+    begin
+      int bracketed [5];
+      int kind;
+      logic [15:0] register_address [3];
+      logic [31:0] register_value [3];
+
+      register_address = '{THRESHOLD, DENSITY_BANDS, GRADIENT_BANDS};
+      register_value = '{case_threshold, case_density_bands & BAND_FIELDS, case_gradient_bands & BAND_FIELDS};
+      foreach (bracketed[k]) bracketed[k] = 0;
+      attempts = 0;
+      kind = 0;
+      while (!all_placed(bracketed) && attempts < 400 && (stream_busy || outputs_pending())) begin
+        logic [31:0] first_status;
+        logic [31:0] second_status;
+        logic [31:0] value;
+        int status;
+        attempts++;
+
+        // No batch may be half-way in: the stream waits at the gate or has ended, and the engine has counted it.
+        while (stream_busy && !stream_at_gate) @(negedge clk);
+        read_okay(STATUS, first_status);
+        if (int'(first_status[31:16]) != 16 * batches_accepted) continue;
+
+        // With nothing in flight, the next batch goes in.
+        if (first_status[0] !== 1'b1) begin
+          if (!stream_busy) break;
+          batch_gate = 1'b1;
+          while (stream_at_gate) @(negedge clk);
+          batch_gate = 1'b0;
+          continue;
+        end
+
+        case (kind)
+          0: bus_read(table_address(row, 0), data, status);
+          1: bus_write(table_address(SPARE_ROW, 0), 32'hF00D_0000 + 32'(attempts), status);
+          default: begin
+            value = register_value[kind - 2] ^ (kind == 2 ? 32'h0000_0100 : 32'h0001_0001);
+            bus_write(register_address[kind - 2], value, status);
+          end
+        endcase
+        read_okay(STATUS, second_status);
+        if (status == OKAY && kind == 1) table_image[SPARE_ROW][31:0] = 32'hF00D_0000 + 32'(attempts);
+
+        // A register write that landed is put back at once; no batch can start before that.
+        if (kind >= 2) begin
+          read_okay(register_address[kind - 2], value);
+          if (status == OKAY) write_okay(register_address[kind - 2], register_value[kind - 2]);
+          else if (value !== register_value[kind - 2]) begin
+            fail($sformatf("%h reads %h after a refused write, expected %h", register_address[kind - 2], value,
+                           register_value[kind - 2]));
+          end
+        end
+
+        if (second_status[0] === 1'b1 && second_status[31:16] === first_status[31:16]) begin
+          if (status != ERROR) begin
+            fail($sformatf("%s of %s with points in flight (STATUS %h) ended with %s",
+                           kind == 0 ? "read" : "write", kind < 2 ? "the table" : "a register", first_status,
+                           status_name(status)));
+          end
+          bracketed[kind]++;
+          kind = (kind + 1) % 5;
+        end
       end
+      batch_gate = 1'b1;
+      $display("ahb: accesses with points in flight: %0d table reads, %0d table writes, %0d THRESHOLD, %0d KERNEL_DENSITY_BANDS and %0d KERNEL_GRADIENT_BANDS writes, in %0d attempts",
+               bracketed[0], bracketed[1], bracketed[2], bracketed[3], bracketed[4], attempts);
+      if (!all_placed(bracketed)) fail("not every access kind could be placed while points were in flight");
     end
-    if (bracketed_reads == 0 || bracketed_writes == 0) fail("no table access could be placed while points were in flight");
 
     // Readout pending while out_ready is held low inside a readout
     while (hold_after_beats >= 0 && potential_count > 0) @(negedge clk);
@@ -1285,7 +1440,7 @@ module xcq_bench_host (
     check_status_idle(16 * batch_count);
     check_table_row(row, "table row after accesses in flight");
     check_table_row(SPARE_ROW, "spare row after writes in flight");
-    read_expect(THRESHOLD, case_threshold, "THRESHOLD at the end");
+    check_settings(case_threshold, case_density_bands, case_gradient_bands, "at the end");
   endtask
 
   // Short rst_n pulses while a transfer waits on the compute half, at several points of its wait
@@ -1305,6 +1460,7 @@ module xcq_bench_host (
 
       write = k % 2 == 1;
       write_threshold(32'h3F80_0000);
+      write_bands(32'h0001_0000 + 32'(k), 32'h0002_0100 + 32'(k));
       start_edges = bus_address_edges;
       pulse_time = 0.0;
       fork
@@ -1331,6 +1487,8 @@ module xcq_bench_host (
       wait_clk(20);
       read_retry(THRESHOLD, data);
       if (data !== THRESHOLD_RESET) fail($sformatf("THRESHOLD is %h after a short rst_n pulse", data));
+      read_expect(DENSITY_BANDS, DENSITY_BANDS_RESET, "KERNEL_DENSITY_BANDS after a short rst_n pulse");
+      read_expect(GRADIENT_BANDS, GRADIENT_BANDS_RESET, "KERNEL_GRADIENT_BANDS after a short rst_n pulse");
     end
     if (errors_seen == 0) fail("no waiting transfer met a short rst_n pulse");
 
@@ -1357,6 +1515,7 @@ module xcq_bench_host (
       "mixed": test_mixed();
       "boundary": test_boundary();
       "threshold": test_threshold();
+      "case": test_case();
       "reset_compute": test_reset_compute();
       "reset_bus": test_reset_bus();
       "ahb": test_ahb();
