@@ -913,7 +913,7 @@ module xcq_kernel (
     end
   end
 
-  // Band of |rho| or t. The band's row within its function's part goes to band_row, and the operands of the FMA
+  // Band of |rho| or |t|. The band's row within its function's part goes to band_row, and the operands of the FMA
   // step that forms u go to band_a, band_b and band_c: x times 2^(127-B) in band 0, 1.0 times 1.0 in the last
   // band, and (1.f' - 1.0) in between, f' being the mantissa bits below the band's leading ones.
   logic [31:0] band_x;
@@ -930,7 +930,7 @@ module xcq_kernel (
   logic [6:0]  band_last_row;
   logic [22:0] band_fraction;
 
-  assign band_x = band_density ? {1'b0, registers[REG_RHO][30:0]} : registers[REG_T];
+  assign band_x = {1'b0, band_density ? registers[REG_RHO][30:0] : registers[REG_T][30:0]};
   assign band_base = band_density ? density_base : gradient_base;
   assign band_shift = band_density ? density_shift : gradient_shift;
   assign band_last = band_density ? density_last : gradient_last;
