@@ -79,7 +79,12 @@
       "+test=reset_compute",
       "+test=reset_bus",
       "+test=ahb",
-      "+test=reset_pulse"
+      "+test=reset_pulse",
+      "+test=case +case=bands_0",
+      "+test=case +case=bands_1",
+      "+test=case +case=bands_2",
+      "+test=case +case=bands_3",
+      "+test=case +case=bands_4"
     ]
   },
   "spec": "doc/specification.rst",
