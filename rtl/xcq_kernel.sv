@@ -123,7 +123,6 @@ module xcq_kernel (
   logic [4:0]  destination;
   logic [4:0]  chain_index;
   logic [1:0]  row_function;
-  logic        band_density;
   logic [6:0]  jump_target;
   logic [6:0]  sum_step;
 
@@ -140,7 +139,6 @@ module xcq_kernel (
     destination = 5'd0;
     chain_index = 5'd0;
     row_function = 2'd0;
-    band_density = 1'b0;
     jump_target = 7'd0;
 
     case (step)
@@ -186,10 +184,7 @@ module xcq_kernel (
         source_b = 6'(SRC_TWO);
         destination = 5'(REG_GY);
       end
-      7'd38: begin
-        kind = KIND_BAND;
-        band_density = 1'b1;
-      end
+      7'd38: kind = KIND_BAND;
       7'd39: begin
         source_a = 6'(SRC_BAND_A);
         source_b = 6'(SRC_BAND_B);
@@ -510,6 +505,7 @@ module xcq_kernel (
   logic [31:0] inverse_c2;
   logic [127:0] rows [3];
   logic [2:0]  row_pending;
+  logic        band_gradient;
   logic [6:0]  band_row;
   logic [31:0] band_a;
   logic [7:0]  band_b_exponent;
@@ -588,7 +584,7 @@ module xcq_kernel (
       KIND_PREPARE: ready = !pending[REG_RHO];
       KIND_SKIP: ready = 1'b1;
       KIND_SCALE: ready = !pending[REG_POLY];
-      KIND_BAND: ready = band_density ? !pending[REG_RHO] : !pending[REG_T];
+      KIND_BAND: ready = band_gradient ? !pending[REG_T] : !pending[REG_RHO];
       KIND_READ_ROW: ready = !table_busy;
       KIND_JUMP: ready = 1'b1;
       KIND_ZERO_P: ready = 1'b1;
@@ -902,6 +898,17 @@ module xcq_kernel (
     return 6'(count - 7'd1);
   endfunction
 
+  // The first band step of a point takes the density and the second t. A flag selects the part, because a
+  // select decoded from the step is too slow ahead of the band logic.
+  always_ff @(posedge clk) begin
+    if (issue && kind == KIND_CLEAR_BATCH) begin
+      band_gradient <= 1'b0;
+    end
+    else if (issue && kind == KIND_BAND) begin
+      band_gradient <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (issue && kind == KIND_CLEAR_BATCH) begin
       density_base <= effective_base(density_bands);
@@ -930,11 +937,11 @@ module xcq_kernel (
   logic [6:0]  band_last_row;
   logic [22:0] band_fraction;
 
-  assign band_x = {1'b0, band_density ? registers[REG_RHO][30:0] : registers[REG_T][30:0]};
-  assign band_base = band_density ? density_base : gradient_base;
-  assign band_shift = band_density ? density_shift : gradient_shift;
-  assign band_last = band_density ? density_last : gradient_last;
-  assign band_first_row = band_density ? 7'd48 : 7'd0;
+  assign band_x = {1'b0, band_gradient ? registers[REG_T][30:0] : registers[REG_RHO][30:0]};
+  assign band_base = band_gradient ? gradient_base : density_base;
+  assign band_shift = band_gradient ? gradient_shift : density_shift;
+  assign band_last = band_gradient ? gradient_last : density_last;
+  assign band_first_row = band_gradient ? 7'd0 : 7'd48;
 
   // quarter-octave key against the base
   assign band_key = {band_x[30:23], band_x[22:21]};
