@@ -61,7 +61,6 @@
     "top": "xcq_engine_tb",
     "files": [
       "tb/xcq_bench_host.sv",
-      "tb/xcq_bounds.sv",
       "tb/xcq_engine_tb.sv"
     ],
     "inc": [],
@@ -81,7 +80,7 @@
       "+test=reset_bus",
       "+test=ahb",
       "+test=reset_pulse",
-      "+test=wrap"
+      "+test=bands"
     ]
   },
   "spec": "doc/specification.rst",
