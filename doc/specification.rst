@@ -394,7 +394,8 @@ lanes take at most 4 items a cycle, no chain is touched again within the
 The kernel of point p runs after ρ∇ρ(p) in slot p and must finish before χ(p)
 in slot p + 1. That leaves it the rest of slot p (V(p-1), 1024 items) and the
 Dφ(p+1) phase, about 1020 cycles at N = 32 with two lanes. The kernel takes at
-most 143 cycles.
+most 133 cycles, and 96 for a point below θ (kernel unit testbench, 256 points
+with random and extreme band words).
 
 The scoreboard
 --------------
@@ -451,15 +452,15 @@ divided by 16. It therefore includes the filling of the pipeline.
    * - 5
      - 90
      - 45
-     - 303
+     - 302
    * - 11
      - 330
      - 165
-     - 318
+     - 314
    * - 12
      - 384
      - 192
-     - 374
+     - 372
    * - 13
      - 442
      - 221
@@ -588,7 +589,7 @@ shells of 6 primitives) takes 704 cycles a point, and the workload's 20
 shells take 550. A table with primitives missing from most shells can take up
 to about 900. All of these are inside the 1152 cycles of a slot at two lanes.
 The Cartesian unit takes 3, 9 and 17 cycles for an s, p and d function, at
-most 597 cycles for 32 functions of d shells, and the kernel at most 143.
+most 597 cycles for 32 functions of d shells, and the kernel at most 133.
 
 The sequencer fetches basis rows from the ring in walk order into a window of
 four rows. Each lane selects its basis operand from any word of the window, so

@@ -523,7 +523,11 @@ module xcq_kernel (
     logic [31:0] value;
     value = 32'h0000_0000;
     if (source < 6'(REGISTERS)) begin
-      value = registers[source[4:0]];
+      for (int index = 0; index < REGISTERS; index++) begin
+        if (source == 6'(index)) begin
+          value = registers[index];
+        end
+      end
     end
     else if (source >= 6'(SRC_ROW)) begin
       case (source[3:2])
@@ -557,10 +561,18 @@ module xcq_kernel (
     logic busy;
     busy = 1'b0;
     if (source < 6'(REGISTERS)) begin
-      busy = flags[source[4:0]];
+      for (int index = 0; index < REGISTERS; index++) begin
+        if (source == 6'(index)) begin
+          busy = flags[index];
+        end
+      end
     end
     else if (source >= 6'(SRC_ROW)) begin
-      busy = source[3:2] != 2'd3 && row_flags[source[3:2]];
+      for (int index = 0; index < 3; index++) begin
+        if (source[3:2] == 2'(index)) begin
+          busy = row_flags[index];
+        end
+      end
     end
     return busy;
   endfunction
@@ -575,10 +587,21 @@ module xcq_kernel (
 
   assign table_busy = table_access;
 
+  logic destination_pending;
+
+  always_comb begin
+    destination_pending = 1'b0;
+    for (int index = 0; index < REGISTERS; index++) begin
+      if (destination == 5'(index)) begin
+        destination_pending = pending[index];
+      end
+    end
+  end
+
   always_comb begin
     ready = 1'b0;
     case (kind)
-      KIND_FMA: ready = !source_pending(source_a, pending, row_pending) && !source_pending(source_b, pending, row_pending) && !source_pending(source_c, pending, row_pending) && !pending[destination];
+      KIND_FMA: ready = !source_pending(source_a, pending, row_pending) && !source_pending(source_b, pending, row_pending) && !source_pending(source_c, pending, row_pending) && !destination_pending;
       KIND_LOAD_CHAIN: ready = 1'b1;
       KIND_READ_W: ready = point_port_phase;
       KIND_PREPARE: ready = !pending[REG_RHO];
@@ -1034,6 +1057,18 @@ module xcq_kernel (
     end
     else if (energy_ready) begin
       energy_valid <= 1'b0;
+    end
+  end
+
+  // Index ranges
+  // The index is x until the first prepare step loads it, so an unknown index is let through.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($isunknown(inverse_index) || inverse_index < 8'd192)
+        else $error("bounds: xcq_kernel inverse_index %0d past row 191", inverse_index);
+      assert (source_a < 6'd60) else $error("bounds: xcq_kernel source_a %0d past row 2", source_a);
+      assert (source_b < 6'd60) else $error("bounds: xcq_kernel source_b %0d past row 2", source_b);
+      assert (source_c < 6'd60) else $error("bounds: xcq_kernel source_c %0d past row 2", source_c);
     end
   end
 

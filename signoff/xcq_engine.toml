@@ -14,6 +14,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The counter wrap needs 16,640 points after a reset, 1.77 million clk cycles. Gate-level simulation repeats every
+# run of design.json eight times at about 350 ns of simulated time a second, which would take this run over an hour
+# each time, so it stands here, where the bench and the mutants take it.
+[[extra_bench]]
+top = "xcq_engine_tb"
+files = ["tb/xcq_bench_host.sv", "tb/xcq_engine_tb.sv"]
+plusargs = ["+test=wrap"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.v"]

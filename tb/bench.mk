@@ -6,9 +6,9 @@ include tools/sim.mk
 endif
 
 BENCH_TOP := xcq_engine_tb
-BENCH_FILES := tb/xcq_bench_host.sv tb/xcq_bounds.sv tb/xcq_engine_tb.sv
+BENCH_FILES := tb/xcq_bench_host.sv tb/xcq_engine_tb.sv
 BENCH_LANES_TOP := xcq_engine_lanes_tb
-BENCH_LANES_FILES := tb/xcq_bench_host.sv tb/xcq_bounds.sv tb/xcq_engine_lanes_tb.sv
+BENCH_LANES_FILES := tb/xcq_bench_host.sv tb/xcq_engine_lanes_tb.sv
 BENCH_RTL_LIST ?= rtl/files.f
 BENCH_RTL ?= $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(BENCH_RTL_LIST) 2>/dev/null)
 BENCH_MODELS ?= $(sort $(wildcard sim/models/*.v))
@@ -21,13 +21,15 @@ BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -
 
 .PHONY: bench bench-lanes bench-sim bench-bounds $(BENCH_LANE_TARGETS)
 
-# One run a line, from the bench entry of design.json, or from tb/bench.json until it is merged there
-$(BENCH_BUILD)/runs.txt: $(wildcard design.json) tb/bench.json
+# One run a line, from the bench entry of design.json (or tb/bench.json until it is merged there) and the sign-off's
+# extra bench runs
+$(BENCH_BUILD)/runs.txt: $(wildcard design.json) tb/bench.json signoff/xcq_engine.toml
 	@mkdir -p $(@D)
-	python3 -c "import json, os; \
+	python3 -c "import json, os, tomllib; \
 	  entry = json.load(open('design.json')).get('bench') if os.path.exists('design.json') else None; \
 	  entry = entry or json.load(open('tb/bench.json'))['bench']; \
-	  print('\n'.join(entry['plusargs']))" > $@
+	  extra = tomllib.load(open('signoff/xcq_engine.toml', 'rb')).get('extra_bench', []); \
+	  print('\n'.join(entry['plusargs'] + [args for bench in extra for args in bench['plusargs']]))" > $@
 
 # Runners: $(call RUNNER,PLUSARGS,LOG)
 bench_binary_run = $(BENCH_BINARY) $(1) > $(2) 2>&1
@@ -80,7 +82,7 @@ bench-sim: $(BENCH_BUILD)/runs.txt
 
 # Each line of the case list forces one index past its array, and its run must fail on that index's assertion.
 BOUNDS_TOP := xcq_bounds_selftest_tb
-BOUNDS_FILES := tb/xcq_bench_host.sv tb/xcq_bounds.sv tb/xcq_bounds_selftest_tb.sv
+BOUNDS_FILES := tb/xcq_bench_host.sv tb/xcq_bounds_selftest_tb.sv
 BOUNDS_CASES := tests/cases/tb_selftest/bad_index
 BOUNDS_TEST ?= +test=small
 

@@ -1,7 +1,7 @@
 # Core unit test: make -f tests/unit/core/Makefile [LANES=3] from the repository root
 BUILD ?= build/unit/core
 LANES ?= 3
-KERNEL_LATENCY ?= 143
+KERNEL_LATENCY ?= 133
 CASES = full small mixed empty markers
 BENCH = $(BUILD)/lanes$(LANES)/core_tb
 RUN = $(BENCH) +kernel_latency=$(KERNEL_LATENCY)

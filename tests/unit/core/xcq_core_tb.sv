@@ -38,7 +38,7 @@ module xcq_core_tb;
 
   initial begin
     if (!$value$plusargs("case=%s", case_folder)) case_folder = "full";
-    if (!$value$plusargs("kernel_latency=%d", kernel_latency)) kernel_latency = 143;
+    if (!$value$plusargs("kernel_latency=%d", kernel_latency)) kernel_latency = 133;
     if (!$value$plusargs("stress=%d", stress)) stress = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     $readmemh({case_folder, "/sizes.hex"}, sizes);
