@@ -16,3 +16,4 @@ eco_tree_repair_20_rounds,4e71e4e,routed ECO trial (tree repair in rounds),2,,,,
 top_trial_blocked,5db356e,top routing trial (two copies of the abstract),2,,,,,,,,2878,08_top_crossing.rst
 top_trial,5db356e,top routing trial (two copies of the abstract),2,,,,,,,,0,08_top_crossing.rst
 timing_views,6966768,timing views of the final layout (SS and FF),2,125594,22547,65.4,,,,,,09_timing_views.rst
+kernel_bands,7cad4cc,synthesis (layout estimate),2,99580,24361,,1,,,,,10_kernel_bands.rst

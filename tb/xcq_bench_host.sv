@@ -1546,8 +1546,9 @@ module xcq_bench_host (
     check_status_idle(16 * (batch_base + batch_count));
   endtask
 
-  // The band cases one after another, each with its own table, threshold and band words. Batch and block numbers
-  // run on from case to case, because no reset comes between them.
+  // The band cases one after another, each with its own table, threshold and band words. Each case's table is
+  // loaded over the last one's. Batch and block numbers run on from case to case, because no reset comes between
+  // them.
   localparam int BAND_CASES = 5;
 
   task automatic test_bands();
@@ -1557,6 +1558,7 @@ module xcq_bench_host (
     block_base = 0;
     for (int k = 0; k < BAND_CASES; k++) begin
       read_case($sformatf("bands_%0d", k));
+      foreach (table_known[r]) table_known[r] = 1'b0;
       load_table();
       write_case_settings();
       for (int e = 0; e < energy_count; e++) energy_beats[e][63:32] += 32'(batch_base);
