@@ -626,6 +626,14 @@ domain. Each domain's reset reaches the other through ``xcq_sync``.
 Every register group with a load enable of 16 bits or more is clock-gated
 through ``xcq_clock_gate``, whose test enable is ``scan_en``.
 
+The tree builder starts each gated branch at its clock gate and balances the
+whole tree to its slowest branch. The shell table's primitive store has one
+gate for 12,288 registers that spread over most of the core, and that branch
+alone set the insertion delay of every register. Before the trees are built,
+the layout therefore clones a gate with more than 4096 registers into four
+gates with the same inputs, one for each quarter of its registers, and places
+every gate of more than 64 registers at the centroid of its registers.
+
 Size
 ----
 

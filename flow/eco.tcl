@@ -26,7 +26,8 @@ report_scenes 11_eco_balanced
 # Late clock leaves
 # The tree's repair counts clock gates among the sinks, so registers of one gated branch can stay late. Each
 # register's latency at SS is taken midway between its early and late arrival, as the project's clock check takes
-# it; where a register lies more than the aim behind the earliest one, its leaf buffer is made one size larger.
+# it; where a register lies more than the aim behind the earliest one, its leaf buffer, or the buffer above a leaf
+# of the largest size, is made one size larger.
 # The resized cells are legalized and their nets routed again. The sizes are those of the tree, smallest first.
 set leaf_aim 30
 
@@ -51,6 +52,14 @@ proc late_leaves {clock scene aim sizes} {
     if {$latency <= $earliest + $aim} continue
     set driver [sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0] instance]]
     set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+    # A leaf of the largest size passes the step to the buffer that drives it.
+    if {$size == [llength $sizes] - 1} {
+      set upper [lindex [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells [$driver getName]] -filter "direction==input"]] -filter "direction==output"] 0]
+      if {$upper ne ""} {
+        set driver [sta::sta_to_db_inst [$upper instance]]
+        set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+      }
+    }
     if {$size < 0 || $size == [llength $sizes] - 1} {
       puts [format "late register %s (%.1f ps) behind %s, which has no larger size" [get_full_name $pin] $latency [$driver getName]]
       continue
@@ -60,8 +69,12 @@ proc late_leaves {clock scene aim sizes} {
   return $leaves
 }
 
-set leaves [late_leaves clk func_slow $leaf_aim $clock_buffers]
-if {[dict size $leaves]} {
+# One size step left a branch of the scatter banks 0.4 ps over the project's bound on the layout of commit
+# 7cad4cc, so the step runs again on the extracted result, at most three rounds.
+set resized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set leaves [late_leaves clk func_slow $leaf_aim $clock_buffers]
+  if {[dict size $leaves] == 0} break
   global_route -start_incremental
   dict for {leaf size} $leaves {
     puts "late leaf [$leaf getName]: [[$leaf getMaster] getName] to $size"
@@ -71,8 +84,41 @@ if {[dict size $leaves]} {
   global_route -end_incremental
   detailed_route -output_drc $reports/11_eco_drc.rpt
   layout_extract $rules
+  puts "late clock leaves resized in round $round: [dict size $leaves]"
+  incr resized [dict size $leaves]
 }
-puts "late clock leaves resized: [dict size $leaves]"
+puts "late clock leaves resized: $resized"
+
+# Early clock leaves
+# Where a late branch already has the largest leaf buffer (the scatter banks on the layout of commit 7cad4cc), the
+# registers more than the aim ahead of the latest one get their leaf buffer one size smaller instead.
+proc early_leaves {clock scene aim sizes} {
+  set latencies [register_latencies $clock $scene]
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set leaves {}
+  dict for {pin latency} $latencies {
+    if {$latency >= $latest - $aim} continue
+    set driver [sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0] instance]]
+    set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+    if {$size <= 0} continue
+    dict set leaves $driver [lindex $sizes [expr {$size - 1}]]
+  }
+  return $leaves
+}
+
+set leaves [early_leaves clk func_slow $leaf_aim $clock_buffers]
+if {[dict size $leaves]} {
+  global_route -start_incremental
+  dict for {leaf size} $leaves {
+    puts "early leaf [$leaf getName]: [[$leaf getMaster] getName] to $size"
+    replace_cell [$leaf getName] $size
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/11_eco_drc.rpt
+  layout_extract $rules
+}
+puts "early clock leaves resized: [dict size $leaves]"
 layout_repair_routed $setup_margin $hold_margin $rules $reports/11_eco_drc.rpt
 
 layout_route_check $reports/11_eco_drc.rpt

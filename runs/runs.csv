@@ -17,3 +17,7 @@ top_trial_blocked,5db356e,top routing trial (two copies of the abstract),2,,,,,,
 top_trial,5db356e,top routing trial (two copies of the abstract),2,,,,,,,,0,08_top_crossing.rst
 timing_views,6966768,timing views of the final layout (SS and FF),2,125594,22547,65.4,,,,,,09_timing_views.rst
 kernel_bands,7cad4cc,synthesis (layout estimate),2,99580,24361,,1,,,,,10_kernel_bands.rst
+reclose_first,7cad4cc,routed and ECO (flow),2,128210,22892,66.2,24.6,0,6.3,0,0,11_frozen_outline_reclosure.rst
+reclose_gates_centred,7cad4cc,routed and ECO (flow),2,,,,44.4,0,6.9,0,0,11_frozen_outline_reclosure.rst
+reclose_gate_cloned,7cad4cc,routed and ECO (flow),2,,,,44.3,0,7.4,0,0,11_frozen_outline_reclosure.rst
+reclose_leaves,7cad4cc,routed and ECO (flow),2,124692,22608,65.5,32.0,0,7.5,0,0,11_frozen_outline_reclosure.rst
