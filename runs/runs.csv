@@ -20,4 +20,4 @@ kernel_bands,7cad4cc,synthesis (layout estimate),2,99580,24361,,1,,,,,10_kernel_
 reclose_first,7cad4cc,routed and ECO (flow),2,128210,22892,66.2,24.6,0,6.3,0,0,11_frozen_outline_reclosure.rst
 reclose_gates_centred,7cad4cc,routed and ECO (flow),2,,,,44.4,0,6.9,0,0,11_frozen_outline_reclosure.rst
 reclose_gate_cloned,7cad4cc,routed and ECO (flow),2,,,,44.3,0,7.4,0,0,11_frozen_outline_reclosure.rst
-reclose_leaves,7cad4cc,routed and ECO (flow),2,124692,22608,65.5,32.0,0,7.5,0,0,11_frozen_outline_reclosure.rst
+reclose_leaves,3af7e07,routed and ECO (flow),2,124692,22608,65.5,32.0,0,7.5,0,0,11_frozen_outline_reclosure.rst
