@@ -5,8 +5,8 @@ The abstract of the views step was the router's own with every layer in use
 blocked over the whole die, M7 and M9 included. The fabric's wires could not
 cross the engine on the reserved M7 tracks, and a supply strap of the top laid
 over an M9 pin shorted the M9 blockage. We tried this with the routing trial
-below on the abstract of main's current final database, which is the
-``before`` column.
+below on the abstract of the layout at ``4e4929a``, which is the ``before``
+column.
 
 Fix (commits ``446e3f5`` and ``da63ece``): the views step still writes the
 fully blocked abstract, and then redraws two layers from the database. M7 gets
@@ -109,3 +109,14 @@ The engine's own routing kept them clear of a wire-wide blockage on every
 reserved track, which stands for such a wire. An east to west abutment of two
 copies was not tried. The check reads only M7 to M9 shapes, as M1 to M6 are
 blocked whole.
+
+The trial was run again on the abstract of the re-closed layout (scripts at
+``3af7e07``, with the frozen outline and the pin plan), with the same result:
+
+.. code-block:: text
+
+   crossing nets: 1413, on their reserved M7 track over both copies: 1413
+   crossing nets straight from pin to pin on M7: 1413
+   supply: 52 of 52 M9 pin shapes of the copies under a top strap of their own net
+   router markers: 0
+   wiring faults: 0
