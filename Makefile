@@ -257,11 +257,15 @@ signoff: $(GDS) $(COMMITTED_VIEWS)
 # Release: every result rebuilt from this commit, the sign-off with the release bars, under which no item may stay
 # open, and the project's own checks on the final database. A checkout with changes is refused, so that the release
 # is exactly a commit.
+# The release's figures differ from the last recorded run after a layout change, so a first release of a layout
+# records them (make release RELEASE_ARGS="--release --record").
+RELEASE_ARGS ?= --release
+
 release:
 	@git diff --quiet HEAD && test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes" ; exit 1 ; }
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="$(RELEASE_ARGS)"
 
 # The project's own checks on the final database: the floorplan, grid, M7 track and scan targets, the bit slices,
 # the Vt mix, the clock trees' skew and insertion delay, the abstract, the scan shift through all 16 chains and the unknown-value
