@@ -257,8 +257,8 @@ signoff: $(GDS) $(COMMITTED_VIEWS)
 # Release: every result rebuilt from this commit, the sign-off with the release bars, under which no item may stay
 # open, and the project's own checks on the final database. A checkout with changes is refused, so that the release
 # is exactly a commit.
-# The release's figures differ from the last recorded run after a layout change, so a first release of a layout
-# records them (make release RELEASE_ARGS="--release --record").
+# The sign-off compares a release's figures with runs/signoff.csv and refuses --record with --release, so a
+# changed layout first needs a whole run of its own with --record (make signoff SIGNOFF_ARGS=--record).
 RELEASE_ARGS ?= --release
 
 release:
