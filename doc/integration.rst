@@ -210,31 +210,31 @@ Clocks
    * - ``clk``
      - 1.176 ns (850 MHz)
      - 35.3 ps, 8 ps
-     - 283.1 to 313.7 ps, mean 294.1 ps
-     - 162.3 to 189.3 ps, mean 173.5 ps
+     - 288.8 to 320.9 ps, mean 302.1 ps
+     - 167.2 to 187.9 ps, mean 177.6 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - 75 ps, 8 ps
-     - 85.7 to 89.2 ps, mean 87.3 ps
-     - 50.2 to 52.4 ps, mean 51.2 ps
+     - 102.9 to 114.7 ps, mean 112.3 ps
+     - 60.3 to 66.9 ps, mean 65.8 ps
 
 The two clocks are asynchronous and may come from unrelated sources. The
 latencies are the insertion delays from each clock pin to the registers,
 taken from the project's clock check (``make check-clocks``) on the final
-database. The registers of the two stream ports lie within 12.9 ps of each
-other at SS (290.2 to 303.1 ps), so both streams see the mean latency. The
+database. The registers of the two stream ports lie within 11.0 ps of each
+other at SS (297.3 to 308.3 ps), so both streams see about the mean latency. The
 memories' clock pins are not counted in these figures.
 
 The timing views carry this latency in two forms. Each clock pin has
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (for ``clk`` at a
-20 ps slew, 274.3 and 359.9 ps at SS and 160.2 and 206.2 ps at FF), and the
+20 ps slew, 281.7 and 341.8 ps at SS and 165.7 and 204.7 ps at FF), and the
 setup, hold and clock-to-output arcs are measured from the clock pin, so they
 already contain the tree. The top's clock tree must therefore balance the
 macro's clock pin as a sink that lies one macro latency earlier than its own
-registers. The top's edge should reach the ``clk`` pin about 294 ps (SS)
+registers. The top's edge should reach the ``clk`` pin about 302 ps (SS)
 ahead of the top's registers that talk to the streams. A top that balances
 the pin like one of its own registers lets the macro's registers run about
-294 ps late, and the output paths then lose that much setup slack.
+302 ps late, and the output paths then lose that much setup slack.
 
 Port budgets
 ------------
@@ -386,10 +386,18 @@ of the final netlist passes through all 16 chains (``make check-final``).
 Known limits
 ------------
 
-* The interval tables of the kernel are coarse in the reduced gradient, as
-  the specification (The kernel table) explains.
-* The RTL reads past the end of some arrays whose size is not a power of
-  two, and the equivalence reference takes those bits as unknown.
+* The kernel table fits an exchange functional closely (PBE exchange within
+  2.0e-5 in ε, 2.4e-5 in vρ and 4.7e-4 in vσ), but the gradient correction of
+  a correlation functional only to about 9% to 28% in ε and up to 57% in vσ,
+  as the specification (The kernel table) explains.
+* Every array read of the RTL is in range, but the equivalence reference
+  still reports one unknown index and one unknown constant that were not
+  traced, so the equivalence check treats the reference's unknowns as
+  don't-care.
+* The counter-wrap run (16,640 points after a reset) is an extra bench run of
+  the sign-off, so gate-level simulation and a release run do not take it, and
+  the mutant of bit 14 of the density stream's point counter is caught only
+  outside a release.
 * A stream partner must ignore the first four ``clk`` edges after power-up.
 * Hold at FF has 3.8 ps of slack on the AHB-Lite write-data inputs.
 * The memories are the kit's example macros, with typical-only timing and no
