@@ -9,9 +9,9 @@ edge and returns a 256-bit output stream on its east edge, both on the
 macro leaves one M7 track in three free and takes its supplies on M9. What
 happens at the ports is defined in the interface description.
 
-The figures below come from these runs of the layout at commit ``4e4929a``:
-the whole sign-off run full5 (run record "Whole sign-off runs on the layout
-with the routed skew repair"), the project's own checks on its final database
+The figures below come from these runs of the layout of the scripts at
+commit ``3af7e07``: the whole sign-off run full6 (run record "Whole sign-off
+on the re-closed layout"), the project's own checks on its final database
 (``make check-final``), the abstract check and top-level routing trial (run
 record "Abstract with open reserved M7 tracks, and a top-level crossing") and
 the comparison of the timing views with the block's own timing (run record
@@ -166,7 +166,7 @@ group of three, the third track (x = 0.144 + 0.192 k um, 1413 tracks over the
 die) is reserved for the fabric and holds no shape of the macro. The router
 was given only the other two, and the grid's minimum-width M7 straps stand on
 them too. In the final layout no routed shape lies on a reserved track and no
-net uses a layer above M7 (full5 and ``make check-final``).
+net uses a layer above M7 (full6 and ``make check-final``).
 
 The abstract shows the top the following:
 
@@ -281,10 +281,10 @@ synchronizer is bounded to 1.176 ns. Every stream port is one register from
 its pin. The only path from an input to an output is ``hresetn`` to
 ``hreadyout`` and ``hresp``.
 
-Hold at FF has the least margin on the AHB-Lite write data (+3.8 ps from
-``hwdata[14]`` in full5). A top that adds flat timing must keep that margin
-in view, since its own clock skew at the macro's ``hclk`` pin adds to it or
-takes from it.
+Hold at FF has its least margin inside the block, +6.9 ps on a scan path
+into the ingress skid register (full6). A top that adds flat timing must keep
+that margin in view, since its own clock skew at the macro's clock pins adds
+to it or takes from it.
 
 Power
 -----
@@ -296,7 +296,7 @@ M5 to M8 down to the memories' M4 supply pins.
 
 The static drop may be at most 2% (14 mV at 0.7 V) on each rail, from the
 bump to the cells. The macro takes part of that itself, so the chip's grid
-gets the rest. In full5, with the workload's power of 75.2 mW at TT (about
+gets the rest. In full6, with the workload's power of 74.7 mW at TT (about
 107 mA), the drop inside the macro from its M9 pins was as follows:
 
 .. list-table::
@@ -399,7 +399,9 @@ Known limits
   the mutant of bit 14 of the density stream's point counter is caught only
   outside a release.
 * A stream partner must ignore the first four ``clk`` edges after power-up.
-* Hold at FF has 3.8 ps of slack on the AHB-Lite write-data inputs.
+* Hold at FF has 6.9 ps of slack inside the block (full6).
 * The memories are the kit's example macros, with typical-only timing and no
   layout, so the figures that rest on them are estimates.
-* The DRC deck of the sign-off ran on 101 of the die's 504 windows in full5.
+* The DRC deck of the sign-off ran on 101 of the die's 504 windows in full6,
+  and on another 101 in the draw with seed 2; the other windows were not
+  checked.

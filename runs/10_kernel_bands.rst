@@ -55,7 +55,7 @@ at ``7cad4cc``, 26 s):
 The gradient correction of a correlation functional is not a product of a
 function of ρ and one of t, so it is fitted into the gradient rows at
 ρ = 0.1. With PW92 and PBE correlation added, the largest error relative to
-|εx| + |εc| is 0.28 for ρ from 1e-6 to 1e-3, 0.11 from 1e-3 to 0.1 and 0.088
+the sum of the magnitudes of εx and εc is 0.28 for ρ from 1e-6 to 1e-3, 0.11 from 1e-3 to 0.1 and 0.088
 above, and vσ reaches 0.57. This is a limit of the table layout and is
 stated in the specification.
 

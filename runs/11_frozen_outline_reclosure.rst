@@ -1,5 +1,5 @@
 Re-closure with the frozen outline, the pin plan and the banded kernel
-=====================================================================
+======================================================================
 
 The layout was rebuilt from synthesis after three changes: the outline and
 the nine memory positions became fixed settings of the floorplan (as frozen

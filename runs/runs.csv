@@ -21,3 +21,6 @@ reclose_first,7cad4cc,routed and ECO (flow),2,128210,22892,66.2,24.6,0,6.3,0,0,1
 reclose_gates_centred,7cad4cc,routed and ECO (flow),2,,,,44.4,0,6.9,0,0,11_frozen_outline_reclosure.rst
 reclose_gate_cloned,7cad4cc,routed and ECO (flow),2,,,,44.3,0,7.4,0,0,11_frozen_outline_reclosure.rst
 reclose_leaves,3af7e07,routed and ECO (flow),2,124692,22608,65.5,32.0,0,7.5,0,0,11_frozen_outline_reclosure.rst
+release1,68989ed,release from a clean clone (refused: record),2,124692,22608,65.5,,,,,,12_signoff_full6.rst
+signoff_full6,3af7e07,whole sign-off,2,124692,22608,65.5,45.8,0,6.9,0,0,12_signoff_full6.rst
+drc_seed2,3af7e07,DRC draw (seed 2),2,,,,,,,,0,13_drc_draws.rst

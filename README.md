@@ -10,57 +10,80 @@ AHB-Lite slave on a 400 MHz fabric clock.
 
 ![Placement of xcq_engine, cells coloured by unit](doc/floorplan_units.png)
 
-The picture shows the final placement of the layout at commit `4e4929a`,
-with every standard cell coloured by its unit and the nine memories outlined
-(`make picture-units`). Data enters at the west edge and leaves at the east.
+The picture shows the final placement of the layout of the scripts at commit
+`3af7e07` (the release layout), with every standard cell coloured by its unit
+and the nine memories outlined (`make picture-units`). Data enters at the west
+edge and leaves at the east.
 
-**Status: signed off.** The whole sign-off run **full5** ended `SIGNOFF PASS
-xcq_engine: 28 passed` (not applicable: frozen, antenna, rebuilt, levels,
-faults, record). The table gives each target, the figure measured for it and
-the run that measured it. Open items stand in `signoff/pending`.
+**Status: signed off; release 1.0 not yet run.** The whole sign-off run **full6** (`make signoff
+SIGNOFF_ARGS=--record`, on the layout of the scripts at `3af7e07`) ended
+`SIGNOFF PASS xcq_engine: 30 passed; not applicable: frozen, antenna, levels, record`. A clean clone at `68989ed` rebuilt a byte-identical final
+database (same SHA-256 of the final DEF). The table gives each target, the
+figure measured for it and the run that measured it. Open items stand in
+`signoff/pending`.
 
-Figures come from **full5**, the whole sign-off (`signoff run
-signoff/xcq_engine.toml -j 6 --record`) on the layout of the scripts at commit
-`4e4929a` (run records `runs/07_signoff_whole_run.rst` and `runs/signoff.csv`;
-the later script change `6aba0e8` rebuilds a byte-identical layout),
-from **flow**, the layout flow's own reports of that build, and from
-**own**, the project's own checks on its final database (`make check-final`).
+Figures come from **full6** (run record `runs/12_signoff_full6.rst`, figures in
+`runs/signoff.csv`), from **flow**, the layout flow's own reports of that
+build, from **own**, the project's own checks on its final database (`make
+check-final`, run by `make signoff`), and from **ci**, `make ci` on a clean
+clone at `3b4c77b`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.176 ns (850 MHz) | setup slack +49.9 ps at SS, func (flow +37.9 ps) | full5, flow |
-| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, electrical 13 of 13, corners 11 of 11 | full5 |
-| Hold at FF | ≥ 0 | +3.8 ps (hwdata[14] to the bus bridge), flow +5.3 ps | full5, flow |
-| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.13% VDD, 1.06% VSS | full5 |
-| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | full5 |
-| Lanes | 2 to 4 | 2 | full5 |
-| Planned size | 100,000 cells | 98,992 synthesized (98,836 without buffers and ties), 125,594 routed | full5, flow |
-| Outline (RTL freeze) | 46,880 um² | 271.296 x 172.800 um, 65.4% utilization after routing | full5, own |
-| Top signal layer | M7, one M7 track in three empty | 0 nets above M7, 0 routed shapes on reserved tracks | full5, own |
-| Power, workload at TT | (no limit) | 75.2 mW, memories by their Liberty | full5 |
-| DRC | no error beyond a stock block's | 0 on the 101 of 504 windows that the run drew (82,102 markers in 12 stock rules) | full5 |
-| LVS, equivalence, RTL match | pass | pass | full5 |
-| Crossings, structure | pass | 7 of 7 each | full5 |
-| Gate-level simulations | all runs | 20 of 20 | full5 |
-| Coverage | 90% lines and branches | 96.7% lines, 96.9% branches | full5 |
-| Mutants | 85%, control 70% | 93.3% (28 of 30), control 90% (18 of 20) | full5 |
-| `clk` skew over all registers | ≤ 35.3 ps | 30.6 ps at SS, 27.0 ps at FF | own |
-| SLVT share | ≤ 25% of cells | 1.98% | own |
-| Scan shift, 16 chains | every bit | pass, chains of 2246 to 2247 flops | own |
+| Clock `clk` | 1.176 ns (850 MHz) | setup slack +45.8 ps at SS, func (flow +32.0 ps) | full6, flow |
+| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, electrical 13 of 13, corners 11 of 11 | full6 |
+| Hold at FF | ≥ 0 | +6.9 ps (flow +7.5 ps) | full6, flow |
+| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.13% VDD, 1.06% VSS (worst at u_points) | full6 |
+| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | full6 |
+| Lanes | 2 to 4 | 2 | full6 |
+| Planned size | 100,000 cells | 99,571 synthesized, 124,692 routed | full6, flow |
+| Outline (frozen at the RTL freeze) | 46,880 um² | 271.296 x 172.800 um, 65.5% utilization after routing | full6, own |
+| Pins | fixed plan | 643 of 643 ports at their planned places | own |
+| Top signal layer | M7, one M7 track in three empty | 0 routed shapes on reserved tracks; the abstract leaves all 1413 reserved tracks open | own |
+| Power, workload at TT | (no limit) | 74.7 mW, memories by their Liberty | full6 |
+| DRC | no error beyond a stock block's | 0 on the 101 of 504 windows that full6 drew (84,046 markers in 13 stock rules); 0 on the 101 windows of the draw with seed 2 | full6, seed 2 |
+| LVS, equivalence, RTL match | pass | pass (lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | full6 |
+| Crossings, structure | pass | 7 of 7 each | full6 |
+| Gate-level simulations | all runs | 22 of 22 | full6 |
+| Coverage | 90% lines and branches | 98.3% lines, 98.0% branches (98.2% and 97.8% by design.json alone) | full6 |
+| Mutants | 85%, control 70% | 96.7% (29 of 30), control 90% (18 of 20); 93.3% by design.json alone | full6 |
+| Own checks as faults | each fails its check | 7 of 7 caught | full6 |
+| `clk` insertion delay | ≤ 352.8 ps | 320.9 ps at SS, 187.9 ps at FF | own |
+| `clk` skew over all registers | ≤ 35.3 ps | 32.0 ps at SS, 20.7 ps at FF | own |
+| SLVT share | ≤ 25% of cells | 1.48% | own |
+| Scan shift, 16 chains | every bit | pass, chains of 2263 to 2264 flops | own |
 | Control outputs after reset, four-state | known | known in every sample | own |
+| Kernel fit, PBE exchange, ρ 1e-6 to 640, s 0.1 to 5 | ε 2.5e-5, vρ 3.0e-5, vσ 5.0e-4 | 2.0e-5, 2.4e-5, 4.7e-4 | model test |
 
-Closed: the testbench, coverage and mutants, synthesis at two lanes, the
-floorplan, scan, clock trees with the routed skew repair, routing with no
-overflow and 0 router markers, the routed ECO, GDS and hand-off views, the
-project's own checks, and the RTL freeze (commit `d58eea3`, declared with its
-outline in the specification, Floorplan).
+Closed: the kernel's band selection (reviewed as K1 to K8 in the design
+review), every array read in range with index assertions in the RTL, the
+counter-wrap run, the frozen outline and memory positions, the pin plan, the
+re-closure with cloned and centred clock gates, the abstract with open
+reserved M7 tracks and its top-level crossing trial (0 router markers), the
+timing views at SS and FF with their operating conditions, committed in
+`views/` and held equal by the sign-off, and the own checks entered as
+sign-off faults.
 
-Open: nothing is listed in `signoff/pending`. Known weaknesses: the interval tables of the kernel are coarse, as the
-specification notes; the RTL reads past the end of some arrays whose size is
-not a power of two (x in the equivalence reference); a stream partner must
-ignore the first four `clk` edges after power-up (interface, Resets); hold at
-FF has 3.8 ps of slack on the AHB write-data inputs, and a top that adds flat
-timing should leave that margin in view.
+Open: nothing is listed in `signoff/pending`. Release 1.0 has not been run: `make release` from a clean clone
+at `68989ed` stopped at once, because the sign-off compares a release's figures
+with `runs/signoff.csv` and refuses `--record` together with `--release`
+(`SIGNOFF ERROR: CI and releases compare figures with the record; write it in
+a run of your own`). full6 has now recorded this layout's figures, so the
+release is the next run. Three of the four further DRC draws are still to run
+(seed 2 passed; run record `runs/13_drc_draws.rst`).
+
+Known weaknesses: the kernel table fits an exchange functional closely but a
+correlation functional's gradient correction only coarsely (about 9% to 28%
+in ε, up to 57% in vσ; specification, The kernel table); the equivalence
+reference still reports one unknown index and one unknown constant that were
+not traced, so the equivalence check runs with the reference's unknowns as
+don't-care; the counter-wrap run is an extra bench run (gate-level simulation
+would repeat it for hours), so a release does not count it and the counter's
+bit-14 mutant survives there; a stream partner must ignore the first four
+`clk` edges after power-up (interface, Resets); hold at FF has +6.9 ps of
+slack (a scan path into the ingress skid register, u_ingress.head[69] to u_ingress.skid[73]), and a top that adds flat timing should leave that margin
+in view; two engines stacked north to south need a 2.16 um channel, because
+their M5 pins meet at the shared edge.
 
 ## Running
 
@@ -68,7 +91,8 @@ The test command, which CI runs, is
 
     make ci
 
-(a clean clone at commit `84fb174` passed it in 14 min 23 s: `ci: 3 passed, 0 failed`)
+(a clean clone at commit `3b4c77b` passed it in 22 min 55 s: `ci: 3 passed, 0 failed`; the mutant check's
+extra run `wrap` takes most of the time over 20 minutes)
 
 It runs the reference model's tests, the unit tests, sign-off's function checks
 (`signoff run signoff/xcq_engine.toml --only lock,design,bench,coverage,mutants`),
@@ -79,24 +103,31 @@ bit-slice and Vt checks on the placed database.
 
 `make signoff` rebuilds the design from this checkout to GDS, runs the whole
 sign-off and then the project's own checks on the final database (`make
-check-final`: floorplan, grid, M7 track and scan targets, bit slices, Vt mix,
-clock skew and insertion delay, the scan shift through all 16 chains and the
+check-final`: floorplan, outline, memory and pin places, grid, M7 track and
+scan targets, bit slices, Vt mix, clock skew and insertion delay, the abstract,
+the timing views' port arcs, the scan shift through all 16 chains and the
 four-state simulation of the final netlist); it fails if any of them fails.
-A whole sign-off run takes about 1 h 40 min with `-j 6` and needs most of a
-48 GB machine: run nothing large beside it. Other targets: `make bench` (the ten
-testbench runs), `make bench-lanes` (the same at 2, 3 and 4 lanes),
+A whole sign-off run with its own checks took 2 h 12 min with `-j 6` (full6) and needs most
+of a 48 GB machine: run nothing large beside it. After a layout change, run it
+once as `make signoff SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`.
+Other targets: `make bench` (the eleven testbench runs and the extra run
+`wrap`), `make bench-lanes` (the same at 2, 3 and 4 lanes),
 `make synth`, `make place`, `make route`, `make final`, `make gds`,
-`make views`, `make picture`, `make picture-units`.
+`make views`, `make views-commit`, `make check-lef`, `make check-views`,
+`make top-trial`, `make picture`, `make picture-units`.
 
 Release. `make release` builds a release from a checkout without local
 changes. It removes the build folder, rebuilds every result from synthesis to
 GDS and the hand-off views, runs the sign-off with the release bars (`signoff
 run signoff/xcq_engine.toml --release`, which fails while any item is still
 open) and then `make check-final`, and fails if either fails. `THREADS` and
-`SIGNOFF_JOBS` work as for `make signoff`. The sign-off part alone ran for
-113 minutes in the whole run full5, on top of the layout build, so the machine
-should be left to it. `make -n release` prints the steps in order without
-running them. No release run has been made yet.
+`SIGNOFF_JOBS` work as for `make signoff`. The sign-off compares a release's
+figures with `runs/signoff.csv` and refuses `--record` at a release, so a
+changed layout needs its recorded whole run first. The sign-off part takes
+about two hours on top of the layout build, so the machine should be left to
+it. `make -n release` prints the steps in order without running them. No
+release has passed yet: the one attempt (release1, at `68989ed`) stopped at
+the sign-off's refusal above, before full6 recorded this layout.
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6d here), and the
 synthesis, layout, simulation and equivalence tools named in
