@@ -259,13 +259,11 @@ signoff: $(GDS) $(COMMITTED_VIEWS)
 # is exactly a commit.
 # The sign-off compares a release's figures with runs/signoff.csv and refuses --record with --release, so a
 # changed layout first needs a whole run of its own with --record (make signoff SIGNOFF_ARGS=--record).
-RELEASE_ARGS ?= --release
-
 release:
 	@git diff --quiet HEAD && test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes" ; exit 1 ; }
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="$(RELEASE_ARGS)"
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 # The project's own checks on the final database: the floorplan, grid, M7 track and scan targets, the bit slices,
 # the Vt mix, the clock trees' skew and insertion delay, the abstract, the scan shift through all 16 chains and the unknown-value

@@ -55,6 +55,16 @@ proc gated_sinks {gate} {
   return $sinks
 }
 
+proc clock_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 proc median_split {sinks axis} {
   set keyed {}
   foreach iterm $sinks {
@@ -69,9 +79,7 @@ proc median_split {sinks axis} {
 }
 
 set cloned 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  if {[[$gate findITerm GCLK] getNet] eq "NULL"} continue
+foreach gate [clock_gates $block] {
   set sinks [gated_sinks $gate]
   if {[llength $sinks] <= 4096} continue
   set quarters {}
@@ -107,9 +115,7 @@ global_connect
 puts "clock gates cloned: $cloned"
 
 set centred 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+foreach inst [clock_gates $block] {
   set sinks [gated_sinks $inst]
   if {[llength $sinks] <= 64} continue
   set sum_x 0

@@ -28,7 +28,7 @@ report_scenes 11_eco_balanced
 # register's latency at SS is taken midway between its early and late arrival, as the project's clock check takes
 # it; where a register lies more than the aim behind the earliest one, its leaf buffer, or the buffer above a leaf
 # of the largest size, is made one size larger.
-# The resized cells are legalized and their nets routed again. The sizes are those of the tree, smallest first.
+# The sizes are those of the tree, smallest first.
 set leaf_aim 30
 
 proc register_latencies {clock scene} {
@@ -44,13 +44,31 @@ proc register_latencies {clock scene} {
   return $found
 }
 
+proc leaf_of {pin} {
+  sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0] instance]
+}
+
+# Resized leaves are legalized and their nets routed again.
+proc resize_leaves {leaves kind} {
+  global reports rules
+  global_route -start_incremental
+  dict for {leaf size} $leaves {
+    puts "$kind leaf [$leaf getName]: [[$leaf getMaster] getName] to $size"
+    replace_cell [$leaf getName] $size
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/11_eco_drc.rpt
+  layout_extract $rules
+}
+
 proc late_leaves {clock scene aim sizes} {
   set latencies [register_latencies $clock $scene]
   set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
   set leaves {}
   dict for {pin latency} $latencies {
     if {$latency <= $earliest + $aim} continue
-    set driver [sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0] instance]]
+    set driver [leaf_of $pin]
     set size [lsearch -exact $sizes [[$driver getMaster] getName]]
     # A leaf of the largest size passes the step to the buffer that drives it.
     if {$size == [llength $sizes] - 1} {
@@ -75,15 +93,7 @@ set resized 0
 for {set round 1} {$round <= 3} {incr round} {
   set leaves [late_leaves clk func_slow $leaf_aim $clock_buffers]
   if {[dict size $leaves] == 0} break
-  global_route -start_incremental
-  dict for {leaf size} $leaves {
-    puts "late leaf [$leaf getName]: [[$leaf getMaster] getName] to $size"
-    replace_cell [$leaf getName] $size
-  }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $reports/11_eco_drc.rpt
-  layout_extract $rules
+  resize_leaves $leaves late
   puts "late clock leaves resized in round $round: [dict size $leaves]"
   incr resized [dict size $leaves]
 }
@@ -98,7 +108,7 @@ proc early_leaves {clock scene aim sizes} {
   set leaves {}
   dict for {pin latency} $latencies {
     if {$latency >= $latest - $aim} continue
-    set driver [sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0] instance]]
+    set driver [leaf_of $pin]
     set size [lsearch -exact $sizes [[$driver getMaster] getName]]
     if {$size <= 0} continue
     dict set leaves $driver [lindex $sizes [expr {$size - 1}]]
@@ -108,15 +118,7 @@ proc early_leaves {clock scene aim sizes} {
 
 set leaves [early_leaves clk func_slow $leaf_aim $clock_buffers]
 if {[dict size $leaves]} {
-  global_route -start_incremental
-  dict for {leaf size} $leaves {
-    puts "early leaf [$leaf getName]: [[$leaf getMaster] getName] to $size"
-    replace_cell [$leaf getName] $size
-  }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $reports/11_eco_drc.rpt
-  layout_extract $rules
+  resize_leaves $leaves early
 }
 puts "early clock leaves resized: [dict size $leaves]"
 layout_repair_routed $setup_margin $hold_margin $rules $reports/11_eco_drc.rpt

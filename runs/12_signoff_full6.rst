@@ -76,7 +76,8 @@ because the extra run ``wrap`` catches the point counter's bit 14. Coverage
 rose with the band cases.
 
 Release attempt. Before this run, ``make release`` was started from a clean
-clone at ``68989ed`` with ``RELEASE_ARGS="--release --record"`` (release1). The
+clone at ``68989ed`` with ``RELEASE_ARGS="--release --record"`` (release1; the
+variable was removed afterwards, since the sign-off refuses that pair). The
 clone rebuilt the layout from synthesis to a final DEF with the same SHA-256 as
 the one signed off here, and its own checks passed. The sign-off then stopped
 at once:
