@@ -88,3 +88,6 @@ at once:
 
 This run wrote that record, so a release of this layout can now compare with
 it. The release run itself was not made in this session.
+
+The later cleanup of the clock-tree and ECO scripts (``160a030``) rebuilds a
+final DEF with the same SHA-256, and ``make check-final`` passes on it.
