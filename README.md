@@ -18,7 +18,7 @@ edge and leaves at the east.
 **Status: signed off; release 1.0 not yet run.** The whole sign-off run **full6** (`make signoff
 SIGNOFF_ARGS=--record`, on the layout of the scripts at `3af7e07`) ended
 `SIGNOFF PASS xcq_engine: 30 passed; not applicable: frozen, antenna, levels, record`. A clean clone at `68989ed` rebuilt a byte-identical final
-database (same SHA-256 of the final DEF). The table gives each target, the
+database (same SHA-256 of the final DEF), and so do the scripts at `160a030`. The table gives each target, the
 figure measured for it and the run that measured it. Open items stand in
 `signoff/pending`.
 
