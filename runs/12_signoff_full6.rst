@@ -75,6 +75,13 @@ which accounts for most of them; the endpoints were not counted one by one. The 
 because the extra run ``wrap`` catches the point counter's bit 14. Coverage
 rose with the band cases.
 
+Stopped run. Before the release attempt, a run of only the checks that give
+the recorded figures (``--only bench,size,placement,routing,power,slack,
+constrained,exceptions,goals --record``) was started on this layout. It had
+passed size, placement, bench, slack and power after 32 minutes, with the
+routing check still running beside a CI clone and a DRC draw, when it was
+stopped to try the release with ``--record`` instead. It wrote no figures.
+
 Release attempt. Before this run, ``make release`` was started from a clean
 clone at ``68989ed`` with ``RELEASE_ARGS="--release --record"`` (release1; the
 variable was removed afterwards, since the sign-off refuses that pair). The

@@ -24,3 +24,9 @@ reclose_leaves,3af7e07,routed and ECO (flow),2,124692,22608,65.5,32.0,0,7.5,0,0,
 release1,68989ed,release from a clean clone (refused: record),2,124692,22608,65.5,,,,,,12_signoff_full6.rst
 signoff_full6,3af7e07,whole sign-off,2,124692,22608,65.5,45.8,0,6.9,0,0,12_signoff_full6.rst
 drc_seed2,3af7e07,DRC draw (seed 2),2,,,,,,,,0,13_drc_draws.rst
+function_checks_bind,511ca4e,sign-off design and bench (refused: bench reaches inside),2,,,,,,,,,14_bench_checks.rst
+bench_bands_first,7cad4cc,testbench run bands (failed: table reload),2,,,,,,,,,14_bench_checks.rst
+ci_3b4c77b,3b4c77b,make ci on a clean clone (passed),2,,,,,,,,,14_bench_checks.rst
+reclose_trial_pins,d67a7bb,routed and ECO (flow; pin plan with the freeze RTL),2,,,,69.0,0,5.3,,,11_frozen_outline_reclosure.rst
+record_partial,3af7e07,sign-off figures only (stopped for the release attempt),2,,,,,,,,,12_signoff_full6.rst
+drc_seed3,3af7e07,DRC draw (seed 3; stopped after 19 windows),2,,,,,,,,,13_drc_draws.rst
