@@ -104,14 +104,14 @@ name = "slice_register_moved"
 build = "make layout-damage CHECK_CASE=tests/cases/slices_moved.tcl"
 command = "make -o build/xcq_engine/results/12_final.odb -o build/layout_checks/slots/5_slices.tsv check-slices"
 says = "FAIL slot_distance"
-needs = ["build/xcq_engine/results/12_final.odb"]
+needs = ["build/xcq_engine/results/12_final.odb", "build/layout_checks/slots/5_slices.tsv"]
 
 [[fault]]
 name = "slice_bits_swapped"
 build = "make layout-damage CHECK_CASE=tests/cases/slices_swapped.tcl"
 command = "make -o build/xcq_engine/results/12_final.odb -o build/layout_checks/slots/5_slices.tsv check-slices"
 says = "FAIL bit_order"
-needs = ["build/xcq_engine/results/12_final.odb"]
+needs = ["build/xcq_engine/results/12_final.odb", "build/layout_checks/slots/5_slices.tsv"]
 
 [[fault]]
 name = "slvt_share"
