@@ -9,9 +9,12 @@ edge and returns a 256-bit output stream on its east edge, both on the
 macro leaves one M7 track in three free and takes its supplies on M9. What
 happens at the ports is defined in the interface description.
 
-The figures below come from these runs of the layout of the scripts at
-commit ``3af7e07``: the whole sign-off run full6 (run record "Whole sign-off
-on the re-closed layout"), the project's own checks on its final database
+This is release 1.0, commit ``da37c30``: its release run release3 (run
+record "Release 1.0") rebuilt the layout from a clean clone, with the same
+final DEF as the layout of the scripts at ``3af7e07``, and ended SIGNOFF PASS
+with the release bars, with figures equal to full6's. The figures below come
+from these runs of that layout: the whole sign-off run full6 (run record
+"Whole sign-off on the re-closed layout") and release3, the project's own checks on its final database
 (``make check-final``), the abstract check and top-level routing trial (run
 record "Abstract with open reserved M7 tracks, and a top-level crossing") and
 the comparison of the timing views with the block's own timing (run record
@@ -402,6 +405,7 @@ Known limits
 * Hold at FF has 6.9 ps of slack inside the block (full6).
 * The memories are the kit's example macros, with typical-only timing and no
   layout, so the figures that rest on them are estimates.
-* The DRC deck of the sign-off ran on 101 of the die's 504 windows in full6,
-  and on another 101 in the draw with seed 2; the other windows were not
-  checked.
+* The DRC deck of the sign-off ran on 101 of the die's 504 windows in each
+  of five draws (the release's and seeds 2 to 5, run record "Further DRC
+  draws on the re-closed layout"), 301 distinct windows in all, with no
+  marker beyond the stock rules; the other windows were not checked.

@@ -34,13 +34,39 @@ files).
      - 80,424 in 13 rules
      - 59 min at ``-j 2``, beside other runs
    * - seed 3
-     - 19 of 101 done
-     - stopped
-     - not counted
-     - stopped after 30 min at ``-j 1`` so that full6 had the machine
+     - 101 of 504
+     - pass, 0 markers beyond the stock rules
+     - 80,795 in 12 rules
+     - 64 min at ``-j 2``, beside the release attempt release2
+   * - seed 4
+     - 101 of 504
+     - pass, 0 markers beyond the stock rules
+     - 80,747 in 12 rules
+     - 50 min at ``-j 2``, beside the release run release3
+   * - seed 5
+     - 101 of 504
+     - pass, 0 markers beyond the stock rules
+     - 80,951 in 13 rules
+     - 62 min at ``-j 2``, beside the release run release3
+   * - release3 (default seed)
+     - 101 of 504
+     - pass, 0 markers beyond the stock rules
+     - 84,046 in 13 rules
+     - part of the release run
+
+An earlier draw with seed 3 was stopped after 19 windows (30 min at ``-j 1``)
+so that full6 had the machine; the draw above is a new run of it from the
+start.
 
 No draw found a marker beyond the rules that stock blocks break too, so there
 was nothing to fix.
 
-Not run yet: seeds 3 (again), 4 and 5. The window list of full6's own draw
-was not extracted, and that of seed 3 is left out because the draw stopped.
+Seeds 3, 4 and 5 ran on the GDS of the working build, whose final DEF has
+the same SHA-256 (``59e9abfd...``) as the one that the release run release3
+built at ``da37c30``; the two GDS files were not compared.
+
+full6 and release3 report the same count of stock markers (84,046), which
+points to the same windows for the default seed; full6's own window list was
+not extracted, so only release3's is listed. The five listed draws (default,
+2, 3, 4 and 5) give 505 window draws with 301 distinct extents, counted by
+``(x_min, y_min, x_max, y_max)``, out of the die's 504 windows.

@@ -30,3 +30,8 @@ ci_3b4c77b,3b4c77b,make ci on a clean clone (passed),2,,,,,,,,,14_bench_checks.r
 reclose_trial_pins,d67a7bb,routed and ECO (flow; pin plan with the freeze RTL),2,,,,69.0,0,5.3,,,11_frozen_outline_reclosure.rst
 record_partial,3af7e07,sign-off figures only (stopped for the release attempt),2,,,,,,,,,12_signoff_full6.rst
 drc_seed3,3af7e07,DRC draw (seed 3; stopped after 19 windows),2,,,,,,,,,13_drc_draws.rst
+release2,0d5f18d,release from a clean clone (failed: faults),2,124692,22608,65.5,45.8,0,6.9,0,0,15_release_1_0.rst
+drc_seed3_full,3af7e07,DRC draw (seed 3),2,,,,,,,,0,13_drc_draws.rst
+release3,da37c30,release 1.0 from a clean clone,2,124692,22608,65.5,45.8,0,6.9,0,0,15_release_1_0.rst
+drc_seed4,3af7e07,DRC draw (seed 4),2,,,,,,,,0,13_drc_draws.rst
+drc_seed5,3af7e07,DRC draw (seed 5),2,,,,,,,,0,13_drc_draws.rst

@@ -15,39 +15,42 @@ The picture shows the final placement of the layout of the scripts at commit
 and the nine memories outlined (`make picture-units`). Data enters at the west
 edge and leaves at the east.
 
-**Status: signed off; release 1.0 not yet run.** The whole sign-off run **full6** (`make signoff
-SIGNOFF_ARGS=--record`, on the layout of the scripts at `3af7e07`) ended
-`SIGNOFF PASS xcq_engine: 30 passed; not applicable: frozen, antenna, levels, record`. A clean clone at `68989ed` rebuilt a byte-identical final
-database (same SHA-256 of the final DEF), and so do the scripts at `160a030`. The table gives each target, the
-figure measured for it and the run that measured it. Open items stand in
-`signoff/pending`.
+**Status: release 1.0, commit `da37c30`.** The release run **release3**
+(`make release` in a clean clone of `da37c30`: a clean rebuild to GDS and the
+hand-off views, then `signoff run signoff/xcq_engine.toml --release` and
+`make check-final`) ended `SIGNOFF PASS xcq_engine: 31 passed; not
+applicable: frozen, antenna, levels`, and every own check passed (run record
+`runs/15_release_1_0.rst`). Its final DEF has the same SHA-256 as the layout
+that the whole run full6 signed off and recorded (`runs/12_signoff_full6.rst`).
+Open items stand in `signoff/pending`; it is empty.
 
-Figures come from **full6** (run record `runs/12_signoff_full6.rst`, figures in
+The table gives each target, the figure measured for it and the run that
+measured it. Figures come from **release3** (its figures equal full6's in
 `runs/signoff.csv`), from **flow**, the layout flow's own reports of that
 build, from **own**, the project's own checks on its final database (`make
-check-final`, run by `make signoff`), and from **ci**, `make ci` on a clean
+check-final`, run by `make release`), and from **ci**, `make ci` on a clean
 clone at `3b4c77b`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.176 ns (850 MHz) | setup slack +45.8 ps at SS, func (flow +32.0 ps) | full6, flow |
-| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, electrical 13 of 13, corners 11 of 11 | full6 |
-| Hold at FF | ≥ 0 | +6.9 ps (flow +7.5 ps) | full6, flow |
-| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.13% VDD, 1.06% VSS (worst at u_points) | full6 |
-| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | full6 |
-| Lanes | 2 to 4 | 2 | full6 |
-| Planned size | 100,000 cells | 99,571 synthesized, 124,692 routed | full6, flow |
-| Outline (frozen at the RTL freeze) | 46,880 um² | 271.296 x 172.800 um, 65.5% utilization after routing | full6, own |
+| Clock `clk` | 1.176 ns (850 MHz) | setup slack +45.8 ps at SS, func (flow +32.0 ps) | release3, flow |
+| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, electrical 13 of 13, corners 11 of 11 | release3 |
+| Hold at FF | ≥ 0 | +6.9 ps (flow +7.5 ps) | release3, flow |
+| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.13% VDD, 1.06% VSS (worst at u_points) | release3 |
+| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | release3 |
+| Lanes | 2 to 4 | 2 | release3 |
+| Planned size | 100,000 cells | 99,571 synthesized, 124,692 routed | release3, flow |
+| Outline (frozen at the RTL freeze) | 46,880 um² | 271.296 x 172.800 um, 65.5% utilization after routing | release3, own |
 | Pins | fixed plan | 643 of 643 ports at their planned places | own |
 | Top signal layer | M7, one M7 track in three empty | 0 routed shapes on reserved tracks; the abstract leaves all 1413 reserved tracks open | own |
-| Power, workload at TT | (no limit) | 74.7 mW, memories by their Liberty | full6 |
-| DRC | no error beyond a stock block's | 0 on the 101 of 504 windows that full6 drew (84,046 markers in 13 stock rules); 0 on the 101 windows of the draw with seed 2 | full6, seed 2 |
-| LVS, equivalence, RTL match | pass | pass (lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | full6 |
-| Crossings, structure | pass | 7 of 7 each | full6 |
-| Gate-level simulations | all runs | 22 of 22 | full6 |
-| Coverage | 90% lines and branches | 98.3% lines, 98.0% branches (98.2% and 97.8% by design.json alone) | full6 |
-| Mutants | 85%, control 70% | 96.7% (29 of 30), control 90% (18 of 20); 93.3% by design.json alone | full6 |
-| Own checks as faults | each fails its check | 7 of 7 caught | full6 |
+| Power, workload at TT | (no limit) | 74.7 mW, memories by their Liberty | release3 |
+| DRC | no error beyond a stock block's | 0 on the 101 of 504 windows of the release's draw (84,046 markers in 13 stock rules); 0 in each of the draws with seeds 2 to 5 (301 distinct windows in the five draws) | release3, seeds 2 to 5 |
+| LVS, equivalence, RTL match | pass | pass (lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | release3 |
+| Crossings, structure | pass | 7 of 7 each | release3 |
+| Gate-level simulations | all runs | 22 of 22 | release3 |
+| Coverage | 90% lines and branches | 98.2% lines, 97.8% branches by design.json, which a release counts (98.3% and 98.0% with the extra run `wrap` in full6) | release3, full6 |
+| Mutants | 85%, control 70% | 93.3% (28 of 30), control 90% (18 of 20) by design.json, which a release counts (96.7% with `wrap` in full6) | release3, full6 |
+| Own checks as faults | each fails its check | 7 of 7 caught | release3 |
 | `clk` insertion delay | ≤ 352.8 ps | 320.9 ps at SS, 187.9 ps at FF | own |
 | `clk` skew over all registers | ≤ 35.3 ps | 32.0 ps at SS, 20.7 ps at FF | own |
 | SLVT share | ≤ 25% of cells | 1.48% | own |
@@ -64,13 +67,14 @@ timing views at SS and FF with their operating conditions, committed in
 `views/` and held equal by the sign-off, and the own checks entered as
 sign-off faults.
 
-Open: nothing is listed in `signoff/pending`. Release 1.0 has not been run: `make release` from a clean clone
-at `68989ed` stopped at once, because the sign-off compares a release's figures
-with `runs/signoff.csv` and refuses `--record` together with `--release`
-(`SIGNOFF ERROR: CI and releases compare figures with the record; write it in
-a run of your own`). full6 has now recorded this layout's figures, so the
-release is the next run. Three of the four further DRC draws are still to run
-(seed 2 passed; run record `runs/13_drc_draws.rst`).
+Also closed: release 1.0 (release3 above) and the further DRC draws with
+seeds 2 to 5 on the release layout, each with 0 markers beyond the stock rules
+(run record `runs/13_drc_draws.rst`).
+
+Open: nothing is listed in `signoff/pending`. The first release attempt at
+this layout (release2, at `0d5f18d`) failed the faults check, because its
+bit-slice faults needed a slot table that a clean build made only after the
+sign-off; `da37c30` builds it first (run record `runs/15_release_1_0.rst`).
 
 Known weaknesses: the kernel table fits an exchange functional closely but a
 correlation functional's gradient correction only coarsely (about 9% to 28%
@@ -125,9 +129,12 @@ open) and then `make check-final`, and fails if either fails. `THREADS` and
 figures with `runs/signoff.csv` and refuses `--record` at a release, so a
 changed layout needs its recorded whole run first. The sign-off part takes
 about two hours on top of the layout build, so the machine should be left to
-it. `make -n release` prints the steps in order without running them. No
-release has passed yet: the one attempt (release1, at `68989ed`) stopped at
-the sign-off's refusal above, before full6 recorded this layout.
+it; release3 took 2 h 2 min in all with `THREADS=8`. `make -n release`
+prints the steps in order without running them. The sign-off's lock check
+looks for the customer's locked limits beside the checkout's folder and is
+not applicable where none are found (release2), so a release is cloned where
+they are. Release 1.0 is release3 at `da37c30`; the attempts before it are in
+run records 12 (release1, refused `--record`) and 15 (release2, faults).
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6d here), and the
 synthesis, layout, simulation and equivalence tools named in
