@@ -332,9 +332,11 @@ units:
 	$(MAKE) -C tests/unit/bus run BUILD=$(abspath build/unit/bus)
 	$(MAKE) -C tests/unit unit-fp
 
-# Sign-off's function checks, with their own output folder
+# Sign-off's function checks, with their own output folder. The mutant check is the longest part of make ci, and
+# beside the other two groups (the layout flow at THREADS and the short unit tests) eleven jobs fill 15 cores.
+FUNCTION_JOBS ?= 11
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/function
 
 # The flow through placement and its checks: floorplan and scan targets, equivalence of the placed netlist,
 # sign-off's early checks, scan shift, unknown values, bit slices and the Vt mix on the placed database

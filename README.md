@@ -95,8 +95,10 @@ The test command, which CI runs, is
 
     make ci
 
-(a clean clone at commit `3b4c77b` passed it in 22 min 55 s: `ci: 3 passed, 0 failed`; the mutant check's
-extra run `wrap` takes most of the time over 20 minutes)
+(a clean clone of `da37c30` with the function checks at eleven jobs, as now
+committed, passed it in 19 min 12 s with an empty HOME: `ci: 3 passed, 0
+failed`; at eight jobs, a clean clone at `3b4c77b` took 22 min 55 s, most of
+it the mutant check's extra run `wrap`)
 
 It runs the reference model's tests, the unit tests, sign-off's function checks
 (`signoff run signoff/xcq_engine.toml --only lock,design,bench,coverage,mutants`),
