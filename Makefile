@@ -246,6 +246,7 @@ SIGNOFF_ARGS ?=
 
 # The sign-off's command line holds no sub-make, so that make -n prints it instead of running it. Its failure is
 # kept in a file until the own checks have run.
+# tests/layout.mk adds the slot table of the bit-slice faults to the prerequisites.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 signoff: $(GDS) $(COMMITTED_VIEWS)

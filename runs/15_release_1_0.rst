@@ -102,3 +102,17 @@ In release2 the lock check was not applicable, because the clone's parent
 folder held no locked limits; release3 was cloned beside the project's
 folder, and its lock check passed. release2's final DEF also had the SHA-256
 ``59e9abfd...``, and its ``make check-final`` passed.
+
+Check of the fix. Before release3, ``signoff run signoff/xcq_engine.toml
+--only faults -j 4`` ran in a clone of ``0d5f18d`` with the fix applied, on a
+copy of release2's layout results without the own checks' folder, after
+``make build/layout_checks/slots/5_slices.tsv`` had built the slot table
+(no layout stage ran again): ``PASS faults 7 of 7 items passed, 134 s``.
+
+CI after the release. ``make ci`` runs the sign-off's function checks beside
+the layout flow (``THREADS=4``) and the unit tests, and the mutant check
+was the longest part (1368 s at ``-j 8`` in the CI clone at ``3b4c77b``).
+A clean clone of ``da37c30`` with the function checks at ``-j 11`` ran
+``.ci/run`` with an empty HOME and passed in 19 min 12 s (``ci: 3 passed, 0
+failed``; mutants 1145 s). The change is committed as ``FUNCTION_JOBS`` in
+the Makefile.

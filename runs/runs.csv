@@ -35,3 +35,5 @@ drc_seed3_full,3af7e07,DRC draw (seed 3),2,,,,,,,,0,13_drc_draws.rst
 release3,da37c30,release 1.0 from a clean clone,2,124692,22608,65.5,45.8,0,6.9,0,0,15_release_1_0.rst
 drc_seed4,3af7e07,DRC draw (seed 4),2,,,,,,,,0,13_drc_draws.rst
 drc_seed5,3af7e07,DRC draw (seed 5),2,,,,,,,,0,13_drc_draws.rst
+faults_fix_check,0d5f18d,sign-off faults only on release2's build with the slot-table fix (passed),2,,,,,,,,,15_release_1_0.rst
+ci_da37c30_j11,da37c30,make ci on a clean clone with the function checks at -j 11 (passed; 19 min 12 s),2,,,,,,,,,15_release_1_0.rst

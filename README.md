@@ -28,8 +28,8 @@ The table gives each target, the figure measured for it and the run that
 measured it. Figures come from **release3** (its figures equal full6's in
 `runs/signoff.csv`), from **flow**, the layout flow's own reports of that
 build, from **own**, the project's own checks on its final database (`make
-check-final`, run by `make release`), and from **ci**, `make ci` on a clean
-clone at `3b4c77b`.
+check-final`, run by `make release`), and from the **model test** of the
+kernel table (run record `runs/10_kernel_bands.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,10 +71,12 @@ Also closed: release 1.0 (release3 above) and the further DRC draws with
 seeds 2 to 5 on the release layout, each with 0 markers beyond the stock rules
 (run record `runs/13_drc_draws.rst`).
 
-Open: nothing is listed in `signoff/pending`. The first release attempt at
-this layout (release2, at `0d5f18d`) failed the faults check, because its
-bit-slice faults needed a slot table that a clean build made only after the
-sign-off; `da37c30` builds it first (run record `runs/15_release_1_0.rst`).
+Open: nothing is listed in `signoff/pending`, and no item of the release
+bars is open. Not checked: the 203 DRC windows that no draw took, and the
+known weaknesses below. The first release attempt at this layout (release2,
+at `0d5f18d`) failed the faults check, because its bit-slice faults needed a
+slot table that a clean build made only after the sign-off; `da37c30` builds
+it first (run record `runs/15_release_1_0.rst`).
 
 Known weaknesses: the kernel table fits an exchange functional closely but a
 correlation functional's gradient correction only coarsely (about 9% to 28%
