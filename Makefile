@@ -71,6 +71,12 @@ $(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
 	@! grep -E "$(PNR_UNMATCHED)" $(LOGS)/$(1).log || (echo "$(1): a constraint matches nothing"; exit 1)
 endef
 
+# From the clock tree on, the stages time both modes at SS and FF together.
+export SDC_SHIFT
+FLOW_CLOSING := flow/closing.tcl flow/scenes.tcl $(SDC_SHIFT)
+
+# An ECO build brings its own final database, so it defines none of these stages.
+ifndef ECO_LAYOUT
 $(eval $(call stage,1_setup,flow/setup.tcl,$(NETLIST)))
 $(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_setup.odb,flow/pins.tcl))
 $(eval $(call stage,3_pdn,flow/pdn.tcl,$(RESULTS)/2_floorplan.odb))
@@ -79,14 +85,12 @@ $(eval $(call stage,5_slices,flow/slices.tcl,$(RESULTS)/4_scan_swap.odb))
 $(eval $(call stage,6_place,flow/place.tcl,$(RESULTS)/5_slices.odb))
 $(eval $(call stage,7_scan,flow/scan_stitch.tcl,$(RESULTS)/6_place.odb))
 
-# From the clock tree on, the stages time both modes at SS and FF together.
-export SDC_SHIFT
-FLOW_CLOSING := flow/closing.tcl flow/scenes.tcl $(SDC_SHIFT)
 $(eval $(call stage,8_cts,flow/cts.tcl,$(RESULTS)/7_scan.odb,$(FLOW_CLOSING)))
 $(eval $(call stage,9_grt,flow/global_route.tcl,$(RESULTS)/8_cts.odb,$(FLOW_CLOSING)))
 $(eval $(call stage,10_route,flow/route.tcl,$(RESULTS)/9_grt.odb,$(FLOW_CLOSING)))
 $(eval $(call stage,11_eco,flow/eco.tcl,$(RESULTS)/10_route.odb,$(FLOW_CLOSING)))
 $(eval $(call stage,12_final,flow/final.tcl,$(RESULTS)/11_eco.odb,$(FLOW_CLOSING)))
+endif
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -317,6 +321,7 @@ include tb/bench.mk
 include rtl/rtl.mk
 include tests/checks.mk
 include tests/layout.mk
+include eco/eco.mk
 
 # Unit tests and the model, each in a folder of its own
 model-test:
