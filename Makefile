@@ -349,11 +349,16 @@ function:
 ci-flow: place check-floorplan check-floorplan-cases equiv early scan-shift xcheck-rtl xcheck-stitched
 	$(MAKE) check-slices check-vt LAYOUT_DB=$(RESULTS)/7_scan.odb
 
+# Release 1.1's configuration on the patched copy of the sources: the lock, the design description and the bench.
+# Its mutants and coverage take as long as release 1.0's, so they run in make signoff and not here.
+function-eco: eco-sources
+	signoff run signoff/$(DESIGN)_clamp.toml --only lock,design,bench -j 4 --out build/signoff/function_eco
+
 ci-tests: model-test units
 
-# Continuous integration: the three groups side by side
+# Continuous integration: the four groups side by side
 ci:
-	$(MAKE) -j 3 --output-sync=target function ci-tests ci-flow
-	@echo "ci: 3 passed, 0 failed"
+	$(MAKE) -j 4 --output-sync=target function function-eco ci-tests ci-flow
+	@echo "ci: 4 passed, 0 failed"
 
-.PHONY: model-test cases units function ci-flow ci-tests ci
+.PHONY: model-test cases units function function-eco ci-flow ci-tests ci
