@@ -7,6 +7,9 @@ EQUIV_FAULT_WALL ?= 900
 EQUIV_NETLIST = $(EQUIV_DIR)/$(EQUIV_STAGE).v
 EQUIV_FAULT_CASE := tests/cases/equiv_bad/swap_gate.awk
 
+# auto takes dont_care where the reference's findings name an x, free asks the netlist to agree on every value
+EQUIV_GOLDEN_X ?= auto
+
 # Every clock, and scan held off. The scan outputs stay in: the layout gates each chain's end with scan_en, so
 # they are 0 in functional mode as in the RTL.
 EQUIV_CLOCKS := clk hclk
@@ -28,7 +31,7 @@ $(EQUIV_NETLIST): $(RESULTS)/$(EQUIV_STAGE).odb flow/write_netlist.tcl
 
 # $(call equiv_prepare,NETLIST,FOLDER,WALL): reference, netlist copy, stages and job file in FOLDER
 equiv_prepare = python3 tools/equiv.py --work $(2) --top $(DESIGN) --netlist $(1) --stages $(SYNTH_DIR)/stages \
-  --synth $(SYNTH) --wall $(3) --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+  --synth $(SYNTH) --wall $(3) --threads $(THREADS) --golden-x $(EQUIV_GOLDEN_X) $(addprefix --lib ,$(EQUIV_LIBS)) \
   $(addprefix --clock ,$(EQUIV_CLOCKS)) $(addprefix --constant ,$(EQUIV_CONSTANTS)) \
   $(addprefix --remove-port ,$(EQUIV_REMOVED)) $(RTL_FILES)
 

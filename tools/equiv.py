@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--wall", type=int, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--synth", default="gatesyn")
+    parser.add_argument("--golden-x", choices=("auto", "free", "dont_care"), default="auto")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -74,10 +75,13 @@ def main():
         if subprocess.call(reference, cwd=work, stdout=log, stderr=subprocess.STDOUT):
             sys.exit("the reference could not be written, see %s/ref.log" % work)
 
-    # An x of the RTL (a read past the end of an array, say) may take any value in the netlist.
-    with open(os.path.join(inputs, "ref.findings")) as handle:
-        kinds = {line.split()[0] for line in handle if line.strip()}
-    golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
+    # An x of the RTL (a read past the end of an array, say) may take any value in the netlist. Under free the
+    # netlist must agree whatever the x holds, which is only sound where every x of the reference is unreachable.
+    golden_x = args.golden_x
+    if golden_x == "auto":
+        with open(os.path.join(inputs, "ref.findings")) as handle:
+            kinds = {line.split()[0] for line in handle if line.strip()}
+        golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
 
     # Netlist and stages
     strip_ports(args.netlist, os.path.join(inputs, "net.v"), args.top, args.remove_port)
