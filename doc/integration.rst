@@ -297,10 +297,49 @@ Power
 every one of them. The macro's own grid has M1 and M2 rails and straps on
 M5 to M8 down to the memories' M4 supply pins.
 
+The sign-off's power check of release3 (commit ``da37c30``) runs the
+``workload`` test on the final netlist at TT, with extracted parasitics,
+``clk`` at 1.176 ns and ``hclk`` at 2.5 ns, and reports 74.7 mW. That total
+counts every memory twice. The memories' own Liberty views give 33.3 mW
+between them (2.4 to 4.7 mW each), and the sign-off adds the specification's
+figure for each instance on top of that (11.9 mW for all nine). A chip should
+budget the logic, the clock tree and the memories at the specification's
+figures, which is 41.4 mW (about 59 mA at 0.7 V). The split below comes from
+the figures and the instance table of that power check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT (mW)
+   * - Registers
+     - 14.2
+   * - Combinational logic
+     - 9.5
+   * - Clock tree (buffers and clock gates)
+     - 5.8
+   * - Memories at the specification's figures
+     - 11.9
+   * - Budget for the chip
+     - 41.4
+   * - Memories' Liberty views, counted again
+     - 33.3
+   * - Sign-off total
+     - 74.7
+
+The memory figures, and with them the drop below, are estimates, since the
+Liberty views are typical-only and the specification's figures are fixed values
+rather than a model. Glitch power
+is not counted because the activity comes from a simulation without cell
+delays.
+
 The static drop may be at most 2% (14 mV at 0.7 V) on each rail, from the
 bump to the cells. The macro takes part of that itself, so the chip's grid
-gets the rest. In full6, with the workload's power of 74.7 mW at TT (about
-107 mA), the drop inside the macro from its M9 pins was as follows:
+gets the rest. In release3 the drop was computed at the full 74.7 mW (about
+107 mA), with each memory drawing both its Liberty figure and the
+specification's. Every current in that run is at least the one in the budget,
+so the drop at the budget's power can only be lower and the figures below are
+conservative. The drop inside the macro from its M9 pins was as follows:
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +353,6 @@ gets the rest. In full6, with the workload's power of 74.7 mW at TT (about
    * - ``VSS``
      - 1.06% (7.43 mV, worst at ``u_points``)
      - 0.94% (6.57 mV)
-
-The memories' power in that run comes from their Liberty views, which are
-typical-only, so the drop is an estimate.
 
 Resets
 ------
