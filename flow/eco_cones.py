@@ -57,64 +57,78 @@ class Master:
         return [pin for pin, direction in self.direction.items() if direction == 'output']
 
 
+CELL_START = re.compile(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', re.M)
+
+
 def read_liberty(paths, wanted):
+    # Only the cells in use are read, because the timing tables make up nearly all of a file
     masters = {}
     for path in paths:
         opener = gzip.open if path.endswith('.gz') else open
         with opener(path, 'rt') as handle:
             text = handle.read()
+        starts = list(CELL_START.finditer(text))
+        if not starts:
+            raise PlanError(f'{path}: no cells')
+        ends = [match.start() for match in starts[1:]] + [len(text)]
         types = {}
-        stack = []
-        master = None
-        pin = None
-        for match in LIBERTY_ITEM.finditer(text):
-            group, argument, key, value, opening, closing = match.groups()
-            if group:
-                argument = argument.strip().strip('"')
-                stack.append((group, argument))
-                if group == 'cell':
-                    master = Master(argument) if argument in wanted else None
-                elif group == 'type':
-                    types[argument] = {}
-                elif master and group in ('pin', 'bus') and len(stack) == 3:
-                    pin = argument
-                elif master and group in ('ff', 'latch'):
-                    master.state = [ 'flop' if group == 'ff' else 'latch',
-                                     [name.strip() for name in argument.split(',')], None, None]
-            elif key:
-                value = value.strip().strip('"')
-                top, name = stack[-1] if stack else (None, None)
-                if top == 'type':
-                    types[name][key] = value
-                if not master:
-                    continue
-                if key == 'clock_gating_integrated_cell' and top == 'cell':
-                    master.clock_gate = True
-                elif top in ('pin', 'bus') and len(stack) == 3:
-                    if key == 'direction':
-                        master.direction[pin] = value
-                    elif key == 'function':
-                        master.functions[pin] = value
-                    elif key == 'clock' and value == 'true':
-                        master.clock_pins.add(pin)
-                    elif key == 'bus_type':
-                        master.buses[pin] = value
-                elif top in ('ff', 'latch'):
-                    if key in ('next_state', 'data_in'):
-                        master.state[2] = value
-                    elif key in ('clocked_on', 'enable'):
-                        master.state[3] = value
-            elif opening:
-                stack.append(('', ''))
-            elif closing:
-                if not stack:
-                    raise PlanError(f'{path}: unbalanced braces')
-                group, argument = stack.pop()
-                if group == 'cell' and master:
-                    finish_master(master, types, path)
-                    masters[master.name] = master
-                    master = None
+        read_groups(text[:starts[0].start()], [], types, masters, path)
+        for match, end in zip(starts, ends):
+            if match[1] in wanted:
+                read_groups(text[match.start():end], [('library', '')], types, masters, path)
     return masters
+
+
+def read_groups(text, stack, types, masters, path):
+    master = None
+    pin = None
+    for match in LIBERTY_ITEM.finditer(text):
+        group, argument, key, value, opening, closing = match.groups()
+        if group:
+            argument = argument.strip().strip('"')
+            stack.append((group, argument))
+            if group == 'cell':
+                master = Master(argument)
+            elif group == 'type':
+                types[argument] = {}
+            elif master and group in ('pin', 'bus') and len(stack) == 3:
+                pin = argument
+            elif master and group in ('ff', 'latch'):
+                master.state = ['flop' if group == 'ff' else 'latch',
+                                [name.strip() for name in argument.split(',')], None, None]
+        elif key:
+            value = value.strip().strip('"')
+            top, name = stack[-1] if stack else (None, None)
+            if top == 'type':
+                types[name][key] = value
+            if not master:
+                continue
+            if key == 'clock_gating_integrated_cell' and top == 'cell':
+                master.clock_gate = True
+            elif top in ('pin', 'bus') and len(stack) == 3:
+                if key == 'direction':
+                    master.direction[pin] = value
+                elif key == 'function':
+                    master.functions[pin] = value
+                elif key == 'clock' and value == 'true':
+                    master.clock_pins.add(pin)
+                elif key == 'bus_type':
+                    master.buses[pin] = value
+            elif top in ('ff', 'latch'):
+                if key in ('next_state', 'data_in'):
+                    master.state[2] = value
+                elif key in ('clocked_on', 'enable'):
+                    master.state[3] = value
+        elif opening:
+            stack.append(('', ''))
+        elif closing:
+            if not stack:
+                raise PlanError(f'{path}: unbalanced braces')
+            group, argument = stack.pop()
+            if group == 'cell' and master:
+                finish_master(master, types, path)
+                masters[master.name] = master
+                master = None
 
 
 def finish_master(master, types, path):
@@ -858,25 +872,34 @@ def self_check(start_netlist, patched, plan, masters, zero_ports, seeds, words):
     failures = []
     edited = Design(apply_plan(start_netlist, plan, masters), zero_ports)
     original = Design(start_netlist, zero_ports)
+
+    # Structure
     if edited.unconnected:
         failures.append(f'gate inputs without a net: {", ".join(edited.unconnected[:10])}')
-    for name, (master, pins) in edited.netlist.cells.items():
-        if name.startswith('eco_clamp') or name in {flop[0] for flop in plan['eco_flops']}:
-            missing = [pin for pin in master.inputs() + master.outputs()
-                       if pin not in pins and pin not in ('CLK', 'SE', 'SI')]
-            if missing:
-                failures.append(f'{name} has open pins {missing}')
+    added = {name for name, master in plan['eco_cells']} | {name for name, master, clock in plan['eco_flops']}
+    for name in sorted(added):
+        master, pins = edited.netlist.cells[name]
+        # Clock and scan pins of new flops are left to the layout
+        missing = [pin for pin in master.inputs() + master.outputs()
+                   if pin not in pins and pin not in master.clock_pins | {'SE', 'SI'}]
+        if missing:
+            failures.append(f'{name} has open pins {missing}')
     undriven = sorted(set(edited.undriven()) - set(original.undriven()))
     if undriven:
         failures.append(f'nets without a driver: {", ".join(undriven[:10])}')
-    new_nets = set(plan['eco_nets'])
-    for net in new_nets:
+    for net in plan['eco_nets']:
         if not edited.sinks.get(net):
             failures.append(f'new net {net} drives nothing')
-    differing = set()
     missing = sorted(key for key in patched.endpoints if key not in edited.endpoints)
     if missing:
         failures.append(f'endpoints missing after the plan: {", ".join(missing[:10])}')
+
+    # Signatures
+    # Each net that the plan makes or reads must equal a patched net, or its complement where an inverter
+    # follows. Endpoints alone would miss a fault on a new net that random words hardly ever observe.
+    touched = {edited.netlist.cells[cell][1][pin] for cell, pin, target in plan['eco_connections']}
+    differing = set()
+    unmatched = set()
     for seed in seeds:
         edited.simulate(seed, words)
         patched.simulate(seed, words)
@@ -884,8 +907,15 @@ def self_check(start_netlist, patched, plan, masters, zero_ports, seeds, words):
             if key in edited.endpoints and not np.array_equal(edited.signature(edited.endpoints[key]),
                                                                patched.signature(net)):
                 differing.add(key)
+        known = {row.tobytes() for row in patched.signatures}
+        for net in touched:
+            signature = edited.signature(net)
+            if signature.tobytes() not in known and (~signature).tobytes() not in known:
+                unmatched.add(net)
     if differing:
         failures.append(f'{len(differing)} endpoints differ: {", ".join(sorted(differing)[:10])}')
+    if unmatched:
+        failures.append(f'{len(unmatched)} nets of the plan equal no patched net: {", ".join(sorted(unmatched)[:10])}')
     return failures
 
 
@@ -937,9 +967,11 @@ def main():
     patched.simulate(arguments.seed, arguments.words)
     changed, new, unpaired = compare(start, patched)
     print(f'{len(changed)} changed endpoints, {len(new)} new registers, '
-          f'{len(unpaired)} start endpoints without a patched one (scan and cloned clock gates)')
+          f'{len(unpaired)} start endpoints without a patched one')
     for key in changed + new:
         print(f'  {"changed" if key in changed else "new"} {key}')
+    for key in unpaired:
+        print(f'  start only {key}')
 
     # Cones
     planner = Planner(start, patched, masters, arguments.threshold)
