@@ -513,7 +513,7 @@ def compare(start, patched):
 
 # Plan
 
-def clock_nets(design, masters):
+def clock_nets(design):
     clock_pins = {}
     for name, (master, pins) in design.netlist.cells.items():
         for pin in master.clock_pins:
@@ -560,7 +560,7 @@ class Planner:
         # Among start nets of equal signature, the one nearest its source is taken: a register or gate output
         # before a buffer's, then the first by name.
         design = self.start
-        clocks = clock_nets(design, self.masters)
+        clocks = clock_nets(design)
         self.table = {}
         ranked = {}
         for net, driver in design.drivers.items():
@@ -727,8 +727,8 @@ def clock_source(design, net):
         raise PlanError(f'clock net {net} comes from {driver[0]} ({master.name}), no clock gate or port')
 
 
-def sweep(start, masters, disconnections, connections):
-    clocks = clock_nets(start, masters)
+def sweep(start, disconnections, connections):
+    clocks = clock_nets(start)
     loads = {net: len(sinks) for net, sinks in start.sinks.items()}
     for cell, pin, reference in connections:
         if reference[0] == 'pin' and reference[1] in start.netlist.cells:
@@ -977,7 +977,7 @@ def main():
     planner = Planner(start, patched, masters, arguments.threshold)
     for key in changed + new:
         planner.endpoint(key)
-    swept = sweep(start, masters, planner.disconnections, planner.connections)
+    swept = sweep(start, planner.disconnections, planner.connections)
     write_plan(arguments.plan, arguments.start, arguments.patched, planner, swept)
 
     # Self-check of the written plan
