@@ -7,8 +7,9 @@ EQUIV_FAULT_WALL ?= 900
 EQUIV_NETLIST = $(EQUIV_DIR)/$(EQUIV_STAGE).v
 EQUIV_FAULT_CASE := tests/cases/equiv_bad/swap_gate.awk
 
-# auto takes dont_care where the reference's findings name an x, free asks the netlist to agree on every value
-EQUIV_GOLDEN_X ?= auto
+# free asks the netlist to agree on every value of the reference's unknowns, which no register can see here;
+# auto takes dont_care where the reference's findings name an x
+EQUIV_GOLDEN_X ?= free
 
 # Every clock, and scan held off. The scan outputs stay in: the layout gates each chain's end with scan_en, so
 # they are 0 in functional mode as in the RTL.
