@@ -429,10 +429,6 @@ Known limits
   2.0e-5 in ε, 2.4e-5 in vρ and 4.7e-4 in vσ), but the gradient correction of
   a correlation functional only to about 9% to 28% in ε and up to 57% in vσ,
   as the specification (The kernel table) explains.
-* Every array read of the RTL is in range, but the equivalence reference
-  still reports one unknown index and one unknown constant that were not
-  traced, so the equivalence check treats the reference's unknowns as
-  don't-care.
 * The counter-wrap run (16,640 points after a reset) is an extra bench run of
   the sign-off, so gate-level simulation and a release run do not take it, and
   the mutant of bit 14 of the density stream's point counter is caught only
