@@ -34,7 +34,7 @@ eco-sources: $(ECO_BUILD)/sources.done
 
 # The patched RTL by the same synthesis script, the reference of the ECO's equivalence
 eco-synth: $(ECO_BUILD)/sources.done
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
+	@$(MAKE) --no-print-directory synth ECO_LAYOUT=1 BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
 
 # The patch from an edited copy: change the files in the copy, then write the patch again from it. The copy is
 # made afresh whenever the patch or a copied file of the checkout changes, so write the patch before that.
@@ -52,3 +52,77 @@ eco-patch:
 	@echo "$(ECO_PATCH): $$(grep -c '^+++ ' $(ECO_PATCH)) files"
 	@$(call stamp,$(ECO_BUILD)/sources.inputs,$(ECO_PATCH) $(ECO_COPIED) eco/design.py)
 	@touch $(ECO_BUILD)/sources.done
+
+# ECO layout
+# The plan is made from release 1.0's final netlist and the patched netlist, and the stage applies it to release
+# 1.0's final database in three steps (edit, route, final), each from the database of the one before. Each step
+# has a stamp of its inputs, so a rerun starts at the first step whose inputs changed. An ECO build defines none
+# of these, so that the sub-makes below build nothing of them.
+ECO_RESULTS := $(ECO_BUILD)/results
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_START_NETLIST := $(CHECKS_BUILD)/netlist/12_final.v
+ECO_START_CHAINS := $(REPORTS)/7_scan_chains.txt
+ECO_PLANNER := flow/eco_cones.py
+ECO_PLAN := $(ECO_BUILD)/plan.tcl
+ECO_FINAL := $(ECO_RESULTS)/12_final.odb
+ECO_SCRIPTS := flow/eco_clamp.tcl $(FLOW_COMMON) $(FLOW_CLOSING)
+
+# GDS, views and the own checks of the final database run by the Makefile's own rules on the ECO build. Their
+# check folders lie in the ECO build, and the slot table comes from release 1.0's database before the slices.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 BUILD=$(ECO_BUILD)
+ECO_CHECK_FOLDERS = CHECKS_BUILD=$(ECO_BUILD)/checks_sim LAYOUT_CHECKS=$(ECO_BUILD)/layout_checks \
+  LEF_CHECKS=$(ECO_BUILD)/lef_checks VIEW_CHECKS=$(ECO_BUILD)/view_checks LAYOUT_SLOT_SOURCE=$(RESULTS)/4_scan_swap.odb
+
+.PHONY: eco-plan eco-layout eco-gds eco-views eco-checks
+
+ifndef ECO_LAYOUT
+$(ECO_NETLIST): $(ECO_BUILD)/sources.done FORCE
+	@$(MAKE) --no-print-directory synth ECO_LAYOUT=1 BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
+
+# Plan
+$(ECO_BUILD)/plan.inputs: $(ECO_START_NETLIST) $(ECO_NETLIST) FORCE
+	$(call stamp,$@,$(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_PLANNER))
+
+$(ECO_PLAN): $(ECO_BUILD)/plan.inputs
+	@mkdir -p $(ECO_LOGS)
+	@echo "ECO plan"
+	@python3 $(ECO_PLANNER) $(ECO_START_NETLIST) $(ECO_NETLIST) --liberty $(SYNTH_LIBS) --plan $@ > $(ECO_LOGS)/plan.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/plan.log; rm -f $@; exit 1)
+
+eco-plan: $(ECO_PLAN)
+
+# Steps
+$(ECO_RESULTS)/12_0_start.odb: $(ECO_START)
+	@mkdir -p $(@D)
+	@ln -sf $(abspath $<) $@
+
+# $(call eco_step,NAME,STEP,INPUT[,MORE])
+define eco_step
+$(ECO_RESULTS)/$(1).inputs: $(3) $(4) FORCE
+	$$(call stamp,$$@,$(ECO_SCRIPTS) $(4) $(3))
+
+$(ECO_RESULTS)/$(1).odb: $(ECO_RESULTS)/$(1).inputs
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "ECO $(2)"
+	@ECO_STEP=$(2) ECO_PLAN=$(ECO_PLAN) ECO_START_CHAINS=$(ECO_START_CHAINS) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	  $$(call run_pnr,flow/eco_clamp.tcl,$(ECO_LOGS)/$(1).log) || (tail -20 $(ECO_LOGS)/$(1).log; exit 1)
+	@! grep -E "$(PNR_UNMATCHED)" $(ECO_LOGS)/$(1).log || (echo "ECO $(2): a constraint matches nothing"; exit 1)
+endef
+
+$(eval $(call eco_step,12_1_edit,edit,$(ECO_RESULTS)/12_0_start.odb,$(ECO_PLAN) $(ECO_NETLIST) $(ECO_PLANNER) $(ECO_START_CHAINS)))
+$(eval $(call eco_step,12_2_route,route,$(ECO_RESULTS)/12_1_edit.odb))
+$(eval $(call eco_step,12_final,final,$(ECO_RESULTS)/12_2_route.odb))
+
+eco-layout: $(ECO_FINAL)
+	@cat $(ECO_REPORTS)/12_final_eco.txt
+
+eco-gds: $(ECO_FINAL)
+	@$(ECO_MAKE) gds
+
+eco-views: $(ECO_FINAL)
+	@$(ECO_MAKE) views
+
+eco-checks: $(ECO_FINAL)
+	@$(ECO_MAKE) $(ECO_CHECK_FOLDERS) check-final
+endif

@@ -63,14 +63,6 @@ proc attach {iterm net} {
   $net setDoNotTouch $held
 }
 
-proc detach {iterm} {
-  set net [$iterm getNet]
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  $iterm disconnect
-  $net setDoNotTouch $held
-}
-
 # Instances and nets of the ECO, kept in the database so that later steps find them
 proc mark_new {object} {
   odb::dbBoolProperty_create $object eco_clamp 1
@@ -162,11 +154,12 @@ if {$step eq "edit"} {
     mark_new [odb::dbNet_create $block $name]
   }
 
-  # Each new register is made a scan flop at once, as the scan swap of the flow does.
+  # Each new register is made a scan flop at once, as the scan swap of the flow does, unless the plan names the
+  # scan flop already.
   set new_flops {}
   foreach flop $eco_flops {
     lassign $flop name master source
-    if {![regexp $scan_flop_pattern $master -> size]} {
+    if {![regexp $scan_flop_pattern $master -> size] && ![regexp {^SDFHx([1-3])_ASAP7_75t_L$} $master -> size]} {
       error "ECO plan: $name is a $master, which has no scan twin"
     }
     if {[$block findInst [db_name $name]] ne "NULL"} {
