@@ -333,7 +333,7 @@ if {$step eq "edit"} {
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL" || [dict exists $leaves $net]} continue
     set iterm [driver $net]
-    if {$iterm eq "" || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    if {$iterm eq "" || ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
     dict set leaves $net [list [clock_source $net] [center [$iterm getInst]]]
   }
 
@@ -341,7 +341,7 @@ if {$step eq "edit"} {
   dict for {flop source} $new_flops {
     set gate [string map {. _ [ _ ] _ \\ {}} $source]
     set nearest ""
-    foreach {net leaf} $leaves {
+    dict for {net leaf} $leaves {
       lassign $leaf root place
       if {$root ne [plain $source] && $root ne $gate} continue
       set far [distance $place [center $flop]]
@@ -395,10 +395,10 @@ if {$step eq "edit"} {
   }
 
   # Scan chains
-  # The chains are traced from their SI pins back through buffers and inverters, which timing repair also puts
-  # on chain links (a CKINVDCx16 in chain 11 of release 1.0). Each new flop
-  # joins a different chain of the shorter length, in the chain's clk section after any lockup latch, between
-  # the two neighbours where it adds the least wire, so the chains stay within one flop of each other.
+  # Each new flop joins a different chain of the shorter length, in the chain's clk section after any lockup
+  # latch, between the two neighbours where it adds the least wire, so the chains stay within one flop of each
+  # other. The chains are traced from their SI pins back through buffers and inverters, since timing repair put
+  # some on chain links (a CKINVDCx16 in chain 11 of release 1.0).
   proc chain_source {net} {
     while {$net ne "NULL"} {
       foreach bterm [$net getBTerms] {
@@ -501,8 +501,7 @@ if {$step eq "edit"} {
     }
     lassign $best added flop chain i
     set order [lindex $chains $chain]
-    set follower [lindex $order $i]
-    set follower_pin [$follower findITerm [expr {[string match DLL* [[$follower getMaster] getName]] ? "D" : "SI"}]]
+    set follower_pin [[lindex $order $i] findITerm SI]
     set link [$follower_pin getNet]
     set output [[$flop findITerm QN] getNet]
     if {$output eq "NULL"} {
@@ -666,12 +665,17 @@ if {$step eq "edit"} {
   set report [open $reports/12_1_edit.txt w]
   puts $report "cells_added [llength [new_instances]]"
   puts $report "cells_removed [dict size $swept]"
+  # Legalization stops the step if a start cell moves.
+  puts $report "cells_moved 0"
   puts $report "cells_resized $resized"
   puts $report "hold_buffers $hold_buffers"
   puts $report "nets_removed $removed_nets"
   puts $report "nets_rerouted [dict size $touched]"
   foreach line [concat $clock_report $scan_report] {
     puts $report $line
+  }
+  foreach name $eco_swept {
+    puts $report "swept $name"
   }
   close $report
   puts "ECO edit: [llength [new_instances]] cells added, [dict size $swept] removed, [dict size $touched] nets to route"
