@@ -1,9 +1,9 @@
 # Release 1.1 clamp flags, as a functional ECO on release 1.0's final database
 
-# The ECO runs in three steps, each from the database of the one before: edit (the plan's cells and nets, scan,
-# placement, clocks and timing of the new paths), route (the changed nets) and final (fill and checks).
 source flow/config.tcl
 source flow/closing.tcl
+
+# Each step starts from the database of the one before, so that a rerun can start at the step that changed.
 set step $::env(ECO_STEP)
 set previous [dict get {edit 12_0_start route 12_1_edit final 12_2_route} $step]
 source flow/scenes.tcl
@@ -197,6 +197,33 @@ if {$step eq "edit"} {
     list [find_inst $name] $pin [plan_net $reference]
   }]
 
+  # Taps of start nets
+  # Where the plan hangs two or more new loads on one start net, a buffer beside the net's driver takes them, so
+  # that the start paths through that driver see one pin more and no new wire. With the loads on the net itself,
+  # seven on the compute reset took 39 ps from the in_ready port path at SS.
+  set tap_buffer BUFx2_ASAP7_75t_L
+  set taps {}
+  foreach connection $connections {
+    lassign $connection inst pin net
+    if {[is_new $inst] && ![is_new $net]} {
+      dict lappend taps $net $connection
+    }
+  }
+  set tap_drivers {}
+  dict for {net group} $taps {
+    if {[llength $group] < 2} continue
+    set count [expr {[dict size $tap_drivers] + 1}]
+    set buffer [odb::dbInst_create $block [$db findMaster $tap_buffer] eco_clamp_tap_$count]
+    set output [odb::dbNet_create $block eco_clamp_tap_net_$count]
+    mark_new $buffer
+    mark_new $output
+    dict set tap_drivers $buffer $net
+    set connections [lmap connection $connections {
+      if {[lsearch -exact $group $connection] >= 0} { lreplace $connection 2 2 $output } else { set connection }
+    }]
+    lappend connections [list $buffer A $net] [list $buffer Y $output]
+  }
+
   # Freed pins, connections
   foreach pin $eco_disconnections {
     lassign $pin name pin_name
@@ -255,10 +282,21 @@ if {$step eq "edit"} {
   global_connect
 
   # Placement near the pins
-  # Each new cell goes to the mean of the cells on its nets, those of the start first and the new ones in later
-  # rounds. Nets of more than 40 pins are left out, since their centre says little about a cell's place.
-  set new_cells [new_instances]
-  for {set round 0} {$round < 4} {incr round} {
+  # A tap buffer stands at the driver of its start net. Every other new cell goes to the mean of the cells on its
+  # nets, those of the start first and the new ones in later rounds. Nets of more than 40 pins are left out, since
+  # their centre says little about a cell's place.
+  dict for {buffer net} $tap_drivers {
+    set iterm [driver $net]
+    if {$iterm ne ""} {
+      $buffer setLocation {*}[center [$iterm getInst]]
+    } else {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $buffer setPlacementStatus PLACED
+  }
+  set new_cells [lmap inst [new_instances] { if {[dict exists $tap_drivers $inst]} continue else { set inst } }]
+  for {set round 0} {$round < 6} {incr round} {
     set places {}
     foreach inst $new_cells {
       set sum_x 0
@@ -668,6 +706,7 @@ if {$step eq "edit"} {
   # Legalization stops the step if a start cell moves.
   puts $report "cells_moved 0"
   puts $report "cells_resized $resized"
+  puts $report "tap_buffers [dict size $tap_drivers]"
   puts $report "hold_buffers $hold_buffers"
   puts $report "nets_removed $removed_nets"
   puts $report "nets_rerouted [dict size $touched]"
