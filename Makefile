@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases picture picture-units signoff release check-final check-routed check-lef check-lef-cases lef-damage top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases picture picture-units signoff signoff-1.0 check-start check-start-cases release check-final check-routed check-lef check-lef-cases lef-damage top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -244,24 +244,34 @@ picture-units: $(RESULTS)/12_final.odb flow/picture_units.py
 	  || (tail -20 $(LOGS)/picture_units.log; exit 1)
 	@head -1 $(LOGS)/picture_units.log
 
-# Sign-off of the rebuilt layout. SIGNOFF_ARGS can narrow the run (--only ...) and give it its own --out.
+# Sign-off of the rebuilt layouts. SIGNOFF_ARGS can narrow the run (--only ...) and give it its own --out.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
-# The sign-off's command line holds no sub-make, so that make -n prints it instead of running it. Its failure is
-# kept in a file until the own checks have run.
-# tests/layout.mk adds the slot table of the bit-slice faults to the prerequisites.
+# Each sign-off's command line holds no sub-make, so that make -n prints it instead of running it. Its failure is
+# kept in a file until the own checks have run. tests/layout.mk and eco/eco.mk add the slot tables of the
+# bit-slice faults to the prerequisites.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+ECO_SIGNOFF_FAILED := build/eco_clamp/signoff.failed
 
-signoff: $(GDS) $(COMMITTED_VIEWS)
+# Release 1.0: its own sign-off and its own checks
+signoff-1.0: $(GDS) $(COMMITTED_VIEWS)
 	@rm -f $(SIGNOFF_FAILED)
 	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory check-final
-	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: the sign-off run failed" ; exit 1 ; }
+	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff-1.0: the sign-off run failed" ; exit 1 ; }
 
-# Release: every result rebuilt from this commit, the sign-off with the release bars, under which no item may stay
-# open, and the project's own checks on the final database. A checkout with changes is refused, so that the release
-# is exactly a commit.
+# Release 1.1: release 1.0 rebuilt to its final database, GDS and views, with the final DEF's SHA-256 checked
+# against the release's, then the ECO on it, the ECO's sign-off and the own checks on the ECO's database
+signoff: $(GDS) $(COMMITTED_VIEWS) check-start eco-gds eco-views
+	@rm -f $(ECO_SIGNOFF_FAILED)
+	@signoff run signoff/$(DESIGN)_clamp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(ECO_SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory eco-checks
+	@test ! -e $(ECO_SIGNOFF_FAILED) || { echo "signoff: the sign-off run failed" ; exit 1 ; }
+
+# Release: every result rebuilt from this commit, the ECO's sign-off with the release bars, under which no item may
+# stay open, and the project's own checks on the ECO's database. A checkout with changes is refused, so that the
+# release is exactly a commit.
 # The sign-off compares a release's figures with runs/signoff.csv and refuses --record with --release, so a
 # changed layout first needs a whole run of its own with --record (make signoff SIGNOFF_ARGS=--record).
 release:
@@ -269,6 +279,19 @@ release:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+
+# Release 1.0's final DEF against its SHA-256 at the release, so that the ECO starts from the released layout.
+# START_SHA can name another file, and the case with a wrong sum must fail.
+START_SHA ?= eco/release_1_0.sha256
+
+check-start: $(RESULTS)/12_final.odb
+	@sha256sum --quiet -c $(START_SHA) && echo "check-start: $(RESULTS)/12_final.def is release 1.0's" \
+	  || { echo "check-start: $(RESULTS)/12_final.def differs from $(START_SHA)" ; exit 1 ; }
+
+check-start-cases:
+	@if $(MAKE) --no-print-directory check-start START_SHA=tests/cases/eco_bad/start_wrong.sha256 ; then \
+	  echo "check-start-cases: the check passed a wrong sum" ; exit 1 ; fi
+	@echo "check-start-cases: the wrong sum was refused"
 
 # The project's own checks on the final database: the floorplan, grid, M7 track and scan targets, the bit slices,
 # the Vt mix, the clock trees' skew and insertion delay, the abstract, the scan shift through all 16 chains and the unknown-value
@@ -313,7 +336,7 @@ early: $(RESULTS)/7_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/7_scan.def
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/eco_clamp
 
 # Testbench, RTL lint, scan and unknown-value simulations, layout checks
 include tools/equiv.mk

@@ -74,7 +74,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 BUILD=$(ECO_BUILD)
 ECO_CHECK_FOLDERS = CHECKS_BUILD=$(ECO_BUILD)/checks_sim LAYOUT_CHECKS=$(ECO_BUILD)/layout_checks \
   LEF_CHECKS=$(ECO_BUILD)/lef_checks VIEW_CHECKS=$(ECO_BUILD)/view_checks LAYOUT_SLOT_SOURCE=$(RESULTS)/4_scan_swap.odb
 
-.PHONY: eco-plan eco-layout eco-gds eco-views eco-checks
+.PHONY: eco-plan eco-layout eco-gds eco-views eco-checks eco-slots
 
 ifndef ECO_LAYOUT
 $(ECO_NETLIST): $(ECO_BUILD)/sources.done FORCE
@@ -125,4 +125,17 @@ eco-views: $(ECO_FINAL)
 
 eco-checks: $(ECO_FINAL)
 	@$(ECO_MAKE) $(ECO_CHECK_FOLDERS) check-final
+
+# The slot table of the bit-slice faults, built ahead of the sign-off, whose faults run before eco-checks
+ECO_SLOTS := $(ECO_BUILD)/layout_checks/slots/5_slices.tsv
+
+eco-slots: $(RESULTS)/4_scan_swap.odb
+	@$(ECO_MAKE) $(ECO_CHECK_FOLDERS) $(ECO_SLOTS)
+
+signoff: eco-slots
+
+# One own check or damage case on the ECO's final database as it stands, for the sign-off's faults in a copy of
+# the build: the database, the slot table and the abstract are taken as they are (-o), so nothing is rebuilt.
+eco-fault-%:
+	@$(ECO_MAKE) $(ECO_CHECK_FOLDERS) -o $(ECO_FINAL) -o $(ECO_SLOTS) -o $(ECO_BUILD)/views/$(DESIGN).lef $*
 endif

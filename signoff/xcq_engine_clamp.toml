@@ -95,6 +95,9 @@ workload = "+test=workload +case_root=build/eco_clamp/src/tests/cases"
 [frozen]
 start = "build/xcq_engine/results/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_128399_", "_139973_", "_139873_", "_139872_", "_139845_", "_128362_", "_128486_", "_128485_", "_145289_",
+  "u_kernel.batch_flags*", "u_kernel.energy_flags*"]
+reason = "the nine gates are the old D logic of hrdata_q[8] and of queue_beat[96] and [97] in the four output queue entries (six AO32 and three NOR2), which the ECO sweeps because they drive nothing once those registers take their new cones; the four flops are the added batch and energy flags, new sinks of the clk tree on the nearest leaves of the kernel's branch"
 
 # Hand-off views of release 1.1, beside release 1.0's
 [[rebuilt]]
@@ -104,3 +107,54 @@ built = "build/eco_clamp/views/xcq_engine.lef"
 [[rebuilt]]
 committed = "views/release_1_1/xcq_engine_*.lib"
 built = "build/eco_clamp/views/xcq_engine_*.lib"
+
+# The project's own layout checks, each on the ECO's final database damaged by one of its cases. The make calls
+# take the built database, slot table and abstract as they are, so that no step is run again in the copy.
+[[fault]]
+name = "slice_register_moved"
+build = "make eco-fault-layout-damage CHECK_CASE=tests/cases/slices_moved.tcl"
+command = "make eco-fault-check-slices"
+says = "FAIL slot_distance"
+needs = ["build/eco_clamp/results/12_final.odb", "build/eco_clamp/layout_checks/slots/5_slices.tsv"]
+
+[[fault]]
+name = "slice_bits_swapped"
+build = "make eco-fault-layout-damage CHECK_CASE=tests/cases/slices_swapped.tcl"
+command = "make eco-fault-check-slices"
+says = "FAIL bit_order"
+needs = ["build/eco_clamp/results/12_final.odb", "build/eco_clamp/layout_checks/slots/5_slices.tsv"]
+
+[[fault]]
+name = "slvt_share"
+build = "make eco-fault-layout-damage CHECK_CASE=tests/cases/vt_slvt_swap.tcl"
+command = "make eco-fault-check-vt"
+says = "FAIL slvt"
+needs = ["build/eco_clamp/results/12_final.odb"]
+
+[[fault]]
+name = "weak_clock_tree"
+build = "make eco-fault-layout-damage CHECK_CASE=tests/cases/clocks_weak_tree.tcl"
+command = "make eco-fault-check-clocks"
+says = "FAIL insertion"
+needs = ["build/eco_clamp/results/12_final.odb"]
+
+[[fault]]
+name = "pin_moved"
+build = "make eco-fault-layout-damage CHECK_CASE=tests/cases/floorplan_moved_pin.tcl"
+command = "make eco-fault-check-routed"
+says = "FAIL pin_plan"
+needs = ["build/eco_clamp/results/12_final.odb"]
+
+[[fault]]
+name = "memory_moved"
+build = "make eco-fault-layout-damage CHECK_CASE=tests/cases/floorplan_moved_memory.tcl"
+command = "make eco-fault-check-routed"
+says = "FAIL memory_place"
+needs = ["build/eco_clamp/results/12_final.odb"]
+
+[[fault]]
+name = "reserved_track_obstructed"
+build = "make eco-fault-lef-damage CHECK_CASE=tests/cases/lef_blocked.tcl"
+command = "make eco-fault-check-lef"
+says = "FAIL m7_reserved"
+needs = ["build/eco_clamp/results/12_final.odb", "build/eco_clamp/views/xcq_engine.lef"]
