@@ -74,7 +74,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 BUILD=$(ECO_BUILD)
 ECO_CHECK_FOLDERS = CHECKS_BUILD=$(ECO_BUILD)/checks_sim LAYOUT_CHECKS=$(ECO_BUILD)/layout_checks \
   LEF_CHECKS=$(ECO_BUILD)/lef_checks VIEW_CHECKS=$(ECO_BUILD)/view_checks LAYOUT_SLOT_SOURCE=$(RESULTS)/4_scan_swap.odb
 
-.PHONY: eco-plan eco-layout eco-gds eco-views eco-checks eco-slots
+.PHONY: eco-plan eco-layout eco-gds eco-views eco-checks eco-slots eco-plan-cases
 
 ifndef ECO_LAYOUT
 $(ECO_NETLIST): $(ECO_BUILD)/sources.done FORCE
@@ -139,3 +139,15 @@ signoff: eco-slots
 eco-fault-%:
 	@$(ECO_MAKE) $(ECO_CHECK_FOLDERS) -o $(ECO_FINAL) -o $(ECO_SLOTS) -o $(ECO_BUILD)/views/$(DESIGN).lef $*
 endif
+
+# The planner's own check must refuse a plan with one connection taken out of a small pair of netlists.
+ECO_BAD := tests/cases/eco_bad
+ECO_BAD_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+
+eco-plan-cases:
+	@mkdir -p $(ECO_BUILD)
+	@if python3 $(ECO_PLANNER) $(ECO_BAD)/start.v $(ECO_BAD)/patched.v --liberty $(ECO_BAD_LIBS) --plan $(ECO_BAD)/plan.tcl \
+	  --check > $(ECO_BUILD)/plan_case.log 2>&1 ; then echo "eco-plan-cases: the check passed a broken plan" ; exit 1 ; fi
+	@grep -q "^FAIL" $(ECO_BUILD)/plan_case.log || { echo "eco-plan-cases: no verdict" ; tail -5 $(ECO_BUILD)/plan_case.log ; exit 1 ; }
+	@echo "eco-plan-cases: $$(grep -m1 '^FAIL' $(ECO_BUILD)/plan_case.log)"
