@@ -535,11 +535,12 @@ def clock_nets(design):
 
 
 class Planner:
-    def __init__(self, start, patched, masters, threshold):
+    def __init__(self, start, patched, masters, threshold, reuse_gates):
         self.start = start
         self.patched = patched
         self.masters = masters
         self.threshold = threshold
+        self.reuse_gates = reuse_gates
         self.flops = {}
         self.cells = {}
         self.nets = []
@@ -596,8 +597,12 @@ class Planner:
         if net in self.memo:
             return self.memo[net]
         design = self.patched
+        leaf = self.leaf(net)
+        if leaf is not None:
+            self.memo[net] = leaf
+            return leaf
         signature = design.signature(net)
-        if self.informative(signature):
+        if self.reuse_gates and self.informative(signature):
             found = self.table.get(signature.tobytes())
             if found is not None:
                 self.reused.add(found)
@@ -610,6 +615,25 @@ class Planner:
                 return self.memo[net]
         self.memo[net] = self.copy(net)
         return self.memo[net]
+
+    def leaf(self, net):
+        # A register or memory output of the patched netlist is the same pin of the start instance of that name.
+        driver = self.patched.drivers.get(net)
+        if driver is None or driver[0] == 'port':
+            return None
+        cell, pin = driver
+        master = self.patched.netlist.cells[cell][0]
+        if master.kind in ('flop', 'latch'):
+            start_cell = self.start.registers.get(REGISTER_SUFFIX.sub('', cell))
+        elif master.kind == 'box':
+            start_cell = cell if cell in self.start.netlist.cells else None
+        else:
+            return None
+        if start_cell is None:
+            return None
+        if pin not in self.start.netlist.cells[start_cell][1]:
+            raise PlanError(f'start instance {start_cell} has no pin {pin} for {cell}')
+        return ('pin', start_cell, pin)
 
     def invert(self, net):
         if net not in self.inverters:
@@ -931,6 +955,8 @@ def main():
     parser.add_argument('--zero', nargs='*', default=['scan_en'], help='inputs held at 0')
     parser.add_argument('--words', type=int, default=64, help='64-bit words of each signature')
     parser.add_argument('--threshold', type=int, default=64, help='ones and zeros that make a net reusable')
+    parser.add_argument('--reuse-gates', action='store_true',
+                        help='also reuse start gate outputs of equal signature, which a rare difference can fool')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--check-seeds', type=int, default=4, help='independent seeds of the self-check')
     arguments = parser.parse_args()
@@ -974,7 +1000,7 @@ def main():
         print(f'  start only {key}')
 
     # Cones
-    planner = Planner(start, patched, masters, arguments.threshold)
+    planner = Planner(start, patched, masters, arguments.threshold, arguments.reuse_gates)
     for key in changed + new:
         planner.endpoint(key)
     swept = sweep(start, planner.disconnections, planner.connections)
