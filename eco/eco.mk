@@ -81,13 +81,20 @@ $(ECO_NETLIST): $(ECO_BUILD)/sources.done FORCE
 	@$(MAKE) --no-print-directory synth ECO_LAYOUT=1 BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
 
 # Plan
+# A start gate's output is reused where it equals a patched net under random states and under the states below,
+# in which the kernel's last step is ready to issue: random states almost never clear all 26 pending bits at
+# step 91, and a reuse that differed only there failed the equivalence of the flag registers.
+ECO_PLAN_STATES := u_kernel.step=91,u_kernel.running=1,u_kernel.pending=0,u_kernel.row_pending=0,u_kernel.energy_valid=0 \
+  u_kernel.step=91,u_kernel.running=1,u_kernel.pending=0,u_kernel.row_pending=0,u_kernel.energy_valid=1
+
 $(ECO_BUILD)/plan.inputs: $(ECO_START_NETLIST) $(ECO_NETLIST) FORCE
-	$(call stamp,$@,$(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_PLANNER))
+	$(call stamp,$@,$(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_PLANNER) eco/eco.mk)
 
 $(ECO_PLAN): $(ECO_BUILD)/plan.inputs
 	@mkdir -p $(ECO_LOGS)
 	@echo "ECO plan"
-	@python3 $(ECO_PLANNER) $(ECO_START_NETLIST) $(ECO_NETLIST) --liberty $(SYNTH_LIBS) --plan $@ > $(ECO_LOGS)/plan.log 2>&1 \
+	@python3 $(ECO_PLANNER) $(ECO_START_NETLIST) $(ECO_NETLIST) --liberty $(SYNTH_LIBS) --plan $@ \
+	  --reuse-gates $(addprefix --hold ,$(ECO_PLAN_STATES)) > $(ECO_LOGS)/plan.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/plan.log; rm -f $@; exit 1)
 
 eco-plan: $(ECO_PLAN)

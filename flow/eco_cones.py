@@ -460,11 +460,13 @@ class Design:
         self.rows = [(self.index[output], function, [self.index[net] for net in inputs])
                      for output, function, inputs, name in self.evaluations]
 
-    def simulate(self, seed, words):
+    def simulate(self, seed, words, held=None):
         signatures = np.zeros((len(self.index), words), np.uint64)
         signatures[1] = ALL
         for net, key, polarity in self.leaves:
             values = random_words(seed, key, words)
+            if held and key in held:
+                values = ALL if held[key] else NONE
             if polarity == 'inverted':
                 values = ~values
             elif polarity in (0, 1):
@@ -535,12 +537,14 @@ def clock_nets(design):
 
 
 class Planner:
-    def __init__(self, start, patched, masters, threshold, reuse_gates):
+    def __init__(self, start, patched, masters, threshold, reuse_gates, held=()):
         self.start = start
         self.patched = patched
         self.masters = masters
         self.threshold = threshold
         self.reuse_gates = reuse_gates
+        self.held = held
+        self.refused = set()
         self.flops = {}
         self.cells = {}
         self.nets = []
@@ -604,17 +608,28 @@ class Planner:
         signature = design.signature(net)
         if self.reuse_gates and self.informative(signature):
             found = self.table.get(signature.tobytes())
-            if found is not None:
+            if found is not None and self.held_equal(net, found, False):
                 self.reused.add(found)
                 self.memo[net] = self.reference(found)
                 return self.memo[net]
             found = self.table.get((~signature).tobytes())
-            if found is not None:
+            if found is not None and self.held_equal(net, found, True):
                 self.reused.add(found)
                 self.memo[net] = self.invert(found)
                 return self.memo[net]
         self.memo[net] = self.copy(net)
         return self.memo[net]
+
+    def held_equal(self, net, found, inverted):
+        # A reused net must also agree in every held state, where conditions that random words hardly ever meet
+        # are true, such as a step that issues only with every pending bit clear.
+        for patched_rows, start_rows in self.held:
+            patched_value = patched_rows[self.patched.index[net]]
+            start_value = start_rows[self.start.index[found]]
+            if not np.array_equal(patched_value, ~start_value if inverted else start_value):
+                self.refused.add(found)
+                return False
+        return True
 
     def leaf(self, net):
         # A register or memory output of the patched netlist is the same pin of the start instance of that name.
@@ -892,7 +907,7 @@ def apply_plan(netlist, plan, masters):
 
 # Check
 
-def self_check(start_netlist, patched, plan, masters, zero_ports, seeds, words):
+def self_check(start_netlist, patched, plan, masters, zero_ports, seeds, words, held_states=()):
     failures = []
     edited = Design(apply_plan(start_netlist, plan, masters), zero_ports)
     original = Design(start_netlist, zero_ports)
@@ -924,9 +939,9 @@ def self_check(start_netlist, patched, plan, masters, zero_ports, seeds, words):
     touched = {edited.netlist.cells[cell][1][pin] for cell, pin, target in plan['eco_connections']}
     differing = set()
     unmatched = set()
-    for seed in seeds:
-        edited.simulate(seed, words)
-        patched.simulate(seed, words)
+    for seed, state in [(seed, None) for seed in seeds] + [(seeds[0], state) for state in held_states]:
+        edited.simulate(seed, words, state)
+        patched.simulate(seed, words, state)
         for key, net in patched.endpoints.items():
             if key in edited.endpoints and not np.array_equal(edited.signature(edited.endpoints[key]),
                                                                patched.signature(net)):
@@ -943,6 +958,24 @@ def self_check(start_netlist, patched, plan, masters, zero_ports, seeds, words):
     return failures
 
 
+def held_state(text, design):
+    # u_kernel.step=91,u_kernel.running=1: each bit of a bus, or a single register, held at its value
+    state = {}
+    for item in text.split(','):
+        name, value = item.split('=')
+        value = int(value, 0)
+        bits = sorted(int(key[len(name) + 10:-1]) for key in design.endpoints
+                      if key.startswith(f'register:{name}[') and key[len(name) + 10:-1].isdigit())
+        if bits:
+            for bit in bits:
+                state[f'register:{name}[{bit}]'] = (value >> bit) & 1
+        elif f'register:{name}' in design.endpoints:
+            state[f'register:{name}'] = value & 1
+        else:
+            raise PlanError(f'held register {name} is not in the patched netlist')
+    return state
+
+
 # Main
 
 def main():
@@ -957,6 +990,8 @@ def main():
     parser.add_argument('--threshold', type=int, default=64, help='ones and zeros that make a net reusable')
     parser.add_argument('--reuse-gates', action='store_true',
                         help='also reuse start gate outputs of equal signature, which a rare difference can fool')
+    parser.add_argument('--hold', action='append', default=[], metavar='REGISTER=VALUE,...',
+                        help='a state of registers (bus names take an integer) for a further simulation')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--check-seeds', type=int, default=4, help='independent seeds of the self-check')
     arguments = parser.parse_args()
@@ -979,10 +1014,11 @@ def main():
     print(f'read {len(start_netlist.cells)} start and {len(patched_netlist.cells)} patched cells '
           f'in {time.time() - began:.1f} s')
 
+    held_states = [held_state(text, patched) for text in arguments.hold]
     check_seeds = [arguments.seed + 1000 + index for index in range(arguments.check_seeds)]
     if arguments.check:
         plan = read_plan(arguments.plan)
-        failures = self_check(start_netlist, patched, plan, masters, zero_ports, check_seeds, arguments.words)
+        failures = self_check(start_netlist, patched, plan, masters, zero_ports, check_seeds, arguments.words, held_states)
         for failure in failures:
             print(f'FAIL {failure}')
         print(f'check of {arguments.plan}: {"failed" if failures else "passed"} in {time.time() - began:.1f} s')
@@ -1000,7 +1036,13 @@ def main():
         print(f'  start only {key}')
 
     # Cones
-    planner = Planner(start, patched, masters, arguments.threshold, arguments.reuse_gates)
+    held = []
+    for state in held_states:
+        held.append((patched.simulate(arguments.seed, arguments.words, state).copy(),
+                     start.simulate(arguments.seed, arguments.words, state).copy()))
+    start.simulate(arguments.seed, arguments.words)
+    patched.simulate(arguments.seed, arguments.words)
+    planner = Planner(start, patched, masters, arguments.threshold, arguments.reuse_gates, held)
     for key in changed + new:
         planner.endpoint(key)
     swept = sweep(start, planner.disconnections, planner.connections)
@@ -1008,7 +1050,7 @@ def main():
 
     # Self-check of the written plan
     plan = read_plan(arguments.plan)
-    failures = self_check(start_netlist, patched, plan, masters, zero_ports, check_seeds, arguments.words)
+    failures = self_check(start_netlist, patched, plan, masters, zero_ports, check_seeds, arguments.words, held_states)
     counts = [
         ('changed_endpoints', len(changed)),
         ('new_flops', len(planner.flops)),
@@ -1016,6 +1058,7 @@ def main():
         ('new_nets', len(planner.nets)),
         ('reused_nets', len(planner.reused)),
         ('inverted_reuses', len(planner.inverters)),
+        ('refused_reuses', len(planner.refused)),
         ('swept_cells', len(swept)),
         ('connections', len(planner.connections)),
         ('disconnections', len(planner.disconnections)),
