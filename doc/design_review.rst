@@ -7,7 +7,9 @@ with the case that broke the plan, the change that answers it, and the test or
 run that covers it. A second reading of the plan added the cases S1 to S4, and the gate-level simulations with a random start state the case S5. The
 review of the kernel's band selection, in the form that scaled the table by
 ρ^(1/3) and ρ^(-4/3) and ran one cubic over t, added the cases K1 to K8, and
-the two-row form of the kernel answers K3 and K4.
+the two-row form of the kernel answers K3 and K4. The clamp flags of release
+1.1 were reviewed in the same way, from the requirements, the plan and release
+1.0's documents and RTL, which added the cases E1 to E5.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,28 @@ the two-row form of the kernel answers K3 and K4.
      - low
      - The specification gives the kernel's new worst case and the small-block table is measured again.
      - Testbench run ``small`` and the workload run.
+   * - E1
+     - The scan chains hold 2263 to 2264 flops. Two new flops placed beside their neighbours land in one chain (2265 against 2263), which fails the chain balance and the shift test, and a neighbour in the ``hclk`` section would break the lockup-latch order.
+     - serious
+     - Each new flop joins a different chain that is at the shorter length, in that chain's ``clk`` section after the lockup latch, and the chain report is written again.
+     - The scan checks and the shift simulation through all 16 chains on the ECO's database.
+   * - E2
+     - In an exponential tail (ρ ∝ e^(-2r)) t passes 2^16 once ρ is below about 4.8·10^-7, far above θ, so nearly every batch with outer points set the gradient flag. Gradient bands reaching t at θ would have to be octaves, whose vσ error (8.3·10^-3) is 7.5 times the test limit, so the flag could not guide a rerun.
+     - serious
+     - Flag 1 counts only points whose ρ is at or above the start of density band 1.
+     - Testbench run ``clamp``, case clamp_0: a tail point in density band 0 with t = 3.7·10^7 sets no flag, and one at ρ = 1.0·10^-4 with t = 1.5·10^5 sets flag 1 (clamp_queue, clamp_cut).
+   * - E3
+     - A pad of w = 0 at a silicon nucleus has ρ near 1750, past 2^10, and flagged a batch for a point that adds exactly zero.
+     - minor
+     - Both flags count only points whose weight is not zero once flushed.
+     - Testbench run ``clamp``, case clamp_0: pads of weight 0, -0 and two subnormals at ρ near 1750 set no flag.
+   * - E4
+     - The kernel's band-top signal is also true in band 0, where the distance is negative, and ρ = 2^10 exactly takes u = 1.0 without a clamp, so neither the band-top signal nor the last band gives the flag.
+     - minor
+     - The flags are defined as greater than the last band's end, or not finite, and flag 1 leaves out density band 0.
+     - Testbench run ``clamp``: ρ exactly 1024 and one ulp above, t exactly 2^16 and one ulp above, and tail points in density band 0 (clamp_0, clamp_3), and an infinite ρ against an end beyond every finite value (clamp_4).
+   * - E5
+     - The frozen table's placement and clock-tree checks count removed start cells and added sinks, and cones copied with unmatched gate names would duplicate the kernel's band logic, well over the 20 gates estimated.
+     - minor
+     - Swept gates and added flops stand under the frozen table's exceptions with their reasons, the flag logic takes its inputs from existing registers where it can, and the ECO's targets follow the first trial's count.
+     - The frozen check of the ECO's sign-off configuration and its cells_added and cells_removed figures.

@@ -209,21 +209,45 @@ Output packets
      - Header word 0
      - Header word 1
      - Header word 2
+     - Header word 3
      - Beats after the header
    * - batch energy
      - 1
      - batch number
      - E, the batch energy
+     - clamp flags in bits 1:0
      - 0
    * - potential block
      - 2
      - block number
+     - 0
      - 0
      - 128
 
 Unused header words are 0. The batch number counts point batches since the
 compute domain left reset, and the block number counts end-of-block packets
 since then, both modulo 2^16 in bits 15:0.
+
+**Clamp flags.** Bits 1:0 of header word 3 of a batch energy packet (beat bits
+97:96) tell the host which batches to run again with wider bands. They only
+count points with ρ ≥ θ and a weight that is not zero after flushing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Set when a counted point of the batch has
+   * - 96
+     - ρ, sign cleared, greater than the end of the last density band, or not finite
+   * - 97
+     - t greater than the end of the last gradient band, or not finite, with ρ at or above the start of density band 1
+
+A value exactly at a band's end does not set a flag. The specification
+("Work per point", step 5, "Clamp flags") defines the band ends, with
+examples. The other bits of word 3 are 0. The flags belong to the batch whose
+energy word carries them. Release 1.1 sends them. Release 1.0 sends header word
+3 as 0, and ``CAPABILITY`` bit 8 tells the two apart.
 
 The batch energy is E = Σ w ρ ε over the batch's 16 points. Beat j of a
 potential block carries V' elements 8j to 8j + 7, element 32μ + ν being V'μν,
@@ -255,9 +279,9 @@ register ends with an ERROR response, and has no effect.
    * - 0x0000
      - ``CAPABILITY``
      - RO
-     - ``LANES``
+     - ``LANES`` | 0x100
      - ``hclk``
-     - bits 3:0 hold the number of contraction lanes
+     - bits 3:0 hold the number of contraction lanes; bit 8 is 1 when energy packets carry the clamp flags
    * - 0x0004
      - ``THRESHOLD``
      - RW
@@ -288,6 +312,8 @@ register ends with an ERROR response, and has no effect.
      - none
      - ``clk``
      - word w of row r at 0x1000 + 16r + 4w (coefficient cw of the row's cubic)
+
+Release 1.0 reads ``LANES`` alone in ``CAPABILITY``, with bit 8 at 0.
 
 The two band registers have the same fields. Bits that the table does not list
 are ignored on a write and read as 0.
@@ -370,7 +396,7 @@ sink takes none in those cycles. Since the raw reset may reach nothing but its
 synchronizer, no output can be forced to 0 any earlier.
 
 After the reset ends, the compute domain is idle, with the threshold and the
-band registers at their reset values, batch and block numbers at 0, and no points, shells or density block held. The
+band registers at their reset values, batch and block numbers at 0, and no points, shells, density block or clamp flags held. The
 engine then writes zeros into the whole potential store (128 cycles), because
 the memories keep their contents through a reset. Input beats are taken from
 the first cycle after the reset ends. The first block's potential updates wait
@@ -416,3 +442,7 @@ Where requests meet
      - The engine keeps computing until its queues are full, then stops taking input. Nothing is dropped.
    * - Energy word ready during a potential readout
      - It waits until the readout's last beat has left.
+   * - Energy word waiting at the output while the next batch's points run
+     - It keeps its own batch's clamp flags. The next batch's flags start from none.
+   * - ``rst_n`` in the middle of a batch
+     - The batch is lost with its clamp flags, and the first batch after the reset starts from none. ``hresetn`` leaves the flags alone.

@@ -205,6 +205,77 @@ r, x, m and mul(r, r) stay finite. A lower θ lets the scale overflow: below
 NaN. A point beyond every shell's reach gives ρ = +0 and falls below any
 positive θ, so it contributes exact zeros.
 
+**Clamp flags.** Beyond the end of its last band a value reads the end value,
+so a point whose ρ or t lies past it gets a clamped functional. Release 1.1
+reports this in two flags of each batch energy packet (interface description,
+"Output packets"). A point counts for the flags when it passed the threshold
+test (ρ ≥ θ as above) and its weight is not zero once flushed. A padding point
+(w = 0, -0 or subnormal) adds exactly nothing, so it never sets a flag, even
+at a heavy nucleus. For a counted point, with the band registers that it ran
+with:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Flag
+     - Set when the point has
+   * - 0
+     - ρ, sign cleared, past the end of the last density band
+   * - 1
+     - t past the end of the last gradient band, and ρ, sign cleared, at or above 2^(Bρ-127), where density band 1 starts
+
+The end of the last band is the value whose quarter-octave key is
+4B + ((N - 1) << S), with mantissa bits 20:0 zero. It is the smallest value
+that the selection above takes to band N - 1 at u = 1.0. A value is past the
+end when it is greater, or when it is infinite or NaN. A value exactly at the
+end is computed without a clamp and sets no flag. A key of 1024 or more lies
+beyond every finite value, and then only an infinite or NaN value is past it.
+At the reset cut the ends are 2^10 for ρ and 2^16 for t.
+
+Flag 1 leaves out points in density band 0 (below 2^-20 at the reset cut). In
+an exponential tail t grows as ρ^(-2/3) and passes 2^16 below about 5·10^-7,
+so these points would set the flag in nearly every batch of a molecular grid,
+while their energy is negligible. With a density count of 1, where band 0 is
+also the last band, the same rule on ρ applies.
+
+Some examples at the reset cut, all with w = 1 unless given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Flags
+   * - ρ = 1024 exactly (0x44800000)
+     - none
+   * - ρ = 1024 plus one ulp (0x44800001)
+     - 0
+   * - ρ near 1750, as at a silicon nucleus
+     - 0
+   * - the same point with w = 0, -0 or a subnormal w
+     - none
+   * - ρ infinite, t = 0
+     - 0
+   * - ρ = 1.0·10^-4, t = 1.5·10^5
+     - 1
+   * - ρ = 6.2·10^-8 (density band 0), t = 3.7·10^7
+     - none
+   * - t = 2^16 exactly
+     - none
+   * - ρ below θ, whatever its t
+     - none
+
+The flags of a batch are the OR over its 16 points. A point's band settings
+cannot change while it is in flight, but they can change between batches, and
+each point uses its own. The flags belong to the batch whose energy word
+carries them, however long that word waits at the output. A compute reset
+clears them with the rest of the batch's state, and ``hresetn`` leaves them
+alone.
+
+Release 1.0 holds the same end values but has no flags. It sends header word
+3 of an energy packet as 0, and its ``CAPABILITY`` bit 8 reads 0, where release
+1.1 reads 1.
+
 **Accuracy.** The model test fits PBE exchange (Perdew, Burke and Ernzerhof,
 Phys. Rev. Lett. 77, 3865 (1996), κ = 0.804, μ = 0.2195149727645171) on the
 reset cut in double precision, rounds the coefficients to binary32, and runs
@@ -590,6 +661,14 @@ shells take 550. A table with primitives missing from most shells can take up
 to about 900. All of these are inside the 1152 cycles of a slot at two lanes.
 The Cartesian unit takes 3, 9 and 17 cycles for an s, p and d function, at
 most 597 cycles for 32 functions of d shells, and the kernel at most 133.
+
+The kernel forms a point's clamp flags at its finish step, from the registers
+that hold ρ, t and w and from the band settings taken at the point's start, and
+ORs them into the batch's flags. At the batch's last point it copies the result
+beside the energy value and clears the batch's flags. The copy is needed
+because the next point can start, and clear its batch state, while the energy
+word still waits for the egress. The egress places the copy in bits 97:96 of
+the energy beat.
 
 The sequencer fetches basis rows from the ring in walk order into a window of
 four rows. Each lane selects its basis operand from any word of the window, so
