@@ -99,6 +99,28 @@ except = ["_128399_", "_139973_", "_139873_", "_139872_", "_139845_", "_128362_"
   "u_kernel.batch_flags*", "u_kernel.energy_flags*"]
 reason = "the nine gates are the old D logic of hrdata_q[8] and of queue_beat[96] and [97] in the four output queue entries (six AO32 and three NOR2), which the ECO sweeps because they drive nothing once those registers take their new cones; the four flops are the added batch and energy flags, new sinks of the clk tree on the nearest leaves of the kernel's branch"
 
+# ECO targets
+# The first trial with the whole plan added 189 cells (4 flops, 133 cone gates and 52 buffers that take the new
+# loads off start nets), removed 9 and rerouted 372 nets, and moved none (run record 16). The bounds give the
+# added cells and the rerouted nets about a tenth more, for the hold buffers and the refused reuses that a later
+# plan may need, and none to the removed and moved cells: only the old D logic of the nine changed registers goes,
+# and no start cell moves.
+[[goal]]
+figure = "cells_added"
+max = 210
+
+[[goal]]
+figure = "cells_removed"
+max = 9
+
+[[goal]]
+figure = "nets_rerouted"
+max = 410
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # Hand-off views of release 1.1, beside release 1.0's
 [[rebuilt]]
 committed = "views/release_1_1/xcq_engine.lef"
