@@ -9,16 +9,71 @@ edge and returns a 256-bit output stream on its east edge, both on the
 macro leaves one M7 track in three free and takes its supplies on M9. What
 happens at the ports is defined in the interface description.
 
-This is release 1.0, commit ``da37c30``: its release run release3 (run
+This is release 1.1, an ECO on release 1.0's final database that adds the
+clamp flags of the batch energy packet (interface, Output stream). Its
+figures and runs are given in the section "Release 1.1" below. Everything
+else on this page holds for both releases unless that section says
+otherwise.
+
+Release 1.0 is commit ``da37c30``: its release run release3 (run
 record "Release 1.0") rebuilt the layout from a clean clone, with the same
 final DEF as the layout of the scripts at ``3af7e07``, and ended SIGNOFF PASS
-with the release bars, with figures equal to full6's. The figures below come
+with the release bars, with figures equal to full6's. The release 1.0 figures below come
 from these runs of that layout: the whole sign-off run full6 (run record
 "Whole sign-off on the re-closed layout") and release3, the project's own checks on its final database
 (``make check-final``), the abstract check and top-level routing trial (run
 record "Abstract with open reserved M7 tracks, and a top-level crossing") and
 the comparison of the timing views with the block's own timing (run record
 "Timing views against the block's own timing").
+
+Release 1.1
+-----------
+
+Release 1.1 changes no pin, no pin place, the outline, the memories or any
+placed cell of release 1.0. The ECO adds 196 cells (four flag registers, 139
+gates copied from the patched netlist, 52 buffers that carry the new loads of
+start nets, one hold buffer), removes the nine gates of the old next-state
+logic of the nine changed registers, and reroutes only the changed nets (run
+record "ECO trials of the clamp flags"). Its abstract is equal to release
+1.0's, byte for byte, so the top's floorplan, pin access and M7 crossings stay
+as they are. A top that holds release 1.0's views must take over the
+following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Release 1.0
+     - Release 1.1
+   * - Abstract
+     - ``views/xcq_engine.lef``
+     - ``views/release_1_1/xcq_engine.lef``, equal to release 1.0's
+   * - Timing views
+     - ``views/xcq_engine_slow.lib``, ``_fast.lib``
+     - ``views/release_1_1/xcq_engine_slow.lib``, ``_fast.lib``
+   * - GDS, netlist, parasitics
+     - ``make gds``, ``make views``
+     - ``make eco-gds``, ``make eco-views`` (``build/eco_clamp/``)
+   * - Scan chains
+     - 16 chains of 2263 or 2264 flops
+     - 16 chains of 2264 flops (chains 12 to 15 gain one flag register each)
+   * - ``CAPABILITY`` bit 8
+     - 0
+     - 1
+   * - Energy packet, header word 3, bits 1:0 (beat bits 97:96)
+     - 0
+     - clamp flags of the batch
+
+The timing views of release 1.1 differ from release 1.0's only through the
+changed nets and their neighbours. Compared point by point, the port arcs
+moved by -1.6 to +6.5 ps at SS and by -0.8 to +3.2 ps at FF, the largest
+changes on ``out_valid``, ``in_ready`` and ``out_data[36]`` (later) and
+``out_data[246]`` (earlier). So a top that met hold on release 1.0's views
+with less than 1 ps to spare on ``out_data`` must be timed again. One FF table
+of ``hrdata[12]`` differs by 12.6 ps at one point, where the two views use
+another index grid. The ``hclk`` minimum period of the macro rose by 13 ps,
+far below the 2.5 ns period. The test program must take the new chain
+lengths, and firmware can tell the releases apart by ``CAPABILITY`` bit 8.
 
 Views
 -----
@@ -413,7 +468,7 @@ ends with ERROR and changes nothing.
 Scan
 ----
 
-The macro has 16 scan chains of 2246 or 2247 flops, stitched by placement
+The macro has 16 scan chains of 2264 flops (2263 or 2264 in release 1.0), stitched by placement
 from west to east, each starting and ending at its pair of pins on the south
 edge. A chain that passes from ``hclk`` to ``clk`` flops has a lockup latch
 there. In the shift mode the tester drives ``clk`` and ``hclk`` from one
