@@ -37,6 +37,6 @@ drc_seed4,3af7e07,DRC draw (seed 4),2,,,,,,,,0,13_drc_draws.rst
 drc_seed5,3af7e07,DRC draw (seed 5),2,,,,,,,,0,13_drc_draws.rst
 faults_fix_check,0d5f18d,sign-off faults only on release2's build with the slot-table fix (passed),2,,,,,,,,,15_release_1_0.rst
 ci_da37c30_j11,da37c30,make ci on a clean clone with the function checks at -j 11 (passed; 19 min 12 s),2,,,,,,,,,15_release_1_0.rst
-eco_trial1,978f02b,ECO on release 1.0 (plan with signature reuse; equivalence failed on the 4 flag registers),2,124871,,,32.0,0,7.5,,0,16_eco_clamp_trials.rst
-eco_trial2,5d32e86,ECO on release 1.0 (whole cones copied; setup missed on the copied issue logic),2,125498,,,-36.6,-69.4,7.5,,0,16_eco_clamp_trials.rst
+eco_trial1,978f02b,ECO on release 1.0 (plan with signature reuse; equivalence failed on the 4 flag registers),2,124872,,,32.0,0,7.5,,0,16_eco_clamp_trials.rst
+eco_trial2,5d32e86,ECO on release 1.0 (whole cones copied; setup missed on the copied issue logic),2,125492,,,-36.6,-69.4,7.5,,0,16_eco_clamp_trials.rst
 eco_trial3,e1b4d68,ECO on release 1.0 (reuse checked in held states),2,124879,,,32.0,0,7.5,,0,16_eco_clamp_trials.rst
