@@ -5,6 +5,7 @@ import argparse
 import gzip
 import hashlib
 import re
+import subprocess
 import sys
 import time
 
@@ -373,6 +374,7 @@ class Design:
         self.endpoints = {}
         self.registers = {}
         self.unconnected = []
+        self.formulas = {}
         for port, direction in netlist.ports.items():
             if direction == 'input':
                 self.add_driver(port, ('port', port))
@@ -428,6 +430,7 @@ class Design:
                     if input_pin not in pins:
                         self.unconnected.append(f'{name}/{input_pin}')
                 self.evaluations.append((pins[pin], function, [pins.get(input_pin) for input_pin in names], name))
+                self.formulas[pins[pin]] = (master.functions[pin], names, [pins.get(input_pin) for input_pin in names])
 
     def order(self):
         # Kahn's order over the gates; what is left over lies on a loop
@@ -452,6 +455,8 @@ class Design:
             stuck = [self.evaluations[index][3] for index, count in enumerate(waiting) if count][:5]
             raise PlanError(f'{self.netlist.path}: combinational loop through {stuck}')
         self.evaluations = ordered
+
+        self.leaf_keys = {net: (key, polarity) for net, key, polarity in self.leaves}
 
         # Signature rows: the constants and an open input first, then every net
         nets = sorted((set(self.drivers) | set(self.sinks)) - set(CONSTANTS))
@@ -480,8 +485,106 @@ class Design:
     def signature(self, net):
         return self.signatures[self.index[net]]
 
+    def smt_cone(self, net, prefix, lines, defined, limit):
+        # The cone of net as SMT-LIB definitions over the leaves' keys; False where it passes the limit
+        leaves = self.leaf_keys
+        stack = [net]
+        order = []
+        while stack:
+            item = stack.pop()
+            if item in defined or item in CONSTANTS or item is None:
+                continue
+            if item in leaves or item not in self.formulas:
+                defined[item] = leaf_term(leaves.get(item))
+                continue
+            if item in order:
+                continue
+            order.append(item)
+            if len(order) > limit:
+                return False
+            stack.extend(self.formulas[item][2])
+        for item in reversed(order):
+            self.define(item, prefix, lines, defined)
+        return True
+
+    def define(self, net, prefix, lines, defined):
+        if net in defined:
+            return
+        text, names, inputs = self.formulas[net]
+        for input_net in inputs:
+            if input_net not in defined:
+                if input_net in self.formulas and input_net not in self.leaf_keys:
+                    self.define(input_net, prefix, lines, defined)
+                else:
+                    defined[input_net] = constant_term(input_net) or leaf_term(self.leaf_keys.get(input_net))
+        source, _ = python_expression(text)
+        values = {name: SmtTerm(defined[input_net]) for name, input_net in zip(names, inputs)}
+        term = eval(source, {'ALL': SmtTerm('true'), 'NONE': SmtTerm('false')}, values).text
+        symbol = f'{prefix}{len(defined)}'
+        lines.append(f'(define-fun {symbol} () Bool {term})')
+        defined[net] = symbol
+
     def undriven(self):
         return sorted(net for net in self.sinks if net not in self.drivers and net not in CONSTANTS)
+
+
+class SmtTerm:
+    def __init__(self, text):
+        self.text = text
+
+    def __and__(self, other):
+        return SmtTerm(f'(and {self.text} {other.text})')
+
+    def __or__(self, other):
+        return SmtTerm(f'(or {self.text} {other.text})')
+
+    def __xor__(self, other):
+        return SmtTerm(f'(xor {self.text} {other.text})')
+
+    def __invert__(self):
+        return SmtTerm(f'(not {self.text})')
+
+
+def smt_symbol(key):
+    return '|' + key.replace('|', '_').replace('\\', '_') + '|'
+
+
+def leaf_term(entry):
+    # An undriven net, or a port held at 0, reads 0 as in the simulation
+    if entry is None:
+        return 'false'
+    key, polarity = entry
+    if polarity in (0, 1):
+        return 'true' if polarity else 'false'
+    return f'(not {smt_symbol(key)})' if polarity == 'inverted' else smt_symbol(key)
+
+
+def constant_term(net):
+    return {"1'b0": 'false', "1'b1": 'true'}.get(net)
+
+
+def proven_equal(patched, patched_net, start, start_net, inverted, limit=4000, seconds=30):
+    # Both cones over the same leaves, and an SMT solver asked for an input on which they differ
+    lines = []
+    patched_defined = {}
+    start_defined = {}
+    if not patched.smt_cone(patched_net, 'p', lines, patched_defined, limit):
+        return False
+    if not start.smt_cone(start_net, 's', lines, start_defined, limit):
+        return False
+    symbols = sorted(set(re.findall(r'\|[^|]*\|', '\n'.join(lines) + patched_defined[patched_net] + start_defined[start_net])))
+    header = [f'(declare-const {symbol} Bool)' for symbol in symbols]
+    left = patched_defined[patched_net]
+    right = start_defined[start_net]
+    if inverted:
+        right = f'(not {right})'
+    text = '\n'.join(header + lines + [f'(assert (not (= {left} {right})))', '(check-sat)']) + '\n'
+    try:
+        result = subprocess.run(['z3', '-in', f'-T:{seconds}'], input=text, capture_output=True, text=True,
+                                timeout=seconds + 10)
+    except (OSError, subprocess.TimeoutExpired):
+        return False
+    return result.stdout.strip() == 'unsat'
 
 
 def random_words(seed, key, words):
@@ -545,6 +648,7 @@ class Planner:
         self.reuse_gates = reuse_gates
         self.held = held
         self.refused = set()
+        self.proven = 0
         self.flops = {}
         self.cells = {}
         self.nets = []
@@ -629,6 +733,10 @@ class Planner:
             if not np.array_equal(patched_value, ~start_value if inverted else start_value):
                 self.refused.add(found)
                 return False
+        if not proven_equal(self.patched, net, self.start, found, inverted):
+            self.refused.add(found)
+            return False
+        self.proven += 1
         return True
 
     def leaf(self, net):
@@ -1059,6 +1167,7 @@ def main():
         ('reused_nets', len(planner.reused)),
         ('inverted_reuses', len(planner.inverters)),
         ('refused_reuses', len(planner.refused)),
+        ('proven_reuses', planner.proven),
         ('swept_cells', len(swept)),
         ('connections', len(planner.connections)),
         ('disconnections', len(planner.disconnections)),
