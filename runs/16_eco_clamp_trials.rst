@@ -56,14 +56,40 @@ stage added 815 cells and removed 15, and the copy missed setup:
 Third trial: reuse checked in held states
 -----------------------------------------
 
-The planner now also simulates both netlists in two held states, with the
+The planner then also simulated both netlists in two held states, with the
 kernel at step 91, running, and every pending and row-pending bit clear (with
-``energy_valid`` at 0 and at 1), and reuses a start net only where it also
-agrees there. Two reuses of the first trial were refused, and the plan has 139
-gates. The stage added 196 cells (4 flops, 139 gates, 52 buffers and one hold
-buffer), removed 9 and moved none, and the router left 0 markers. The four
-flops joined chains 12 to 15, which held 2263 flops, so every chain now holds
-2264.
+``energy_valid`` at 0 and at 1), and reused a start net only where it also
+agreed there. Two reuses of the first trial were refused, and the plan had 139
+gates. Its layout met timing, but the whole sign-off run started on it
+(record12) failed equivalence again, after 48 minutes:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 2872 s
+           fail registers: 3 of 36225 registers' next states differ from the synthesised netlist:
+           u_kernel.batch_flags[0], u_kernel.batch_flags[1], u_kernel.energy_flags[0]
+
+The run was stopped there. A proof of each flag register's next state over
+the register outputs, with an SMT solver on the cones of the final netlist and
+the patched netlist, gave a counterexample for the same three registers, and
+one for the plan applied to the start netlist, so the fault was in the plan
+and not in the stage. An earlier whole run on this layout (record11) had been
+stopped by the kernel's out-of-memory killer, because a CI run had been
+started beside it.
+
+Fourth trial: reuse proven
+--------------------------
+
+The planner now asks the SMT solver to prove every reuse that the random and
+held states accept, over the cones of both nets down to the shared register,
+memory and port outputs, and copies the gate where the proof fails or does
+not finish. Of the 60 candidates 58 were proven and reused; the plan has 140
+gates. The same proof on the ECO's final netlist shows the next states of all
+four flag registers equal to the patched netlist's. The stage added 196 cells
+(4 flops, 140 gates, 51 buffers that take the new loads off start nets, one
+hold buffer), removed 9 and moved none, and the router left 0 markers. The
+four flops joined chains 12 to 15, which held 2263 flops, so every chain now
+holds 2264.
 
 .. list-table::
    :header-rows: 1
@@ -95,16 +121,18 @@ flops joined chains 12 to 15, which held 2263 flops, so every chain now holds
      - 9
      - +32.0 ps
      - +7.5 ps
-     - see run record 17
+     - 3 registers differ
+   * - fourth (reuse proven)
+     - 140
+     - 196
+     - 9
+     - +32.0 ps
+     - +7.5 ps
+     - the flag registers proven equal; sign-off in run record 17
 
-In the third trial the paths of the edit have +62.6 ps of setup at SS and
-+13.1 ps of hold at FF. The worst paths of the whole design are release 1.0's.
-The abstract equals release 1.0's. The timing views differ by at most 4.2 ps
-on a port arc. The ECO's targets (``cells_added`` at most 210,
-``cells_removed`` 9, ``nets_rerouted`` 410, ``cells_moved`` 0) come from the
-first trial's counts, with a tenth added to the first and third.
-
-Not checked here: the held states cover the one rare condition that the flag
-registers' enable needs. A reuse that differs only in another rare state would
-pass the planner and fail the sign-off's equivalence, which is the check that
-decides.
+In the fourth trial the paths of the edit have +62.7 ps of setup at SS and
++13.0 ps of hold at FF, and the worst paths of the whole design are release
+1.0's. The abstract equals release 1.0's. The ECO's targets
+(``cells_added`` at most 210, ``cells_removed`` 9, ``nets_rerouted`` 410,
+``cells_moved`` 0) come from the first trial's counts, with a tenth added to
+the first and third.

@@ -40,3 +40,6 @@ ci_da37c30_j11,da37c30,make ci on a clean clone with the function checks at -j 1
 eco_trial1,978f02b,ECO on release 1.0 (plan with signature reuse; equivalence failed on the 4 flag registers),2,124872,,,32.0,0,7.5,,0,16_eco_clamp_trials.rst
 eco_trial2,5d32e86,ECO on release 1.0 (whole cones copied; setup missed on the copied issue logic),2,125492,,,-36.6,-69.4,7.5,,0,16_eco_clamp_trials.rst
 eco_trial3,e1b4d68,ECO on release 1.0 (reuse checked in held states),2,124879,,,32.0,0,7.5,,0,16_eco_clamp_trials.rst
+record11,c2e5c69,whole sign-off of the third ECO trial (stopped by the out-of-memory killer; a CI run beside it),2,124879,,,,,,,,16_eco_clamp_trials.rst
+record12,13b8bfe,whole sign-off of the third ECO trial (stopped after equiv failed on 3 flag registers),2,124879,,,,,,,,16_eco_clamp_trials.rst
+eco_trial4,e283472,ECO on release 1.0 (reuse proven by an SMT solver),2,124879,,,32.0,0,7.5,,0,16_eco_clamp_trials.rst
