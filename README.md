@@ -15,81 +15,116 @@ The picture shows the final placement of the layout of the scripts at commit
 and the nine memories outlined (`make picture-units`). Data enters at the west
 edge and leaves at the east.
 
-**Status: release 1.0, commit `da37c30`.** The release run **release3**
-(`make release` in a clean clone of `da37c30`: a clean rebuild to GDS and the
-hand-off views, then `signoff run signoff/xcq_engine.toml --release` and
-`make check-final`) ended `SIGNOFF PASS xcq_engine: 31 passed; not
-applicable: frozen, antenna, levels`, and every own check passed (run record
-`runs/15_release_1_0.rst`). Its final DEF has the same SHA-256 as the layout
-that the whole run full6 signed off and recorded (`runs/12_signoff_full6.rst`).
-Open items stand in `signoff/pending`; it is empty.
+**Status: release 1.1 is not signed off yet. The whole run record13 of the ECO
+at `25e0299` passed every check but electrical: six pins over the slew limit at
+SS on the scan links of the new flops, listed in `signoff/pending`. The release
+run from a clean clone has not been made.** Release
+1.1 adds two clamp flags to each batch energy packet (header word 3, beat bits
+97:96) and sets `CAPABILITY` bit 8 (interface, Output stream). It is an ECO on
+release 1.0's final database: release 1.0's RTL and layout scripts stay as they
+are, and the RTL, model, testbench and case changes stand as one patch,
+`eco/clamp_flags.patch`, which make applies to a copy. `make signoff` rebuilt
+release 1.0 (its final DEF has release 1.0's SHA-256, `make check-start`),
+made the ECO (`flow/eco_clamp.tcl`, plan by `flow/eco_cones.py`), and ran
+`signoff run signoff/xcq_engine_clamp.toml --record` and the project's own
+checks on the ECO's database (`make eco-checks`). The sign-off ended
+`SIGNOFF FAIL xcq_engine_clamp: 30 passed; failed: electrical; not applicable: antenna, levels, record` (run record `runs/17_signoff_release_1_1.rst`). The ECO added
+196 cells, removed 9 and moved none; its abstract equals release 1.0's (run
+record `runs/16_eco_clamp_trials.rst`, integration notes, Release 1.1).
+Open items stand in `signoff/pending`.
 
-The table gives each target, the figure measured for it and the run that
-measured it. Figures come from **release3** (its figures equal full6's in
-`runs/signoff.csv`), from **flow**, the layout flow's own reports of that
-build, from **own**, the project's own checks on its final database (`make
-check-final`, run by `make release`), and from the **model test** of the
-kernel table (run record `runs/10_kernel_bands.rst`).
+Release 1.0 is commit `da37c30`: its release run release3 ended `SIGNOFF PASS
+xcq_engine: 31 passed; not applicable: frozen, antenna, levels` with every own
+check (run record `runs/15_release_1_0.rst`), and `make signoff-1.0` still runs
+its sign-off.
+
+The table gives each target, the figure measured for it in release 1.1 and the
+run that measured it: **record13** (the whole sign-off of the ECO at
+`25e0299`), **eco**, the ECO stage's own report of that build, **own**, the
+project's own checks on the ECO's final database (`make eco-checks`, run by
+`make signoff`), and the **model test** of the kernel table (run record
+`runs/10_kernel_bands.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.176 ns (850 MHz) | setup slack +45.8 ps at SS, func (flow +32.0 ps) | release3, flow |
-| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, electrical 13 of 13, corners 11 of 11 | release3 |
-| Hold at FF | ≥ 0 | +6.9 ps (flow +7.5 ps) | release3, flow |
-| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.13% VDD, 1.06% VSS (worst at u_points) | release3 |
-| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | release3 |
-| Lanes | 2 to 4 | 2 | release3 |
-| Planned size | 100,000 cells | 99,571 synthesized, 124,692 routed | release3, flow |
-| Outline (frozen at the RTL freeze) | 46,880 um² | 271.296 x 172.800 um, 65.5% utilization after routing | release3, own |
+| Clock `clk` | 1.176 ns (850 MHz) | setup slack +45.8 ps at SS, func (eco +32.0 ps; the ECO's own paths +62.7 ps) | record13, eco |
+| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, corners 11 of 11; electrical 11 of 13 (6 pins over the slew limit at SS in each mode, below) | record13 |
+| Hold at FF | ≥ 0 | +6.9 ps (eco +7.5 ps; the ECO's own paths +13.0 ps) | record13, eco |
+| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.13% (7.94 mV, worst rail) | record13 |
+| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | record13 |
+| Planned size | 100,000 cells | 99,398 synthesized (99,250 logic), 124,879 routed | record13 |
+| ECO size (release 1.1's own targets) | added ≤ 210, removed ≤ 9, moved 0, rerouted nets ≤ 410 | 196 added, 9 removed, 0 moved, 388 nets rerouted | record13 |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | 7 of 7 items, the 9 swept gates and 4 new flops as listed exceptions | record13 |
+| Outline (frozen at the RTL freeze) | 46,880 um² | 271.296 x 172.800 um, 65.6% utilization after routing | own |
 | Pins | fixed plan | 643 of 643 ports at their planned places | own |
-| Top signal layer | M7, one M7 track in three empty | 0 routed shapes on reserved tracks; the abstract leaves all 1413 reserved tracks open | own |
-| Power, workload at TT | (no limit) | 74.7 mW, memories by their Liberty | release3 |
-| DRC | no error beyond a stock block's | 0 on the 101 of 504 windows of the release's draw (84,046 markers in 13 stock rules); 0 in each of the draws with seeds 2 to 5 (301 distinct windows in the five draws) | release3, seeds 2 to 5 |
-| LVS, equivalence, RTL match | pass | pass (lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | release3 |
-| Crossings, structure | pass | 7 of 7 each | release3 |
-| Gate-level simulations | all runs | 22 of 22 | release3 |
-| Coverage | 90% lines and branches | 98.2% lines, 97.8% branches by design.json, which a release counts (98.3% and 98.0% with the extra run `wrap` in full6) | release3, full6 |
-| Mutants | 85%, control 70% | 93.3% (28 of 30), control 90% (18 of 20) by design.json, which a release counts (96.7% with `wrap` in full6) | release3, full6 |
-| Own checks as faults | each fails its check | 7 of 7 caught | release3 |
-| `clk` insertion delay | ≤ 352.8 ps | 320.9 ps at SS, 187.9 ps at FF | own |
-| `clk` skew over all registers | ≤ 35.3 ps | 32.0 ps at SS, 20.7 ps at FF | own |
+| Top signal layer | M7, one M7 track in three empty | 0 routed shapes on reserved tracks; the abstract equals release 1.0's | own |
+| Power, workload at TT | (no limit) | 74.7 mW sign-off total; 41.4 mW to budget (below) | record13 |
+| DRC | no error beyond a stock block's | 0 beyond the stock rules (84,120 stock markers on the run's draw of windows) | record13 |
+| LVS, equivalence, RTL match | pass | pass (lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | record13 |
+| Crossings, structure | pass | crossings 7 of 7, structure 7 of 7 | record13 |
+| Gate-level simulations | all runs | 24 of 24 | record13 |
+| Coverage | 90% lines and branches | 98.8% lines, 98.4% branches | record13 |
+| Mutants | 85%, control 70% | 96.7% (29 of 30), control 90% (18 of 20) | record13 |
+| Own checks as faults | each fails its check | 7 of 7 caught on the ECO's database | record13 |
+| `clk` insertion delay | ≤ 352.8 ps | 321.0 ps at SS, 187.9 ps at FF | own |
+| `clk` skew over all registers | ≤ 35.3 ps | 32.2 ps at SS, 20.8 ps at FF | own |
 | SLVT share | ≤ 25% of cells | 1.48% | own |
-| Scan shift, 16 chains | every bit | pass, chains of 2263 to 2264 flops | own |
+| Scan shift, 16 chains | every bit | pass, 16 chains of 2264 flops | own |
 | Control outputs after reset, four-state | known | known in every sample | own |
 | Kernel fit, PBE exchange, ρ 1e-6 to 640, s 0.1 to 5 | ε 2.5e-5, vρ 3.0e-5, vσ 5.0e-4 | 2.0e-5, 2.4e-5, 4.7e-4 | model test |
 
-Closed: the kernel's band selection (reviewed as K1 to K8 in the design
-review), every array read in range with index assertions in the RTL, the
-counter-wrap run, the frozen outline and memory positions, the pin plan, the
-re-closure with cloned and centred clock gates, the abstract with open
-reserved M7 tracks and its top-level crossing trial (0 router markers), the
-timing views at SS and FF with their operating conditions, committed in
-`views/` and held equal by the sign-off, and the own checks entered as
-sign-off faults.
+Power. The sign-off's power figure counts every memory twice: once by its own
+Liberty view (a placeholder model) and once by the specification's figure for
+each instance, which it adds on top. A chip should budget the logic, the clock
+tree and the memories at the specification's figures:
 
-Also closed: release 1.0 (release3 above) and the further DRC draws with
-seeds 2 to 5 on the release layout, each with 0 markers beyond the stock rules
-(run record `runs/13_drc_draws.rst`).
+| Part, workload at TT | Release 1.0 (release3) | Release 1.1 (record13) |
+|---|---|---|
+| Registers | 14.2 mW | 14.2 mW |
+| Combinational logic | 9.5 mW | 9.5 mW |
+| Clock tree (buffers and clock gates) | 5.8 mW | 5.8 mW |
+| Memories at the specification's figures | 11.9 mW | 11.9 mW |
+| **Budget for the chip** | **41.4 mW** | **41.4 mW** |
+| Memories' Liberty views, counted again | 33.3 mW | 33.3 mW |
+| Sign-off total | 74.7 mW | 74.7 mW |
 
-Open: nothing is listed in `signoff/pending`, and no item of the release
-bars is open. Not checked: the 203 DRC windows that no draw took, and the
-known weaknesses below. The first release attempt at this layout (release2,
-at `0d5f18d`) failed the faults check, because its bit-slice faults needed a
-slot table that a clean build made only after the sign-off; `da37c30` builds
-it first (run record `runs/15_release_1_0.rst`).
+The static drop was computed at the sign-off total, so the figures above are
+conservative (integration notes, Power).
+
+Closed in release 1.1: the clamp flags with their testbench run `clamp` and
+the design review's rows E1 to E5; the equivalence reference's two unknowns,
+which are traced and cannot reach a register, so the equivalence now runs with
+them free (verification notes, Equivalence); the ECO with the frozen table
+against release 1.0 and its own targets; the release 1.1 views in
+`views/release_1_1/`, beside release 1.0's; the power split of the hand-off.
+Closed before: release 1.0 and everything listed for it in its run records.
+
+Open: the slew misses of record13 (`signoff/pending`). Each new flop was put
+into one of the shorter chains, which lie in the eastern strips, so its scan
+links run up to 280 um from the kernel, and the start flop before it and the
+new flop drive those wires beside their own loads (worst
+`u_scatter.bank[3].entry[8].queue_value[28]$_DFF_P_/SI` at 0.362 ns, limit
+0.32 ns). The fix, a buffer beside the driver of each scan link longer than
+40 um, is written but not yet laid out and checked. Also open: the release run of release 1.1 (`make release` in a clean clone, with the
+release bars) has not been made; `make signoff` at `25e0299` ran in the
+working build, which rebuilt release 1.0's final DEF with its SHA-256 but not
+from a clean checkout. Not checked: the
+DRC windows that no draw took (203 of 504 for release 1.0; release 1.1 had one
+draw of its own).
 
 Known weaknesses: the kernel table fits an exchange functional closely but a
 correlation functional's gradient correction only coarsely (about 9% to 28%
-in ε, up to 57% in vσ; specification, The kernel table); the equivalence
-reference still reports one unknown index and one unknown constant that were
-not traced, so the equivalence check runs with the reference's unknowns as
-don't-care; the counter-wrap run is an extra bench run (gate-level simulation
-would repeat it for hours), so a release does not count it and the counter's
+in ε, up to 57% in vσ; specification, The kernel table); the counter-wrap run
+is an extra bench run, so a release does not count it and the counter's
 bit-14 mutant survives there; a stream partner must ignore the first four
 `clk` edges after power-up (interface, Resets); hold at FF has +6.9 ps of
-slack (a scan path into the ingress skid register, u_ingress.head[69] to u_ingress.skid[73]), and a top that adds flat timing should leave that margin
-in view; two engines stacked north to south need a 2.16 um channel, because
-their M5 pins meet at the shared edge.
+slack, and a top that adds flat timing should leave that margin in view; two
+engines stacked north to south need a 2.16 um channel, because their M5 pins
+meet at the shared edge; the twelve bench runs take about a minute in the
+sign-off, over the 40 s it advises; the kernel and egress unit benches do not
+check the flags (the top-level bench does); the ECO copies 140 gates, where a
+hand-made patch that reused the kernel's issue logic would need fewer, since the
+planner reuses only start nets that it can prove equal.
 
 ## Running
 
@@ -97,54 +132,62 @@ The test command, which CI runs, is
 
     make ci
 
-(a clean clone of `da37c30` with the function checks at eleven jobs, as now
-committed, passed it in 19 min 12 s with an empty HOME: `ci: 3 passed, 0
-failed`; at eight jobs, a clean clone at `3b4c77b` took 22 min 55 s, most of
-it the mutant check's extra run `wrap`)
+(at be94317, the last landing, CI passed in 1247 s; the release 1.1 groups added here were not timed on a clean clone, because a CI run beside a whole sign-off ran the machine out of memory)
 
-It runs the reference model's tests, the unit tests, sign-off's function checks
-(`signoff run signoff/xcq_engine.toml --only lock,design,bench,coverage,mutants`),
-the flow through global placement with scan stitching, the floorplan and scan
-checks, equivalence of the placed netlist with the RTL, sign-off's early checks
-on the placed design, the scan shift and unknown-value simulations, and the
-bit-slice and Vt checks on the placed database.
+It runs the reference model's tests, the unit tests, the ECO planner's bad
+case, sign-off's function checks of release 1.0 (`signoff run
+signoff/xcq_engine.toml --only lock,design,bench,coverage,mutants`), the lock,
+design and bench checks of release 1.1 on the patched copy (`signoff run
+signoff/xcq_engine_clamp.toml --only lock,design,bench`), the flow through
+global placement with scan stitching, the floorplan and scan checks,
+equivalence of the placed netlist with the RTL, sign-off's early checks on the
+placed design, the scan shift and unknown-value simulations, and the bit-slice
+and Vt checks on the placed database. Release 1.1's coverage and mutants take
+as long as release 1.0's and do not fit beside them, so they run in `make
+signoff`.
 
-`make signoff` rebuilds the design from this checkout to GDS, runs the whole
-sign-off and then the project's own checks on the final database (`make
-check-final`: floorplan, outline, memory and pin places, grid, M7 track and
-scan targets, bit slices, Vt mix, clock skew and insertion delay, the abstract,
-the timing views' port arcs, the scan shift through all 16 chains and the
-four-state simulation of the final netlist); it fails if any of them fails.
-A whole sign-off run with its own checks took 2 h 12 min with `-j 6` (full6) and needs most
-of a 48 GB machine: run nothing large beside it. After a layout change, run it
-once as `make signoff SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`.
-Other targets: `make bench` (the eleven testbench runs and the extra run
-`wrap`), `make bench-lanes` (the same at 2, 3 and 4 lanes),
-`make synth`, `make place`, `make route`, `make final`, `make gds`,
-`make views`, `make views-commit`, `make check-lef`, `make check-views`,
-`make top-trial`, `make picture`, `make picture-units`.
+`make signoff` rebuilds release 1.0 from this checkout to its final database,
+GDS and views, checks its final DEF against release 1.0's SHA-256 (`make
+check-start`), applies the patch to a copy and synthesizes it (`make
+eco-synth`), plans and lays out the ECO on release 1.0's final database (`make
+eco-layout`, `make eco-gds`, `make eco-views`), runs the ECO's whole sign-off
+and then the project's own checks on the ECO's database (`make eco-checks`:
+floorplan, outline, memory and pin places, grid, M7 track and scan targets,
+bit slices, Vt mix, clock skew and insertion delay, the abstract, the timing
+views' port arcs, the scan shift through all 16 chains and the four-state
+simulation of the final netlist); it fails if any of them fails. `make
+signoff-1.0` does the same for release 1.0 alone. A whole sign-off run with its
+own checks took 2 h 24 min with `-j 6` (record13) and needs most of a 48 GB
+machine: run nothing beside it (a CI run beside one had it killed for want of
+memory, run record 16). After a layout change, run it once as `make signoff
+SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`.
+
+To change release 1.1's sources, run `make eco-sources`, edit the copy in
+`build/eco_clamp/src`, and write the patch again with `make eco-patch`.
+Other targets: `make bench` (the testbench runs of release 1.0 and the extra
+run `wrap`), `make bench-lanes`, `make synth`, `make place`, `make route`,
+`make final`, `make gds`, `make views`, `make views-commit`, `make check-lef`,
+`make check-views`, `make top-trial`, `make picture`, `make picture-units`,
+`make eco-plan`, `make check-start-cases`.
 
 Release. `make release` builds a release from a checkout without local
-changes. It removes the build folder, rebuilds every result from synthesis to
-GDS and the hand-off views, runs the sign-off with the release bars (`signoff
-run signoff/xcq_engine.toml --release`, which fails while any item is still
-open) and then `make check-final`, and fails if either fails. `THREADS` and
+changes. It removes the build folders, rebuilds release 1.0 and the ECO and
+their views, runs the ECO's sign-off with the release bars (`signoff run
+signoff/xcq_engine_clamp.toml --release`, which fails while any item is still
+open) and then `make eco-checks`, and fails if either fails. `THREADS` and
 `SIGNOFF_JOBS` work as for `make signoff`. The sign-off compares a release's
 figures with `runs/signoff.csv` and refuses `--record` at a release, so a
-changed layout needs its recorded whole run first. The sign-off part takes
-about two hours on top of the layout build, so the machine should be left to
-it; release3 took 2 h 2 min in all with `THREADS=8`. `make -n release`
-prints the steps in order without running them. The sign-off's lock check
-looks for the customer's locked limits beside the checkout's folder and is
-not applicable where none are found (release2), so a release is cloned where
-they are. Release 1.0 is release3 at `da37c30`; the attempts before it are in
-run records 12 (release1, refused `--record`) and 15 (release2, faults).
+changed layout needs its recorded whole run first. The sign-off's lock check
+looks for the customer's locked limits beside the checkout's folder and is not
+applicable where none are found, so a release is cloned where they are.
+Release 1.0 is release3 at `da37c30` (run record 15).
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6d here), and the
 synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), with Verilator, OpenROAD, Yosys and
-KLayout. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
-Python 3 with `mpmath` runs the model.
+[tools/README.rst](tools/README.rst), with Verilator, OpenROAD, Yosys,
+KLayout and the SMT solver Z3 (`z3`, which the ECO planner calls). The ASAP7
+platform is read from `$FLOW_HOME/platforms/asap7`. Python 3 with `mpmath`
+runs the model, and with NumPy the ECO planner.
 
 ## Contents
 
@@ -157,7 +200,9 @@ Python 3 with `mpmath` runs the model.
 | `tests/` | unit tests, own checks, cases (`tests/cases/`) |
 | `sim/models/` | simulation models of the memories and the clock-gate cell |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | layout scripts by stage |
+| `flow/` | layout scripts by stage, the ECO planner and the ECO stage |
 | `tools/` | tool calls, synthesis script, tool versions |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of release 1.0 and 1.1, locked limits, pending items |
+| `eco/` | release 1.1's patch of the sources, its make rules, release 1.0's final DEF checksum |
+| `views/` | hand-off abstract and timing views of release 1.0, and of release 1.1 in `views/release_1_1/` |
 | `runs/` | run table (`runs.csv`) and run records |
