@@ -582,7 +582,9 @@ def proven_equal(patched, patched_net, start, start_net, inverted, limit=4000, s
     try:
         result = subprocess.run(['z3', '-in', f'-T:{seconds}'], input=text, capture_output=True, text=True,
                                 timeout=seconds + 10)
-    except (OSError, subprocess.TimeoutExpired):
+    except OSError as error:
+        raise PlanError(f'the SMT solver z3 could not run: {error}')
+    except subprocess.TimeoutExpired:
         return False
     return result.stdout.strip() == 'unsat'
 
