@@ -43,3 +43,4 @@ eco_trial3,e1b4d68,ECO on release 1.0 (reuse checked in held states),2,124879,,,
 record11,c2e5c69,whole sign-off of the third ECO trial (stopped by the out-of-memory killer; a CI run beside it),2,124879,,,,,,,,16_eco_clamp_trials.rst
 record12,13b8bfe,whole sign-off of the third ECO trial (stopped after equiv failed on 3 flag registers),2,124879,,,,,,,,16_eco_clamp_trials.rst
 eco_trial4,e283472,ECO on release 1.0 (reuse proven by an SMT solver),2,124879,,,32.0,0,7.5,,0,16_eco_clamp_trials.rst
+record13,25e0299,whole sign-off of the fourth ECO trial (FAIL: electrical, 6 slew pins on scan links),2,124879,,,45.8,0,6.9,,0,17_signoff_release_1_1.rst
