@@ -516,6 +516,7 @@ if {$step eq "edit"} {
   }
   set waiting [dict keys $new_flops]
   set scan_report {}
+  set scan_links {}
   while {[llength $waiting]} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set best ""
@@ -550,6 +551,7 @@ if {$step eq "edit"} {
     $follower_pin disconnect
     [$flop findITerm SI] connect $link
     $follower_pin connect $output
+    lappend scan_links [$flop findITerm SI] $follower_pin
     dict set touched $link 1
     dict set touched $output 1
     lset chains $chain [linsert $order $i $flop]
@@ -689,6 +691,44 @@ if {$step eq "edit"} {
     set pins [edit_pins]
     estimate_parasitics -placement
   }
+  # Long scan links
+  # A new flop sits by its logic, so the chain links into and out of it can be long: on the first whole run six
+  # such SI pins missed the slew limit at SS, the worst by 42 ps. A link whose driver stands more than
+  # scan_link_reach from its SI pin gets a buffer beside the driver, which then drives the long wire.
+  set scan_link_reach [expr {40 * $dbu}]
+  set scan_link_buffer BUFx4_ASAP7_75t_L
+  set scan_buffers 0
+  set scan_buffer_report {}
+  foreach iterm $scan_links {
+    set source [driver [$iterm getNet]]
+    if {$source eq ""} {
+      error "scan link into [plain [[$iterm getInst] getName]] has no driver"
+    }
+    set far [distance [center [$source getInst]] [center [$iterm getInst]]]
+    if {$far <= $scan_link_reach} continue
+    lassign [center [$source getInst]] x y
+    set buffer [insert_buffer -buffer_cell $scan_link_buffer \
+      -load_pins [get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clamp_scan -net_name eco_clamp_scan_net]
+    set buffer [sta::sta_to_db_inst $buffer]
+    mark_new $buffer
+    mark_new [[$buffer findITerm Y] getNet]
+    dict set touched [[$buffer findITerm A] getNet] 1
+    dict set touched [[$buffer findITerm Y] getNet] 1
+    incr scan_buffers
+    lappend scan_buffer_report [format "%s buffers the scan link from %s to %s, %.1f um" [plain [$buffer getName]] \
+      [plain [[$source getInst] getName]] [plain [[$iterm getInst] getName]] [expr {double($far) / $dbu}]]
+  }
+  if {$scan_buffers} {
+    global_connect
+    legalize
+    dict for {net yes} $touched {
+      mark_changed $net
+    }
+    set pins [edit_pins]
+    estimate_parasitics -placement
+  }
   report_edit_paths 12_1_edit_mended
 
   # Wires of the changed nets
@@ -708,9 +748,10 @@ if {$step eq "edit"} {
   puts $report "cells_resized $resized"
   puts $report "tap_buffers [dict size $tap_drivers]"
   puts $report "hold_buffers $hold_buffers"
+  puts $report "scan_buffers $scan_buffers"
   puts $report "nets_removed $removed_nets"
   puts $report "nets_rerouted [dict size $touched]"
-  foreach line [concat $clock_report $scan_report] {
+  foreach line [concat $clock_report $scan_report $scan_buffer_report] {
     puts $report $line
   }
   foreach name $eco_swept {
@@ -755,6 +796,8 @@ if {$step eq "final"} {
   layout_extract $rules
   report_scenes 12_final
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_final_electrical.txt
+  set electrical_violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
   set pins [edit_pins]
   report_edit_paths 12_final_paths
 
@@ -768,6 +811,7 @@ if {$step eq "final"} {
   set report [open $reports/12_final_eco.txt w]
   puts $report [join $edit "\n"]
   puts $report "router_markers $markers"
+  puts $report "electrical_violators $electrical_violators"
   puts $report "scene      check  all paths"
   puts $report [join $timing "\n"]
   puts $report "scene      check  paths of the edit"
