@@ -104,7 +104,10 @@ reason = "the nine gates are the old D logic of hrdata_q[8] and of queue_beat[96
 # loads off start nets), removed 9 and rerouted 372 nets, and moved none (run record 16). The bounds give the
 # added cells and the rerouted nets about a tenth more, for the hold buffers and the refused reuses that a later
 # plan may need, and none to the removed and moved cells: only the old D logic of the nine changed registers goes,
-# and no start cell moves.
+# and no start cell moves. The slew fix after the first whole run put a buffer on each of four long scan links, which
+# that derivation left no room for: the fixed layout added 200 cells and rerouted 411 nets, 350 that the edit
+# changed and 61 that the router moved around the new cells. The bound on rerouted nets is therefore 430, about a
+# twentieth over that count.
 [[goal]]
 figure = "cells_added"
 max = 210
@@ -115,7 +118,7 @@ max = 9
 
 [[goal]]
 figure = "nets_rerouted"
-max = 410
+max = 430
 
 [[goal]]
 figure = "cells_moved"
