@@ -30,12 +30,13 @@ Release 1.1
 -----------
 
 Release 1.1 changes no pin, no pin place, the outline, the memories or any
-placed cell of release 1.0. The ECO adds 196 cells (four flag registers, 139
-gates copied from the patched netlist, 52 buffers that carry the new loads of
-start nets, one hold buffer), removes the nine gates of the old next-state
-logic of the nine changed registers, and reroutes only the changed nets (run
-record "ECO trials of the clamp flags"). Its abstract is equal to release
-1.0's, byte for byte, so the top's floorplan, pin access and M7 crossings stay
+placed cell of release 1.0. The ECO adds 200 cells (four flag registers, 140
+gates copied from the patched netlist, 51 buffers that carry the new loads of
+start nets, one hold buffer and four buffers on long scan links), removes the
+nine gates of the old next-state logic of the nine changed registers, and
+reroutes only the changed nets (run records "ECO trials of the clamp flags"
+and "Scan-link buffers and the release run of release 1.1"). Its abstract is
+equal to release 1.0's, byte for byte, so the top's floorplan, pin access and M7 crossings stay
 as they are. A top that holds release 1.0's views must take over the
 following:
 
@@ -65,13 +66,17 @@ following:
      - clamp flags of the batch
 
 The timing views of release 1.1 differ from release 1.0's only through the
-changed nets and their neighbours. Compared point by point, the port arcs
-moved by -1.6 to +6.5 ps at SS and by -0.8 to +3.2 ps at FF, the largest
-changes on ``out_valid``, ``in_ready`` and ``out_data[36]`` (later) and
-``out_data[246]`` (earlier). So a top that met hold on release 1.0's views
-with less than 1 ps to spare on ``out_data`` must be timed again. One FF table
-of ``hrdata[12]`` differs by 12.6 ps at one point, where the two views use
-another index grid. The ``hclk`` minimum period of the macro rose by 13 ps,
+changed nets and their neighbours. ``make compare-views`` compares the
+committed views table point by table point. The port delays moved by -1.6 to
++7.9 ps at SS and by -0.8 to +4.1 ps at FF, the largest changes on
+``out_valid``, ``in_ready`` and ``out_data[36]`` (later) and
+``out_data[246]`` (earlier). Setup and hold constraints at the ports moved by
+less than 0.6 ps. So a top that met hold on release 1.0's views with less
+than 1 ps to spare on ``out_data`` must be timed again, and one that met setup
+on ``out_valid`` or ``in_ready`` with less than 8 ps to spare too. Two tables
+(``out_data[99]`` at SS and ``hrdata[12]`` at FF) use another index grid in
+release 1.1, and interpolated onto release 1.0's grid they moved by at most
+1.8 ps. The ``hclk`` minimum period of the macro rose by 13.6 ps at SS,
 far below the 2.5 ns period. The test program must take the new chain
 lengths, and firmware can tell the releases apart by ``CAPABILITY`` bit 8.
 

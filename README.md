@@ -168,7 +168,8 @@ Other targets: `make bench` (the testbench runs of release 1.0 and the extra
 run `wrap`), `make bench-lanes`, `make synth`, `make place`, `make route`,
 `make final`, `make gds`, `make views`, `make views-commit`, `make check-lef`,
 `make check-views`, `make top-trial`, `make picture`, `make picture-units`,
-`make eco-plan`, `make check-start-cases`.
+`make eco-plan`, `make check-start-cases`, `make compare-views` (release 1.1's
+timing views against release 1.0's, point by point, in `build/eco_clamp/view_compare`).
 
 Release. `make release` builds a release from a checkout without local
 changes. It removes the build folders, rebuilds release 1.0 and the ECO and
