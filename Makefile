@@ -262,8 +262,9 @@ signoff-1.0: $(GDS) $(COMMITTED_VIEWS)
 	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff-1.0: the sign-off run failed" ; exit 1 ; }
 
 # Release 1.1: release 1.0 rebuilt to its final database, GDS and views, with the final DEF's SHA-256 checked
-# against the release's, then the ECO on it, the ECO's sign-off and the own checks on the ECO's database
-signoff: $(GDS) $(COMMITTED_VIEWS) check-start eco-gds eco-views
+# against the release's (and a wrong sum refused), then the ECO on it, the ECO's sign-off and the own checks on
+# the ECO's database
+signoff: $(GDS) $(COMMITTED_VIEWS) check-start check-start-cases eco-gds eco-views
 	@rm -f $(ECO_SIGNOFF_FAILED)
 	@signoff run signoff/$(DESIGN)_clamp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(ECO_SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory eco-checks
