@@ -9,8 +9,9 @@ ECO_RTL_LIST := $(ECO_BUILD)/files.f
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_START := $(RESULTS)/12_final.odb
 
-# What the patch may change: RTL, model, bench, cases and the design description
-ECO_COPIED = design.json $(wildcard rtl/* model/*.py tb/*) $(shell find tests/cases -type f)
+# What the patch may change: RTL, model, bench, cases, the design description and the kernel and egress unit benches
+ECO_UNIT_BENCHES = $(wildcard tests/unit/kernel/*) tests/unit/io/Makefile tests/unit/io/xcq_egress_tb.sv
+ECO_COPIED = design.json $(wildcard rtl/* model/*.py tb/*) $(shell find tests/cases -type f) $(ECO_UNIT_BENCHES)
 
 .PHONY: eco-sources eco-synth eco-patch
 
