@@ -54,6 +54,27 @@ eco-patch:
 	@$(call stamp,$(ECO_BUILD)/sources.inputs,$(ECO_PATCH) $(ECO_COPIED) eco/design.py)
 	@touch $(ECO_BUILD)/sources.done
 
+# Unit benches of the patched copy
+# The kernel bench checks each batch's flags against the patched model, and the egress bench checks that the flags
+# it is given reach bits 97:96 of their own energy packet. The clock gate's cell model is not copied, so the egress
+# bench takes it from the checkout.
+ECO_UNIT_SOURCES ?= $(ECO_COPY)
+ECO_UNIT_BUILD ?= $(ECO_BUILD)/unit
+ECO_UNIT_GATE = rtl/xcq_clock_gate.sv $(abspath sim/models/ICGx1_ASAP7_75t_L.v)
+
+.PHONY: units-eco units-eco-kernel units-eco-egress
+
+units-eco: $(ECO_BUILD)/sources.done
+	@$(MAKE) --no-print-directory units-eco-kernel
+	@$(MAKE) --no-print-directory units-eco-egress
+
+units-eco-kernel:
+	$(MAKE) -C $(ECO_UNIT_SOURCES) -f tests/unit/kernel/Makefile BUILD=$(abspath $(ECO_UNIT_BUILD))/kernel
+
+units-eco-egress:
+	$(MAKE) -C $(ECO_UNIT_SOURCES) -f tests/unit/io/Makefile unit-egress BUILD=$(abspath $(ECO_UNIT_BUILD))/io \
+	  GATE="$(ECO_UNIT_GATE)"
+
 # ECO layout
 # The plan is made from release 1.0's final netlist and the patched netlist, and the stage applies it to release
 # 1.0's final database in three steps (edit, route, final), each from the database of the one before. Each step
