@@ -377,7 +377,7 @@ ci-flow: place check-floorplan check-floorplan-cases equiv early scan-shift xche
 function-eco: eco-sources
 	signoff run signoff/$(DESIGN)_clamp.toml --only lock,design,bench -j 4 --out build/signoff/function_eco
 
-ci-tests: model-test units eco-plan-cases units-eco
+ci-tests: model-test units eco-plan-cases units-eco units-eco-cases
 
 # Continuous integration: the four groups side by side
 ci:

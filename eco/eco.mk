@@ -62,7 +62,7 @@ ECO_UNIT_SOURCES ?= $(ECO_COPY)
 ECO_UNIT_BUILD ?= $(ECO_BUILD)/unit
 ECO_UNIT_GATE = rtl/xcq_clock_gate.sv $(abspath sim/models/ICGx1_ASAP7_75t_L.v)
 
-.PHONY: units-eco units-eco-kernel units-eco-egress
+.PHONY: units-eco units-eco-kernel units-eco-egress units-eco-cases
 
 units-eco: $(ECO_BUILD)/sources.done
 	@$(MAKE) --no-print-directory units-eco-kernel
@@ -74,6 +74,30 @@ units-eco-kernel:
 units-eco-egress:
 	$(MAKE) -C $(ECO_UNIT_SOURCES) -f tests/unit/io/Makefile unit-egress BUILD=$(abspath $(ECO_UNIT_BUILD))/io \
 	  GATE="$(ECO_UNIT_GATE)"
+
+# Each case is a small patch on the patched copy's RTL. The bench that the case names must fail on it with the line
+# that the case expects. Each case gets a fresh copy from the checkout and the patch, because units-eco may write
+# the kernel's vectors in the shared copy at the same time.
+UNIT_FLAG_CASES := $(wildcard tests/cases/unit_flags_bad/*.patch)
+
+units-eco-cases:
+	@test -n "$(UNIT_FLAG_CASES)" || { echo "units-eco-cases: no cases in tests/cases/unit_flags_bad" ; exit 1 ; }
+	@for case in $(UNIT_FLAG_CASES) ; do \
+	  name=$$(basename $$case .patch) ; \
+	  bench=$$(sed -n 's/^# bench: //p' $$case) ; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case) ; \
+	  test -n "$$bench" -a -n "$$expected" || { echo "$$name: no bench or expect line" ; exit 1 ; } ; \
+	  scratch=$(ECO_BUILD)/unit_cases/$$name ; \
+	  rm -rf $$scratch ; \
+	  mkdir -p $$scratch/src ; \
+	  tar cf - $(ECO_COPIED) | tar xf - -C $$scratch/src ; \
+	  patch -p1 -s -d $$scratch/src < $(ECO_PATCH) && patch -p1 -s -d $$scratch/src < $$case \
+	    || { echo "$$name: the case does not apply" ; exit 1 ; } ; \
+	  if $(MAKE) --no-print-directory units-eco-$$bench ECO_UNIT_SOURCES=$$scratch/src ECO_UNIT_BUILD=$$scratch \
+	    > $$scratch/run.log 2>&1 ; then echo "$$name: the $$bench bench passed a bad copy" ; exit 1 ; fi ; \
+	  grep -qF -- "$$expected" $$scratch/run.log || { echo "$$name: no line '$$expected'" ; tail -5 $$scratch/run.log ; exit 1 ; } ; \
+	  echo "$$name: $$(grep -m1 -F -- "$$expected" $$scratch/run.log)" ; \
+	done
 
 # ECO layout
 # The plan is made from release 1.0's final netlist and the patched netlist, and the stage applies it to release
