@@ -121,10 +121,14 @@ bit-14 mutant survives there; a stream partner must ignore the first four
 slack, and a top that adds flat timing should leave that margin in view; two
 engines stacked north to south need a 2.16 um channel, because their M5 pins
 meet at the shared edge; the twelve bench runs take about a minute in the
-sign-off, over the 40 s it advises; the kernel and egress unit benches do not
-check the flags (the top-level bench does); the ECO copies 140 gates, where a
-hand-made patch that reused the kernel's issue logic would need fewer, since the
-planner reuses only start nets that it can prove equal.
+sign-off, over the 40 s it advises; the patched kernel and egress unit benches
+(`make units-eco`) check each batch's flags against the model on batches built
+for every flag condition and the flags' place in bits 97:96 of their own
+packet under held `out_ready`, but neither resets the engine in mid-batch, so
+only the top-level run `clamp` covers the flags' clearing by `rst_n`; the ECO
+copies 140 gates, where a hand-made patch that reused the kernel's issue logic
+would need fewer, since the planner reuses only start nets that it can prove
+equal.
 
 ## Running
 
@@ -134,11 +138,13 @@ The test command, which CI runs, is
 
 (at be94317, the last landing, CI passed in 1247 s; the release 1.1 groups added here were not timed on a clean clone, because a CI run beside a whole sign-off ran the machine out of memory)
 
-It runs the reference model's tests, the unit tests, the ECO planner's bad
-case, sign-off's function checks of release 1.0 (`signoff run
-signoff/xcq_engine.toml --only lock,design,bench,coverage,mutants`), the lock,
-design and bench checks of release 1.1 on the patched copy (`signoff run
-signoff/xcq_engine_clamp.toml --only lock,design,bench`), the flow through
+It runs the reference model's tests, the unit tests, the patched copy's kernel
+and egress unit benches with their twelve bad cases (`make units-eco`, `make
+units-eco-cases`), the ECO planner's bad case, sign-off's function checks of
+release 1.0 (`signoff run signoff/xcq_engine.toml --only
+lock,design,bench,coverage,mutants`), the lock, design and bench checks of
+release 1.1 on the patched copy (`signoff run signoff/xcq_engine_clamp.toml
+--only lock,design,bench`), the flow through
 global placement with scan stitching, the floorplan and scan checks,
 equivalence of the placed netlist with the RTL, sign-off's early checks on the
 placed design, the scan shift and unknown-value simulations, and the bit-slice
