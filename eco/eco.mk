@@ -9,8 +9,9 @@ ECO_RTL_LIST := $(ECO_BUILD)/files.f
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_START := $(RESULTS)/12_final.odb
 
-# What the patch may change: RTL, model, bench, cases and the design description
-ECO_COPIED = design.json $(wildcard rtl/* model/*.py tb/*) $(shell find tests/cases -type f)
+# What the patch may change: RTL, model, bench, cases, the design description and the kernel and egress unit benches
+ECO_UNIT_BENCHES = $(wildcard tests/unit/kernel/*) tests/unit/io/Makefile tests/unit/io/xcq_egress_tb.sv
+ECO_COPIED = design.json $(wildcard rtl/* model/*.py tb/*) $(shell find tests/cases -type f) $(ECO_UNIT_BENCHES)
 
 .PHONY: eco-sources eco-synth eco-patch
 
@@ -52,6 +53,51 @@ eco-patch:
 	@echo "$(ECO_PATCH): $$(grep -c '^+++ ' $(ECO_PATCH)) files"
 	@$(call stamp,$(ECO_BUILD)/sources.inputs,$(ECO_PATCH) $(ECO_COPIED) eco/design.py)
 	@touch $(ECO_BUILD)/sources.done
+
+# Unit benches of the patched copy
+# The kernel bench checks each batch's flags against the patched model, and the egress bench checks that the flags
+# it is given reach bits 97:96 of their own energy packet. The clock gate's cell model is not copied, so the egress
+# bench takes it from the checkout.
+ECO_UNIT_SOURCES ?= $(ECO_COPY)
+ECO_UNIT_BUILD ?= $(ECO_BUILD)/unit
+ECO_UNIT_GATE = rtl/xcq_clock_gate.sv $(abspath sim/models/ICGx1_ASAP7_75t_L.v)
+
+.PHONY: units-eco units-eco-kernel units-eco-egress units-eco-cases
+
+units-eco: $(ECO_BUILD)/sources.done
+	@$(MAKE) --no-print-directory units-eco-kernel
+	@$(MAKE) --no-print-directory units-eco-egress
+
+units-eco-kernel:
+	$(MAKE) -C $(ECO_UNIT_SOURCES) -f tests/unit/kernel/Makefile BUILD=$(abspath $(ECO_UNIT_BUILD))/kernel
+
+units-eco-egress:
+	$(MAKE) -C $(ECO_UNIT_SOURCES) -f tests/unit/io/Makefile unit-egress BUILD=$(abspath $(ECO_UNIT_BUILD))/io \
+	  GATE="$(ECO_UNIT_GATE)"
+
+# Each case is a small patch on the patched copy's RTL. The bench that the case names must fail on it with the line
+# that the case expects. Each case gets a fresh copy from the checkout and the patch, because units-eco may write
+# the kernel's vectors in the shared copy at the same time.
+UNIT_FLAG_CASES := $(wildcard tests/cases/unit_flags_bad/*.patch)
+
+units-eco-cases:
+	@test -n "$(UNIT_FLAG_CASES)" || { echo "units-eco-cases: no cases in tests/cases/unit_flags_bad" ; exit 1 ; }
+	@for case in $(UNIT_FLAG_CASES) ; do \
+	  name=$$(basename $$case .patch) ; \
+	  bench=$$(sed -n 's/^# bench: //p' $$case) ; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case) ; \
+	  test -n "$$bench" -a -n "$$expected" || { echo "$$name: no bench or expect line" ; exit 1 ; } ; \
+	  scratch=$(ECO_BUILD)/unit_cases/$$name ; \
+	  rm -rf $$scratch ; \
+	  mkdir -p $$scratch/src ; \
+	  tar cf - $(ECO_COPIED) | tar xf - -C $$scratch/src ; \
+	  patch -p1 -s -d $$scratch/src < $(ECO_PATCH) && patch -p1 -s -d $$scratch/src < $$case \
+	    || { echo "$$name: the case does not apply" ; exit 1 ; } ; \
+	  if $(MAKE) --no-print-directory units-eco-$$bench ECO_UNIT_SOURCES=$$scratch/src ECO_UNIT_BUILD=$$scratch \
+	    > $$scratch/run.log 2>&1 ; then echo "$$name: the $$bench bench passed a bad copy" ; exit 1 ; fi ; \
+	  grep -qF -- "$$expected" $$scratch/run.log || { echo "$$name: no line '$$expected'" ; tail -5 $$scratch/run.log ; exit 1 ; } ; \
+	  echo "$$name: $$(grep -m1 -F -- "$$expected" $$scratch/run.log)" ; \
+	done
 
 # ECO layout
 # The plan is made from release 1.0's final netlist and the patched netlist, and the stage applies it to release
