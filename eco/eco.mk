@@ -228,3 +228,15 @@ compare-views-cases:
 	@echo "compare-views-cases: $$(tail -1 $(VIEW_COMPARE)/cut.txt)"
 
 .PHONY: compare-views compare-views-cases
+
+# Picture of the ECO's new cells on release 1.0's placement, committed in doc/
+ECO_PICTURE := doc/eco_clamp_cells.png
+
+picture-eco: $(ECO_FINAL) flow/picture_eco.py
+	@mkdir -p $(ECO_LOGS)
+	@$(KLAYOUT) -zz -rd start=$(RESULTS)/12_final.def -rd def=$(ECO_RESULTS)/12_final.def -rd lefs="$(GDS_LEFS)" \
+	  -rd out=$(ECO_PICTURE) -rd width=1000 -r flow/picture_eco.py > $(ECO_LOGS)/picture_eco.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/picture_eco.log; exit 1)
+	@cat $(ECO_LOGS)/picture_eco.log
+
+.PHONY: picture-eco
