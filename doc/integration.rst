@@ -29,6 +29,13 @@ the comparison of the timing views with the block's own timing (run record
 Release 1.1
 -----------
 
+Release 1.1 is commit ``b60f48b``. Its release run release4 (run record
+"Scan-link buffers and the release run of release 1.1") rebuilt release 1.0
+from a clean clone, with release 1.0's final DEF, made the ECO on it and ended
+SIGNOFF PASS with the release bars, with every own check passing on the ECO's
+database. Setup slack is +45.8 ps at SS and hold slack +6.9 ps at FF, as in
+release 1.0, and the power split below is unchanged.
+
 Release 1.1 changes no pin, no pin place, the outline, the memories or any
 placed cell of release 1.0. The ECO adds 200 cells (four flag registers, 140
 gates copied from the patched netlist, 51 buffers that carry the new loads of
@@ -386,6 +393,10 @@ the figures and the instance table of that power check:
      - 33.3
    * - Sign-off total
      - 74.7
+
+The power check of release 1.1's release run release4 reported the same
+register, combinational, clock-tree, memory and total figures to the first
+decimal (14.2, 9.5, 5.8, 45.2 and 74.7 mW), and the same drop.
 
 The memory figures, and with them the drop below, are estimates, since the
 Liberty views are typical-only and the specification's figures are fixed values
