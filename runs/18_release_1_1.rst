@@ -5,9 +5,10 @@ The whole run record13 (run record "Whole sign-off of the ECO") failed only
 electrical, on six SI pins of the scan links into and out of the new flag
 registers. The ECO stage now gives every such link whose driver stands more
 than 40 um from its SI pin a BUFx4 beside the driver, which then drives the
-long wire (``flow/eco_clamp.tcl``, "Long scan links"). The stage's final
-report counts the electrical violators against the views' own limits, which
-are looser than the sign-off's 0.32 ns, so it read 0 before the fix too.
+long wire (``flow/eco_clamp.tcl``, "Long scan links"). The stage's
+electrical report had listed the same pins before the fix without stopping
+the stage. The ECO's figures now give the count of electrical violators,
+which read 0 after the fix.
 
 Four of the eight links got a buffer. The other four stay within 40 um.
 
