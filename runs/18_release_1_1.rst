@@ -126,3 +126,34 @@ bench runs took 22.7 s together (``rtl_simulation_s``). DRC ran the deck on
 101 of the die's 504 windows, with no marker beyond the 13 stock rules (84,156
 stock markers). The windows that this draw left out were not checked on
 release 1.1.
+
+Recorded whole run
+------------------
+
+After the release, ``make signoff SIGNOFF_ARGS=--record THREADS=8`` ran in
+the working build at ``2d4cc6c`` (record14), with nothing beside it. The
+commits after ``b60f48b`` changed the unit testbenches in the patch, the make
+rules and the documents, and not the RTL or the layout scripts: the ECO was
+planned and laid out again, and its final DEF has the same SHA-256 as
+release4's. The run took 1 h 15 min (4479 s) and wrote its figures to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 531 s
+   PASS  gatesim      24 of 24 items passed, 3453 s
+   PASS  drc          3 of 3 items passed, 3470 s
+   PASS  mutants      2 of 2 items passed, 4146 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 71 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xcq_engine_clamp: 31 passed; not applicable: antenna, levels, record
+
+Its bench adds the run ``wrap``, so coverage was 98.8% of lines and 98.4% of
+branches and the mutant check caught 29 of 30 (96.7%) and 18 of 20 in control
+logic, with survivors 8, 102 and 108 (verification notes, Survivors). The
+thirteen bench runs took 32.5 s together (``rtl_simulation_s``). The recorded
+figures moved from record13's by less than 0.01%: cell area 22,627.1 to
+22,627.5 um², power 74.688 to 74.689 mW, setup slack +45.795 to +45.803 ps,
+wire length 883,830 to 883,822 um. The own checks that followed passed every
+item.

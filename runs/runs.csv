@@ -46,3 +46,4 @@ eco_trial4,e283472,ECO on release 1.0 (reuse proven by an SMT solver),2,124879,,
 record13,25e0299,whole sign-off of the fourth ECO trial (FAIL: electrical, 6 slew pins on scan links),2,124879,,,45.8,0,6.9,,0,17_signoff_release_1_1.rst
 so_fix,cfe6077,ECO with scan-link buffers: --only electrical frozen equiv goals (electrical clean; goals FAIL nets_rerouted 411 > 410),2,124883,,,,,,,,18_release_1_1.rst
 release4,b60f48b,release 1.1 from a clean clone (SIGNOFF PASS),2,124883,22627,66.0,45.8,0,6.9,0,0,18_release_1_1.rst
+record14,2d4cc6c,whole sign-off of release 1.1 with --record (SIGNOFF PASS),2,124883,22627,66.0,45.8,0,6.9,0,0,18_release_1_1.rst

@@ -48,8 +48,8 @@ its sign-off.
 The table gives each target, the figure measured for it in release 1.1 and the
 run that measured it: **release4** (the release run at `b60f48b`), **eco**,
 the ECO stage's own report of that layout, **own**, the project's own checks on
-the ECO's final database in release4 (`make eco-checks`), **record13**, the
-whole run at `25e0299` before the scan-link fix, whose bench added the run
+the ECO's final database in release4 (`make eco-checks`), **record14**, the
+recorded whole run of the same layout at `2d4cc6c`, whose bench adds the run
 `wrap`, and the **model test** of the kernel table (run record
 `runs/10_kernel_bands.rst`).
 
@@ -71,8 +71,8 @@ whole run at `25e0299` before the scan-link fix, whose bench added the run
 | LVS, equivalence, RTL match | pass | pass (lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | release4 |
 | Crossings, structure | pass | crossings 7 of 7, structure 7 of 7 | release4 |
 | Gate-level simulations | all runs | 24 of 24 | release4 |
-| Coverage | 90% lines and branches | 98.7% lines, 98.2% branches (98.8% and 98.4% with `wrap`, record13) | release4 |
-| Mutants | 85%, control 70% | 93.3% (28 of 30), control 90% (18 of 20); 96.7% with `wrap` (record13) | release4 |
+| Coverage | 90% lines and branches | 98.7% lines, 98.2% branches (98.8% and 98.4% with `wrap`, record14) | release4 |
+| Mutants | 85%, control 70% | 93.3% (28 of 30), control 90% (18 of 20); 96.7% with `wrap` (record14) | release4 |
 | Own checks as faults | each fails its check | 7 of 7 caught on the ECO's database | release4 |
 | `clk` insertion delay | ≤ 352.8 ps | 321.0 ps at SS, 187.9 ps at FF | own |
 | `clk` skew over all registers | ≤ 35.3 ps | 32.1 ps at SS, 20.8 ps at FF | own |
@@ -109,7 +109,9 @@ longer than 40 um (run record `runs/18_release_1_1.rst`); the release run; the
 release 1.1 views in `views/release_1_1/`, beside release 1.0's, with their
 changes against release 1.0's measured point by point (integration notes,
 Release 1.1); the power split of the hand-off; flag checks in the patched
-kernel and egress unit benches. Closed before: release 1.0 and everything
+kernel and egress unit benches; the bench's time, which is under the 40 s that
+the sign-off advises (32.5 s for the thirteen runs with `wrap` in record14,
+22.7 s for the twelve of `design.json` in release4). Closed before: release 1.0 and everything
 listed for it in its run records. `signoff/pending` is empty.
 
 Open: nothing of release 1.1's sign-off. Not checked: the DRC windows that no
@@ -126,9 +128,7 @@ bit-14 mutant survives there; a stream partner must ignore the first four
 `clk` edges after power-up (interface, Resets); hold at FF has +6.9 ps of
 slack, and a top that adds flat timing should leave that margin in view; two
 engines stacked north to south need a 2.16 um channel, because their M5 pins
-meet at the shared edge; with `wrap` the bench runs took 59 s on a loaded
-machine, over the 40 s that the sign-off advises (the twelve runs of
-`design.json` alone took 22.7 s in release4); the patched kernel and egress
+meet at the shared edge; the patched kernel and egress
 unit benches (`make units-eco`) check each batch's flags against the model on
 batches built for every flag condition and the flags' place in bits 97:96 of
 their own packet under held `out_ready`, but neither resets the engine in
@@ -171,8 +171,8 @@ bit slices, Vt mix, clock skew and insertion delay, the abstract, the timing
 views' port arcs, the scan shift through all 16 chains and the four-state
 simulation of the final netlist); it fails if any of them fails. `make
 signoff-1.0` does the same for release 1.0 alone. A whole sign-off run with its
-own checks took 2 h 24 min with `-j 6` (record13); release4, which rebuilt
-everything first, took 1 h 12 min on a quieter machine. A run needs most of a 48 GB
+own checks took 1 h 15 min with `-j 6` (record14, 2 h 24 min for record13 on
+a busier machine); release4, which rebuilt everything first, took 1 h 12 min. A run needs most of a 48 GB
 machine: run nothing beside it (a CI run beside one had it killed for want of
 memory, run record 16). After a layout change, run it once as `make signoff
 SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`.
