@@ -157,3 +157,11 @@ figures moved from record13's by less than 0.01%: cell area 22,627.1 to
 22,627.5 um², power 74.688 to 74.689 mW, setup slack +45.795 to +45.803 ps,
 wire length 883,830 to 883,822 um. The own checks that followed passed every
 item.
+
+Continuous integration
+----------------------
+
+A clean clone of ``dcc6af6``, run by ``.ci/run`` with an empty HOME and
+nothing beside it, passed ``make ci`` in 13 min 13 s (793 s), with the patched
+unit testbenches, their bad cases and the view comparison's bad case in the
+short-test group: ``ci: 4 passed, 0 failed``.

@@ -34,8 +34,8 @@ cells, removed 9 and moved none; its abstract equals release 1.0's
 ![New cells of the release 1.1 ECO on release 1.0's placement](doc/eco_clamp_cells.png)
 
 The second picture shows the ECO's 200 new cells, drawn enlarged by kind over
-release 1.0's placement (`make picture-eco`, from the final DEFs of release4's
-layout). Most of the flag logic and the buffers that take its loads off start
+release 1.0's placement (`make picture-eco`, from the working build's final
+DEFs, which have the same SHA-256 as release4's). Most of the flag logic and the buffers that take its loads off start
 nets lie at the kernel's northern edge (compare the first picture), the flag
 registers lie further east, and the cells at the east edge serve the output
 queue. The scan-link buffers stand beside the drivers of the long links.
@@ -144,7 +144,7 @@ The test command, which CI runs, is
 
     make ci
 
-(at 38f1abe, the last landing, CI passed on a clean checkout in 1277 s; the short-test group has since gained `units-eco`, `units-eco-cases` and `compare-views-cases`, and that group took 2 min 37 s alone and in series before `compare-views-cases` (under a second) joined it; it runs beside the longer function checks)
+(a clean clone of `dcc6af6`, run by `.ci/run` with an empty HOME and nothing beside it, passed `make ci` in 13 min 13 s: `ci: 4 passed, 0 failed`, run record `runs/18_release_1_1.rst`)
 
 It runs the reference model's tests, the unit tests, the patched copy's kernel
 and egress unit benches with their twelve bad cases (`make units-eco`, `make
