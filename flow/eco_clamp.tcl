@@ -654,6 +654,32 @@ if {$step eq "edit"} {
     estimate_parasitics -placement
   }
 
+  # A buffer of the ECO before one load pin, placed at the centre of the cell given
+  proc buffer_load {iterm master beside name} {
+    lassign [center $beside] x y
+    set buffer [insert_buffer -buffer_cell $master \
+      -load_pins [get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set buffer [sta::sta_to_db_inst $buffer]
+    mark_new $buffer
+    mark_new [[$buffer findITerm Y] getNet]
+    dict set ::touched [[$buffer findITerm A] getNet] 1
+    dict set ::touched [[$buffer findITerm Y] getNet] 1
+    return $buffer
+  }
+
+  # Legal sites, changed nets and placement parasitics after new buffers
+  proc settle_edit {} {
+    global_connect
+    legalize
+    dict for {net yes} $::touched {
+      mark_changed $net
+    }
+    set ::pins [edit_pins]
+    estimate_parasitics -placement
+  }
+
   set hold_buffer BUFx2_ASAP7_75t_L
   set hold_buffers 0
   for {set round 0} {$round < 3} {incr round} {
@@ -673,24 +699,12 @@ if {$step eq "edit"} {
     }
     if {[dict size $early] == 0} break
     foreach iterm [dict keys $early] {
-      lassign [center [$iterm getInst]] x y
-      set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_clamp_hold -net_name eco_clamp_hold_net]
-      set buffer [sta::sta_to_db_inst $buffer]
-      mark_new $buffer
-      mark_new [[$buffer findITerm Y] getNet]
-      dict set touched [[$buffer findITerm A] getNet] 1
-      dict set touched [[$buffer findITerm Y] getNet] 1
+      buffer_load $iterm $hold_buffer [$iterm getInst] eco_clamp_hold
       incr hold_buffers
     }
-    global_connect
-    legalize
-    dict for {net yes} $touched {
-      mark_changed $net
-    }
-    set pins [edit_pins]
-    estimate_parasitics -placement
+    settle_edit
   }
+
   # Long scan links
   # A new flop sits by its logic, so the chain links into and out of it can be long: on the first whole run six
   # such SI pins missed the slew limit at SS, the worst by 42 ps. A link whose driver stands more than
@@ -706,28 +720,13 @@ if {$step eq "edit"} {
     }
     set far [distance [center [$source getInst]] [center [$iterm getInst]]]
     if {$far <= $scan_link_reach} continue
-    lassign [center [$source getInst]] x y
-    set buffer [insert_buffer -buffer_cell $scan_link_buffer \
-      -load_pins [get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_clamp_scan -net_name eco_clamp_scan_net]
-    set buffer [sta::sta_to_db_inst $buffer]
-    mark_new $buffer
-    mark_new [[$buffer findITerm Y] getNet]
-    dict set touched [[$buffer findITerm A] getNet] 1
-    dict set touched [[$buffer findITerm Y] getNet] 1
+    set buffer [buffer_load $iterm $scan_link_buffer [$source getInst] eco_clamp_scan]
     incr scan_buffers
     lappend scan_buffer_report [format "%s buffers the scan link from %s to %s, %.1f um" [plain [$buffer getName]] \
       [plain [[$source getInst] getName]] [plain [[$iterm getInst] getName]] [expr {double($far) / $dbu}]]
   }
   if {$scan_buffers} {
-    global_connect
-    legalize
-    dict for {net yes} $touched {
-      mark_changed $net
-    }
-    set pins [edit_pins]
-    estimate_parasitics -placement
+    settle_edit
   }
   report_edit_paths 12_1_edit_mended
 
