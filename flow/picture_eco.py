@@ -1,10 +1,14 @@
 # Picture of the ECO: release 1.0's cells in grey, the ECO's new cells by kind, and the new scan links
 # Run as: klayout -zz -rd start=DEF -rd def=DEF -rd lefs="FILES" -rd out=FILE.png -rd width=PIXELS -r flow/picture_eco.py
+import os
 import re
+import sys
 from collections import Counter
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pictures import DARK, cell_sizes, draw_frame, draw_label, placed_cell, save_picture
 
 # New cells by kind, first match wins
 kinds = [
@@ -19,18 +23,7 @@ start_colour = 0xd9d9d9
 # A new cell is about one site row high, a few pixels at this scale, so it is drawn as a square of marker_um.
 marker_um = 2.4
 
-sizes = {}
-blocks = set()
-for lef in lefs.split():
-    text = open(lef).read()
-    for name, body in re.findall(r"MACRO\s+(\S+)(.*?)END\s+\1\b", text, re.S):
-        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-        if size:
-            sizes[name] = (float(size.group(1)), float(size.group(2)))
-            if re.search(r"CLASS\s+BLOCK", body):
-                blocks.add(name)
-
-component = re.compile(r"\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+sizes, blocks = cell_sizes(lefs)
 
 
 def read_cells(path):
@@ -49,17 +42,10 @@ def read_cells(path):
         elif line.startswith("END COMPONENTS"):
             break
         elif inside:
-            match = component.match(line)
-            if not match:
-                continue
-            name, master, x, y, orient = match.groups()
-            if master not in sizes or master.startswith(("FILLER", "TAPCELL", "DECAP")):
-                continue
-            w, h = sizes[master]
-            if orient in ("E", "W", "FE", "FW"):
-                w, h = h, w
-            cells[name.replace("\\", "")] = (db.DBox(int(x) / scale, int(y) / scale, int(x) / scale + w,
-                                                     int(y) / scale + h), master in blocks)
+            cell = placed_cell(line, sizes, scale)
+            if cell is not None:
+                name, master, box = cell
+                cells[name.replace("\\", "")] = (box, master in blocks)
     if die is None or not cells:
         raise SystemExit(f"{path}: no die area or no placed cell")
     return die, cells
@@ -100,12 +86,9 @@ for name in new_names:
     top.shapes(kind_layers[index]).insert(db.DBox(centre.x - marker_um / 2, centre.y - marker_um / 2,
                                                   centre.x + marker_um / 2, centre.y + marker_um / 2))
 
-top.shapes(frame_layer).insert(db.DPath([db.DPoint(die.left, die.bottom), db.DPoint(die.left, die.top),
-                                         db.DPoint(die.right, die.top), db.DPoint(die.right, die.bottom),
-                                         db.DPoint(die.left, die.bottom)], 0.8))
+draw_frame(top, frame_layer, die)
 
-# Legend below the die, drawn as shapes by KLayout's own font
-font = db.TextGenerator.default_generator()
+# Legend below the die
 label_size = 3.0
 swatch = label_size * 1.4
 pitch = die.width() / len(kinds)
@@ -113,42 +96,13 @@ for index, (name, _, _) in enumerate(kinds):
     x = die.left + index * pitch
     y = die.bottom - 2 * swatch
     top.shapes(kind_layers[index]).insert(db.DBox(x, y, x + swatch, y + swatch))
-    text = font.text(f"{name} ({counts[index]})", layout.dbu, label_size / font.dheight())
-    place = db.ICplxTrans(1.0, 0.0, False, db.Vector(round((x + swatch * 1.4) / layout.dbu),
-                                                     round((y + (swatch - label_size) / 2) / layout.dbu)))
-    top.shapes(label_layer).insert(text.transformed(place))
+    draw_label(layout, top, label_layer, f"{name} ({counts[index]})", x + swatch * 1.4, y + (swatch - label_size) / 2,
+               label_size)
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.show_layout(layout, False)
-view.max_hier()
-view.add_missing_layers()
-fills = {layout.get_info(kind_layers[index]).layer: colour for index, (_, _, colour) in enumerate(kinds)}
-for node in view.each_layer():
-    node.dither_pattern = 0
-    node.width = 1
-    if node.source_layer in fills:
-        node.fill_color = fills[node.source_layer]
-        node.frame_color = 0x000000
-    elif node.source_layer == layout.get_info(start_layer).layer:
-        node.fill_color = start_colour
-        node.frame_color = start_colour
-    elif node.source_layer == layout.get_info(memory_layer).layer:
-        node.fill_color = 0xffffff
-        node.frame_color = 0x202020
-        node.width = 2
-    else:
-        node.fill_color = 0x202020
-        node.frame_color = 0x202020
-
-picture = top.dbbox()
-picture.enlarge(1.0, 1.0)
-pixels = int(width)
-height = int(pixels * picture.height() / picture.width())
-view.resize(pixels, height)
-view.zoom_box(picture)
-view.save_image(out, pixels, height)
+styles = {kind_layers[index]: (colour, 0x000000, 1) for index, (_, _, colour) in enumerate(kinds)}
+styles[start_layer] = (start_colour, start_colour, 1)
+styles[memory_layer] = (0xffffff, DARK, 2)
+pixels, height = save_picture(layout, top, styles, out, width)
 print("picture", out, pixels, "x", height, "with", len(new_names), "new cells of", len(final_cells))
 for index, (name, _, _) in enumerate(kinds):
     print("  %-18s %4d" % (name, counts[index]))

@@ -1,10 +1,14 @@
 # Placement picture with the cells coloured by unit, drawn by KLayout from the final DEF without a display
 # Run as: klayout -zz -rd def=FILE -rd lefs="FILES" -rd out=FILE.png -rd width=PIXELS -r flow/picture_units.py
+import os
 import re
+import sys
 from collections import Counter, defaultdict
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pictures import DARK, cell_sizes, draw_frame, draw_label, label_length, placed_cell, save_picture
 
 # Units by instance prefix, first match wins
 units = [
@@ -33,17 +37,7 @@ def unit_of(name):
     return int(match.lastgroup[1:]) if match else None
 
 
-# Cell sizes from the LEFs
-sizes = {}
-blocks = set()
-for lef in lefs.split():
-    text = open(lef).read()
-    for name, body in re.findall(r"MACRO\s+(\S+)(.*?)END\s+\1\b", text, re.S):
-        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-        if size:
-            sizes[name] = (float(size.group(1)), float(size.group(2)))
-            if re.search(r"CLASS\s+BLOCK", body):
-                blocks.add(name)
+sizes, blocks = cell_sizes(lefs)
 
 # Placed cells, and the signal nets between them
 scale = 1000.0
@@ -54,7 +48,6 @@ neighbours = defaultdict(list)
 section = None
 net = []
 collecting = False
-component = re.compile(r"\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
 connection = re.compile(r"\( (\S+) (\S+) \)")
 
 
@@ -84,16 +77,10 @@ for line in open(globals()["def"]):
         continue
 
     if section == "components":
-        match = component.match(line)
-        if not match:
+        cell = placed_cell(line, sizes, scale)
+        if cell is None:
             continue
-        name, master, x, y, orient = match.groups()
-        if master not in sizes or master.startswith(("FILLER", "TAPCELL", "DECAP")):
-            continue
-        w, h = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            w, h = h, w
-        box = db.DBox(int(x) / scale, int(y) / scale, int(x) / scale + w, int(y) / scale + h)
+        name, master, box = cell
         if master in blocks:
             memories.append((name.replace("\\", "").replace(".u_macro", ""), box))
         else:
@@ -155,31 +142,21 @@ for unit, region in regions.items():
     layer = other_layer if unit is None else unit_layers[unit]
     top.shapes(layer).insert(region.merged())
 
-# Labels are drawn as shapes by KLayout's own font, because a picture drawn without a display keeps texts at one
-# small size and never turns them. A label runs along the longer side of its memory, to fit the potential banks.
-font = db.TextGenerator.default_generator()
+# A memory's label runs along its longer side, to fit the potential banks.
 label_size = 3.0
 
 
 def label(text, x, y, turned=False):
-    shapes = font.text(text, layout.dbu, label_size / font.dheight())
-    place = db.ICplxTrans(1.0, 90.0 if turned else 0.0, False, db.Vector(round(x / layout.dbu), round(y / layout.dbu)))
-    top.shapes(label_layer).insert(shapes.transformed(place))
-
-
-def label_length(text):
-    return font.dwidth() * label_size / font.dheight() * len(text)
+    draw_label(layout, top, label_layer, text, x, y, label_size, turned)
 
 
 for name, box in memories:
     top.shapes(memory_layer).insert(box)
     if box.height() > 2.5 * box.width():
-        label(name, box.center().x + label_size / 2, box.center().y - label_length(name) / 2, True)
+        label(name, box.center().x + label_size / 2, box.center().y - label_length(name, label_size) / 2, True)
     else:
-        label(name, box.center().x - label_length(name) / 2, box.center().y - label_size / 2)
-top.shapes(frame_layer).insert(db.DPath([db.DPoint(die.left, die.bottom), db.DPoint(die.left, die.top),
-                                         db.DPoint(die.right, die.top), db.DPoint(die.right, die.bottom),
-                                         db.DPoint(die.left, die.bottom)], 0.8))
+        label(name, box.center().x - label_length(name, label_size) / 2, box.center().y - label_size / 2)
+draw_frame(top, frame_layer, die)
 
 # Legend below the die, in two rows
 legend = [(name, colour, unit_layers[index]) for index, (name, _, colour) in enumerate(units)]
@@ -194,35 +171,10 @@ for index, (name, colour, layer) in enumerate(legend):
     label(name, x + swatch * 1.4, y + (swatch - label_size) / 2)
 
 # Picture
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.show_layout(layout, False)
-view.max_hier()
-view.add_missing_layers()
-fills = {layout.get_info(unit_layers[index]).layer: colour for index, (_, _, colour) in enumerate(units)}
-fills[layout.get_info(other_layer).layer] = other_colour
-for node in view.each_layer():
-    node.dither_pattern = 0
-    node.width = 1
-    if node.source_layer in fills:
-        node.fill_color = fills[node.source_layer]
-        node.frame_color = fills[node.source_layer]
-    elif node.source_layer == layout.get_info(memory_layer).layer:
-        node.fill_color = 0xffffff
-        node.frame_color = 0x202020
-        node.width = 2
-    else:
-        node.fill_color = 0x202020
-        node.frame_color = 0x202020
-
-picture = top.dbbox()
-picture.enlarge(1.0, 1.0)
-pixels = int(width)
-height = int(pixels * picture.height() / picture.width())
-view.resize(pixels, height)
-view.zoom_box(picture)
-view.save_image(out, pixels, height)
+styles = {unit_layers[index]: (colour, colour, 1) for index, (_, _, colour) in enumerate(units)}
+styles[other_layer] = (other_colour, other_colour, 1)
+styles[memory_layer] = (0xffffff, DARK, 2)
+pixels, height = save_picture(layout, top, styles, out, width)
 print("picture", out, pixels, "x", height, "with", len(memories), "memories and", len(cells), "cells,",
       counts[None], "of them without a unit")
 for index, (name, _, _) in enumerate(units):
