@@ -165,14 +165,14 @@ VIEW_PORTS := in_data[0] out_data[0] hwdata[0] hrdata[0]
 view_check = VIEW=$(1) CHECK_LIB=$(VIEWS)/$(DESIGN)_$(1).lib CHECK_PORTS="$(VIEW_PORTS)" CHECK_DIR=$(VIEW_CHECKS) \
   CHECK_CASE=$(2) $(call run_pnr,tests/check_views.tcl,$(3))
 
-check-views: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib fast.lib) tests/check_views.tcl
+check-views: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib fast.lib) tests/check_views.tcl tests/liberty_tables.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	@status=0 ; for corner in slow fast ; do \
 	  $(call view_check,$$corner,,$(VIEW_CHECKS)/$$corner.log) || status=1 ; \
 	  { grep -E "^(PASS|FAIL)" $(VIEW_CHECKS)/$$corner.log || tail -5 $(VIEW_CHECKS)/$$corner.log ; } | sed "s/^/$$corner: /" ; \
 	done ; exit $$status
 
-check-views-cases: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib fast.lib) tests/check_views.tcl
+check-views-cases: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib fast.lib) tests/check_views.tcl tests/liberty_tables.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	@for case in tests/cases/views_*.tcl ; do \
 	  name=$$(basename $$case .tcl) ; \

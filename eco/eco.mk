@@ -206,26 +206,28 @@ eco-plan-cases:
 	@echo "eco-plan-cases: $$(grep -m1 '^FAIL' $(ECO_BUILD)/plan_case.log)"
 
 # Release 1.1's committed timing views against release 1.0's, table point by table point, for the integration
-# notes. The case cuts a view off inside a table, which the comparison must refuse.
+# notes, by the Liberty reader of the view check. The case cuts a view off inside a table, which the comparison
+# must refuse.
 VIEW_COMPARE := $(ECO_BUILD)/view_compare
+view_compare = VIEW_BEFORE=$(1) VIEW_AFTER=$(2) $(call run_pnr,flow/compare_views.tcl,$(3))
 
 compare-views:
 	@mkdir -p $(VIEW_COMPARE)
 	@for corner in slow fast ; do \
-	  python3 flow/compare_views.py views/$(DESIGN)_$$corner.lib views/release_1_1/$(DESIGN)_$$corner.lib \
-	    > $(VIEW_COMPARE)/$$corner.txt || exit 1 ; \
-	  echo "compare-views: $$corner, $$(head -1 $(VIEW_COMPARE)/$$corner.txt)" ; \
+	  $(call view_compare,views/$(DESIGN)_$$corner.lib,views/release_1_1/$(DESIGN)_$$corner.lib,$(VIEW_COMPARE)/$$corner.txt) \
+	    || { tail -3 $(VIEW_COMPARE)/$$corner.txt ; exit 1 ; } ; \
+	  echo "compare-views: $$corner, $$(grep -m1 '^delays' $(VIEW_COMPARE)/$$corner.txt)" ; \
 	done
 
 compare-views-cases:
 	@mkdir -p $(VIEW_COMPARE)
 	@line=$$(grep -n -m1 'values(.*\\$$' views/$(DESIGN)_slow.lib | cut -d: -f1) ; \
 	  head -n $$line views/$(DESIGN)_slow.lib > $(VIEW_COMPARE)/cut.lib
-	@if python3 flow/compare_views.py views/$(DESIGN)_slow.lib $(VIEW_COMPARE)/cut.lib > $(VIEW_COMPARE)/cut.txt 2>&1 ; then \
+	@if $(call view_compare,views/$(DESIGN)_slow.lib,$(VIEW_COMPARE)/cut.lib,$(VIEW_COMPARE)/cut.txt) ; then \
 	  echo "compare-views-cases: a view cut off inside a table was compared" ; exit 1 ; fi
-	@grep -q "ends inside a table" $(VIEW_COMPARE)/cut.txt || { echo "compare-views-cases: refused for another reason" ; \
+	@grep -q "tables could not be read" $(VIEW_COMPARE)/cut.txt || { echo "compare-views-cases: refused for another reason" ; \
 	  tail -1 $(VIEW_COMPARE)/cut.txt ; exit 1 ; }
-	@echo "compare-views-cases: $$(tail -1 $(VIEW_COMPARE)/cut.txt)"
+	@echo "compare-views-cases: $$(grep -m1 'tables could not be read' $(VIEW_COMPARE)/cut.txt)"
 
 .PHONY: compare-views compare-views-cases
 
