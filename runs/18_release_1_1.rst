@@ -165,3 +165,16 @@ A clean clone of ``dcc6af6``, run by ``.ci/run`` with an empty HOME and
 nothing beside it, passed ``make ci`` in 13 min 13 s (793 s), with the patched
 unit testbenches, their bad cases and the view comparison's bad case in the
 short-test group: ``ci: 4 passed, 0 failed``.
+
+Script changes after the runs
+-----------------------------
+
+After ``c6fe8e0`` the ECO stage's two buffer insertions became one procedure,
+the two placement pictures share one module, and the view comparison uses the
+view check's Liberty reader. ``make eco-checks`` in the working build
+planned and laid out the ECO again with the changed script: the final DEF has
+the same SHA-256 (``90961602...``), the views equal the committed ones, and
+every own check passed. Both pictures came out byte for byte as committed, the
+view check's items at both corners read as before, its bad case still fails,
+and ``make compare-views`` gives the same figures. No sign-off run was made
+after these changes.

@@ -45,6 +45,9 @@ xcq_engine: 31 passed; not applicable: frozen, antenna, levels` with every own
 check (run record `runs/15_release_1_0.rst`), and `make signoff-1.0` still runs
 its sign-off.
 
+Later commits change scripts and documents only: the ECO rebuilt from them has
+the same final DEF (run record 18, Script changes after the runs).
+
 The table gives each target, the figure measured for it in release 1.1 and the
 run that measured it: **release4** (the release run at `b60f48b`), **eco**,
 the ECO stage's own report of that layout, **own**, the project's own checks on
