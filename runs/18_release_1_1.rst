@@ -178,3 +178,6 @@ every own check passed. Both pictures came out byte for byte as committed, the
 view check's items at both corners read as before, its bad case still fails,
 and ``make compare-views`` gives the same figures. No sign-off run was made
 after these changes.
+
+A clean clone of ``718c3e7``, after these changes, passed ``make ci`` the
+same way in 13 min 6 s (786 s).

@@ -48,3 +48,4 @@ so_fix,cfe6077,ECO with scan-link buffers: --only electrical frozen equiv goals 
 release4,b60f48b,release 1.1 from a clean clone (SIGNOFF PASS),2,124883,22627,66.0,45.8,0,6.9,0,0,18_release_1_1.rst
 record14,2d4cc6c,whole sign-off of release 1.1 with --record (SIGNOFF PASS),2,124883,22627,66.0,45.8,0,6.9,0,0,18_release_1_1.rst
 ci_dcc6af6,dcc6af6,make ci on a clean clone with an empty HOME (passed; 13 min 13 s),2,,,,,,,,,18_release_1_1.rst
+ci_718c3e7,718c3e7,make ci on a clean clone with an empty HOME after the script changes (passed; 13 min 6 s),2,,,,,,,,,18_release_1_1.rst

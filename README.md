@@ -147,7 +147,7 @@ The test command, which CI runs, is
 
     make ci
 
-(a clean clone of `dcc6af6`, run by `.ci/run` with an empty HOME and nothing beside it, passed `make ci` in 13 min 13 s: `ci: 4 passed, 0 failed`, run record `runs/18_release_1_1.rst`)
+(a clean clone of `718c3e7`, run by `.ci/run` with an empty HOME and nothing beside it, passed `make ci` in 13 min 6 s: `ci: 4 passed, 0 failed`; `dcc6af6` took 13 min 13 s, run record `runs/18_release_1_1.rst`)
 
 It runs the reference model's tests, the unit tests, the patched copy's kernel
 and egress unit benches with their twelve bad cases (`make units-eco`, `make
