@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases picture picture-units signoff signoff-1.0 check-start check-start-cases release check-final check-routed check-lef check-lef-cases lef-damage top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases compare-views compare-views-cases picture picture-units signoff signoff-850 release check-final check-routed check-lef check-lef-cases lef-damage top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -75,8 +75,6 @@ endef
 export SDC_SHIFT
 FLOW_CLOSING := flow/closing.tcl flow/scenes.tcl $(SDC_SHIFT)
 
-# An ECO build brings its own final database, so it defines none of these stages.
-ifndef ECO_LAYOUT
 $(eval $(call stage,1_setup,flow/setup.tcl,$(NETLIST)))
 $(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(RESULTS)/1_setup.odb,flow/pins.tcl))
 $(eval $(call stage,3_pdn,flow/pdn.tcl,$(RESULTS)/2_floorplan.odb))
@@ -90,7 +88,6 @@ $(eval $(call stage,9_grt,flow/global_route.tcl,$(RESULTS)/8_cts.odb,$(FLOW_CLOS
 $(eval $(call stage,10_route,flow/route.tcl,$(RESULTS)/9_grt.odb,$(FLOW_CLOSING)))
 $(eval $(call stage,11_eco,flow/eco.tcl,$(RESULTS)/10_route.odb,$(FLOW_CLOSING)))
 $(eval $(call stage,12_final,flow/final.tcl,$(RESULTS)/11_eco.odb,$(FLOW_CLOSING)))
-endif
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -185,6 +182,30 @@ check-views-cases: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib fast.lib) tests/chec
 	  echo "$$name: $$(grep -m1 -F -- "$$expected" $(VIEW_CHECKS)/$$name.log)" ; \
 	done
 
+# The committed timing views against release 1.1's, table point by table point, for the integration notes, by the
+# Liberty reader of the view check. The case cuts a view off inside a table, which the comparison must refuse.
+VIEW_REFERENCE := views/release_1_1
+VIEW_COMPARE := $(BUILD)/view_compare
+view_compare = VIEW_BEFORE=$(1) VIEW_AFTER=$(2) $(call run_pnr,flow/compare_views.tcl,$(3))
+
+compare-views:
+	@mkdir -p $(VIEW_COMPARE)
+	@for corner in slow fast ; do \
+	  $(call view_compare,$(VIEW_REFERENCE)/$(DESIGN)_$$corner.lib,views/$(DESIGN)_$$corner.lib,$(VIEW_COMPARE)/$$corner.txt) \
+	    || { tail -3 $(VIEW_COMPARE)/$$corner.txt ; exit 1 ; } ; \
+	  echo "compare-views: $$corner, $$(grep -m1 '^delays' $(VIEW_COMPARE)/$$corner.txt)" ; \
+	done
+
+compare-views-cases:
+	@mkdir -p $(VIEW_COMPARE)
+	@line=$$(grep -n -m1 'values(.*\\$$' $(VIEW_REFERENCE)/$(DESIGN)_slow.lib | cut -d: -f1) ; \
+	  head -n $$line $(VIEW_REFERENCE)/$(DESIGN)_slow.lib > $(VIEW_COMPARE)/cut.lib
+	@if $(call view_compare,$(VIEW_REFERENCE)/$(DESIGN)_slow.lib,$(VIEW_COMPARE)/cut.lib,$(VIEW_COMPARE)/cut.txt) ; then \
+	  echo "compare-views-cases: a view cut off inside a table was compared" ; exit 1 ; fi
+	@grep -q "tables could not be read" $(VIEW_COMPARE)/cut.txt || { echo "compare-views-cases: refused for another reason" ; \
+	  tail -1 $(VIEW_COMPARE)/cut.txt ; exit 1 ; }
+	@echo "compare-views-cases: $$(grep -m1 'tables could not be read' $(VIEW_COMPARE)/cut.txt)"
+
 # The abstract against the final database: reserved M7 tracks open, the metal of M7 to M9 covered, the pins as laid
 # out. Each case changes the abstract in one way, and the check must fail on it with the line that the case expects.
 LEF_CHECKS := build/lef_checks
@@ -244,34 +265,36 @@ picture-units: $(RESULTS)/12_final.odb flow/picture_units.py
 	  || (tail -20 $(LOGS)/picture_units.log; exit 1)
 	@head -1 $(LOGS)/picture_units.log
 
-# Sign-off of the rebuilt layouts. SIGNOFF_ARGS can narrow the run (--only ...) and give it its own --out.
+# Sign-off of the rebuilt layout at 1.0 GHz, then the project's own checks on its final database. SIGNOFF_ARGS can
+# narrow the run (--only ...) and give it its own --out. The run's failure is kept in a file until the own checks
+# have run, and the command line holds no sub-make, so that make -n prints it instead of running it.
+# tests/layout.mk adds the slot table of the bit-slice faults to the prerequisites.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-
-# Each sign-off's command line holds no sub-make, so that make -n prints it instead of running it. Its failure is
-# kept in a file until the own checks have run. tests/layout.mk and eco/eco.mk add the slot tables of the
-# bit-slice faults to the prerequisites.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
-ECO_SIGNOFF_FAILED := build/eco_clamp/signoff.failed
 
-# Release 1.0: its own sign-off and its own checks
-signoff-1.0: $(GDS) $(COMMITTED_VIEWS)
+signoff: $(GDS) $(COMMITTED_VIEWS)
 	@rm -f $(SIGNOFF_FAILED)
-	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	@signoff run signoff/$(DESIGN)_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory check-final
-	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff-1.0: the sign-off run failed" ; exit 1 ; }
+	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: the sign-off run failed" ; exit 1 ; }
 
-# Release 1.1: release 1.0 rebuilt to its final database, GDS and views, with the final DEF's SHA-256 checked
-# against the release's (and a wrong sum refused), then the ECO on it, the ECO's sign-off and the own checks on
-# the ECO's database
-signoff: $(GDS) $(COMMITTED_VIEWS) check-start check-start-cases eco-gds eco-views
-	@rm -f $(ECO_SIGNOFF_FAILED)
-	@signoff run signoff/$(DESIGN)_clamp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(ECO_SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory eco-checks
-	@test ! -e $(ECO_SIGNOFF_FAILED) || { echo "signoff: the sign-off run failed" ; exit 1 ; }
+# The same layout in the 850 MHz part: the timing group under the 850 MHz constraints (CLK_PERIOD, set by the
+# configuration's modes) against the 850 MHz limits. Its design description is design.json with the clock of that
+# grade.
+GRADE_850 := build/grade_850
 
-# Release: every result rebuilt from this commit, the ECO's sign-off with the release bars, under which no item may
-# stay open, and the project's own checks on the ECO's database. A checkout with changes is refused, so that the
+$(GRADE_850)/design.json: design.json
+	@mkdir -p $(@D)
+	python3 -c "import json, sys; design = json.load(open('design.json')); \
+	  [clock.update(period_ns=1.176, target_ns=1.176) for clock in design['clocks'] if clock['port'] == 'clk']; \
+	  json.dump(design, open('$@', 'w'), indent=2)"
+
+signoff-850: $(RESULTS)/12_final.odb $(GRADE_850)/design.json
+	signoff run signoff/$(DESIGN).toml --only timing -j $(SIGNOFF_JOBS) --out $(GRADE_850)/signoff
+
+# Release: every result rebuilt from this commit, the sign-off with the release bars, under which no item may stay
+# open, and the project's own checks on the final database. A checkout with changes is refused, so that the
 # release is exactly a commit.
 # The sign-off compares a release's figures with runs/signoff.csv and refuses --record with --release, so a
 # changed layout first needs a whole run of its own with --record (make signoff SIGNOFF_ARGS=--record).
@@ -280,19 +303,6 @@ release:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
-
-# Release 1.0's final DEF against its SHA-256 at the release, so that the ECO starts from the released layout.
-# START_SHA can name another file, and the case with a wrong sum must fail.
-START_SHA ?= eco/release_1_0.sha256
-
-check-start: $(RESULTS)/12_final.odb
-	@sha256sum --quiet -c $(START_SHA) && echo "check-start: $(RESULTS)/12_final.def is release 1.0's" \
-	  || { echo "check-start: $(RESULTS)/12_final.def differs from $(START_SHA)" ; exit 1 ; }
-
-check-start-cases:
-	@if $(MAKE) --no-print-directory check-start START_SHA=tests/cases/eco_bad/start_wrong.sha256 ; then \
-	  echo "check-start-cases: the check passed a wrong sum" ; exit 1 ; fi
-	@echo "check-start-cases: the wrong sum was refused"
 
 # The project's own checks on the final database: the floorplan, grid, M7 track and scan targets, the bit slices,
 # the Vt mix, the clock trees' skew and insertion delay, the abstract, the scan shift through all 16 chains and the unknown-value
@@ -334,10 +344,10 @@ check-floorplan-cases: $(RESULTS)/3_pdn.odb $(RESULTS)/7_scan.odb
 
 # Constraints and taps of the placed design, as sign-off reads them
 early: $(RESULTS)/7_scan.odb
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/7_scan.def
+	signoff run signoff/$(DESIGN)_1ghz.toml --early $(RESULTS)/7_scan.def
 
 clean:
-	rm -rf $(BUILD) build/eco_clamp
+	rm -rf $(BUILD) $(GRADE_850)
 
 # Testbench, RTL lint, scan and unknown-value simulations, layout checks
 include tools/equiv.mk
@@ -345,7 +355,7 @@ include tb/bench.mk
 include rtl/rtl.mk
 include tests/checks.mk
 include tests/layout.mk
-include eco/eco.mk
+include eco/planner.mk
 
 # Unit tests and the model, each in a folder of its own
 model-test:
@@ -362,27 +372,48 @@ units:
 	$(MAKE) -C tests/unit/bus run BUILD=$(abspath build/unit/bus)
 	$(MAKE) -C tests/unit unit-fp
 
+# Each case is a small patch of the clamp-flag logic in a copy of the sources. The unit bench that the case names
+# must fail on it with the line that the case expects.
+FLAG_CASES := $(wildcard tests/cases/unit_flags_bad/*.patch)
+FLAG_CASE_BUILD := build/unit/flag_cases
+FLAG_CASE_SOURCES = $(wildcard rtl/* model/*.py tests/unit/kernel/* tests/unit/io/*) sim/models/ICGx1_ASAP7_75t_L.v \
+  $(wildcard tests/cases/kernel_unit/*)
+
+unit-flag-cases:
+	@test -n "$(FLAG_CASES)" || { echo "unit-flag-cases: no cases in tests/cases/unit_flags_bad" ; exit 1 ; }
+	@for case in $(FLAG_CASES) ; do \
+	  name=$$(basename $$case .patch) ; \
+	  bench=$$(sed -n 's/^# bench: //p' $$case) ; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case) ; \
+	  test -n "$$bench" -a -n "$$expected" || { echo "$$name: no bench or expect line" ; exit 1 ; } ; \
+	  scratch=$(FLAG_CASE_BUILD)/$$name ; \
+	  rm -rf $$scratch ; \
+	  mkdir -p $$scratch/src ; \
+	  tar cf - $(FLAG_CASE_SOURCES) | tar xf - -C $$scratch/src ; \
+	  patch -p1 -s -d $$scratch/src < $$case || { echo "$$name: the case does not apply" ; exit 1 ; } ; \
+	  if [ "$$bench" = kernel ] ; then target="-f tests/unit/kernel/Makefile" ; else target="-f tests/unit/io/Makefile unit-egress" ; fi ; \
+	  if $(MAKE) --no-print-directory -C $$scratch/src $$target BUILD=$(abspath $(FLAG_CASE_BUILD))/$$name/build \
+	    > $$scratch/run.log 2>&1 ; then echo "$$name: the $$bench bench passed a bad copy" ; exit 1 ; fi ; \
+	  grep -qF -- "$$expected" $$scratch/run.log || { echo "$$name: no line '$$expected'" ; tail -5 $$scratch/run.log ; exit 1 ; } ; \
+	  echo "$$name: $$(grep -m1 -F -- "$$expected" $$scratch/run.log)" ; \
+	done
+
 # Sign-off's function checks, with their own output folder. The mutant check is the longest part of make ci, and
 # beside the other two groups (the layout flow at THREADS and the short unit tests) eleven jobs fill 15 cores.
 FUNCTION_JOBS ?= 11
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/function
+	signoff run signoff/$(DESIGN)_1ghz.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/function
 
 # The flow through placement and its checks: floorplan and scan targets, equivalence of the placed netlist,
 # sign-off's early checks, scan shift, unknown values, bit slices and the Vt mix on the placed database
 ci-flow: place check-floorplan check-floorplan-cases equiv early scan-shift xcheck-rtl xcheck-stitched
 	$(MAKE) check-slices check-vt LAYOUT_DB=$(RESULTS)/7_scan.odb
 
-# Release 1.1's configuration on the patched copy of the sources: the lock, the design description and the bench.
-# Its mutants and coverage take as long as release 1.0's, so they run in make signoff and not here.
-function-eco: eco-sources
-	signoff run signoff/$(DESIGN)_clamp.toml --only lock,design,bench -j 4 --out build/signoff/function_eco
-
-ci-tests: model-test units eco-plan-cases compare-views-cases units-eco units-eco-cases
+ci-tests: model-test units unit-flag-cases eco-plan-cases compare-views-cases
 
 # Continuous integration: the four groups side by side
 ci:
-	$(MAKE) -j 4 --output-sync=target function function-eco ci-tests ci-flow
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) -j 3 --output-sync=target function ci-tests ci-flow
+	@echo "ci: 3 passed, 0 failed"
 
-.PHONY: model-test cases units function function-eco ci-flow ci-tests ci
+.PHONY: model-test cases units unit-flag-cases function ci-flow ci-tests ci

@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "hclk",
@@ -80,7 +80,8 @@
       "+test=reset_bus",
       "+test=ahb",
       "+test=reset_pulse",
-      "+test=bands"
+      "+test=bands",
+      "+test=clamp"
     ]
   },
   "spec": "doc/specification.rst",

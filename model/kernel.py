@@ -51,6 +51,32 @@ def band(x, word, rows):
     return j + 1, add(0x3F800000 | fraction, MINUS_ONE)
 
 
+def past_last_band(x, word, rows):
+    """True when |x| is greater than the end of the last band, or not finite.
+
+    The end is the value at key 4 B + ((N - 1) << S) with the lower mantissa bits zero, where u reaches 1.0.
+    A key of 1024 or more lies beyond every finite value.
+    """
+    base, shift, count = band_fields(word, rows)
+    magnitude = x & 0x7FFFFFFF
+    if exponent_field(magnitude) == 255:
+        return True
+    return magnitude > (4 * base + ((count - 1) << shift)) << 21
+
+
+def clamp_flags(rho, t, w, density_word, gradient_word):
+    """Bits 0 and 1 of an active point: rho past the last density band, t past the last gradient band.
+
+    A weight that flushes to zero counts for nothing, and t only counts with rho at or above the density base.
+    """
+    if exponent_field(w) == 0:
+        return 0
+    density_past = past_last_band(rho, density_word, DENSITY_ROWS)
+    above_first = exponent_field(rho & 0x7FFFFFFF) >= band_fields(density_word, DENSITY_ROWS)[0]
+    gradient_past = above_first and past_last_band(t, gradient_word, GRADIENT_ROWS)
+    return int(density_past) | int(gradient_past) << 1
+
+
 def gradient_band(t, word):
     return band(t & 0x7FFFFFFF, word, GRADIENT_ROWS)
 
@@ -76,7 +102,8 @@ def kernel(chains, w, threshold, table, density_word=DENSITY_BANDS_RESET, gradie
     """chains[q][j] for q = rho, gx, gy, gz and j = 0..7; table[row] = (c0, c1, c2, c3).
 
     Returns a dict with rho, g, sigma, p (epsilon, v_rho, v_sigma), a, b and e, and for an active point
-    its t, the positions u of t and rho in their bands and the rows read (gradient, density for each function).
+    its t, the positions u of t and rho in their bands and the rows read (gradient, density for each function),
+    and the point's clamp flags.
     """
     sums = []
     for quantity in range(4):
@@ -92,6 +119,7 @@ def kernel(chains, w, threshold, table, density_word=DENSITY_BANDS_RESET, gradie
     rows = None
     t = None
     u = None
+    flags = 0
     if active:
         r = invpow43(rho)
         t = mul(sigma, mul(r, r))
@@ -110,6 +138,7 @@ def kernel(chains, w, threshold, table, density_word=DENSITY_BANDS_RESET, gradie
             gradient_part = cubic(table[rows[-2]], gradient_u)
             density_part = cubic(table[rows[-1]], density_u)
             polynomials.append(fma(scale, gradient_part, density_part))
+        flags = clamp_flags(rho, t, w, density_word, gradient_word)
     else:
         polynomials = [POS_ZERO, POS_ZERO, POS_ZERO]
 
@@ -118,7 +147,7 @@ def kernel(chains, w, threshold, table, density_word=DENSITY_BANDS_RESET, gradie
     b = [mul(v, g) for g in gradient]
     e = mul(mul(w, rho), polynomials[0])
     return {"rho": rho, "gradient": gradient, "sigma": sigma, "active": active, "rows": rows, "t": t, "u": u,
-            "p": polynomials, "a": a, "b": b, "e": e}
+            "p": polynomials, "a": a, "b": b, "e": e, "flags": flags}
 
 
 def batch_energy(point_energies):

@@ -656,6 +656,213 @@ def bands_4_case():
                      LOW_THRESHOLD)
 
 
+# clamp flag cases: lone s primitives 30 bohr or more apart, so that each point sees its own site alone
+HEAVY_EXPONENT = 100.0
+TAIL_EXPONENT = 4.0
+CLAMP_SITES = (
+    ((30.0, 0.0, 0.0), HEAVY_EXPONENT),       # rho exactly 1024 at the centre
+    ((0.0, 0.0, 30.0), HEAVY_EXPONENT),       # one ulp above 1024
+    ((0.0, 0.0, -30.0), HEAVY_EXPONENT),      # about 1750, a silicon nucleus
+    ((-30.0, 0.0, 0.0), TAIL_EXPONENT),       # tail, t = 2^16 near rho = 10^-3
+    ((0.0, 30.0, -6.0), 0.5),                 # pair with t NaN at its midpoint and infinite beside it
+    ((0.0, 30.0, 6.0), 0.5),
+    ((-30.0, -30.0, 0.0), HEAVY_EXPONENT),    # two functions whose rho chains overflow when added
+    ((-30.0, -30.0, 0.0), HEAVY_EXPONENT),
+    ((30.0, 30.0, 0.0), TAIL_EXPONENT),       # a second tail, for t one ulp above 2^16
+)
+DENSITY_END = 0x44800000
+SILICON_NUCLEUS = 1750.0
+T_END = 0x47800000
+OVERFLOW_ELEMENT = 5.0e35
+CLAMP_RAY = (0.48, 0.6, 0.64)
+PADDING_POINT = (0, 0, 0, 0)
+SUBNORMAL_WEIGHTS = (0x00000001, 0x80000000, 0x807FFFFF)
+FLAG_NAMES = {0: "no flag", 1: "flag 0", 2: "flag 1", 3: "both flags"}
+
+
+def word_near(engine, site, point, target, quantity, steps=64):
+    """The density element of a site, near its value now, that gives exactly the target at the point."""
+    start = engine.density[33 * site]
+    for step in sorted(range(-steps, steps + 1), key=abs):
+        engine.density[33 * site] = start + step
+        _, result, _ = engine.evaluate(point)
+        if result[quantity] == target:
+            return start + step
+    engine.density[33 * site] = start
+    return None
+
+
+def clamp_geometry(cache={}):
+    """Shells, density words and named points of the clamp cases."""
+    if cache:
+        return cache
+    shells = [contracted(0, centre, (exponent,), (1.0,)) for centre, exponent in CLAMP_SITES]
+    engine = probe_engine(shells, [[1.0 if mu == nu else 0.0 for mu in range(32)] for nu in range(32)])
+    one = from_float(1.0)
+
+    def centre(site, weight=one):
+        return tuple(from_float(c) for c in CLAMP_SITES[site][0]) + (weight,)
+
+    def tail(radius, site=3):
+        return tuple(from_float(c + radius * d) for c, d in zip(CLAMP_SITES[site][0], CLAMP_RAY)) + (one,)
+
+    def value(point, quantity):
+        _, result, _ = engine.evaluate(point)
+        return result[quantity]
+
+    # heavy sites: phi at a centre is the coefficient c, and rho = c (D c), so D scales rho one ulp at a time
+    unit = to_float(value(centre(0), "rho"))
+    for site, target in ((0, DENSITY_END), (1, DENSITY_END + 1), (2, from_float(SILICON_NUCLEUS))):
+        engine.density[33 * site] = from_float(to_float(target) / unit)
+        if site < 2 and word_near(engine, site, centre(site), target, "rho") is None:
+            raise RuntimeError(f"no density element gives rho {target:08X} at site {site}")
+    for site in (6, 7):
+        engine.density[33 * site] = from_float(OVERFLOW_ELEMENT)
+
+    # tails: t meets 2^16 between radii 1.0 and 1.1, where each tail's element and a few ulps of y find t on
+    # the word wanted
+    found = {}
+    for site, target in ((3, T_END), (8, T_END + 1)):
+        low, high = 1.0, 1.1
+        while high - low > 1e-9:
+            middle = 0.5 * (low + high)
+            if to_float(value(tail(middle, site), "t")) >= 65536.0:
+                high = middle
+            else:
+                low = middle
+        start = tail(high, site)
+        for step in range(64):
+            point = (start[0], start[1] + step) + start[2:]
+            if word_near(engine, site, point, target, "t") is not None:
+                found[site] = point
+                break
+        if site not in found:
+            raise RuntimeError(f"no point of tail {site} has t {target:08X}")
+
+    cache["shells"] = shells
+    cache["density"] = list(engine.density)
+    cache["points"] = {
+        "end": centre(0), "above": centre(1), "heavy": centre(2), "infinite": centre(6),
+        "heavy_pads": [centre(2, weight) for weight in (0,) + SUBNORMAL_WEIGHTS],
+        "t_end": found[3], "t_above": found[8],
+        "tail_past": tail(1.15), "tail_deep": tail(1.5), "tail_middle": tail(0.7),
+        "tail_unweighted": tail(1.15)[:3] + (0,), "tail_below": tail(1.2),
+        "midpoint": (0, from_float(30.0), 0, one), "beside": (from_float(0.5), from_float(30.0), 0, one),
+    }
+    return cache
+
+
+# The queue and reset cases need the first two heavy sites and the tail alone, and three shells make a point
+# about a quarter faster than nine.
+LIGHT_SITES = (0, 1, 3)
+
+
+def clamp_block_start(sites=tuple(range(len(CLAMP_SITES)))):
+    """Density and shell packets of the sites given, whose points lie where they do in the whole set."""
+    geometry = clamp_geometry()
+    matrix = [[0.0] * 32 for _ in range(32)]
+    for mu, site in enumerate(sites):
+        matrix[mu][mu] = to_float(geometry["density"][33 * site])
+    return [density_packet(matrix, len(sites)), shell_packet([geometry["shells"][site] for site in sites])]
+
+
+def clamp_fillers(count, seed, settings):
+    """Points around site 0 and the tail that set no flag with these settings."""
+    geometry = clamp_geometry()
+    engine = Engine(layout_table(DENSITY_BANDS_RESET, GRADIENT_BANDS_RESET), settings[0], density_bands=settings[1],
+                    gradient_bands=settings[2])
+    engine.density = geometry["density"]
+    engine.shells = shell_records(geometry["shells"])
+    generator = random.Random(seed)
+    points = []
+    while len(points) < count:
+        site = generator.choice((0, 3))
+        radius = (0.01 if site == 0 else 0.1) * 10.0 ** generator.random()
+        direction = unit_vector(generator)
+        weight = 0.1 + generator.random()
+        point = tuple(from_float(c + radius * d) for c, d in zip(CLAMP_SITES[site][0], direction))
+        point += (from_float(weight),)
+        _, result, _ = engine.evaluate(point)
+        if result["active"] and result["flags"] == 0:
+            points.append(point)
+    return points
+
+
+RESET_SETTINGS = (THRESHOLD_RESET, DENSITY_BANDS_RESET, GRADIENT_BANDS_RESET)
+
+
+def clamp_part(batches, flags, settings, about, seed, sites=None, marker_after=(), filled=True, last=()):
+    """Batches of named points, each filled up to 16 with fillers or padding, and the flags each must carry.
+
+    The named points come first, or last in the batches listed in last.
+    """
+    points = clamp_geometry()["points"]
+    packets = [] if sites is None else clamp_block_start(sites)
+    for index, names in enumerate(batches):
+        chosen = []
+        for name in names:
+            chosen += points[name] if isinstance(points[name], list) else [points[name]]
+        rest = 16 - len(chosen)
+        others = clamp_fillers(rest, seed + index, settings) if filled else [PADDING_POINT] * rest
+        packets += batch_packets(others + chosen if index in last else chosen + others)
+        if index in marker_after:
+            packets.append(end_packet())
+    return {"stream": packets, "threshold": settings[0], "density_bands": settings[1], "gradient_bands": settings[2],
+            "table_bands": (DENSITY_BANDS_RESET, GRADIENT_BANDS_RESET), "flags": flags, "about": about}
+
+
+def clamp_parts():
+    """The parts that the clamp test runs one after another with no reset, each on the state the last one left."""
+    return [
+        clamp_part([["end", "heavy_pads", "tail_deep", "t_end", "tail_middle", "midpoint", "beside"],
+                    ["above", "tail_deep"], ["t_above", "heavy_pads"]], [0, 1, 2], RESET_SETTINGS,
+                   "reset bands: rho exactly 1024, pads of weight 0, -0 and subnormal at rho 1750, t past 2^16 in "
+                   "density band 0, t exactly 2^16, then rho one ulp above 1024, then t one ulp above 2^16", 2000,
+                   sites=tuple(range(len(CLAMP_SITES)))),
+        clamp_part([["tail_unweighted", "tail_below"]], [0], (0x38800000, DENSITY_BANDS_RESET, GRADIENT_BANDS_RESET),
+                   "threshold 2^-14: a weight-0 point with t past 2^16 above it, then a point below it with rho "
+                   "above density band 0 and t past 2^16", 2100),
+        clamp_part([["end", "tail_middle"]], [3], (THRESHOLD_RESET, 0x0019026B, 0x0014017D),
+                   "band registers rewritten between batches, last ends 16 and 192: rho of 1024 and t near 700 "
+                   "flag now", 2300),
+        clamp_part([["midpoint"], ["tail_deep"]], [2, 1], (LOW_THRESHOLD, 0x001F0240, 0x003002FD),
+                   "threshold 2^-60, density base 2^-63 and end 2^-33, gradient end beyond every finite t: "
+                   "t NaN at rho 2^-54, then a finite t of 4 10^7 at rho 6 10^-8", 2400, filled=False),
+        clamp_part([["heavy", "above", "end"], ["infinite"]], [0, 1], (THRESHOLD_RESET, 0x002002FD,
+                                                                         GRADIENT_BANDS_RESET),
+                   "density end beyond every finite rho: rho of 1750 and 1024, then an infinite rho with t = 0, "
+                   "which ends the block", 2500, marker_after=(1,), filled=False),
+    ]
+
+
+def clamp_case(index):
+    parts = clamp_parts()
+    return dict(parts[index], before=parts[:index])
+
+
+def clamp_queue_case():
+    case = clamp_part([["above"], ["tail_past"], [], ["above", "tail_past"], ["above"], ["tail_past"]],
+                      [1, 2, 0, 3, 1, 2], RESET_SETTINGS,
+                      "three shells; flags of six batches around a potential readout, at the first point of each but "
+                      "the last point of the second and fifth, for an output stall long enough that an energy word "
+                      "waits in the kernel", 2600, sites=LIGHT_SITES, marker_after=(4, 5), filled=False, last=(1, 4))
+    return dict(case, before=clamp_parts())
+
+
+def clamp_cut_case():
+    case = clamp_part([["above"], ["above", "tail_past"]], [1, 3], RESET_SETTINGS,
+                      "a batch with flag 0 for a bus reset in mid-batch, then one with both flags for a compute reset "
+                      "in mid-batch; the expected files hold the uncut results", 2700, filled=False)
+    return dict(case, before=clamp_parts() + [clamp_queue_case()])
+
+
+def clamp_fresh_case():
+    case = clamp_part([[]], [0], RESET_SETTINGS, "three shells; the block after the compute reset, with no clamped "
+                      "point", 2800, sites=LIGHT_SITES)
+    case["stream"].append(end_packet())
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "small": small_case,
@@ -670,6 +877,14 @@ CASES = {
     "bands_2": bands_2_case,
     "bands_3": bands_3_case,
     "bands_4": bands_4_case,
+    "clamp_0": lambda: clamp_case(0),
+    "clamp_1": lambda: clamp_case(1),
+    "clamp_2": lambda: clamp_case(2),
+    "clamp_3": lambda: clamp_case(3),
+    "clamp_4": lambda: clamp_case(4),
+    "clamp_queue": clamp_queue_case,
+    "clamp_cut": clamp_cut_case,
+    "clamp_fresh": clamp_fresh_case,
 }
 
 
@@ -685,11 +900,27 @@ def case_bands(case):
     return case.get("density_bands", DENSITY_BANDS_RESET), case.get("gradient_bands", GRADIENT_BANDS_RESET)
 
 
+def run_settings(engine, case):
+    engine.threshold = case["threshold"]
+    engine.density_bands, engine.gradient_bands = case_bands(case)
+
+
 def write_case(root, name, case):
-    # every packet must end where the model ends it
     density_bands, gradient_bands = case_bands(case)
-    table = layout_table(density_bands, gradient_bands)
+    table = layout_table(*case.get("table_bands", (density_bands, gradient_bands)))
     engine = Engine(table, case["threshold"], density_bands=density_bands, gradient_bands=gradient_bands)
+
+    # A case that continues others starts from the state they leave, and its files hold only its own traffic.
+    for earlier in case.get("before", []):
+        run_settings(engine, earlier)
+        for packet in earlier["stream"]:
+            engine.run(packet)
+    run_settings(engine, case)
+    engine.energy_beats = []
+    engine.potential_beats = []
+    engine.table.rows_read = set()
+
+    # every packet must end where the model ends it
     stream = []
     for packet in case["stream"]:
         outputs = engine.run(packet)
@@ -698,6 +929,9 @@ def write_case(root, name, case):
         if engine.header is not None or [len(output) for output in outputs] != expected:
             raise RuntimeError(f"{name}: the model read packet {len(stream)} differently from how it was built")
         stream.extend(packet)
+    flags = [(beat >> 96) & 3 for beat in engine.energy_beats]
+    if "flags" in case and flags != case["flags"]:
+        raise RuntimeError(f"{name}: batch flags {flags}, built for {case['flags']}")
     rows = sorted(engine.table.rows_read | set(case.get("extra_rows", [])))
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)

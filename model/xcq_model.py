@@ -8,6 +8,7 @@ from core import chains, chi, dphi, v_products
 from kernel import DENSITY_BANDS_RESET, GRADIENT_BANDS_RESET, kernel
 
 THRESHOLD_RESET = 0x28000000
+CAPABILITY_CLAMP_FLAGS = 0x100
 DENSITY_BEATS = 128
 BATCH_BEATS = 8
 POTENTIAL_BEATS = 128
@@ -18,6 +19,11 @@ TYPE_BATCH = 3
 TYPE_END = 4
 
 Shell = namedtuple("Shell", "kind centre primitives")
+
+
+def capability(lanes):
+    """CAPABILITY as read over the bus: the lane count, and bit 8 for the clamp flags of the energy packet."""
+    return lanes | CAPABILITY_CLAMP_FLAGS
 
 
 class EngineError(Exception):
@@ -160,9 +166,12 @@ class Engine:
     # work per point
     def batch(self, points):
         energy = POS_ZERO
+        flags = 0
         for point in points:
-            energy = add(energy, self.point(point))
-        packet = [beat_of([1, self.batch_number & 0xFFFF, energy])]
+            result = self.point(point)
+            energy = add(energy, result["e"])
+            flags |= result["flags"]
+        packet = [beat_of([1, self.batch_number & 0xFFFF, energy, flags])]
         self.batch_number += 1
         self.energy_beats.extend(packet)
         return packet
@@ -187,7 +196,7 @@ class Engine:
         if self.trace:
             self.points.append({"point": point, "functions": functions, "kernel": result,
                                 "chi": chi_values, "block": self.block_number})
-        return result["e"]
+        return result
 
     def end_of_block(self):
         packet = [beat_of([2, self.block_number & 0xFFFF, 0])]

@@ -156,10 +156,13 @@ module xcq_ahb_regs #(
   assign request_write_data = hwdata;
 
   // Read data
+  // Bit 8 of CAPABILITY marks the clamp flags of the batch energy packet.
+  localparam logic [31:0] CAPABILITY = 32'(LANES) | 32'h0000_0100;
+
   logic hrdata_clk;
 
   assign load_hrdata = (state == STATE_IDLE && transfer && is_capability && !access_error) || bridge_done;
-  assign next_hrdata = bridge_done ? response_data : 32'(LANES);
+  assign next_hrdata = bridge_done ? response_data : CAPABILITY;
 
   xcq_clock_gate u_hrdata_gate (
     .clk       (hclk),

@@ -13,6 +13,7 @@ module xcq_egress (
   input  logic         energy_valid,
   input  logic [31:0]  energy_value,
   input  logic [15:0]  energy_batch,
+  input  logic [1:0]   energy_flags,
   output logic         energy_ready,
   input  logic         readout_start,
   output logic         egress_busy,
@@ -118,7 +119,7 @@ module xcq_egress (
   // The header goes in the cycle after the first read, one cycle ahead of that read's word.
   assign push = landing || header_pending || energy_take;
   assign push_data = landing ? readout_data
-                   : {160'd0, header_pending ? 32'd0 : energy_value,
+                   : {158'd0, header_pending ? 2'b00 : energy_flags, header_pending ? 32'd0 : energy_value,
                       16'd0, header_pending ? block_number : energy_batch,
                       30'd0, header_pending, !header_pending};
 

@@ -373,6 +373,7 @@ module xcq_engine #(
   logic         energy_ready;
   logic [31:0]  energy_value;
   logic [15:0]  energy_batch;
+  logic [1:0]   energy_flags;
 
   xcq_kernel u_kernel (
     .clk                  (clk),
@@ -406,7 +407,8 @@ module xcq_engine #(
     .energy_valid         (energy_valid),
     .energy_ready         (energy_ready),
     .energy_value         (energy_value),
-    .energy_batch         (energy_batch)
+    .energy_batch         (energy_batch),
+    .energy_flags         (energy_flags)
   );
 
   xcq_sram_256x128 u_kernel_table (
@@ -517,6 +519,7 @@ module xcq_engine #(
     .energy_valid       (energy_valid),
     .energy_value       (energy_value),
     .energy_batch       (energy_batch),
+    .energy_flags       (energy_flags),
     .energy_ready       (energy_ready),
     .readout_start      (readout_start),
     .egress_busy        (egress_busy),

@@ -41,7 +41,8 @@ module xcq_kernel (
   output logic         energy_valid,
   input  logic         energy_ready,
   output logic [31:0]  energy_value,
-  output logic [15:0]  energy_batch
+  output logic [15:0]  energy_batch,
+  output logic [1:0]   energy_flags
 );
 
   // register file
@@ -1057,6 +1058,48 @@ module xcq_kernel (
     end
     else if (energy_ready) begin
       energy_valid <= 1'b0;
+    end
+  end
+
+  // Clamp flags
+  // A point counts when it passed the threshold test and its weight is not zero after flushing. Its flags are taken
+  // from its registers when it finishes, against the ends of the last bands of the settings that it ran with: bit 0
+  // for a density past the last density band, bit 1 for t past the last gradient band above density band 0. A value
+  // exactly at a band's end is not past it, and an infinite or NaN value always is.
+  logic [10:0] density_end;
+  logic [10:0] gradient_end;
+  logic [31:0] point_t;
+  logic        point_counted;
+  logic        density_past;
+  logic        gradient_past;
+  logic        density_above_first;
+  logic [1:0]  point_flags;
+  logic [1:0]  batch_flags;
+
+  assign density_end = {1'b0, density_base, 2'b00} + (11'(density_last) << density_shift);
+  assign gradient_end = {1'b0, gradient_base, 2'b00} + (11'(gradient_last) << gradient_shift);
+  assign point_t = registers[REG_T];
+  assign point_counted = active && registers[REG_W][30:23] != 8'd0;
+  assign density_past = rho_exponent == 8'hFF || (!density_end[10] && rho[30:0] > {density_end[9:0], 21'd0});
+  assign gradient_past = point_t[30:23] == 8'hFF || (!gradient_end[10] && point_t[30:0] > {gradient_end[9:0], 21'd0});
+  assign density_above_first = rho_exponent >= density_base;
+  assign point_flags = point_counted ? {gradient_past && density_above_first, density_past} : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_flags <= 2'b00;
+    end
+    else if (issue && kind == KIND_FINISH) begin
+      batch_flags <= last_of_batch ? 2'b00 : batch_flags | point_flags;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      energy_flags <= 2'b00;
+    end
+    else if (issue && kind == KIND_FINISH && last_of_batch) begin
+      energy_flags <= batch_flags | point_flags;
     end
   end
 

@@ -38,6 +38,9 @@ module xcq_bench_host (
   localparam logic [31:0] DENSITY_BANDS_RESET = 32'h001F_026B;
   localparam logic [31:0] GRADIENT_BANDS_RESET = 32'h0025_017D;
 
+  // CAPABILITY bit 8: the energy packet carries the clamp flags
+  localparam logic [31:0] CLAMP_FLAGS = 32'h0000_0100;
+
   // Count, shift and base of a band register; its other bits read 0
   localparam logic [31:0] BAND_FIELDS = 32'h007F_03FF;
 
@@ -492,7 +495,9 @@ module xcq_bench_host (
     table_image[row][32 * word +: 32] = value;
   endtask
 
-  // Rows of the loaded case, four word writes each
+  // Rows of the loaded case, four word writes each. With reuse_rows set, a row that holds its value already is left.
+  bit reuse_rows = 1'b0;
+
   task automatic load_table();
     for (int r = 0; r < row_count; r++) begin
       int row;
@@ -502,6 +507,7 @@ module xcq_bench_host (
       if (table_known[row] && table_image[row] !== coefficients) begin
         fail($sformatf("case %s: table row %0d differs from the row already loaded", case_name, row));
       end
+      if (reuse_rows && table_known[row]) continue;
       for (int w = 0; w < 4; w++) write_table_word(row, w, coefficients[32 * w +: 32]);
       table_known[row] = 1'b1;
     end
@@ -527,7 +533,7 @@ module xcq_bench_host (
     ahb_transfer(1'b0, CAPABILITY, WORD, 32'h0, status, data, waits);
     if (status != OKAY) fail($sformatf("CAPABILITY read ended with %s", status_name(status)));
     if (waits != 0) fail($sformatf("CAPABILITY read took %0d wait states", waits));
-    if (data[31:4] !== 28'h0 || data[3:0] < 4'd2 || data[3:0] > 4'd4) fail($sformatf("CAPABILITY reads %h", data));
+    if (data[31:4] !== 28'h010 || data[3:0] < 4'd2 || data[3:0] > 4'd4) fail($sformatf("CAPABILITY reads %h", data));
     if (expected_lanes != 0 && int'(data[3:0]) != expected_lanes) fail($sformatf("CAPABILITY gives %0d lanes, built with %0d", data[3:0], expected_lanes));
     lanes = int'(data[3:0]);
   endtask
@@ -613,6 +619,7 @@ module xcq_bench_host (
   int ready_hold = 0;
   int hold_after_beats = -1;
   int hold_cycles = 0;
+  bit ready_stalled = 1'b0;
   bit offered_last = 1'b0;
   logic [255:0] offered_data = '0;
 
@@ -648,7 +655,9 @@ module xcq_bench_host (
     end
 
     // out_ready for the coming rising edge
-    if (ready_hold > 0) begin
+    if (ready_stalled) begin
+      out_ready = 1'b0;
+    end else if (ready_hold > 0) begin
       out_ready = 1'b0;
       ready_hold--;
     end else if (ready_random) begin
@@ -1258,7 +1267,7 @@ module xcq_bench_host (
     int attempts;
 
     check_capability();
-    capability = 32'(lanes);
+    capability = 32'(lanes) | CLAMP_FLAGS;
     check_settings(THRESHOLD_RESET, DENSITY_BANDS_RESET, GRADIENT_BANDS_RESET, "after reset");
     wait_clk(200);
     read_expect(STATUS, 32'h0, "STATUS after reset");
@@ -1572,6 +1581,95 @@ module xcq_bench_host (
     end
   endtask
 
+  // Clamp flags
+  // The parts run one after another with no reset between them, each with its own table rows, threshold and band
+  // words, so the band registers are rewritten between batches of one block. Their files carry the batch and block
+  // numbers that the engine counts from the reset.
+  localparam int CLAMP_PARTS = 5;
+
+  int clamp_points = 0;
+
+  task automatic run_clamp_part(input string name);
+    read_case(name);
+    load_table();
+    write_case_settings();
+    expect_outputs(EXACT);
+    start_stream();
+
+    // A late or extra output would meet the next part's expected ones, so the parts go without a quiet stretch.
+    while (outputs_pending()) @(negedge clk);
+    clamp_points += 16 * batch_count;
+    check_status_idle(clamp_points);
+  endtask
+
+  task automatic test_clamp();
+    int interval;
+    int released;
+
+    check_capability();
+    reuse_rows = 1'b1;
+    for (int k = 0; k < CLAMP_PARTS; k++) begin
+      run_clamp_part($sformatf("clamp_%0d", k));
+      if (k == 0) interval = energy_cycle[energy_seen - 1] - energy_cycle[energy_seen - 2];
+    end
+    $display("clamp: %0d cycles from one energy word to the next", interval);
+
+    // out_ready is held low from the start for five batch times. Four energy words then wait in the output queue and
+    // the fifth in the kernel, while the next batch's first point runs. Once out_ready rises, all five must leave at
+    // once. The readout that follows is held as well, after 17 of its beats.
+    read_case("clamp_queue");
+    load_table();
+    write_case_settings();
+    expect_outputs(EXACT);
+    hold_after_beats = 17;
+    hold_cycles = 1000;
+    ready_stalled = 1'b1;
+    start_stream();
+    wait_clk(5 * interval);
+    ready_stalled = 1'b0;
+    released = int'(cycle);
+    while (energy_seen < 5 && int'(cycle) < released + 1000) @(negedge clk);
+    if (energy_seen < 5 || energy_cycle[4] - released > 12) begin
+      fail($sformatf("%0d energy words came within 12 cycles of the stall's end, expected five waiting", energy_seen));
+    end
+    wait_for_outputs();
+    if (hold_after_beats >= 0) fail("no potential readout to hold");
+    clamp_points += 16 * batch_count;
+    check_status_idle(clamp_points);
+
+    // A bus reset in the middle of the first batch leaves its flag alone, and a compute reset in the middle of the
+    // second clears the flags of the batch cut, so the next batch after it carries none. The next case's table goes
+    // in first, because the first beat after the reset leaves no time to load one.
+    read_case("clamp_fresh");
+    load_table();
+    read_case("clamp_cut");
+    load_table();
+    write_case_settings();
+    expect_outputs(PREFIX);
+    start_stream();
+    while (batches_accepted == 0) @(negedge clk);
+    wait_clk(interval / 2);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_hclk(4);
+    hresetn = 1'b1;
+    while (energy_seen == 0) @(negedge clk);
+    wait_clk(interval / 2);
+    if (energy_seen != 1) fail($sformatf("%0d energy words of the cut case before the compute reset, expected 1", energy_seen));
+    set_rst_n(1'b0);
+    wait_clk(30);
+    while (stream_busy) @(negedge clk);
+
+    read_case("clamp_fresh");
+    expect_outputs(EXACT);
+    set_rst_n(1'b1);
+    wait_clk(16);
+    if (in_ready !== 1'b1) fail("in_ready does not return after the compute reset");
+    start_stream();
+    wait_for_outputs();
+    check_status_idle(16 * batch_count);
+  endtask
+
   // Main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1598,6 +1696,7 @@ module xcq_bench_host (
       "reset_pulse": test_reset_pulse();
       "wrap": test_wrap();
       "bands": test_bands();
+      "clamp": test_clamp();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

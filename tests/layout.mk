@@ -27,7 +27,7 @@ check-layout: check-slices check-vt check-clocks
 
 # The sign-off's faults run check-slices in a copy of the build with the slot table taken as it is (-o), and a
 # clean build has no table until check-final, which comes after the sign-off: build it first.
-signoff-1.0: $(LAYOUT_SLOTS)
+signoff: $(LAYOUT_SLOTS)
 
 check-slices: $(LAYOUT_DB) $(LAYOUT_SLOTS) tests/check_slices.tcl
 	@mkdir -p $(LAYOUT_CHECKS)

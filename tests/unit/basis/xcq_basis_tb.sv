@@ -14,7 +14,7 @@ module xcq_basis_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #588 clk = ~clk;
+  always #500 clk = ~clk;
 
   logic [31:0] stimulus [STIMULUS_WORDS];
   logic [31:0] expected_records [RECORD_WORDS];

@@ -5,10 +5,12 @@
 module tb_bus;
 
   localparam int LANES = 3;
+
+  localparam logic [31:0] CAPABILITY = 32'(LANES) | 32'h0000_0100;
   localparam logic [31:0] THRESHOLD_RESET = 32'h2800_0000;
   localparam logic [31:0] DENSITY_BANDS_RESET = 32'h001F_026B;
   localparam logic [31:0] GRADIENT_BANDS_RESET = 32'h0025_017D;
-  localparam int CLK_HALF = 588;
+  localparam int CLK_HALF = 500;
   localparam int HCLK_HALF = 1250;
 
   // Clocks and resets
@@ -184,7 +186,7 @@ module tb_bus;
 
   task automatic test_registers();
     read_okay(16'h0000, value);
-    expect_equal("CAPABILITY", value, 32'(LANES));
+    expect_equal("CAPABILITY", value, CAPABILITY);
     transfer(16'h0000, 1'b0, 3'd2, 32'h0, response);
     expect_equal("CAPABILITY wait states", 32'(response.waits), 32'd0);
 
@@ -285,7 +287,7 @@ module tb_bus;
     read_okay(16'h0004, value);
     expect_equal("THRESHOLD unchanged by refused writes", value, 32'h4000_0000);
     read_okay(16'h0000, value);
-    expect_equal("CAPABILITY unchanged", value, 32'(LANES));
+    expect_equal("CAPABILITY unchanged", value, CAPABILITY);
 
     // Table access with points in flight
     write_okay(table_word_address(7, 1), 32'h0707_0707);
@@ -337,7 +339,7 @@ module tb_bus;
   task automatic test_pipelined();
     logic [15:0] addresses [5] = '{16'h0000, 16'h0004, 16'h0014, 16'h0004, 16'h0000};
     bit          writes [5] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
-    logic [31:0] expected [5] = '{32'(LANES), 32'h0, 32'h0, 32'h3E00_0000, 32'(LANES)};
+    logic [31:0] expected [5] = '{CAPABILITY, 32'h0, 32'h0, 32'h3E00_0000, CAPABILITY};
     bit          errors_expected [5] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
     logic [31:0] write_data;
     hsel = 1'b1;
@@ -390,7 +392,7 @@ module tb_bus;
     expect_error("STATUS read in compute reset", 16'h0008, 1'b0, 3'd2, 32'h0, 1);
     expect_error("table write in compute reset", table_word_address(9, 0), 1'b1, 3'd2, 32'h0, 1);
     read_okay(16'h0000, value);
-    expect_equal("CAPABILITY in compute reset", value, 32'(LANES));
+    expect_equal("CAPABILITY in compute reset", value, CAPABILITY);
     repeat (20) @(posedge hclk);
     #(100);
     rst_n = 1'b1;
@@ -534,7 +536,7 @@ module tb_bus;
     hresetn = 1'b1;
     $display("test: first transfer after both resets");
     read_okay(16'h0000, value);
-    expect_equal("CAPABILITY after power-up", value, 32'(LANES));
+    expect_equal("CAPABILITY after power-up", value, CAPABILITY);
     wait_compute_ready();
 
     $display("test: registers");

@@ -5,8 +5,10 @@
 module tb_engine_bus;
 
   localparam int LANES = 3;
+
+  localparam logic [31:0] CAPABILITY = 32'(LANES) | 32'h0000_0100;
   localparam logic [31:0] THRESHOLD_RESET = 32'h2800_0000;
-  localparam int CLK_HALF = 588;
+  localparam int CLK_HALF = 500;
   localparam int HCLK_HALF = 1250;
 
   logic clk = 1'b0;
@@ -93,7 +95,7 @@ module tb_engine_bus;
     hresetn = 1'b1;
 
     read_okay(16'h0000, value);
-    expect_equal("CAPABILITY", value, 32'(LANES));
+    expect_equal("CAPABILITY", value, CAPABILITY);
     while (!dut.compute_rst_n_hclk) @(posedge hclk);
     #(100);
     read_okay(16'h0004, value);

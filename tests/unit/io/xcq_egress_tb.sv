@@ -1,10 +1,10 @@
-// Egress unit test: clearing after reset, energy words and readouts under back-pressure
+// Egress unit test: clearing after reset, energy words with their clamp flags and readouts under back-pressure
 module xcq_egress_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #588 clk = ~clk;
+  always #500 clk = ~clk;
 
   logic         out_ready = 1'b0;
   logic         out_valid;
@@ -12,6 +12,7 @@ module xcq_egress_tb;
   logic         energy_valid = 1'b0;
   logic [31:0]  energy_value = 32'd0;
   logic [15:0]  energy_batch = 16'd0;
+  logic [1:0]   energy_flags = 2'd0;
   logic         energy_ready;
   logic         readout_start = 1'b0;
   logic         egress_busy;
@@ -30,6 +31,7 @@ module xcq_egress_tb;
     .energy_valid       (energy_valid),
     .energy_value       (energy_value),
     .energy_batch       (energy_batch),
+    .energy_flags       (energy_flags),
     .energy_ready       (energy_ready),
     .readout_start      (readout_start),
     .egress_busy        (egress_busy),
@@ -114,6 +116,7 @@ module xcq_egress_tb;
   int           readout_beats_left = 0;
   int           beats_received = 0;
   int           energies_received = 0;
+  int           flag_counts [4] = '{default: 0};
   int           blocks_received = 0;
   logic         held_valid = 1'b0;
   logic [255:0] held_data;
@@ -148,10 +151,14 @@ module xcq_egress_tb;
           readout_beats_left = readout_beats_left - 1;
         end else if (out_data[31:0] == 32'd1) begin
           energies_received = energies_received + 1;
+          flag_counts[out_data[97:96]] = flag_counts[out_data[97:96]] + 1;
           if (energy_expected.size() == 0) begin
             fail("energy word with nothing expected");
           end else begin
-            if (out_data != energy_expected[0]) begin
+            if (out_data[97:96] != energy_expected[0][97:96]) begin
+              fail($sformatf("energy word of batch %0d: clamp flags %b, expected %b", energy_expected[0][47:32],
+                             out_data[97:96], energy_expected[0][97:96]));
+            end else if (out_data != energy_expected[0]) begin
               fail($sformatf("energy word %h, expected %h", out_data, energy_expected[0]));
             end
             void'(energy_expected.pop_front());
@@ -175,7 +182,8 @@ module xcq_egress_tb;
   end
 
   // Kernel
-  // Sends energy words of consecutive batches, waiting a random time between them.
+  // Sends energy words of consecutive batches, waiting a random time between them. The flags change to a new random
+  // value in every cycle without a word on offer, so an egress that takes them late sends the wrong ones.
   int energy_to_send = 0;
   int energy_gap = 0;
 
@@ -184,19 +192,24 @@ module xcq_egress_tb;
       energy_valid <= 1'b0;
     end else begin
       if (energy_valid && energy_ready) begin
-        energy_expected.push_back({160'd0, energy_value, 16'd0, energy_batch, 32'd1});
+        energy_expected.push_back({158'd0, energy_flags, energy_value, 16'd0, energy_batch, 32'd1});
         batch_number = batch_number + 1;
         energy_to_send = energy_to_send - 1;
         energy_gap = $urandom % 4;
         energy_valid <= 1'b0;
+        energy_flags <= 2'($urandom);
       end else if (energy_valid) begin
         energy_valid <= 1'b1;
       end else if (energy_to_send > 0 && energy_gap == 0) begin
         energy_valid <= 1'b1;
         energy_value <= $urandom;
         energy_batch <= 16'(batch_number);
-      end else if (energy_gap > 0) begin
-        energy_gap = energy_gap - 1;
+        energy_flags <= 2'($urandom);
+      end else begin
+        energy_flags <= 2'($urandom);
+        if (energy_gap > 0) begin
+          energy_gap = energy_gap - 1;
+        end
       end
     end
   end
@@ -352,6 +365,15 @@ module xcq_egress_tb;
     request_readout();
     drain(2000);
     $display("reset inside a readout: %0d errors", errors);
+
+    // Every flag value must have reached the port
+    for (int value = 0; value < 4; value++) begin
+      if (flag_counts[value] == 0) begin
+        fail($sformatf("no energy word with clamp flags %b", 2'(value)));
+      end
+    end
+    $display("energy words by clamp flags: 00 %0d, 01 %0d, 10 %0d, 11 %0d", flag_counts[0], flag_counts[1],
+             flag_counts[2], flag_counts[3]);
 
     if (errors == 0) begin
       $display("PASS xcq_egress: %0d beats, %0d energy words, %0d blocks", beats_received, energies_received,

@@ -4,7 +4,7 @@ module xcq_ingress_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #588 clk = ~clk;
+  always #500 clk = ~clk;
 
   logic         in_valid = 1'b0;
   logic [255:0] in_data = '0;

@@ -10,7 +10,7 @@ module xcq_scatter_tb #(
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #588 clk = ~clk;
+  always #500 clk = ~clk;
 
   logic [LANES-1:0]    product_valid;
   logic [10*LANES-1:0] product_index;

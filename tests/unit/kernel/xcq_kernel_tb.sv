@@ -1,17 +1,18 @@
 // Kernel unit test against model/kernel.py, through tests/cases/kernel_unit
 module xcq_kernel_tb;
 
-  localparam int POINTS = 256;
+  localparam int POINTS = 496;
   localparam int WORDS = 40;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #588 clk = ~clk;
+  always #500 clk = ~clk;
 
   logic [31:0]  point_words [POINTS * WORDS];
   logic [127:0] table_rows [256];
   logic [31:0]  energies [POINTS / 16];
+  logic [1:0]   batch_flags [POINTS / 16];
 
   logic         kernel_start = 1'b0;
   logic [4:0]   chain_read_index;
@@ -37,6 +38,7 @@ module xcq_kernel_tb;
   logic         energy_valid;
   logic [31:0]  energy_value;
   logic [15:0]  energy_batch;
+  logic [1:0]   energy_flags;
   logic         energy_ready;
 
   int current;
@@ -44,6 +46,7 @@ module xcq_kernel_tb;
   int longest = 0;
   int errors = 0;
   int energy_count = 0;
+  int flag_counts [4] = '{default: 0};
 
   xcq_kernel dut (
     .clk                  (clk),
@@ -77,7 +80,8 @@ module xcq_kernel_tb;
     .energy_valid         (energy_valid),
     .energy_ready         (energy_ready),
     .energy_value         (energy_value),
-    .energy_batch         (energy_batch)
+    .energy_batch         (energy_batch),
+    .energy_flags         (energy_flags)
   );
 
   assign chain_read_data = point_words[current * WORDS + 32'(chain_read_index)];
@@ -110,6 +114,11 @@ module xcq_kernel_tb;
         $error("batch %0d: energy %08h, expected %08h", energy_batch, energy_value, energies[energy_batch]);
         errors++;
       end
+      if (energy_flags !== batch_flags[energy_batch]) begin
+        $error("batch %0d: clamp flags %b, expected %b", energy_batch, energy_flags, batch_flags[energy_batch]);
+        errors++;
+      end
+      flag_counts[batch_flags[energy_batch]]++;
       energy_count++;
     end
   end
@@ -120,6 +129,7 @@ module xcq_kernel_tb;
     $readmemh("tests/cases/kernel_unit/points.hex", point_words);
     $readmemh("tests/cases/kernel_unit/table.hex", table_rows);
     $readmemh("tests/cases/kernel_unit/energy.hex", energies);
+    $readmemh("tests/cases/kernel_unit/flags.hex", batch_flags);
     current = 0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -152,6 +162,8 @@ module xcq_kernel_tb;
       errors++;
     end
     $display("longest kernel run: %0d cycles", longest);
+    $display("batches by clamp flags: 00 %0d, 01 %0d, 10 %0d, 11 %0d", flag_counts[0], flag_counts[1], flag_counts[2],
+             flag_counts[3]);
     if (errors == 0) begin
       $display("%0d passed, 0 failed", POINTS);
     end
@@ -162,7 +174,7 @@ module xcq_kernel_tb;
   end
 
   initial begin
-    #50000000;
+    #100000000;
     $error("watchdog");
     $finish;
   end
