@@ -1,8 +1,11 @@
 # Functional mode of xcq_engine, in ps and fF
 
 # Compute clock
-create_clock -name clk -period 1176 [get_ports clk]
-set_clock_uncertainty -setup 35.3 [get_clocks clk]
+# The 1.0 GHz grade by default. The 850 MHz grade's runs give CLK_PERIOD 1176, and the setup uncertainty (3% of
+# the period, rounded up to 0.1 ps) and the crossing bounds follow the period.
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 1000}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $clk_period) / 10.0}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Fabric clock, asynchronous to clk
@@ -66,18 +69,18 @@ set_output_delay {*}$fabric -min 0 -add_delay $scan_outputs
 # Clock crossings
 # Every path from clk to hclk ends at a synchronizer or at data that a synchronized handshake holds still, so
 # only its wire and logic delay is bounded, to one compute-clock period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The same paths have no hold relation, because the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Every path from hclk to clk ends at a synchronizer or at data that a synchronized handshake holds still, so
 # only its wire and logic delay is bounded, to one compute-clock period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The same paths have no hold relation, because the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Asynchronous reset
 # rst_n is asynchronous and enters through a two-flop synchronizer, so its path is bounded to one compute-clock
 # period instead of a port budget.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]

@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 # The chains shift only while scan_en is high, so it is held high in this mode.
 set_case_analysis 1 [get_ports scan_en]
 
+# Functional period
+# The bound on rst_n below follows the compute clock's functional period, 1000 ps in the 1.0 GHz grade and 1176 ps
+# in the 850 MHz grade (CLK_PERIOD).
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 1000}]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -63,6 +68,6 @@ set_output_delay {*}$fabric -min 0 $bus_outputs
 # Asynchronous reset
 # rst_n stays asynchronous in this mode and enters through a two-flop synchronizer, so its path is bounded to one
 # compute-clock period instead of a port budget.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]

@@ -59,12 +59,21 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # Bounds
-# The stage budget at SS leaves the tree only the setup uncertainty, 3 % of the period, so the skew between any
-# two sinks of a clock, and the spread of the registers behind the stream ports, must stay within it. Under the
-# 5 % early and late derates, two sinks whose paths part at the root lose a tenth of the insertion delay, and that
-# too must fit the uncertainty, so insertion delay is held to ten times it.
-set uncertainty_share 0.03
-set insertion_factor 10
+# The bounds were set for the 850 MHz grade and stay for the 1.0 GHz grade: skew at most 3 % of the 850 MHz
+# period (35.3 ps for clk), and insertion delay at most ten times that, because two sinks whose paths part at the
+# root lose a tenth of the insertion delay under the 5 % early and late derates.
+set bounds {
+  clk  {skew 35.3 insertion 352.8}
+  hclk {skew 75.0 insertion 750.0}
+}
+
+# Mean latency of the stream registers of release 1.1 at each corner (ps). A top balanced for release 1.1 keeps its
+# clock tree, so each side must stay within the tolerance of these.
+set stream_reference {
+  ss {input 305.3 output 302.8}
+  ff {input 181.3 output 177.2}
+}
+set stream_tolerance 10.0
 
 # Sinks of a clock: flops and latches, without clock gates and memories, with their latency at each corner
 # midway between early and late arrival, as the port budgets count it
@@ -114,9 +123,8 @@ set stream_registers [dict create \
   output [named [get_fanin -to [get_ports {in_ready out_valid out_data[*]}] -startpoints_only -only_cells]]]
 
 foreach clock {clk hclk} {
-  set period [get_property [get_clocks $clock] period]
-  set skew_bound [expr {$uncertainty_share * $period}]
-  set insertion_bound [expr {$insertion_factor * $skew_bound}]
+  set skew_bound [dict get $bounds $clock skew]
+  set insertion_bound [dict get $bounds $clock insertion]
 
   # A built tree leaves no register on the port's own net.
   set port_net [[$block findBTerm $clock] getNet]
@@ -154,6 +162,10 @@ foreach clock {clk hclk} {
       result [expr {$port_skew <= $skew_bound}] stream_skew [format \
         "%s %s %s stream: %d registers, %.1f to %.1f ps, %.1f ps from the mean of all sinks, spread %.1f ps (at most %.1f ps)" \
         $clock $corner $side [dict size $at_port] $port_low $port_high [expr {$port_mean - $mean}] $port_skew $skew_bound]
+      set reference [dict get $stream_reference $corner $side]
+      result [expr {abs($port_mean - $reference) <= $stream_tolerance}] stream_latency [format \
+        "%s %s %s stream: mean %.1f ps, release 1.1 %.1f ps, moved %+.1f ps (at most %.1f ps)" \
+        $clock $corner $side $port_mean $reference [expr {$port_mean - $reference}] $stream_tolerance]
     }
   }
 }

@@ -3,7 +3,7 @@ module xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_PERIOD = 1.176;
+  localparam real CLK_PERIOD = 1.0;
   localparam real HCLK_PERIOD = 2.5;
   localparam int IDLE_CYCLES = 400;
   localparam int TRAFFIC_TIMEOUT = 40000;
