@@ -9,7 +9,10 @@ review of the kernel's band selection, in the form that scaled the table by
 ρ^(1/3) and ρ^(-4/3) and ran one cubic over t, added the cases K1 to K8, and
 the two-row form of the kernel answers K3 and K4. The clamp flags of release
 1.1 were reviewed in the same way, from the requirements, the plan and release
-1.0's documents and RTL, which added the cases E1 to E5.
+1.0's documents and RTL, which added the cases E1 to E5. The 1.0 GHz speed
+grade of release 2.0 was reviewed from its plan, its limits and release 1.1's
+documents, constraints, timing views and run records, which added the cases
+G1 to G6.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +162,7 @@ the two-row form of the kernel answers K3 and K4. The clamp flags of release
      - The scan chains hold 2263 to 2264 flops. Two new flops placed beside their neighbours land in one chain (2265 against 2263), which fails the chain balance and the shift test, and a neighbour in the ``hclk`` section would break the lockup-latch order.
      - serious
      - Each new flop joins a different chain that is at the shorter length, in that chain's ``clk`` section after the lockup latch, and the chain report is written again.
-     - The scan checks and the shift simulation through all 16 chains on the ECO's database.
+     - The scan checks and the shift simulation through all 16 chains on release 1.1's ECO database.
    * - E2
      - In an exponential tail (ρ ∝ e^(-2r)) t passes 2^16 once ρ is below about 4.8·10^-7, far above θ, so nearly every batch with outer points set the gradient flag. Gradient bands reaching t at θ would have to be octaves, whose vσ error (8.3·10^-3) is 7.5 times the test limit, so the flag could not guide a rerun.
      - serious
@@ -179,4 +182,34 @@ the two-row form of the kernel answers K3 and K4. The clamp flags of release
      - The frozen table's placement and clock-tree checks count removed start cells and added sinks, and cones copied with unmatched gate names would duplicate the kernel's band logic, well over the 20 gates estimated.
      - minor
      - Swept gates and added flops stand under the frozen table's exceptions with their reasons, the flag logic takes its inputs from existing registers where it can, and the ECO's targets follow the first trial's count.
-     - The frozen check of the ECO's sign-off configuration and its cells_added and cells_removed figures.
+     - The frozen check of release 1.1's ECO configuration and its cells_added and cells_removed figures.
+   * - G1
+     - Release 2.0 needs 125 ps more in its worst stage, and tighter clock-tree targets give almost none of it. Port budgets count from the mean clock arrival and the crossings ignore latency, so insertion delay cancels there, and on a register path 21 ps less insertion gains about 2 ps through the 5% derate of the unshared branches. The planned targets of 300 ps insertion and 30 ps skew already failed on release 1.1's tree (321.0 ps and 32.1 ps at SS), and cutting the skew from 35.7 to 32.0 ps cost 12.3 ps of setup (run record "Re-closure with the frozen outline, the pin plan and the banded kernel"). Useful skew would move the hold checks of the scan inputs, the worst hold paths at +6.9 ps.
+     - serious
+     - The tree is no lever. Its targets stay at 352.8 ps insertion and 35.3 ps skew, no useful skew is used, and the time comes from SLVT on the paths that need it, stage balance and sizing.
+     - The project's clock check on the final database, with its insertion and skew items at 352.8 ps and 35.3 ps.
+   * - G2
+     - Once the lock holds the 1.0 GHz limits and release 1.1's bench, the lock check of a clone of ``da37c30`` or ``b60f48b`` fails (the bench host differs and the new limits file is missing), and a release run allows nothing open, so neither release could be signed off again.
+     - serious
+     - The locked files are kept as they stood at each release, and an old release is rebuilt and signed off beside its own set.
+     - The release procedure in the README, and the lock check of each release commit beside its own locked files: a clone of ``da37c30`` beside release 1.0's (LOCK PASS, 1 of 1 files) and of ``b60f48b`` beside release 1.1's (LOCK PASS, 33 of 33 files), in run record 19.
+   * - G3
+     - Stream budgets scaled with the period (451 ps in, 502 ps out) let an input path of 500 ps inside the engine pass at +19 ps, where it fails at -60 ps in the chip, because the specification gives the stream delays in time and the fabric's wires do not get faster with ``clk``.
+     - serious
+     - Every port budget stays as at 850 MHz. An output path then has 380 ps from the mean clock arrival, and release 1.1's ``out_valid`` took about 371 ps, so every stream output comes straight from a register placed at its pin.
+     - The port budget items of the 1.0 GHz sign-off (slack check, output ports), and the registered stream outputs (``in_ready``, ``out_valid``, ``out_data``).
+   * - G4
+     - A top balanced for release 1.1's mean ``clk`` latency (302 ps at SS) clocks an engine with 281 ps of latency 21 ps early, which costs the top's input paths 21 ps of setup and its output captures about 12 ps of hold at FF.
+     - medium
+     - The mean ``clk`` latency of the input and of the output stream registers stays within 10 ps of release 1.1's at SS and FF (305.3 and 302.8 ps at SS, 181.3 and 177.2 ps at FF), and the integration notes give it.
+     - The clock check's ``stream_latency`` item on the final database, and its bad case, which weakens the input stream registers' leaf buffers and fails with ``FAIL stream_latency`` (+48.7 ps at SS).
+   * - G5
+     - The bench takes its expected results from the case folders, which the model writes. A stage-balance edit that moved the FMA's sticky bit would fail bit-exactness, and editing the model and writing the cases again would hide it.
+     - medium
+     - The lock holds release 1.1's bench, the model and the case folders that the bench reads, and the bench's run list stays release 1.1's.
+     - The lock check in CI (sign-off's lock item, 137 locked files).
+   * - G6
+     - The constraints bounded the two clock crossings and ``rst_n`` to 1176 ps in ``func`` and ``rst_n`` to 1176 ps in ``shift``, above the 1.0 ns longest bound of the 1.0 GHz limits, so the constraint check failed in both modes.
+     - minor
+     - The bounds follow the ``clk`` period, 1000 ps in the 1.0 GHz grade.
+     - The sdc item of the 1.0 GHz sign-off in both modes.

@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - compute clock, 850 MHz
+     - compute clock, 1.0 GHz (850 MHz in releases 1.0 and 1.1)
    * - ``rst_n``
      - in
      - 1
@@ -246,8 +246,8 @@ count points with ρ ≥ θ and a weight that is not zero after flushing.
 A value exactly at a band's end does not set a flag. The specification
 ("Work per point", step 5, "Clamp flags") defines the band ends, with
 examples. The other bits of word 3 are 0. The flags belong to the batch whose
-energy word carries them. Release 1.1 sends them. Release 1.0 sends header word
-3 as 0, and ``CAPABILITY`` bit 8 tells the two apart.
+energy word carries them. Release 1.0 had no flags and sends header word 3 as
+0, and ``CAPABILITY`` bit 8 tells it from later releases.
 
 The batch energy is E = Σ w ρ ε over the batch's 16 points. Beat j of a
 potential block carries V' elements 8j to 8j + 7, element 32μ + ν being V'μν,

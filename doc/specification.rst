@@ -7,7 +7,9 @@ basis functions at a time. For each point it evaluates the basis functions and
 their gradients, contracts them with the density matrix to get the density and
 its gradient, looks up the functional in a firmware-loaded table, and adds the
 point's contribution to the potential block. The engine is one flat ASAP7 hard
-macro, ``xcq_engine``, that runs at 850 MHz at the slow corner.
+macro, ``xcq_engine``. Release 2.0 runs its compute clock at 1.0 GHz at the
+slow corner, and releases 1.0 and 1.1 ran it at 850 MHz (section "Clocks,
+resets and modes").
 
 The port-level behaviour (packets, registers, resets) is in the interface
 description. This document fixes the arithmetic, the order of every sum, the
@@ -206,7 +208,7 @@ NaN. A point beyond every shell's reach gives ρ = +0 and falls below any
 positive θ, so it contributes exact zeros.
 
 **Clamp flags.** Beyond the end of its last band a value reads the end value,
-so a point whose ρ or t lies past it gets a clamped functional. Release 1.1
+so a point whose ρ or t lies past it gets a clamped functional. The engine
 reports this in two flags of each batch energy packet (interface description,
 "Output packets"). A point counts for the flags when it passed the threshold
 test (ρ ≥ θ as above) and its weight is not zero once flushed. A padding point
@@ -272,9 +274,9 @@ carries them, however long that word waits at the output. A compute reset
 clears them with the rest of the batch's state, and ``hresetn`` leaves them
 alone.
 
-Release 1.0 holds the same end values but has no flags. It sends header word
-3 of an energy packet as 0, and its ``CAPABILITY`` bit 8 reads 0, where release
-1.1 reads 1.
+Release 1.0, which came before the flags, holds the same end values, sends
+header word 3 of an energy packet as 0 and reads 0 in ``CAPABILITY`` bit 8,
+where releases 1.1 and 2.0 read 1.
 
 **Accuracy.** The model test fits PBE exchange (Perdew, Burke and Ernzerhof,
 Phys. Rev. Lett. 77, 3865 (1996), κ = 0.804, μ = 0.2195149727645171) on the
@@ -686,7 +688,7 @@ Clocks, resets and modes
      - Period
      - Use
    * - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.000 ns (1.0 GHz), or 1.176 ns (850 MHz) in the 850 MHz grade
      - compute clock, streams, every memory
    * - ``hclk``
      - 2.5 ns (400 MHz)
@@ -696,6 +698,53 @@ In the ``func`` mode both clocks run at these rates. In the ``shift`` mode the
 tester drives both clock ports at 10 ns, ``scan_en`` is 1 and the 16 chains
 shift. The constraints are ``constraints/func.sdc`` and
 ``constraints/shift.sdc``.
+
+The engine has two speed grades. They differ only in the period of ``clk`` and
+in the two figures that follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Releases
+     - ``clk`` period
+     - ``clk`` setup uncertainty
+     - Longest ``set_max_delay``
+   * - 850 MHz
+     - 1.0 and 1.1
+     - 1.176 ns
+     - 35.3 ps
+     - 1.176 ns
+   * - 1.0 GHz
+     - 2.0
+     - 1.000 ns
+     - 30.0 ps
+     - 1.000 ns
+
+Everything else is the same in both grades: the hold uncertainty of 8 ps,
+``hclk`` and the scan shift clock, every port budget, and the limits on cells,
+static drop, layers, memory power, throughput and outline.
+
+Release 2.0 is release 1.1's engine, built to the 1.0 GHz grade as a drop-in
+part. It keeps the outline, the pins and their order, the memories and their
+places, the M7 reservation, the M8 and M9 grid, the scan chains and the bit
+slices, and the mean ``clk`` latency at the stream registers stays within
+10 ps of release 1.1's (section "Budgets"). A top that holds release 1.1's
+abstract therefore keeps its floorplan and its clock tree and takes new timing
+views only. Since the budgets are the same
+and the 850 MHz period is longer, a layout that meets the 1.0 GHz grade should
+also meet the 850 MHz one. Release 2.0's layout is therefore also timed
+against the 850 MHz limits, so that a chip can use it in either part.
+
+Both constraint files take the grade from ``CLK_PERIOD``, the ``clk`` period
+in ps, which is 1000 unless it is set and 1176 for the 850 MHz grade. The
+setup uncertainty of ``clk`` is 3% of the period rounded up to 0.1 ps, and the
+bounds that stand for one compute-clock period (the two clock crossings and
+``rst_n`` in ``func``, and ``rst_n`` in ``shift``) equal the period. Release
+2.0's sign-off (``signoff/xcq_engine_1ghz.toml``) runs with the default. The
+timing run of the same layout in the 850 MHz part (``signoff/xcq_engine.toml``,
+``make signoff-850``) sets ``CLK_PERIOD`` to 1176 in both modes and holds the
+result to the 850 MHz limits.
 
 ``xcq_reset`` synchronizes ``rst_n`` into ``clk``, stretches it to 8 cycles and
 registers it, and every compute-domain register resets synchronously from that
@@ -964,18 +1013,117 @@ when two neighbouring pins on an edge are less than two tracks apart.
 Budgets
 -------
 
-**Timing.** At SS the period is 1176 ps. Setup uncertainty takes 35 ps, the
-5% derate about 50 ps of a full path, and a flop's clock-to-output and setup
-about 90 ps, which leaves about 1000 ps of logic and wire a stage. Synthesis
-is asked to leave each stage under 850 ps. A stage that starts at a memory
-begins at 240 ps (218 ps typical plus the 10% derate of a typical-only view),
-so every memory's read data goes straight into a register in its wrapper.
-Hold is signed off at FF with 8 ps of uncertainty.
+**Timing.** The table derives the time that one pipeline stage has for logic
+and wire at SS in each grade.
 
-**Ports.** The stream ports have 530 ps of input delay and 590 ps of output
-delay on ``clk``, which leaves 646 ps and 586 ps inside the macro, so every
-stream port is one register from its pin. The AHB-Lite ports have 1.0 ns each
-way on ``hclk``. The scan ports have 3.0 ns each way in the ``shift`` mode.
+.. list-table:: One stage at SS (ps)
+   :header-rows: 1
+
+   * - Part of the period
+     - 850 MHz
+     - 1.0 GHz
+   * - ``clk`` period
+     - 1176
+     - 1000
+   * - Setup uncertainty (3% of the period)
+     - 35
+     - 30
+   * - 5% derate of a full path, about
+     - 50
+     - 45
+   * - Flop clock-to-output and setup, about
+     - 90
+     - 90
+   * - Left for logic and wire, about
+     - 1000
+     - 835
+
+A stage that starts at a memory begins at 240 ps in either grade (218 ps
+typical plus the 10% derate of a typical-only view), so every memory's read
+data goes straight into a register in its wrapper. Release 1.1's worst path (a
+lane FMA, stage 0 to stage 1) takes about 1095 ps of its 1176 ps, and at
+1.0 GHz 970 ps are left after the uncertainty, 125 ps less.
+
+We take that time from the cells and not from the clock tree. An SLVT cell is
+about 15 to 20% faster than its LVT twin at SS and leaks about ten times as
+much. SLVT therefore goes only on the paths that need it, on at most about 20%
+of the cells, so that hold repair and later ECOs keep room under the
+specification's limit of 25%. Hold buffers are LVT, as are the flops and the
+clock tree. Where a pipeline is rebalanced (the FMA, exp2 and scatter
+pipelines), logic may move between its stages, but no unit gains or loses a
+cycle, so the 2304 lane-cycles a point and the 8-cycle hazard window stay as
+they are and the results stay bit-exact.
+
+Hold is signed off at FF with 8 ps of uncertainty, and the layout repairs it
+to a margin of 10 ps: 6 ps for the hold slack that flat timing at a top can take
+from a path inside the block, and 4 ps for the gap between the flow's timing
+and the sign-off's.
+
+**Clock tree.** The ``clk`` tree keeps the targets of the 850 MHz grade at SS
+and FF: insertion delay at most 352.8 ps and skew at most 35.3 ps over all
+registers. The skew bound is 3% of 1176 ps, and the insertion bound ten times
+that, because two registers whose clock paths part at the root lose a tenth of
+the insertion delay to the 5% early and late derates. The mean ``clk`` latency
+of the input stream registers, and that of the output stream registers, must
+also stay within 10 ps of release 1.1's, so that a top balanced for release
+1.1 keeps its own tree. The input stream registers are those that
+``in_valid``, ``in_data`` and ``out_ready`` reach, and the output stream
+registers those that drive ``in_ready``, ``out_valid`` and ``out_data``. A
+register's latency is taken midway between its early and late arrival, as the
+port budgets count it. Release 1.1's figures were measured on its final
+database:
+
+.. list-table:: Mean ``clk`` latency of release 1.1 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Input stream registers
+     - Output stream registers
+     - All registers
+   * - SS
+     - 305.3
+     - 302.8
+     - 302.2
+   * - FF
+     - 181.3
+     - 177.2
+     - 177.6
+
+The tree gives no setup time, so we do not try to make it faster. The port
+budgets count from the mean clock arrival and the crossings ignore latency, so
+a shorter insertion delay cancels out on both. On a path between registers it
+counts only through the 5% derate of the branches that the launching and
+capturing clocks do not share, and 21 ps less insertion gains about 2 ps.
+Useful skew would break the skew bound and move the hold checks of the scan
+inputs, which already have the least hold slack (+6.9 ps at FF in release
+1.1), so it is not used either.
+
+**Ports.** The port budgets are given in time, and the fabric's wires do not
+get faster with ``clk``, so they are the same in both grades. The stream ports
+have 530 ps of input delay and 590 ps of output delay on ``clk``, the AHB-Lite
+ports 1.0 ns each way on ``hclk``, and the scan ports 3.0 ns each way in the
+``shift`` mode. From the mean clock arrival and after the setup uncertainty,
+a stream path inside the macro has:
+
+.. list-table:: Stream paths inside the macro (ps)
+   :header-rows: 1
+
+   * - Path
+     - 850 MHz
+     - 1.0 GHz
+   * - Input pin to register
+     - 611
+     - 440
+   * - Register to output pin
+     - 551
+     - 380
+
+Every stream input therefore goes straight to a register, and every stream
+output (``in_ready``, ``out_valid``, ``out_data``) comes straight from a
+register placed at its pin, with no logic behind it. Release 1.1's
+``out_valid``, which passed a gate behind its register, took about 371 ps of
+those 380 ps at 10 fF in its SS timing view. The bounds of the clock
+crossings and of ``rst_n`` equal the ``clk`` period, 1.0 ns at 1.0 GHz.
 
 **Power and drop.** The memories add 3.0, 2.0, 1.2 (twice), 1.0 (four times)
 and 0.5 mW, 11.9 mW in all. The static drop on each rail must stay under 2%
