@@ -21,14 +21,12 @@ BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -
 
 .PHONY: bench bench-lanes bench-sim bench-bounds $(BENCH_LANE_TARGETS)
 
-# One run a line, from the bench entry of design.json (or tb/bench.json until it is merged there) and the sign-off's
-# extra bench runs
-$(BENCH_BUILD)/runs.txt: $(wildcard design.json) tb/bench.json signoff/xcq_engine.toml
+# One run a line, from the bench entry of design.json and the sign-off's extra bench runs
+$(BENCH_BUILD)/runs.txt: design.json signoff/xcq_engine_common.toml
 	@mkdir -p $(@D)
-	python3 -c "import json, os, tomllib; \
-	  entry = json.load(open('design.json')).get('bench') if os.path.exists('design.json') else None; \
-	  entry = entry or json.load(open('tb/bench.json'))['bench']; \
-	  extra = tomllib.load(open('signoff/xcq_engine.toml', 'rb')).get('extra_bench', []); \
+	python3 -c "import json, tomllib; \
+	  entry = json.load(open('design.json'))['bench']; \
+	  extra = tomllib.load(open('signoff/xcq_engine_common.toml', 'rb')).get('extra_bench', []); \
 	  print('\n'.join(entry['plusargs'] + [args for bench in extra for args in bench['plusargs']]))" > $@
 
 # Runners: $(call RUNNER,PLUSARGS,LOG)
