@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases compare-views compare-views-cases picture picture-units signoff signoff-850 release check-final check-routed check-lef check-lef-cases lef-damage top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth slack-profile floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases compare-views compare-views-cases picture picture-units signoff signoff-850 release check-final check-routed check-lef check-lef-cases lef-damage top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -246,6 +246,14 @@ top-trial: $(TOP_TRIAL_LEF) flow/top_trial.tcl
 	@mkdir -p $(TOP_TRIAL)
 	@TRIAL_DIR=$(TOP_TRIAL) ABSTRACT_LEF=$(TOP_TRIAL_LEF) $(call run_pnr,flow/top_trial.tcl,$(TOP_TRIAL)/top_trial.log) ; \
 	  status=$$? ; cat $(TOP_TRIAL)/top_trial.txt 2>/dev/null || tail -20 $(TOP_TRIAL)/top_trial.log ; exit $$status
+
+# Setup slack of one stage's database by unit, with a histogram of the endpoints' slack
+PROFILE_STAGE ?= 7_scan
+
+slack-profile: $(RESULTS)/$(PROFILE_STAGE).odb flow/slack_profile.tcl
+	@PROFILE_STAGE=$(PROFILE_STAGE) PROFILE_REPORT=$(REPORTS)/$(PROFILE_STAGE)_profile.txt \
+	  $(call run_pnr,flow/slack_profile.tcl,$(LOGS)/$(PROFILE_STAGE)_profile.log) || (tail -20 $(LOGS)/$(PROFILE_STAGE)_profile.log; exit 1)
+	@cat $(REPORTS)/$(PROFILE_STAGE)_profile.txt
 
 # Picture of the final layout for the README, drawn by KLayout from the GDS without a display
 PICTURE := doc/layout.png
