@@ -65,6 +65,10 @@ set_output_delay {*}$compute -max 590 $scan_outputs
 set_output_delay {*}$compute -min 0 $scan_outputs
 set_output_delay {*}$fabric -max 590 -add_delay $scan_outputs
 set_output_delay {*}$fabric -min 0 -add_delay $scan_outputs
+# With scan_en at 0 every scan flop takes D, so no scan_in value reaches a register or an output in this mode: the
+# equivalence check proves the placed netlist with scan_en at 0 equal to the RTL, where scan_in drives nothing.
+# Setup from scan_in is therefore not checked here; its hold check stays, and the shift mode times the chains.
+set_false_path -setup -from $scan_inputs
 
 # Clock crossings
 # Every path from clk to hclk ends at a synchronizer or at data that a synchronized handshake holds still, so
