@@ -12,8 +12,10 @@ set clock_max_skew 30
 set clock_max_slew 60
 
 # Timing repair, in ps
+# The hold margin covers what flat timing at a top takes from hold inside a block (up to 6 ps) and the gap between
+# the flow's timing and sign-off's.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 
 # Fill
 # Decap cells are left out, because those placed after routing can break spacing to the wires.

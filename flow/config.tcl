@@ -96,7 +96,9 @@ set scatter_width 16.0
 
 # Global placement
 # The kit's smallest cells crowd the pins, plain flops and latches come only from the scan steps, and the
-# negative-edge flops have no place in this design.
-set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*}
+# negative-edge flops have no place in this design. Flops stay LVT, so that SLVT goes on the logic of the paths
+# that need it. Clock gates keep the Vt that synthesis gave them, as in release 1.1: in LVT alone the tree came out
+# 24 ps later at the stream registers.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* SDFH*_SL}
 set place_density 0.62
 set place_seed 1

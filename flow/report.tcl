@@ -6,6 +6,8 @@ proc report_stage {name} {
   set cells 0
   set cell_area 0.0
   set slvt 0
+  set hold_buffers 0
+  set hold_slvt 0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -20,6 +22,12 @@ proc report_stage {name} {
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+      if {[string match *_SL [$master getName]]} {
+        incr hold_slvt
+      }
+    }
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -31,6 +39,8 @@ proc report_stage {name} {
   puts $report [format "core_um %.3f %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
   puts $report [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
   puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+  puts $report [format "hold_buffers %d" $hold_buffers]
+  puts $report [format "hold_buffers_slvt %d" $hold_slvt]
   puts $report [format "worst_slack_ps %.1f" [worst_slack -max]]
   puts $report [format "tns_ps %.1f" [total_negative_slack -max]]
   close $report
