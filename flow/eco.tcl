@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The tree is balanced on estimated wires; routed and extracted, the spread of clk at SS grew from 30 to 47 ps
 # (the project's clock check on the layout of commit b8259d1). The trees are evened out on the extracted wires
 # before the last timing repair.
-# The bound lies under the project's bound of 3 % of the period (35.3 ps for clk), since that check takes each
+# The bound lies under the project's bound of 35.3 ps for clk, since that check takes each
 # sink midway between its early and late arrival.
 set routed_clock_max_skew 20
 layout_balance_routed_clock_trees $routed_clock_max_skew $rules $reports/11_eco_drc.rpt
@@ -48,18 +48,23 @@ proc leaf_of {pin} {
   sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0] instance]
 }
 
-# Resized leaves are legalized and their nets routed again.
-proc resize_leaves {leaves kind} {
+# Changed clock cells are legalized, their nets routed again and the wires extracted, after a
+# global_route -start_incremental ahead of the change.
+proc routed_again {} {
   global reports rules
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/11_eco_drc.rpt
+  layout_extract $rules
+}
+
+proc resize_leaves {leaves kind} {
   global_route -start_incremental
   dict for {leaf size} $leaves {
     puts "$kind leaf [$leaf getName]: [[$leaf getMaster] getName] to $size"
     replace_cell [$leaf getName] $size
   }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $reports/11_eco_drc.rpt
-  layout_extract $rules
+  routed_again
 }
 
 proc late_leaves {clock scene aim sizes} {
@@ -87,18 +92,6 @@ proc late_leaves {clock scene aim sizes} {
   return $leaves
 }
 
-# One size step left a branch of the scatter banks 0.4 ps over the project's bound on the layout of commit
-# 7cad4cc, so the step runs again on the extracted result, at most three rounds.
-set resized 0
-for {set round 1} {$round <= 3} {incr round} {
-  set leaves [late_leaves clk func_slow $leaf_aim $clock_buffers]
-  if {[dict size $leaves] == 0} break
-  resize_leaves $leaves late
-  puts "late clock leaves resized in round $round: [dict size $leaves]"
-  incr resized [dict size $leaves]
-}
-puts "late clock leaves resized: $resized"
-
 # Early clock leaves
 # Where a late branch already has the largest leaf buffer (the scatter banks on the layout of commit 7cad4cc), the
 # registers more than the aim ahead of the latest one get their leaf buffer one size smaller instead.
@@ -116,11 +109,170 @@ proc early_leaves {clock scene aim sizes} {
   return $leaves
 }
 
-set leaves [early_leaves clk func_slow $leaf_aim $clock_buffers]
-if {[dict size $leaves]} {
-  resize_leaves $leaves early
+# Late and early leaves are resized in the same rounds, each measured on the extracted result of the round before,
+# because one late pass and one early pass left the spread of clk at SS 1.6 ps over the project's bound on the
+# first 1.0 GHz layout. At most four rounds.
+set resized 0
+for {set round 1} {$round <= 4} {incr round} {
+  set leaves [late_leaves clk func_slow $leaf_aim $clock_buffers]
+  dict for {leaf size} [early_leaves clk func_slow $leaf_aim $clock_buffers] {
+    if {![dict exists $leaves $leaf]} {
+      dict set leaves $leaf $size
+    }
+  }
+  if {[dict size $leaves] == 0} break
+  resize_leaves $leaves "round $round"
+  puts "clock leaves resized in round $round: [dict size $leaves]"
+  incr resized [dict size $leaves]
 }
-puts "early clock leaves resized: [dict size $leaves]"
+puts "clock leaves resized: $resized"
+
+# Stream register latency
+# A top that holds release 1.1's views keeps its clock tree, so the mean clk latency of the input and of the output
+# stream registers at SS is brought near release 1.1's (305.3 ps and 302.8 ps). First the root of clk, which moves
+# every sink alike, so skew and register paths keep their timing: while the two sides are on average more than
+# 4 ps early, the tree's root buffer is made a size smaller, and once it is the smallest, a buffer goes in at the clk
+# pin and the root buffer starts again at the largest size. A step that leaves the sides further off is taken back.
+# Then each side on its own: where it lies more than 4 ps off, the leaves of its registers are made a size larger
+# or smaller, for at most two rounds.
+set stream_reference {input 305.3 output 302.8}
+set stream_aim 4.0
+set stream_registers {}
+foreach {side cells} [list \
+  input [get_fanout -from [get_ports {in_valid in_data[*] out_ready}] -endpoints_only -only_cells] \
+  output [get_fanin -to [get_ports {in_ready out_valid out_data[*]}] -startpoints_only -only_cells]] {
+  dict set stream_registers $side [lmap cell $cells { get_full_name $cell }]
+}
+
+# Each side's mean latency less release 1.1's, and the clock pins of its registers
+proc stream_offsets {} {
+  global stream_registers stream_reference
+  set by_name {}
+  dict for {pin latency} [register_latencies clk func_slow] {
+    dict set by_name [get_full_name [$pin instance]] [list $latency $pin]
+  }
+  set offsets {}
+  dict for {side names} $stream_registers {
+    set sum 0.0
+    set pins {}
+    foreach name $names {
+      if {[dict exists $by_name $name]} {
+        lassign [dict get $by_name $name] latency pin
+        set sum [expr {$sum + $latency}]
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      error "no $side stream registers with a clk latency"
+    }
+    dict set offsets $side [list [expr {$sum / [llength $pins] - [dict get $stream_reference $side]}] $pins]
+  }
+  return $offsets
+}
+
+proc mean_offset {offsets} {
+  set sum 0.0
+  dict for {side entry} $offsets {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  return [expr {$sum / [dict size $offsets]}]
+}
+
+# The buffer that the clk pin's net feeds
+proc root_buffer {} {
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "the clk pin feeds no buffer"
+}
+
+proc insert_root_delay {} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set pin [$block findBTerm clk]
+  set box [$pin getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [[$pin getNet] getName] \
+    -buffer_name clock_root_delay -net_name clock_root_delay_net -location [list \
+      [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu - 2.0}]]
+}
+
+proc remove_root_delay {delay} {
+  set block [ord::get_db_block]
+  set port_net [[$delay findITerm A] getNet]
+  set delay_net [[$delay findITerm Y] getNet]
+  foreach iterm [$delay_net getITerms] {
+    if {[$iterm getInst] ne $delay} {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delay_net
+}
+
+set tree_root [root_buffer]
+set root_steps 0
+while {$root_steps < 4} {
+  set offsets [stream_offsets]
+  set before [mean_offset $offsets]
+  puts [format "stream registers against release 1.1 at SS: input %+.1f ps, output %+.1f ps" \
+    [lindex [dict get $offsets input] 0] [lindex [dict get $offsets output] 0]]
+  if {$before >= -$stream_aim} break
+  set size [lsearch -exact $clock_buffers [[$tree_root getMaster] getName]]
+  global_route -start_incremental
+  if {$size > 0} {
+    set step "root buffer [[$tree_root getMaster] getName] to [lindex $clock_buffers [expr {$size - 1}]]"
+    replace_cell [$tree_root getName] [lindex $clock_buffers [expr {$size - 1}]]
+  } elseif {[[root_buffer] getName] eq [$tree_root getName]} {
+    set step "buffer at the clk pin"
+    insert_root_delay
+    replace_cell [$tree_root getName] [lindex $clock_buffers end]
+  } else {
+    break
+  }
+  routed_again
+  incr root_steps
+  set after [mean_offset [stream_offsets]]
+  puts [format "%s: %+.1f ps to %+.1f ps" $step $before $after]
+  if {abs($after) <= abs($before)} continue
+
+  # Taken back
+  global_route -start_incremental
+  if {$size > 0} {
+    replace_cell [$tree_root getName] [lindex $clock_buffers $size]
+  } else {
+    remove_root_delay [root_buffer]
+    replace_cell [$tree_root getName] [lindex $clock_buffers 0]
+  }
+  routed_again
+  puts "$step taken back"
+  break
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set leaves {}
+  dict for {side entry} [stream_offsets] {
+    lassign $entry offset pins
+    puts [format "%s stream registers against release 1.1 at SS: %+.1f ps" $side $offset]
+    if {abs($offset) <= $stream_aim} continue
+    set step [expr {$offset > 0 ? 1 : -1}]
+    foreach pin $pins {
+      set driver [leaf_of $pin]
+      set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+      set next [expr {$size + $step}]
+      if {$size < 0 || $next < 0 || $next >= [llength $clock_buffers]} continue
+      dict set leaves $driver [lindex $clock_buffers $next]
+    }
+  }
+  if {![dict size $leaves]} break
+  resize_leaves $leaves stream
+  puts "stream register leaves resized in round $round: [dict size $leaves]"
+}
+
 layout_repair_routed $setup_margin $hold_margin $rules $reports/11_eco_drc.rpt
 
 layout_route_check $reports/11_eco_drc.rpt
