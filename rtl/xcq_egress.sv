@@ -6,6 +6,7 @@
 module xcq_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_next,
   input  logic         scan_en,
   input  logic         out_ready,
   output logic         out_valid,
@@ -45,6 +46,7 @@ module xcq_egress (
   logic [2:0]   count_next;
   logic [3:0]   committed;
   logic         output_valid;
+  logic         output_valid_next;
   logic         pop;
   logic         push;
   logic         energy_take;
@@ -128,15 +130,22 @@ module xcq_egress (
   // kept, so out_ready reaches only the clock gates and the count.
   assign pop = output_valid && out_ready;
   assign count_next = count + 3'(push) - 3'(pop);
+  assign output_valid_next = rst_n && count_next != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
-      output_valid <= 1'b0;
     end else begin
       count <= count_next;
-      output_valid <= count_next != 3'd0;
     end
+  end
+
+  // Valid and its port register
+  // out_valid is output_valid gated by the compute reset. Its register takes the next value of both, so that no
+  // gate stands between it and the pin.
+  always_ff @(posedge clk) begin
+    output_valid <= output_valid_next;
+    out_valid <= output_valid_next && rst_n_next;
   end
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : entry
@@ -164,7 +173,6 @@ module xcq_egress (
     assign beat[i] = queue_beat;
   end
 
-  assign out_valid = output_valid && rst_n;
   assign out_data = beat[0];
 
 endmodule

@@ -40,6 +40,7 @@ module xcq_engine #(
 
   // Resets
   logic compute_rst_n;
+  logic compute_rst_n_next;
   logic compute_rst_n_hclk;
 
   xcq_reset u_reset (
@@ -47,6 +48,7 @@ module xcq_engine #(
     .hclk               (hclk),
     .rst_n              (rst_n),
     .compute_rst_n      (compute_rst_n),
+    .compute_rst_n_next (compute_rst_n_next),
     .compute_rst_n_hclk (compute_rst_n_hclk)
   );
 
@@ -77,6 +79,7 @@ module xcq_engine #(
   xcq_ingress u_ingress (
     .clk                (clk),
     .rst_n              (compute_rst_n),
+    .rst_n_next         (compute_rst_n_next),
     .scan_en            (scan_en),
     .in_valid           (in_valid),
     .in_data            (in_data),
@@ -512,6 +515,7 @@ module xcq_engine #(
   xcq_egress u_egress (
     .clk                (clk),
     .rst_n              (compute_rst_n),
+    .rst_n_next         (compute_rst_n_next),
     .scan_en            (scan_en),
     .out_ready          (out_ready),
     .out_valid          (out_valid),

@@ -6,6 +6,7 @@
 module xcq_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_next,
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [255:0] in_data,
@@ -47,6 +48,7 @@ module xcq_ingress (
   // The head beat is what the decoder works on. The skid register catches the beat that arrives while the head
   // is held, and in_ready falls a cycle later.
   logic         ready;
+  logic         ready_next;
   logic         accept;
   logic         take;
   logic         advance;
@@ -57,25 +59,30 @@ module xcq_ingress (
   logic         head_clk;
   logic         skid_clk;
 
-  assign in_ready = ready && rst_n;
-  assign accept = in_valid && in_ready;
+  assign accept = in_valid && ready && rst_n;
   assign advance = take || !head_valid;
+  assign ready_next = !rst_n || advance || (ready && !accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b1;
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (advance) begin
         head_valid <= skid_valid || accept;
         skid_valid <= 1'b0;
-        ready <= 1'b1;
       end else if (accept) begin
         skid_valid <= 1'b1;
-        ready <= 1'b0;
       end
     end
+  end
+
+  // Ready and its port register
+  // in_ready is ready gated by the compute reset. Its register takes the next value of both, so that no gate
+  // stands between it and the pin.
+  always_ff @(posedge clk) begin
+    ready <= ready_next;
+    in_ready <= ready_next && rst_n_next;
   end
 
   xcq_clock_gate u_head_gate (

@@ -5,6 +5,7 @@ module xcq_reset (
   input  logic hclk,
   input  logic rst_n,
   output logic compute_rst_n,
+  output logic compute_rst_n_next,
   output logic compute_rst_n_hclk
 );
 
@@ -33,8 +34,11 @@ module xcq_reset (
     end
   end
 
+  // Next value, for the stream port registers
+  assign compute_rst_n_next = rst_n_clk && (stretch_count == 3'd7);
+
   always_ff @(posedge clk) begin
-    compute_rst_n <= rst_n_clk && (stretch_count == 3'd7);
+    compute_rst_n <= compute_rst_n_next;
   end
 
   // View on hclk

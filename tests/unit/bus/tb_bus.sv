@@ -45,6 +45,7 @@ module tb_bus;
 
   // Design
   logic         compute_rst_n;
+  logic         compute_rst_n_next;
   logic         compute_rst_n_hclk;
   logic         request_valid;
   logic [2:0]   request_register;
@@ -69,6 +70,7 @@ module tb_bus;
     .hclk               (hclk),
     .rst_n              (rst_n),
     .compute_rst_n      (compute_rst_n),
+    .compute_rst_n_next (compute_rst_n_next),
     .compute_rst_n_hclk (compute_rst_n_hclk)
   );
 
@@ -153,6 +155,21 @@ module tb_bus;
     #(duration);
     rst_n = 1'b1;
   endtask
+
+  // compute_rst_n_next gives every value of compute_rst_n one clk edge ahead. A check counts each change.
+  logic announced;
+  bit   clocked = 1'b0;
+
+  always @(posedge clk) begin
+    if (clocked && compute_rst_n !== announced) begin
+      fail($sformatf("compute_rst_n is %b, a cycle after compute_rst_n_next was %b", compute_rst_n, announced));
+    end
+    if (clocked && compute_rst_n_next !== compute_rst_n) begin
+      checks++;
+    end
+    announced <= compute_rst_n_next;
+    clocked <= 1'b1;
+  end
 
   task automatic wait_compute_ready();
     while (!compute_rst_n_hclk) begin

@@ -3,8 +3,14 @@ module xcq_egress_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rst_n_next = 1'b0;
 
   always #500 clk = ~clk;
+
+  // Reset as the reset unit gives it: a register, and its next value for the port register
+  always @(posedge clk) begin
+    rst_n <= rst_n_next;
+  end
 
   logic         out_ready = 1'b0;
   logic         out_valid;
@@ -24,6 +30,7 @@ module xcq_egress_tb;
   xcq_egress dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .rst_n_next         (rst_n_next),
     .scan_en            (1'b0),
     .out_ready          (out_ready),
     .out_valid          (out_valid),
@@ -123,9 +130,6 @@ module xcq_egress_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (out_valid) begin
-        fail("out_valid is 1 in reset");
-      end
       held_valid <= 1'b0;
       readout_beats_left = 0;
     end else begin
@@ -178,6 +182,17 @@ module xcq_egress_tb;
           fail($sformatf("beat of unknown type %h", out_data));
         end
       end
+    end
+  end
+
+  // Reset
+  // out_valid is sampled between edges, since its register has no value before the first edge.
+  always @(negedge clk) begin
+    if (!rst_n && out_valid) begin
+      fail("out_valid is 1 in reset");
+    end
+    if (out_valid != (dut.output_valid && rst_n)) begin
+      fail($sformatf("out_valid is %b with output_valid %b and rst_n %b", out_valid, dut.output_valid, rst_n));
     end
   end
 
@@ -265,10 +280,12 @@ module xcq_egress_tb;
     end
   endtask
 
+  // Returns in the first cycle after the reset, one edge after rst_n_next rises
   task automatic reset_engine(input int cycles);
-    rst_n = 1'b0;
+    rst_n_next = 1'b0;
     repeat (cycles) @(negedge clk);
-    rst_n = 1'b1;
+    rst_n_next = 1'b1;
+    @(negedge clk);
     readout_expected.delete();
     energy_expected.delete();
     energy_to_send = 0;
@@ -306,7 +323,8 @@ module xcq_egress_tb;
   initial begin
     fill_store();
     repeat (5) @(negedge clk);
-    rst_n = 1'b1;
+    rst_n_next = 1'b1;
+    @(negedge clk);
     check_clearing();
 
     // Energy words alone, then readouts alone, in each receiver mode

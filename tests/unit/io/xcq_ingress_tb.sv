@@ -3,8 +3,14 @@ module xcq_ingress_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rst_n_next = 1'b0;
 
   always #500 clk = ~clk;
+
+  // Reset as the reset unit gives it: a register, and its next value for the port register
+  always @(posedge clk) begin
+    rst_n <= rst_n_next;
+  end
 
   logic         in_valid = 1'b0;
   logic [255:0] in_data = '0;
@@ -32,6 +38,7 @@ module xcq_ingress_tb;
   xcq_ingress dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .rst_n_next         (rst_n_next),
     .scan_en            (1'b0),
     .in_valid           (in_valid),
     .in_data            (in_data),
@@ -187,9 +194,13 @@ module xcq_ingress_tb;
   end
 
   // Reset
-  always @(posedge clk) begin
+  // in_ready is sampled between edges, since its register has no value before the first edge.
+  always @(negedge clk) begin
     if (!rst_n && in_ready) begin
       fail("in_ready is 1 in reset");
+    end
+    if (in_ready != (dut.ready && rst_n)) begin
+      fail($sformatf("in_ready is %b with ready %b and rst_n %b", in_ready, dut.ready, rst_n));
     end
   end
 
@@ -317,8 +328,10 @@ module xcq_ingress_tb;
     end
   endtask
 
+  // The unit enters reset one edge after rst_n_next falls, so the stream is dropped after that edge's events.
   task automatic reset_begin();
-    rst_n = 1'b0;
+    rst_n_next = 1'b0;
+    @(negedge clk);
     source.delete();
     expected.delete();
     batches_built = 0;
@@ -336,7 +349,7 @@ module xcq_ingress_tb;
     if (in_ready) begin
       fail("in_ready is 1 in reset");
     end
-    rst_n = 1'b1;
+    rst_n_next = 1'b1;
     @(negedge clk);
     if (!in_ready) begin
       fail("in_ready is 0 in the first cycle after reset");
@@ -439,12 +452,12 @@ module xcq_ingress_tb;
     density_packet();
     repeat (100) @(negedge clk);
     reset_begin();
-    repeat (8) @(negedge clk);
+    repeat (7) @(negedge clk);
     if (!in_valid) begin
       fail("no beat offered through the reset");
     end
     in_data = header(4'd7, 6'd0);
-    rst_n = 1'b1;
+    rst_n_next = 1'b1;
     shell_packet(1, 1);
     batch_packet();
     end_packet();
@@ -458,9 +471,9 @@ module xcq_ingress_tb;
     reset_begin();
     density_packet();
     end_packet();
-    repeat (8) @(negedge clk);
-    rst_n = 1'b1;
-    #1;
+    repeat (7) @(negedge clk);
+    rst_n_next = 1'b1;
+    @(negedge clk);
     if (!in_valid || !in_ready) begin
       fail("the header is not taken in the first cycle after reset");
     end
