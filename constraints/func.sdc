@@ -54,21 +54,18 @@ set_output_delay {*}$fabric -max 1000 $bus_outputs
 set_output_delay {*}$fabric -min 0 $bus_outputs
 
 # Scan ports
-# A chain can start and end on either clock, so the scan ports get the compute-clock budgets on both clocks.
+# scan_en is 0 in this mode, so the scan ports carry no data here and get the compute-clock budgets on clk alone.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$compute -max 530 $scan_inputs
 set_input_delay {*}$compute -min 0 $scan_inputs
-set_input_delay {*}$fabric -max 530 -add_delay $scan_inputs
-set_input_delay {*}$fabric -min 0 -add_delay $scan_inputs
 set_output_delay {*}$compute -max 590 $scan_outputs
 set_output_delay {*}$compute -min 0 $scan_outputs
-set_output_delay {*}$fabric -max 590 -add_delay $scan_outputs
-set_output_delay {*}$fabric -min 0 -add_delay $scan_outputs
 # With scan_en at 0 every scan flop takes D, so no scan_in value reaches a register or an output in this mode: the
 # equivalence check proves the placed netlist with scan_en at 0 equal to the RTL, where scan_in drives nothing.
-# Setup from scan_in is therefore not checked here; its hold check stays, and the shift mode times the chains.
-set_false_path -setup -from $scan_inputs
+# Setup from scan_in to the clk flops is therefore not checked here; their hold check stays, the hclk flops at the
+# head of two chains keep the crossing bound, and the shift mode times the chains.
+set_false_path -setup -from $scan_inputs -to [get_clocks clk]
 
 # Clock crossings
 # Every path from clk to hclk ends at a synchronizer or at data that a synchronized handshake holds still, so
