@@ -7,9 +7,10 @@ proc layout_global_placement {density seed} {
   global_placement -timing_driven -density $density -random_seed $seed
 }
 
-# Clock trees with a skew and a sink slew bound, buffers only
+# Clock trees with a skew and a sink slew bound, buffers only, balanced without regard to the data paths: the
+# timing-driven build made the 1.0 GHz tree 39 ps later at the same placement
 proc layout_clock_trees {buffers root_buffer max_skew max_slew} {
-  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -no_inverters \
+  clock_tree_synthesis -no_timing -buf_list $buffers -root_buf $root_buffer -no_inverters \
     -max_skew $max_skew -max_sink_slew $max_slew
 }
 
