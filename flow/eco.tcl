@@ -132,7 +132,8 @@ puts "clock leaves resized: $resized"
 # stream registers at SS is brought near release 1.1's (305.3 ps and 302.8 ps). First the root of clk, which moves
 # every sink alike, so skew and register paths keep their timing: while the two sides are on average more than
 # 4 ps early, the tree's root buffer is made a size smaller, and once it is the smallest, a buffer goes in at the clk
-# pin and the root buffer starts again at the largest size. A step that leaves the sides further off is taken back.
+# pin and the root buffer starts again at the largest size; where they are late, the same steps go back. A step
+# that leaves the sides further off is taken back.
 # Then each side on its own: where it lies more than 4 ps off, the leaves of its registers are made a size larger
 # or smaller, for at most two rounds.
 set stream_reference {input 305.3 output 302.8}
@@ -214,43 +215,57 @@ proc remove_root_delay {delay} {
   odb::dbNet_destroy $delay_net
 }
 
+# Settings of the root, from the earliest to the latest: the tree's root buffer from the largest size to the
+# smallest, first alone, then behind a buffer at the clk pin
 set tree_root [root_buffer]
-set root_steps 0
-while {$root_steps < 4} {
+set root_settings {}
+foreach delay {0 1} {
+  foreach size [lreverse $clock_buffers] {
+    lappend root_settings [list $delay $size]
+  }
+}
+
+proc root_setting {} {
+  global tree_root
+  list [expr {[[root_buffer] getName] ne [$tree_root getName]}] [[$tree_root getMaster] getName]
+}
+
+proc apply_root_setting {setting} {
+  global tree_root
+  lassign $setting delay size
+  global_route -start_incremental
+  set inserted [expr {[[root_buffer] getName] ne [$tree_root getName]}]
+  if {$delay && !$inserted} {
+    insert_root_delay
+  } elseif {!$delay && $inserted} {
+    remove_root_delay [root_buffer]
+  }
+  replace_cell [$tree_root getName] $size
+  routed_again
+}
+
+set setting [lsearch -exact $root_settings [root_setting]]
+if {$setting < 0} {
+  error "the clk root [root_setting] is not among the root settings"
+}
+for {set step 0} {$step < 4} {incr step} {
   set offsets [stream_offsets]
   set before [mean_offset $offsets]
   puts [format "stream registers against release 1.1 at SS: input %+.1f ps, output %+.1f ps" \
     [lindex [dict get $offsets input] 0] [lindex [dict get $offsets output] 0]]
-  if {$before >= -$stream_aim} break
-  set size [lsearch -exact $clock_buffers [[$tree_root getMaster] getName]]
-  global_route -start_incremental
-  if {$size > 0} {
-    set step "root buffer [[$tree_root getMaster] getName] to [lindex $clock_buffers [expr {$size - 1}]]"
-    replace_cell [$tree_root getName] [lindex $clock_buffers [expr {$size - 1}]]
-  } elseif {[[root_buffer] getName] eq [$tree_root getName]} {
-    set step "buffer at the clk pin"
-    insert_root_delay
-    replace_cell [$tree_root getName] [lindex $clock_buffers end]
-  } else {
+  if {abs($before) <= $stream_aim} break
+  set next [expr {$before < 0 ? $setting + 1 : $setting - 1}]
+  if {$next < 0 || $next >= [llength $root_settings]} break
+  apply_root_setting [lindex $root_settings $next]
+  set after [mean_offset [stream_offsets]]
+  puts [format "clk root from %s to %s: %+.1f ps to %+.1f ps" [lindex $root_settings $setting] \
+    [lindex $root_settings $next] $before $after]
+  if {abs($after) > abs($before)} {
+    apply_root_setting [lindex $root_settings $setting]
+    puts "clk root back to [lindex $root_settings $setting]"
     break
   }
-  routed_again
-  incr root_steps
-  set after [mean_offset [stream_offsets]]
-  puts [format "%s: %+.1f ps to %+.1f ps" $step $before $after]
-  if {abs($after) <= abs($before)} continue
-
-  # Taken back
-  global_route -start_incremental
-  if {$size > 0} {
-    replace_cell [$tree_root getName] [lindex $clock_buffers $size]
-  } else {
-    remove_root_delay [root_buffer]
-    replace_cell [$tree_root getName] [lindex $clock_buffers 0]
-  }
-  routed_again
-  puts "$step taken back"
-  break
+  set setting $next
 }
 
 for {set round 1} {$round <= 2} {incr round} {
