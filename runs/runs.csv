@@ -49,3 +49,12 @@ release4,b60f48b,release 1.1 from a clean clone (SIGNOFF PASS),2,124883,22627,66
 record14,2d4cc6c,whole sign-off of release 1.1 with --record (SIGNOFF PASS),2,124883,22627,66.0,45.8,0,6.9,0,0,18_release_1_1.rst
 ci_dcc6af6,dcc6af6,make ci on a clean clone with an empty HOME (passed; 13 min 13 s),2,,,,,,,,,18_release_1_1.rst
 ci_718c3e7,718c3e7,make ci on a clean clone with an empty HOME after the script changes (passed; 13 min 6 s),2,,,,,,,,,18_release_1_1.rst
+trial_1ghz,0bb549c,final (flow timing; release 1.1's flow at 1.0 GHz),2,125775,22668,65.7,3.0,0,0.2,,0,20_trial_1ghz.rst
+trial_1ghz_timing,0bb549c,sign-off timing group on the trial (FAIL: hold/shift/FF -2.6 ps on scan_in),2,125775,,,3.9,0,-2.6,,,20_trial_1ghz.rst
+run2_1ghz,0bb549c,final (flow timing; uncommitted scan-port and clock-gate changes),2,134087,23353,67.2,8.8,0,8.8,,0,21_closing_1ghz.rst
+run3_1ghz,0bb549c,final (flow timing; clock gates in synthesis's Vt; hold shift FF missed),2,132606,23175,66.8,16.3,0,-7.4,,0,21_closing_1ghz.rst
+run4_1ghz,7c72d9e,final (flow timing; no setup from scan_in in func),2,132273,23114,66.6,13.5,0,8.5,,0,21_closing_1ghz.rst
+run4_1ghz_timing,7c72d9e,sign-off timing group on run4 (FAIL: constrained crossings on scan_in),2,132273,,,22.8,0,9.5,,,21_closing_1ghz.rst
+run5_1ghz,9abcb0e,final (flow timing; clock root and stream leaf steps),2,132283,23115,66.6,13.5,0,9.6,1,0,21_closing_1ghz.rst
+run6_1ghz,78ef6a7,final (flow timing; registered stream outputs; stream registers 28 and 39 ps late),2,133473,23347,67.2,18.6,0,10.2,,0,21_closing_1ghz.rst
+run7_1ghz,a70a8d7,final (flow timing; trees built without regard to the data paths),2,133357,23339,67.1,43.9,0,10.1,1,0,21_closing_1ghz.rst
