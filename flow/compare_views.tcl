@@ -73,19 +73,20 @@ if {[llength $missing]} {
 # Tables on the same grid are compared point by point. Where the later view uses another grid, its table is
 # interpolated at the points of the earlier one.
 set changes {}
-set regridded {}
+set regridded 0
 dict for {key entry} $before {
   lassign $entry template values
   set later [dict get $after $key]
   set axes [dict get $before_templates $template]
   if {$axes eq [dict get $after_templates [lindex $later 0]]} {
     set deltas [lmap old $values new [lindex $later 1] { expr {$new - $old} }]
-    lappend changes [list [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas] $key]
   } else {
     set deltas [lmap point [grid_points $axes] old $values { expr {[lookup $after_templates $later $point] - $old} }]
-    lappend regridded [list [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas] $key]
+    incr regridded
   }
+  lappend changes [list [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas] $key]
 }
+puts "tables: [llength $changes], of them $regridded on other index grids in the later view, interpolated"
 
 foreach {title names} {
   delays {cell_rise cell_fall}
@@ -96,17 +97,11 @@ foreach {title names} {
   if {[llength $chosen] == 0} continue
   set low [tcl::mathfunc::min {*}[lmap change $chosen { lindex $change 0 }]]
   set high [tcl::mathfunc::max {*}[lmap change $chosen { lindex $change 1 }]]
-  puts [format "%s: %d tables on equal grids, change %+.2f to %+.2f ps" $title [llength $chosen] $low $high]
+  puts [format "%s: %d tables, change %+.2f to %+.2f ps" $title [llength $chosen] $low $high]
   foreach change [lrange [lsort -real -decreasing -index 1 $chosen] 0 [expr {$top_count - 1}]] {
     puts [format "  later   %+7.2f ps  %s" [lindex $change 1] [label [lindex $change 2]]]
   }
   foreach change [lrange [lsort -real -increasing -index 0 $chosen] 0 [expr {$top_count - 1}]] {
     puts [format "  earlier %+7.2f ps  %s" [lindex $change 0] [label [lindex $change 2]]]
   }
-}
-puts "tables on other index grids, the later view interpolated: [llength $regridded]"
-set regridded [lmap change $regridded { linsert $change 0 [expr {max(-[lindex $change 0], [lindex $change 1])}] }]
-foreach change [lrange [lsort -real -decreasing -index 0 $regridded] 0 [expr {$top_count - 1}]] {
-  lassign $change - low high key
-  puts [format "  %+7.2f to %+7.2f ps  %s" $low $high [label $key]]
 }
