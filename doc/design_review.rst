@@ -196,7 +196,7 @@ G1 to G6.
    * - G3
      - Stream budgets scaled with the period (451 ps in, 502 ps out) let an input path of 500 ps inside the engine pass at +19 ps, where it fails at -60 ps in the chip, because the specification gives the stream delays in time and the fabric's wires do not get faster with ``clk``.
      - serious
-     - Every port budget stays as at 850 MHz. An output path then has 380 ps from the mean clock arrival, and release 1.1's ``out_valid`` took about 371 ps, so every stream output comes straight from a register of its own, placed as near its pin as the potential banks on the east edge allow.
+     - Every port budget stays as at 850 MHz. An output path then has 380 ps from the mean clock arrival, and release 1.1's ``out_valid`` took about 371 ps, so every stream output comes straight from a register of its own, at the east edge beside the potential banks, over which the pins lie.
      - The port budget items of the 1.0 GHz sign-off (slack check, output ports), and the registered stream outputs (``in_ready``, ``out_valid``, ``out_data``).
    * - G4
      - A top balanced for release 1.1's mean ``clk`` latency (302 ps at SS) clocks an engine with 281 ps of latency 21 ps early, which costs the top's input paths 21 ps of setup and its output captures about 12 ps of hold at FF.

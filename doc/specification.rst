@@ -1121,9 +1121,9 @@ a stream path inside the macro has:
 Every stream input therefore goes straight to a register, and every stream
 output (``in_ready``, ``out_valid``, ``out_data``) comes straight from a
 register of its own, with no logic behind it but the inverter after the scan
-flop's QN output and the port buffer. On the east edge the potential banks
-stand between the pins and the logic, so the output registers are placed
-just west of the banks, about 30 um from their pins. Release 1.1's
+flop's QN output and the port buffer. The east pins lie over the potential
+banks, so the output registers stand at the east edge north and south of the
+bank columns, up to about 70 um from their pins (run7). Release 1.1's
 ``out_valid``, which passed a gate behind its register, took about 371 ps of
 those 380 ps at 10 fF in its SS timing view. The bounds of the clock
 crossings and of ``rst_n`` equal the ``clk`` period, 1.0 ns at 1.0 GHz.
