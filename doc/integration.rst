@@ -3,89 +3,89 @@ Integration notes
 
 ``xcq_engine`` is one flat ASAP7 hard macro, and the accelerator places 64 of
 them under its tile fabric. Each copy takes a 256-bit input stream on its west
-edge and returns a 256-bit output stream on its east edge, both on the
-850 MHz compute clock ``clk``, and is configured over an AHB-Lite slave on the
-400 MHz fabric clock ``hclk``. The fabric crosses every copy on M7, so the
-macro leaves one M7 track in three free and takes its supplies on M9. What
-happens at the ports is defined in the interface description.
+edge and returns a 256-bit output stream on its east edge, both on the compute
+clock ``clk``, and is configured over an AHB-Lite slave on the 400 MHz fabric
+clock ``hclk``. The fabric crosses every copy on M7, so the macro leaves one M7
+track in three free and takes its supplies on M9. What happens at the ports is
+defined in the interface description.
 
-This is release 1.1, an ECO on release 1.0's final database that adds the
-clamp flags of the batch energy packet (interface, Output stream). Its
-figures and runs are given in the section "Release 1.1" below. Everything
-else on this page holds for both releases unless that section says
-otherwise.
+This is release 2.0, the part that the main line builds. It is the engine of
+release 1.1, with the same function, closed with ``clk`` at 1.000 ns
+(1.0 GHz) instead of 1.176 ns. It is a drop-in part for release 1.1. The
+outline, the pin places and their order, the nine memories and their places,
+the M7 reservation, the M8 and M9 grid, the 16 scan chains, the bit slices
+and the mean ``clk`` latency at the stream registers all stay as they were. A
+top that holds release 1.1's views therefore keeps its floorplan and its clock
+tree, and takes new timing views only.
 
-Release 1.0 is commit ``da37c30``: its release run release3 (run
-record "Release 1.0") rebuilt the layout from a clean clone, with the same
-final DEF as the layout of the scripts at ``3af7e07``, and ended SIGNOFF PASS
-with the release bars, with figures equal to full6's. The release 1.0 figures below come
-from these runs of that layout: the whole sign-off run full6 (run record
-"Whole sign-off on the re-closed layout") and release3, the project's own checks on its final database
-(``make check-final``), the abstract check and top-level routing trial (run
-record "Abstract with open reserved M7 tracks, and a top-level crossing") and
-the comparison of the timing views with the block's own timing (run record
-"Timing views against the block's own timing").
+The release figures will come from the whole sign-off run of release 2.0 (run
+record "Whole sign-off of release 2.0"), which is still to come. The sign-off
+results, the power, the static drop and the comparison of the abstract with
+release 1.1's are added from that run and are not given here. The figures
+below that are named as run7's come from the last of the runs that closed the
+1.0 GHz layout (run record "Closing the 1.0 GHz layout"), from the flow's own
+timing and the project's clock check on run7's final database.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 is commit ``b60f48b``. Its release run release4 (run record
-"Scan-link buffers and the release run of release 1.1") rebuilt release 1.0
-from a clean clone, with release 1.0's final DEF, made the ECO on it and ended
-SIGNOFF PASS with the release bars, with every own check passing on the ECO's
-database. Setup slack is +45.8 ps at SS and hold slack +6.9 ps at FF, as in
-release 1.0, and the power split below is unchanged.
+Release 1.0 is commit ``da37c30`` and ran ``clk`` at 850 MHz. Release 1.1 is
+commit ``b60f48b``, an ECO on release 1.0's final database that added the two
+clamp flags of the batch energy packet (interface description, Output
+packets) and set ``CAPABILITY`` bit 8, with an abstract equal to release
+1.0's. Release 2.0 carries release 1.1's function in its sources and is laid
+out again from synthesis. Each earlier release is rebuilt and signed off from
+its own commit, beside the locked files as they stood at that release, and the
+README says how. Release 1.1's abstract and timing views are kept in
+``views/release_1_1/`` for comparison.
 
-Release 1.1 changes no pin, no pin place, the outline, the memories or any
-placed cell of release 1.0. The ECO adds 200 cells (four flag registers, 140
-gates copied from the patched netlist, 51 buffers that carry the new loads of
-start nets, one hold buffer and four buffers on long scan links), removes the
-nine gates of the old next-state logic of the nine changed registers, and
-reroutes only the changed nets (run records "ECO trials of the clamp flags"
-and "Scan-link buffers and the release run of release 1.1"). Its abstract is
-equal to release 1.0's, byte for byte, so the top's floorplan, pin access and M7 crossings stay
-as they are. A top that holds release 1.0's views must take over the
-following:
+Taking over release 2.0
+-----------------------
+
+A top that holds release 1.1's views must take over the following:
 
 .. list-table::
    :header-rows: 1
 
    * - What
-     - Release 1.0
      - Release 1.1
-   * - Abstract
-     - ``views/xcq_engine.lef``
-     - ``views/release_1_1/xcq_engine.lef``, equal to release 1.0's
+     - Release 2.0
    * - Timing views
-     - ``views/xcq_engine_slow.lib``, ``_fast.lib``
      - ``views/release_1_1/xcq_engine_slow.lib``, ``_fast.lib``
+     - ``views/xcq_engine_slow.lib``, ``_fast.lib``, new
+   * - Abstract
+     - ``views/release_1_1/xcq_engine.lef``
+     - ``views/xcq_engine.lef``, compared with release 1.1's in the README's
+       table
    * - GDS, netlist, parasitics
-     - ``make gds``, ``make views``
-     - ``make eco-gds``, ``make eco-views`` (``build/eco_clamp/``)
+     - ``make eco-gds``, ``make eco-views`` at ``b60f48b``
+     - ``make gds``, ``make views`` (``build/xcq_engine/``), from the new layout
+   * - ``CAPABILITY``
+     - ``LANES`` | 0x100
+     - unchanged, ``LANES`` | 0x100
    * - Scan chains
-     - 16 chains of 2263 or 2264 flops
-     - 16 chains of 2264 flops (chains 12 to 15 gain one flag register each)
-   * - ``CAPABILITY`` bit 8
-     - 0
-     - 1
-   * - Energy packet, header word 3, bits 1:0 (beat bits 97:96)
-     - 0
-     - clamp flags of the batch
+     - 16 chains of 2264 flops
+     - 16 balanced chains, lengths in the chain report (section "Scan")
+   * - ``in_ready``, ``out_valid``
+     - a gate of the compute reset after the port register
+     - each from a separate register, so the port timing of both changes
 
-The timing views of release 1.1 differ from release 1.0's only through the
-changed nets and their neighbours. ``make compare-views`` compares the
-committed views table point by table point. The port delays moved by -1.6 to
-+7.9 ps at SS and by -0.8 to +4.1 ps at FF, the largest changes on
-``out_valid``, ``in_ready`` and ``out_data[36]`` (later) and
-``out_data[246]`` (earlier). Setup and hold constraints at the ports moved by
-less than 0.6 ps. So a top that met hold on release 1.0's views with less
-than 1 ps to spare on ``out_data`` must be timed again, and one that met setup
-on ``out_valid`` or ``in_ready`` with less than 8 ps to spare too. Two tables
-(``out_data[99]`` at SS and ``hrdata[12]`` at FF) use another index grid in
-release 1.1, and interpolated onto release 1.0's grid they moved by at most
-1.8 ps. The ``hclk`` minimum period of the macro rose by 13.6 ps at SS,
-far below the 2.5 ns period. The test program must take the new chain
-lengths, and firmware can tell the releases apart by ``CAPABILITY`` bit 8.
+``make compare-views`` compares the committed timing views with release
+1.1's, table point by table point, and its result stands in the README's
+table beside the comparison of the abstracts. Release 2.0 is laid out again
+from synthesis, so a top must be timed again on the new views, even where it
+had slack to spare on release 1.1's.
+
+In release 1.1, ``in_ready`` and ``out_valid`` passed a gate of the compute
+reset after their registers. In release 2.0 that gate has moved into the D
+input, and each of the two outputs comes from a register of its own, placed at
+its pin. Both have the same value as before in every cycle, through the
+assertion, the stretch and the release of the reset, and no cycle of latency
+changes. What changes is their port timing: each is now a clock-to-output arc
+from a flop at the pin, as on ``out_data``.
+
+The layout is stitched again, so the test program must take the new chains
+from the chain report. Firmware and the stream partners see no change.
 
 Views
 -----
@@ -110,7 +110,7 @@ has just rebuilt.
    * - Abstract
      - ``xcq_engine.lef``
      - the router's abstract of the final database, with M7 and M9 redrawn
-       from the layout's own shapes (see below)
+       from the layout's shapes (see below)
    * - Netlist
      - ``xcq_engine.v``
      - final netlist without tap and filler cells
@@ -127,29 +127,27 @@ has just rebuilt.
      - ``xcq_engine_fast.lib``
      - functional mode, 0.77 V and 0 C (``PVT_0P77V_0C``)
 
-Each timing view is written in a session that has only its own corner loaded,
-with extracted parasitics, from the functional constraints without their
-``set_driving_cell``. They cover the functional mode only, and the shift mode
-is timed with the netlist, the parasitics and the shift constraints. The
-setup and hold arcs carry the block's derates (5% on cells and nets, 10% on
-the memories), while the delay arcs leave them out, so the top's timer
-derates them once. Compared with the final database's timing at the same slew and
-load, the arcs of ``in_data[0]``, ``out_data[0]``, ``hwdata[0]`` and
-``hrdata[0]`` agree within 0.3 ps at both corners.
+Each timing view is written in a session that has only that corner loaded,
+with extracted parasitics, from the functional constraints of the 1.0 GHz
+grade without their ``set_driving_cell``. The views cover the functional mode
+only, and the shift mode is timed with the netlist, the parasitics and the
+shift constraints. The setup and hold arcs carry the block's derates (5% on
+cells and nets, 10% on the memories), while the delay arcs leave them out, so
+the top's timer derates them once. ``make check-views`` holds the arcs of
+``in_data[0]``, ``out_data[0]``, ``hwdata[0]`` and ``hrdata[0]`` against the
+final database's timing at the same slew and load, at both corners.
 
 The memories are the kit's example macros. They have no layout, so the GDS
 holds them as empty cells of the macro's name, and they have typical-only
-timing, so every timing figure of this page that passes through a memory is
-an estimate.
+timing, so every timing figure that passes through a memory is an estimate.
 
 Outline and pins
 ----------------
 
-The die is 271.296 x 172.800 um (46,880 um²). The core sits 1.728 um inside
-the die in x and 2.16 um in y, so the die's origin lies on the M7 track grid
-and on the placement rows. The outline is frozen with the RTL. The cells are
-placed so that data moves from west to east, as the picture in the README
-shows.
+The die is 271.296 x 172.800 um (46,880 um²), as in releases 1.0 and 1.1. The
+core sits 1.728 um inside the die in x and 2.16 um in y, so the die's origin
+lies on the M7 track grid and on the placement rows. The cells are placed so
+that data moves from west to east, as the picture in the README shows.
 
 Every pin has a fixed place from the pin plan, which the floorplan check holds
 to the nanometre, so that the fabric can wire all 64 copies alike. A bus runs
@@ -225,8 +223,14 @@ that layer, so a run of pins has a wider gap where it steps over a strap.
 The specification (Floorplan, Pins) gives each group's exact places and why
 it stands where it does. Note that two copies stacked north to south must not
 abut, because the north pins of one then touch the south pins of the other.
-The routing trial kept a channel of 2.16 um between them and routed cleanly.
+The routing trial (next section) kept a channel of 2.16 um between them and
+routed cleanly.
 East to west abutment was not tried.
+
+``VDD`` and ``VSS`` have their block pins on M9, as straps of 1.6 um every
+21.6 um over the whole macro (13 pin shapes a net). The top must connect
+every one of them. The macro's grid has M1 and M2 rails and straps on
+M5 to M8 down to the memories' M4 supply pins.
 
 Reserved M7 tracks and the abstract
 -----------------------------------
@@ -234,9 +238,9 @@ Reserved M7 tracks and the abstract
 M7 tracks are 0.064 um apart from x = 0.016 um, in die coordinates. Of every
 group of three, the third track (x = 0.144 + 0.192 k um, 1413 tracks over the
 die) is reserved for the fabric and holds no shape of the macro. The router
-was given only the other two, and the grid's minimum-width M7 straps stand on
-them too. In the final layout no routed shape lies on a reserved track and no
-net uses a layer above M7 (full6 and ``make check-final``).
+is given only the other two, and the grid's minimum-width M7 straps stand on
+them too. No net of the macro uses a layer above M7. ``make check-final``
+holds the routed layout to both rules.
 
 The abstract shows the top the following:
 
@@ -252,19 +256,21 @@ The abstract shows the top the following:
        so a fabric wire on a reserved track has the kit's 0.032 um spacing on
        both sides
    * - M8
-     - blocked over the whole macro (the macro's own straps fill it)
+     - blocked over the whole macro (the macro's straps fill it)
    * - M9
      - only the ``VDD`` and ``VSS`` pins
 
-``make check-lef`` holds the abstract against the final layout, and it found
-0 of 1413 reserved tracks closed and no M7 to M9 shape of the layout left
-uncovered. In the routing trial, two copies one above the other were crossed
-by a net on each of the 1413 reserved tracks, with the top's M9 straps on the
-copies' supply pins, and the router reported 0 violations. The global router
-did not converge with every reserved track in use, because it holds back a
-share of each tile's tracks. The trial therefore routed globally without a
-capacity limit and left the crossing to the detailed router, and the top
-should do the same wherever the fabric fills every reserved track.
+``make check-lef`` holds the abstract against the final layout: every
+reserved track open, every M7 to M9 shape of the layout covered, and the pins
+as laid out. The routing trial ran on release 1.0's abstract, which release
+1.1's equals (run record "Abstract with open reserved M7 tracks, and a
+top-level crossing"). Two copies one above the other were crossed by a net on
+each of the 1413 reserved tracks, with the top's M9 straps on the copies'
+supply pins, and the router reported 0 violations. The global router did not
+converge with every reserved track in use, because it holds back a share of
+each tile's tracks. The trial therefore routed globally without a capacity
+limit and left the crossing to the detailed router, and the top should do the
+same wherever the fabric fills every reserved track.
 
 Clocks
 ------
@@ -274,44 +280,102 @@ Clocks
 
    * - Clock
      - Period
-     - Uncertainty, setup and hold
-     - Latency at SS, registers
-     - Latency at FF, registers
-   * - ``clk``
-     - 1.176 ns (850 MHz)
-     - 35.3 ps, 8 ps
-     - 288.8 to 320.9 ps, mean 302.1 ps
-     - 167.2 to 187.9 ps, mean 177.6 ps
-   * - ``hclk``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``, 1.0 GHz part (release 2.0)
+     - 1.000 ns
+     - 30.0 ps
+     - 8 ps
+   * - ``clk``, 850 MHz part (releases 1.0 and 1.1, and release 2.0 in an
+       850 MHz chip)
+     - 1.176 ns
+     - 35.3 ps
+     - 8 ps
+   * - ``hclk``, unchanged
      - 2.5 ns (400 MHz)
-     - 75 ps, 8 ps
-     - 102.9 to 114.7 ps, mean 112.3 ps
-     - 60.3 to 66.9 ps, mean 65.8 ps
+     - 75 ps
+     - 8 ps
 
 The two clocks are asynchronous and may come from unrelated sources. The
-latencies are the insertion delays from each clock pin to the registers,
-taken from the project's clock check (``make check-clocks``) on the final
-database. The registers of the two stream ports lie within 11.0 ps of each
-other at SS (297.3 to 308.3 ps), so both streams see about the mean latency. The
-memories' clock pins are not counted in these figures.
+insertion delay of ``clk`` from its pin to the registers in run7, from the
+project's clock check (``make check-clocks``) on the final database, is as
+follows. The memories' clock pins are not counted.
 
-The timing views carry this latency in two forms. Each clock pin has
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (for ``clk`` at a
-20 ps slew, 281.7 and 341.8 ps at SS and 165.7 and 204.7 ps at FF), and the
-setup, hold and clock-to-output arcs are measured from the clock pin, so they
-already contain the tree. The top's clock tree must therefore balance the
-macro's clock pin as a sink that lies one macro latency earlier than its own
-registers. The top's edge should reach the ``clk`` pin about 302 ps (SS)
-ahead of the top's registers that talk to the streams. A top that balances
-the pin like one of its own registers lets the macro's registers run about
-302 ps late, and the output paths then lose that much setup slack.
+.. list-table:: ``clk`` insertion delay of run7 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Mean
+     - Skew
+   * - SS
+     - 292.8 to 319.6
+     - 303.0
+     - 26.8
+   * - FF
+     - 174.3 to 193.2
+     - 182.9
+     - 18.9
+
+A top balanced for release 1.1 clocks the stream registers at release 1.1's
+latency, so the mean ``clk`` latency of the input stream registers, and that
+of the output stream registers, must stay within 10 ps of release 1.1's
+(specification, Budgets). The input stream registers are those that
+``in_valid``, ``in_data`` and ``out_ready`` reach, and the output stream
+registers those that drive ``in_ready``, ``out_valid`` and ``out_data``.
+
+.. list-table:: Mean ``clk`` latency of the stream registers (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Stream registers
+     - Release 1.1
+     - Run7
+   * - SS
+     - input
+     - 305.3
+     - 302.6
+   * - SS
+     - output
+     - 302.8
+     - 305.6
+   * - FF
+     - input
+     - 181.3
+     - 182.0
+   * - FF
+     - output
+     - 177.2
+     - 184.4
+
+The flow holds this latency in the routed ECO stage (``flow/eco.tcl``,
+section "Stream register latency"). It first steps the root of ``clk``, which
+moves every sink alike, so skew and register paths keep their timing. While
+the two sides lie on average more than 4 ps off release 1.1's at SS, the
+tree's root buffer is made one size smaller or larger, with a buffer at the
+``clk`` pin once the smallest size is reached, and a step that leaves the sides
+further off is taken back. Then each side that still lies more than 4 ps off
+has the leaf buffers of its registers resized, for at most two rounds. The
+clock check then measures both sides at SS and FF.
+
+The timing views carry the latency in two forms. Each clock pin has
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the setup, hold
+and clock-to-output arcs are measured from the clock pin, so they already
+contain the tree. The top's clock tree must therefore balance the macro's
+clock pin as a sink that lies one macro latency earlier than its own
+registers, so that the top's edge reaches the ``clk`` pin ahead of the top's
+registers that talk to the streams by the stream registers' mean latency
+above. A top that did this for release 1.1 keeps its tree. A top that
+balances the pin like one of its own registers lets the macro's registers run
+about 300 ps late at SS, and the output paths then lose that much setup slack.
 
 Port budgets
 ------------
 
 The functional constraints give each port a budget outside the macro,
-counted from the mean clock arrival at the macro's own port registers. The
-top must meet these budgets, because the macro was closed against them.
+counted from the mean clock arrival at the macro's port registers. The
+budgets are given in time, so they are the same in both parts. The top must
+meet them, because the macro was closed against them.
 
 .. list-table::
    :header-rows: 1
@@ -337,98 +401,62 @@ top must meet these budgets, because the macro was closed against them.
      -
      - 1000 ps, 0
    * - ``scan_in``, ``scan_out`` (functional mode)
-     - both
+     - ``clk``
      - 530 ps, 0
      - 590 ps, 0
-   * - every other port (shift mode)
-     - both
+   * - every port (shift mode)
+     - the port's clock (both clocks for the scan ports)
      - 3000 ps, 0
      - 3000 ps, 0
 
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output sees
-10 fF. ``rst_n`` is asynchronous and has no budget. Its path to the
-synchronizer is bounded to 1.176 ns. Every stream port is one register from
-its pin. The only path from an input to an output is ``hresetn`` to
-``hreadyout`` and ``hresp``.
+10 fF. At 1.0 GHz a stream output has 380 ps inside the macro from the mean
+clock arrival (1000 - 30 - 590 ps), which is why every stream output now comes
+straight from a register at its pin (specification, Budgets). Every stream
+port is one register from its pin. The only path from an input to an output
+is ``hresetn`` to ``hreadyout`` and ``hresp``.
 
-Hold at FF has its least margin inside the block, +6.9 ps on a scan path
-into the ingress skid register (full6). A top that adds flat timing must keep
-that margin in view, since its own clock skew at the macro's clock pins adds
-to it or takes from it.
+In the functional mode ``scan_en`` is 0, and the scan ports are timed on
+``clk`` alone. Setup from ``scan_in`` into ``clk`` flops is not checked in
+this mode, because every scan flop then takes its D input and no ``scan_in``
+value reaches a register or an output. The equivalence check proves this
+against the RTL, where ``scan_in`` drives nothing. The hold check of
+``scan_in`` stays, the ``hclk`` flops at the heads of two chains keep the
+crossing bound, and the shift mode times the chains (run record "Closing the
+1.0 GHz layout").
 
-Power
------
+``rst_n`` is asynchronous and has no budget. Its path to the synchronizer is
+bounded to one ``clk`` period, 1.0 ns, or 1.176 ns in the 850 MHz part. The
+paths between ``clk`` and ``hclk`` all end at a synchronizer or at data that
+a synchronized handshake holds still, and their wire and logic delay is
+bounded to the same period in each direction. These bounds ignore clock
+latency, and neither the crossings nor ``rst_n`` have a hold check.
 
-``VDD`` and ``VSS`` have their block pins on M9, as straps of 1.6 um every
-21.6 um over the whole macro (13 pin shapes a net). The top must connect
-every one of them. The macro's own grid has M1 and M2 rails and straps on
-M5 to M8 down to the memories' M4 supply pins.
+Hold
+----
 
-The sign-off's power check of release3 (commit ``da37c30``) runs the
-``workload`` test on the final netlist at TT, with extracted parasitics,
-``clk`` at 1.176 ns and ``hclk`` at 2.5 ns, and reports 74.7 mW. That total
-counts every memory twice. The memories' own Liberty views give 33.3 mW
-between them (2.4 to 4.7 mW each), and the sign-off adds the specification's
-figure for each instance on top of that (11.9 mW for all nine). A chip should
-budget the logic, the clock tree and the memories at the specification's
-figures, which is 41.4 mW (about 59 mA at 0.7 V). The split below comes from
-the figures and the instance table of that power check:
+Hold is signed off at FF with 8 ps of uncertainty, and the layout repairs it
+to a margin of 10 ps, part of which is kept for the hold slack that flat
+timing at a top can take from a path inside the block (specification,
+Budgets). Run7 ended the flow with +10.1 ps of hold slack at FF in both modes.
+A top that adds flat timing must keep that margin in view, since its
+clock skew at the macro's clock pins adds to it or takes from it.
 
-.. list-table::
-   :header-rows: 1
+Using release 2.0 in an 850 MHz part
+------------------------------------
 
-   * - Part
-     - Power at TT (mW)
-   * - Registers
-     - 14.2
-   * - Combinational logic
-     - 9.5
-   * - Clock tree (buffers and clock gates)
-     - 5.8
-   * - Memories at the specification's figures
-     - 11.9
-   * - Budget for the chip
-     - 41.4
-   * - Memories' Liberty views, counted again
-     - 33.3
-   * - Sign-off total
-     - 74.7
-
-The power check of release 1.1's release run release4 reported the same
-register, combinational, clock-tree, memory and total figures to the first
-decimal (14.2, 9.5, 5.8, 45.2 and 74.7 mW), and the same drop.
-
-The memory figures, and with them the drop below, are estimates, since the
-Liberty views are typical-only and the specification's figures are fixed values
-rather than a model. Glitch power
-is not counted because the activity comes from a simulation without cell
-delays.
-
-The static drop may be at most 2% (14 mV at 0.7 V) on each rail, from the
-bump to the cells. The macro takes part of that itself, so the chip's grid
-gets the rest. In release3 the drop was computed at the full 74.7 mW (about
-107 mA), with each memory drawing both its Liberty figure and the
-specification's. Every current in that run is at least the one in the budget,
-so the drop at the budget's power can only be lower and the figures below are
-conservative. The drop inside the macro from its M9 pins was as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Drop inside the macro
-     - Left for the chip's grid, to the M9 pins
-   * - ``VDD``
-     - 1.13% (7.94 mV, worst at ``u_points``)
-     - 0.87% (6.06 mV)
-   * - ``VSS``
-     - 1.06% (7.43 mV, worst at ``u_points``)
-     - 0.94% (6.57 mV)
+Release 2.0's layout is also meant for a chip that runs ``clk`` at
+850 MHz. The port budgets are the same in both parts and the period is
+longer, so the same layout is timed again under the 850 MHz constraints and
+held to the 850 MHz limits (``make signoff-850``, the sign-off's timing group
+with the ``clk`` period set to 1176 ps in both modes). Its result stands in
+the README. No separate views are made for that
+part, and the views above are written under the 1.0 GHz constraints.
 
 Resets
 ------
 
-Each clock domain has its own reset, and the interface description (Resets)
+Each clock domain has a separate reset, and the interface description (Resets)
 defines both in full. In short:
 
 * ``rst_n`` is asynchronous. It passes a two-flop synchronizer and is
@@ -484,14 +512,17 @@ ends with ERROR and changes nothing.
 Scan
 ----
 
-The macro has 16 scan chains of 2264 flops (2263 or 2264 in release 1.0), stitched by placement
-from west to east, each starting and ending at its pair of pins on the south
-edge. A chain that passes from ``hclk`` to ``clk`` flops has a lockup latch
-there. In the shift mode the tester drives ``clk`` and ``hclk`` from one
-100 MHz source with ``scan_en`` at 1, and the shift constraints give every
-port 3.0 ns each way. ``scan_en`` also enables every clock gate, and each
-``scan_out`` is held at 0 while ``scan_en`` is 0. The scan shift simulation
-of the final netlist passes through all 16 chains (``make check-final``).
+The macro has 16 scan chains, stitched by placement from west to east and
+balanced to within one flop, each starting and ending at its pair of pins on
+the south edge. Their lengths stand in the chain report of the stitch
+(``build/xcq_engine/reports/7_scan_chains.txt``), which the scan shift
+simulation also reads. A chain that passes from ``hclk`` to ``clk`` flops has
+a lockup latch there. In the shift mode the tester drives ``clk`` and
+``hclk`` from one 100 MHz source with ``scan_en`` at 1, and the shift
+constraints give every port 3.0 ns each way. ``scan_en`` also enables every
+clock gate, and each ``scan_out`` is held at 0 while ``scan_en`` is 0.
+``make check-final`` runs the scan shift simulation of the final netlist
+through all 16 chains.
 
 Known limits
 ------------
@@ -501,14 +532,14 @@ Known limits
   a correlation functional only to about 9% to 28% in ε and up to 57% in vσ,
   as the specification (The kernel table) explains.
 * The counter-wrap run (16,640 points after a reset) is an extra bench run of
-  the sign-off, so gate-level simulation and a release run do not take it, and
-  the mutant of bit 14 of the density stream's point counter is caught only
-  outside a release.
+  the sign-off, so gate-level simulation and a release run do not take it,
+  and what only that run reaches, such as the upper bits of the point
+  counters, is checked only outside a release.
 * A stream partner must ignore the first four ``clk`` edges after power-up.
-* Hold at FF has 6.9 ps of slack inside the block (full6).
+* Setup from ``scan_in`` is not timed in the functional mode, where
+  ``scan_en`` must be held at 0.
 * The memories are the kit's example macros, with typical-only timing and no
   layout, so the figures that rest on them are estimates.
-* The DRC deck of the sign-off ran on 101 of the die's 504 windows in each
-  of five draws (the release's and seeds 2 to 5, run record "Further DRC
-  draws on the re-closed layout"), 301 distinct windows in all, with no
-  marker beyond the stock rules; the other windows were not checked.
+* The sign-off's DRC check runs the kit's deck on a draw of 101 of the die's
+  504 windows (run record "Further DRC draws on the re-closed layout"), and
+  the windows that no draw takes are not checked.
