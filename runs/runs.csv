@@ -58,3 +58,5 @@ run4_1ghz_timing,7c72d9e,sign-off timing group on run4 (FAIL: constrained crossi
 run5_1ghz,9abcb0e,final (flow timing; clock root and stream leaf steps),2,132283,23115,66.6,13.5,0,9.6,1,0,21_closing_1ghz.rst
 run6_1ghz,78ef6a7,final (flow timing; registered stream outputs; stream registers 28 and 39 ps late),2,133473,23347,67.2,18.6,0,10.2,,0,21_closing_1ghz.rst
 run7_1ghz,a70a8d7,final (flow timing; trees built without regard to the data paths),2,133357,23339,67.1,43.9,0,10.1,1,0,21_closing_1ghz.rst
+record_1ghz,25df0d4,whole sign-off of release 2.0 with --record (SIGNOFF PASS),2,133357,23339,67.1,48.2,0,8.8,1,0,22_signoff_release_2_0.rst
+ci_207c300,207c300,make ci on a clean clone with an empty HOME (passed; 14 min 6 s),2,,,,,,,,,22_signoff_release_2_0.rst
