@@ -18,13 +18,13 @@ and the mean ``clk`` latency at the stream registers all stay as they were. A
 top that holds release 1.1's views therefore keeps its floorplan and its clock
 tree, and takes new timing views only.
 
-The release figures will come from the whole sign-off run of release 2.0 (run
-record "Whole sign-off of release 2.0"), which is still to come. The sign-off
-results, the power, the static drop and the comparison of the abstract with
-release 1.1's are added from that run and are not given here. The figures
-below that are named as run7's come from the last of the runs that closed the
-1.0 GHz layout (run record "Closing the 1.0 GHz layout"), from the flow's own
-timing and the project's clock check on run7's final database.
+The whole sign-off of release 2.0's layout at ``fac7528``'s scripts (run
+record "Whole sign-off of release 2.0") ended SIGNOFF PASS with every check,
+and every project check on its final database passed. Setup slack is +48.2 ps
+at SS and hold slack +8.8 ps at FF in both modes. The layout is the one that
+the last closing run, run7, made (run record "Closing the 1.0 GHz layout"),
+rebuilt with the same final DEF, so run7's figures below are this layout's. The
+release run from a clean clone has not been made yet.
 
 Earlier releases
 ----------------
@@ -55,8 +55,7 @@ A top that holds release 1.1's views must take over the following:
      - ``views/xcq_engine_slow.lib``, ``_fast.lib``, new
    * - Abstract
      - ``views/release_1_1/xcq_engine.lef``
-     - ``views/xcq_engine.lef``, compared with release 1.1's in the README's
-       table
+     - ``views/xcq_engine.lef``, equal to release 1.1's byte for byte
    * - GDS, netlist, parasitics
      - ``make eco-gds``, ``make eco-views`` at ``b60f48b``
      - ``make gds``, ``make views`` (``build/xcq_engine/``), from the new layout
@@ -65,24 +64,31 @@ A top that holds release 1.1's views must take over the following:
      - unchanged, ``LANES`` | 0x100
    * - Scan chains
      - 16 chains of 2264 flops
-     - 16 balanced chains, lengths in the chain report (section "Scan")
+     - 16 chains of 2264 or 2265 flops, stitched again (chain report)
    * - ``in_ready``, ``out_valid``
      - a gate of the compute reset after the port register
      - each from a separate register, so the port timing of both changes
 
 ``make compare-views`` compares the committed timing views with release
-1.1's, table point by table point, and its result stands in the README's
-table beside the comparison of the abstracts. Release 2.0 is laid out again
-from synthesis, so a top must be timed again on the new views, even where it
-had slack to spare on release 1.1's.
+1.1's, table point by table point. 3,686 of the 3,690 tables use another index
+grid in release 2.0 and are interpolated at release 1.1's points. The
+clock-to-output delays moved by -236.9 to +70.7 ps at SS and by -118.4 to
++45.1 ps at FF: ``out_valid`` and ``in_ready`` come about 230 ps earlier at
+SS, and some ``out_data`` bits up to 70.7 ps later (``out_data[4]``, whose
+register stands north of the bank columns), all within the 590 ps output
+budget. The ``hclk`` latency at the registers fell from a mean of 112.3 to
+90.7 ps at SS and from 65.8 to 53.0 ps at FF, which no target holds; the
+AHB-Lite budgets count from the mean arrival, so a top balanced for release
+1.1's ``hclk`` sees that shift. Release 2.0 is laid out again from synthesis,
+so a top must be timed again on the new views, even where it had slack to
+spare on release 1.1's.
 
 In release 1.1, ``in_ready`` and ``out_valid`` passed a gate of the compute
 reset after their registers. In release 2.0 that gate has moved into the D
-input, and each of the two outputs comes from a register of its own, placed at
-its pin. Both have the same value as before in every cycle, through the
+input, and each of the two outputs comes from a register of its own. Both have the same value as before in every cycle, through the
 assertion, the stretch and the release of the reset, and no cycle of latency
 changes. What changes is their port timing: each is now a clock-to-output arc
-from a flop at the pin, as on ``out_data``.
+from a flop, as on ``out_data``.
 
 The layout is stitched again, so the test program must take the new chains
 from the chain report. Firmware and the stream partners see no change.
@@ -412,7 +418,7 @@ meet them, because the macro was closed against them.
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output sees
 10 fF. At 1.0 GHz a stream output has 380 ps inside the macro from the mean
 clock arrival (1000 - 30 - 590 ps), which is why every stream output now comes
-straight from a register at its pin (specification, Budgets). Every stream
+straight from a register of its own (specification, Budgets). Every stream
 port is one register from its pin. The only path from an input to an output
 is ``hresetn`` to ``hreadyout`` and ``hresp``.
 
@@ -452,6 +458,49 @@ held to the 850 MHz limits (``make signoff-850``, the sign-off's timing group
 with the ``clk`` period set to 1176 ps in both modes). Its result stands in
 the README. No separate views are made for that
 part, and the views above are written under the 1.0 GHz constraints.
+
+Power
+-----
+
+The sign-off's power check runs the ``workload`` test on the final netlist at
+TT with extracted parasitics, ``clk`` at 1.0 ns and ``hclk`` at 2.5 ns, and
+reports 85.7 mW. That total counts every memory twice, once by its own
+Liberty view and once by the specification's figure for each instance. A chip
+should budget the logic, the clock tree and the memories at the
+specification's figures, 46.8 mW (about 67 mA at 0.7 V), against 41.4 mW for
+release 1.1 at 850 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, workload at TT
+     - Release 1.1 (mW)
+     - Release 2.0 (mW)
+   * - Registers
+     - 14.2
+     - 16.6
+   * - Combinational logic
+     - 9.5
+     - 11.8
+   * - Clock tree (buffers and clock gates)
+     - 5.8
+     - 6.5
+   * - Memories at the specification's figures
+     - 11.9
+     - 11.9
+   * - **Budget for the chip**
+     - **41.4**
+     - **46.8**
+   * - Memories' Liberty views, counted again
+     - 33.3
+     - 38.9
+   * - Sign-off total
+     - 74.7
+     - 85.7
+
+The static drop, computed at the sign-off total with each rail fed at its 13
+M9 pin shapes, is 1.31% (9.17 mV) on the worst rail, against the
+specification's 2%. The top's own drop adds to it.
 
 Resets
 ------
