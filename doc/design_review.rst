@@ -192,7 +192,7 @@ G1 to G6.
      - Once the lock holds the 1.0 GHz limits and release 1.1's bench, the lock check of a clone of ``da37c30`` or ``b60f48b`` fails (the bench host differs and the new limits file is missing), and a release run allows nothing open, so neither release could be signed off again.
      - serious
      - The locked files are kept as they stood at each release, and an old release is rebuilt and signed off beside its own set.
-     - The release procedure in the README, and the lock check of each release commit beside its own locked files: a clone of ``da37c30`` beside release 1.0's (LOCK PASS, 1 of 1 files) and of ``b60f48b`` beside release 1.1's (LOCK PASS, 33 of 33 files), in run record 19.
+     - The release procedure in the README, and the lock check of each release commit beside its own locked files: a clone of ``da37c30`` beside release 1.0's (LOCK PASS, 1 of 1 files) and of ``b60f48b`` beside release 1.1's (LOCK PASS, 33 of 33 files), in the run record "Release 1.1 folded into the mainline".
    * - G3
      - Stream budgets scaled with the period (451 ps in, 502 ps out) let an input path of 500 ps inside the engine pass at +19 ps, where it fails at -60 ps in the chip, because the specification gives the stream delays in time and the fabric's wires do not get faster with ``clk``.
      - serious
