@@ -455,8 +455,9 @@ Release 2.0's layout is also meant for a chip that runs ``clk`` at
 850 MHz. The port budgets are the same in both parts and the period is
 longer, so the same layout is timed again under the 850 MHz constraints and
 held to the 850 MHz limits (``make signoff-850``, the sign-off's timing group
-with the ``clk`` period set to 1176 ps in both modes). Its result stands in
-the README. No separate views are made for that
+with the ``clk`` period set to 1176 ps in both modes). All eight checks of
+that group passed, with setup slack +224.2 ps at SS and hold slack +8.8 ps at
+FF (run record "Whole sign-off of release 2.0"). No separate views are made for that
 part, and the views above are written under the 1.0 GHz constraints.
 
 Power

@@ -69,5 +69,19 @@ Power at TT split as the sign-off reports it: registers 16.6 mW, logic
 specification's figures and 38.9 mW the memories' Liberty views counted again.
 The chip's budget is 46.8 mW.
 
+The 850 MHz part. ``make signoff-850`` then timed the same layout under the
+850 MHz constraints (``CLK_PERIOD`` 1176) against the 850 MHz limits, with
+nothing beside it, in 34 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 793 s
+   PASS  exceptions   3 of 3 items passed, 2040 s
+   PASS  constrained  19 of 19 items passed, 2040 s
+   PASS  clocks       16 of 16 items passed, 2041 s
+   PASS  sdc          23 of 23 items passed, 2041 s
+   figures: period_ns=1.176 setup_slack_ns=0.22421 hold_slack_ns=0.008811 timed_endpoints=1.4845e+05 exceptions=11 excepted_endpoints=406 max_delays_ns=1.176
+   SIGNOFF PARTIAL xcq_engine (not signed off): 8 passed; not run: ...
+
 Not run on this layout: the release run from a clean clone, further DRC draws
 (403 of 504 windows were not checked).

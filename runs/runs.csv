@@ -60,3 +60,4 @@ run6_1ghz,78ef6a7,final (flow timing; registered stream outputs; stream register
 run7_1ghz,a70a8d7,final (flow timing; trees built without regard to the data paths),2,133357,23339,67.1,43.9,0,10.1,1,0,21_closing_1ghz.rst
 record_1ghz,25df0d4,whole sign-off of release 2.0 with --record (SIGNOFF PASS),2,133357,23339,67.1,48.2,0,8.8,1,0,22_signoff_release_2_0.rst
 ci_207c300,207c300,make ci on a clean clone with an empty HOME (passed; 14 min 6 s),2,,,,,,,,,22_signoff_release_2_0.rst
+signoff_850,d56e093,sign-off timing group of release 2.0's layout under the 850 MHz limits (8 of 8 passed),2,133357,,,224.2,0,8.8,,,22_signoff_release_2_0.rst

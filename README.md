@@ -64,7 +64,7 @@ the kernel table (run record `runs/10_kernel_bands.rst`).
 
 850 MHz part. The same layout timed under the 850 MHz constraints and limits
 (`make signoff-850`, the sign-off's timing group of `signoff/xcq_engine.toml`):
-the run was still going at this commit; its result is not given here (open).
+`SIGNOFF PARTIAL xcq_engine: 8 passed` (the timing group only: slack 36 of 36, corners, electrical, clocks, sdc, constrained, exceptions), setup slack +224.2 ps at SS and hold +8.8 ps at FF with `clk` at 1.176 ns (run signoff_850, run record `runs/22_signoff_release_2_0.rst`).
 
 What changed from release 1.1: the clamp flags are part of the sources (the
 patch is folded in); the constraints take the period from `CLK_PERIOD` (1000
@@ -80,7 +80,7 @@ decided these are run records 19 to 22.
 Closed: the fold of release 1.1 (run record 19, with the lock check of each
 release commit beside its own locked files); the 1.0 GHz constraints and
 targets; closure at 1.0 GHz (trial, six further runs, run records 20 and 21);
-the whole sign-off with `--record` and every own check; the views, with the
+the whole sign-off with `--record` and every own check; the 850 MHz timing run of the same layout; the views, with the
 abstract equal to release 1.1's and the timing views compared point by point
 (integration notes); the power split. `signoff/pending` is empty.
 
