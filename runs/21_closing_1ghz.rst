@@ -164,6 +164,12 @@ Hold. The 10 ps margin took 6,100 more hold buffers than the trial's 5 ps
 (22,348 against 16,226), 1 point of utilization, and the flow ends with hold
 at +9.6 ps at FF in both modes. All but one hold buffer are LVT.
 
+Not run on any layout: the root steps towards an earlier tree and the removal
+of a buffer at the clk pin. Run4 put in such a buffer with the earlier form of
+the step, run5 took two steps of the root buffer's size, and on run7's layout,
+which the release takes, the stream registers started within the aim and no
+root step or leaf step ran.
+
 Sign-off's timing group ran on run4's and run6's layouts; run7's layout is
 the one that the whole sign-off takes (run record "Whole sign-off of release
 2.0").

@@ -31,19 +31,3 @@ xcq_engine_1ghz,setup_slack_ns,0.048206
 xcq_engine_1ghz,synth_cells,100259
 xcq_engine_1ghz,timed_endpoints,148446
 xcq_engine_1ghz,wire_length_um,881439
-xcq_engine_clamp,bench_cycles_per_point,1152
-xcq_engine_clamp,bench_lanes,2
-xcq_engine_clamp,cell_area_um2,22627.5
-xcq_engine_clamp,core_area_um2,45125.7
-xcq_engine_clamp,die_area_um2,46879.9
-xcq_engine_clamp,excepted_endpoints,420
-xcq_engine_clamp,exceptions,10
-xcq_engine_clamp,hold_slack_ns,0.006945
-xcq_engine_clamp,lane_cycles_per_point,2304
-xcq_engine_clamp,max_delays_ns,1.176
-xcq_engine_clamp,period_ns,1.176
-xcq_engine_clamp,power_mw,74.6893
-xcq_engine_clamp,setup_slack_ns,0.045803
-xcq_engine_clamp,synth_cells,99398
-xcq_engine_clamp,timed_endpoints,148452
-xcq_engine_clamp,wire_length_um,883822
