@@ -61,3 +61,4 @@ run7_1ghz,a70a8d7,final (flow timing; trees built without regard to the data pat
 record_1ghz,25df0d4,whole sign-off of release 2.0 with --record (SIGNOFF PASS),2,133357,23339,67.1,48.2,0,8.8,1,0,22_signoff_release_2_0.rst
 ci_207c300,207c300,make ci on a clean clone with an empty HOME (passed; 14 min 6 s),2,,,,,,,,,22_signoff_release_2_0.rst
 signoff_850,d56e093,sign-off timing group of release 2.0's layout under the 850 MHz limits (8 of 8 passed),2,133357,,,224.2,0,8.8,,,22_signoff_release_2_0.rst
+cts_timing_off,78ef6a7,clock tree stage alone on run6's placement: as run6 (351.8 to 369.2 ps, repeated exactly) and without regard to the data paths (313.1 to 329.9 ps),2,,,,,,,,,21_closing_1ghz.rst
