@@ -21,7 +21,7 @@ RTL_FILES = $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth slack-profile floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases compare-views compare-views-cases picture picture-units signoff signoff-850 release check-final check-routed check-lef check-lef-cases lef-damage top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
+.PHONY: all synth slack-profile floorplan place cts global-route route eco final gds views views-commit check-views check-views-cases compare-views compare-views-cases drc-cover drc-windows-cases picture picture-units signoff signoff-850 release check-final check-routed check-lef check-lef-cases lef-damage top-trial equiv check-floorplan check-floorplan-cases early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -195,6 +195,25 @@ compare-views:
 	    || { tail -3 $(VIEW_COMPARE)/$$corner.txt ; exit 1 ; } ; \
 	  echo "compare-views: $$corner, $$(grep -m1 '^delays' $(VIEW_COMPARE)/$$corner.txt)" ; \
 	done
+
+# DRC draws: the window that each file of a draw holds, placed on the die's grid of 10 um windows
+# (flow/drc_windows.py rows, appended to runs/drc_windows.csv), and how many distinct windows the draws of one layout
+# took (drc-cover). The bad case is a window whose shapes sit on a grid line, which the script must refuse.
+DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_LAYOUT ?= 2.0
+DRC_CASES := build/drc_windows_cases
+
+drc-cover:
+	@$(DRC_PYTHON) flow/drc_windows.py cover runs/drc_windows.csv $(DRC_LAYOUT)
+
+drc-windows-cases:
+	@rm -rf $(DRC_CASES) ; mkdir -p $(DRC_CASES)
+	@$(DRC_PYTHON) tests/cases/drc_window_undecided.py $(DRC_CASES)
+	@if $(DRC_PYTHON) flow/drc_windows.py rows case 0 $(DRC_CASES) > $(DRC_CASES)/rows.csv 2> $(DRC_CASES)/rows.err ; then \
+	  echo "drc-windows-cases: a window on a grid line was placed" ; exit 1 ; fi
+	@grep -q "window not decided" $(DRC_CASES)/rows.err || { echo "drc-windows-cases: refused for another reason" ; \
+	  cat $(DRC_CASES)/rows.err ; exit 1 ; }
+	@echo "drc-windows-cases: $$(cat $(DRC_CASES)/rows.err)"
 
 compare-views-cases:
 	@mkdir -p $(VIEW_COMPARE)

@@ -1,40 +1,112 @@
-"""Extent of each window that a DRC draw of the sign-off cut from the GDS, as CSV rows.
+"""Windows that the sign-off's DRC draws took, and how many distinct windows a set of draws covered.
 
-Usage: python drc_windows.py SEED DRC_FOLDER >> runs/drc_windows.csv (with the klayout module). A window's file
-also holds cells that reach into it, so its extent is taken as the median of its layers' bounding boxes.
+Usage (with the klayout module):
+  python drc_windows.py rows LAYOUT SEED DRC_FOLDER >> runs/drc_windows.csv
+  python drc_windows.py cover runs/drc_windows.csv LAYOUT
+
+The sign-off checks a die of over 36 windows of 10 um on a fifth of them or 36, and --seed draws another sample.
+Each window file holds every shape that touches its window, wires and cells that reach out of it included, and the
+die's boundary. A window is placed on the die's grid of windows of at most 10 um a side (28 x 18 on this die) by the
+middle of its shapes' centres (5th to 95th percentile in x and in y), which stray shapes do not move. A middle within
+1 um of a grid line is not decided, and the script stops there.
 """
 
+import csv
 import glob
+import math
 import re
 import sys
 
 import klayout.db as db
 
+BOUNDARY = (235, 0)
+WINDOW_UM = 10.0
+UNDECIDED_UM = 1.0
+LONG_UM = 20.0
+HEADER = ["layout", "seed", "window", "column", "row", "x_centre_um", "y_centre_um", "grid_columns", "grid_rows"]
 
-def window_extent(path):
+
+def place(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    boxes = []
+    die = None
+    xs, ys = [], []
     for index in layout.layer_indexes():
-        box = top.dbbox_per_layer(index)
-        if not box.empty():
-            boxes.append(box)
-    boxes.sort(key=lambda box: box.width() * box.height())
-    return boxes[len(boxes) // 2]
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == BOUNDARY:
+            die = top.dbbox_per_layer(index)
+            continue
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+            if box.width() < LONG_UM and box.height() < LONG_UM:
+                xs.append(box.center().x)
+                ys.append(box.center().y)
+            shapes.next()
+    if die is None or die.empty():
+        sys.exit(f"{path}: no die boundary on layer {BOUNDARY[0]}/{BOUNDARY[1]}")
+    if len(xs) < 20:
+        sys.exit(f"{path}: {len(xs)} shapes, too few to place the window")
+    xs.sort()
+    ys.sort()
+    cut = len(xs) // 20
+    x = (xs[cut] + xs[-1 - cut]) / 2 - die.left
+    y = (ys[cut] + ys[-1 - cut]) / 2 - die.bottom
+    columns = max(1, math.ceil(die.width() / WINDOW_UM - 1e-9))
+    grid_rows = max(1, math.ceil(die.height() / WINDOW_UM - 1e-9))
+    pitch_x = die.width() / columns
+    pitch_y = die.height() / grid_rows
+    for centre, pitch, axis in ((x, pitch_x, "x"), (y, pitch_y, "y")):
+        edge = min(centre % pitch, pitch - centre % pitch)
+        if edge < UNDECIDED_UM:
+            sys.exit(f"{path}: middle {centre:.2f} um in {axis} lies {edge:.2f} um from a grid line of "
+                     f"{pitch:.3f} um: window not decided")
+    return int(x // pitch_x), int(y // pitch_y), x, y, columns, grid_rows
+
+
+def rows(layout_name, seed, folder):
+    paths = glob.glob(f"{folder}/window*.gds")
+    if not paths:
+        sys.exit(f"no window files in {folder}")
+    found = []
+    for path in paths:
+        number = int(re.search(r"window(\d+)\.gds$", path).group(1))
+        found.append((number, *place(path)))
+    writer = csv.writer(sys.stdout, lineterminator="\n")
+    for number, column, row, x, y, columns, grid_rows in sorted(found):
+        writer.writerow([layout_name, seed, number, column, row, f"{x:.2f}", f"{y:.2f}", columns, grid_rows])
+
+
+def cover(table, layout_name):
+    with open(table) as handle:
+        reader = csv.DictReader(line for line in handle if not line.startswith("#"))
+        if reader.fieldnames != HEADER:
+            sys.exit(f"{table}: columns {reader.fieldnames}, expected {HEADER}")
+        entries = [entry for entry in reader if entry["layout"] == layout_name]
+    if not entries:
+        sys.exit(f"{table}: no draw of layout {layout_name}")
+    grids = {(int(entry["grid_columns"]), int(entry["grid_rows"])) for entry in entries}
+    if len(grids) != 1:
+        sys.exit(f"{table}: layout {layout_name} has draws on {len(grids)} different grids")
+    (columns, grid_rows), = grids
+    seeds = {}
+    for entry in entries:
+        seeds.setdefault(entry["seed"], set()).add((int(entry["column"]), int(entry["row"])))
+    windows = set().union(*seeds.values())
+    for seed, taken in sorted(seeds.items()):
+        print(f"seed {seed}: {len(taken)} windows")
+    print(f"layout {layout_name}: {len(seeds)} draws, {len(windows)} distinct windows of {columns * grid_rows} "
+          f"({columns} x {grid_rows})")
 
 
 def main():
-    seed, folder = sys.argv[1], sys.argv[2]
-    rows = []
-    for path in glob.glob(f"{folder}/window*.gds"):
-        number = int(re.search(r"window(\d+)\.gds$", path).group(1))
-        box = window_extent(path)
-        rows.append((number, box.left, box.bottom, box.right, box.top))
-    if not rows:
-        sys.exit(f"no window files in {folder}")
-    for number, left, bottom, right, top in sorted(rows):
-        print(f"{seed},{number},{left:.1f},{bottom:.1f},{right:.1f},{top:.1f}")
+    if len(sys.argv) == 5 and sys.argv[1] == "rows":
+        rows(*sys.argv[2:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "cover":
+        cover(*sys.argv[2:])
+    else:
+        sys.exit(__doc__)
 
 
 if __name__ == "__main__":

@@ -13,7 +13,9 @@ the same SHA-256), further draws were run, each with its own output folder:
 
 ``runs/drc_windows.csv`` lists the extent of every window that each draw cut
 from the GDS (written by ``flow/drc_windows.py`` from the draw's window
-files).
+files). That list stands in the file up to ``7e7ae71``; the file now holds
+release 2.0's draws, placed on the window grid (run record "Release run of
+release 2.0").
 
 .. list-table::
    :header-rows: 1
