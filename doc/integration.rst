@@ -23,8 +23,10 @@ record "Whole sign-off of release 2.0") ended SIGNOFF PASS with every check,
 and every project check on its final database passed. Setup slack is +48.2 ps
 at SS and hold slack +8.8 ps at FF in both modes. The layout is the one that
 the last closing run, run7, made (run record "Closing the 1.0 GHz layout"),
-rebuilt with the same final DEF, so run7's figures below are this layout's. The
-release run from a clean clone has not been made yet.
+rebuilt with the same final DEF, so run7's figures below are this layout's.
+Release 2.0 is commit ``7e7ae71``: its release run from a clean clone
+(release5, run record "Release run of release 2.0") built the same final DEF
+and the same views, and ended SIGNOFF PASS with the release bars.
 
 Earlier releases
 ----------------
@@ -457,7 +459,9 @@ longer, so the same layout is timed again under the 850 MHz constraints and
 held to the 850 MHz limits (``make signoff-850``, the sign-off's timing group
 with the ``clk`` period set to 1176 ps in both modes). All eight checks of
 that group passed, with setup slack +224.2 ps at SS and hold slack +8.8 ps at
-FF (run record "Whole sign-off of release 2.0"). No separate views are made for that
+FF (run record "Whole sign-off of release 2.0"), and again on the
+release's own database with the same figures (run record "Release run of
+release 2.0"). No separate views are made for that
 part, and the views above are written under the 1.0 GHz constraints.
 
 Power

@@ -62,3 +62,12 @@ record_1ghz,25df0d4,whole sign-off of release 2.0 with --record (SIGNOFF PASS),2
 ci_207c300,207c300,make ci on a clean clone with an empty HOME (passed; 14 min 6 s),2,,,,,,,,,22_signoff_release_2_0.rst
 signoff_850,d56e093,sign-off timing group of release 2.0's layout under the 850 MHz limits (8 of 8 passed),2,133357,,,224.2,0,8.8,,,22_signoff_release_2_0.rst
 cts_timing_off,78ef6a7,clock tree stage alone on run6's placement: as run6 (351.8 to 369.2 ps, repeated exactly) and without regard to the data paths (313.1 to 329.9 ps),2,,,,,,,,,21_closing_1ghz.rst
+release5,7e7ae71,release 2.0 from a clean clone (SIGNOFF PASS; 1 h 26 min),2,133357,23339,67.1,48.2,0,8.8,0,0,23_release_2_0.rst
+release5_850,7e7ae71,sign-off timing group of release5's layout under the 850 MHz limits (8 of 8 passed),2,133357,,,224.2,0,8.8,,,23_release_2_0.rst
+release5_drc_seed2,7e7ae71,DRC draw of release5's GDS (seed 2),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed3,7e7ae71,DRC draw of release5's GDS (seed 3),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed4,7e7ae71,DRC draw of release5's GDS (seed 4),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed5,7e7ae71,DRC draw of release5's GDS (seed 5),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed6,7e7ae71,DRC draw of release5's GDS (seed 6),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed7,7e7ae71,DRC draw of release5's GDS (seed 7),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed8,7e7ae71,DRC draw of release5's GDS (seed 8),2,,,,,,,,0,23_release_2_0.rst

@@ -16,12 +16,13 @@ The picture shows the final placement of release 2.0's layout (the scripts at
 outlined (`make picture-units`). Data enters at the west edge and leaves at
 the east.
 
-**Status: release 2.0, the 1.0 GHz speed grade, is signed off on its working
-build: the whole run record_1ghz at `25df0d4` ended `SIGNOFF PASS
-xcq_engine_1ghz: 30 passed; not applicable: frozen, antenna, levels, record`,
-with every own check passing on the final database (run record
-`runs/22_signoff_release_2_0.rst`). Its release run from a clean clone
-(`make release`) has not been made yet, so no commit is release 2.0 yet.**
+**Status: release 2.0, the 1.0 GHz speed grade, is commit `7e7ae71`, signed
+off by its release run release5: `make release` in a clean clone ended
+`SIGNOFF PASS xcq_engine_1ghz: 31 passed; not applicable: frozen, antenna,
+levels`, and every own check passed on its final database (run record
+`runs/23_release_2_0.rst`). The whole run record_1ghz at `25df0d4`, which
+recorded the figures that a release is held to, built the same final DEF
+(run record `runs/22_signoff_release_2_0.rst`).**
 Release 2.0 is release 1.1's engine and function, closed with `clk` at
 1.000 ns as a drop-in part for release 1.1: the outline, pins and their order,
 memories, M7 reservation, M8/M9 grid, scan chains, bit slices and the stream
@@ -29,20 +30,20 @@ registers' mean `clk` latency stay, and the abstract is equal to release
 1.1's byte for byte.
 
 The table gives each target of the 1.0 GHz limits and the own targets, the
-figure of the whole run **record_1ghz** (sign-off) or of **own**, the
+figure of the release run **release5** (sign-off) or of **own**, the
 project's checks on its final database in the same run, and the model test of
 the kernel table (run record `runs/10_kernel_bands.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.000 ns (1.0 GHz), setup uncertainty 30 ps | setup slack +48.2 ps at SS, func | record_1ghz |
-| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, corners 11 of 11, electrical 13 of 13 | record_1ghz |
-| Hold at FF, every mode | ≥ 0 (repair aims at 10 ps) | +8.8 ps | record_1ghz |
-| Crossings and `rst_n` bounds | ≤ 1.0 ns | 1.0 ns; sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | record_1ghz |
-| Port budgets | 530 ps in, 590 ps out, 1.0 ns on AHB-Lite | met within slack above; `in_ready` and `out_valid` from registers of their own | record_1ghz |
-| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.31% (9.17 mV, worst rail) | record_1ghz |
-| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | record_1ghz |
-| Planned size | 100,000 cells | 100,268 synthesized, 133,357 placed | record_1ghz |
+| Clock `clk` | 1.000 ns (1.0 GHz), setup uncertainty 30 ps | setup slack +48.2 ps at SS, func | release5 |
+| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, corners 11 of 11, electrical 13 of 13 | release5 |
+| Hold at FF, every mode | ≥ 0 (repair aims at 10 ps) | +8.8 ps | release5 |
+| Crossings and `rst_n` bounds | ≤ 1.0 ns | 1.0 ns; sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | release5 |
+| Port budgets | 530 ps in, 590 ps out, 1.0 ns on AHB-Lite | met within slack above; `in_ready` and `out_valid` from registers of their own | release5 |
+| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.31% (9.17 mV, worst rail) | release5 |
+| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | release5 |
+| Planned size | 100,000 cells | 100,259 synthesized (the sign-off's count), 133,357 placed | release5 |
 | Outline | 46,880 um² | 271.296 x 172.800 um, 67.1% utilization after routing | own |
 | Memories and pins | release 1.1's places | 9 of 9 memories, 643 of 643 ports at their places | own |
 | Top signal layer | M7, one M7 track in three empty | 0 routed shapes on the 1413 reserved tracks; abstract equal to release 1.1's byte for byte | own |
@@ -53,18 +54,23 @@ the kernel table (run record `runs/10_kernel_bands.rst`).
 | Bit slices | within 1.5 um, in bit order | 0 registers off their slots, 0 bits out of order | own |
 | Scan shift, 16 chains | every bit | pass, chains of 2264 to 2265 flops | own |
 | Control outputs after reset, four-state | known | known in every sample | own |
-| Power, workload at TT | (no limit) | 85.7 mW sign-off total; 46.8 mW to budget (integration notes, Power) | record_1ghz |
-| DRC | no error beyond a stock block's | 0 beyond the stock rules (82,598 stock markers on 101 windows) | record_1ghz |
-| LVS, equivalence, RTL match | pass | lvs 7 of 7, equiv 6 of 6, rtl 6 of 6 | record_1ghz |
-| Gate-level simulations | all runs | 24 of 24 | record_1ghz |
-| Coverage | 90% lines and branches | 98.7% lines, 98.2% branches | record_1ghz |
-| Mutants | 85%, control 70% | 96.7%, control 90% (93.3% by the design's bench alone) | record_1ghz |
-| Own checks as faults | each fails its check | 7 of 7 | record_1ghz |
+| Power, workload at TT | (no limit) | 85.7 mW sign-off total; 46.8 mW to budget (integration notes, Power) | release5 |
+| DRC | no error beyond a stock block's | 0 beyond the stock rules (82,598 stock markers on 101 windows) | release5 |
+| LVS, equivalence, RTL match | pass | lvs 7 of 7, equiv 6 of 6, rtl 6 of 6 | release5 |
+| Gate-level simulations | all runs | 24 of 24 | release5 |
+| Coverage | 90% lines and branches | 98.7% lines, 98.2% branches | release5 |
+| Mutants | 85%, control 70% | 93.3%, control 90% (96.7% with the extra run `wrap`, record_1ghz) | release5 |
+| Own checks as faults | each fails its check | 7 of 7 | release5 |
 | Kernel fit, PBE exchange | ε 2.5e-5, vρ 3.0e-5, vσ 5.0e-4 | 2.0e-5, 2.4e-5, 4.7e-4 | model test |
 
 850 MHz part. The same layout timed under the 850 MHz constraints and limits
-(`make signoff-850`, the sign-off's timing group of `signoff/xcq_engine.toml`):
-`SIGNOFF PARTIAL xcq_engine: 8 passed` (the timing group only: slack 36 of 36, corners, electrical, clocks, sdc, constrained, exceptions), setup slack +224.2 ps at SS and hold +8.8 ps at FF with `clk` at 1.176 ns (run signoff_850, run record `runs/22_signoff_release_2_0.rst`).
+(`make signoff-850`, the sign-off's timing group of `signoff/xcq_engine.toml`)
+in the release clone after release5: `SIGNOFF PARTIAL xcq_engine: 8 passed`
+(the timing group only: slack 36 of 36, corners, electrical, clocks, sdc,
+constrained, exceptions, parasitics), setup slack +224.2 ps at SS and hold
++8.8 ps at FF with `clk` at 1.176 ns (run release5_850, run record
+`runs/23_release_2_0.rst`; the same figures as run signoff_850 on the working
+build, run record `runs/22_signoff_release_2_0.rst`).
 
 What changed from release 1.1: the clamp flags are part of the sources (the
 patch is folded in); the constraints take the period from `CLK_PERIOD` (1000
@@ -80,13 +86,17 @@ decided these are run records 19 to 22.
 Closed: the fold of release 1.1 (run record 19, with the lock check of each
 release commit beside its own locked files); the 1.0 GHz constraints and
 targets; closure at 1.0 GHz (trial, six further runs, run records 20 and 21);
-the whole sign-off with `--record` and every own check; the 850 MHz timing run of the same layout; the views, with the
-abstract equal to release 1.1's and the timing views compared point by point
-(integration notes); the power split. `signoff/pending` is empty.
+the whole sign-off with `--record` and every own check (run record 22); the
+release run release5 of `7e7ae71` from a clean clone, SIGNOFF PASS with every
+own check, and the 850 MHz timing run of its database (run record 23); the
+views, with the abstract equal to release 1.1's and the timing views compared
+point by point (integration notes); the power split; eight DRC draws on
+release 2.0's GDS, none with a marker beyond the stock rules.
+`signoff/pending` is empty.
 
-Open: the release run of release 2.0 from a clean clone (`make release`), and
-so the release commit; the DRC windows that no draw took (403 of 504 on this
-layout).
+Open: the DRC windows that no draw took: 142 of 504 after eight draws
+(`make drc-cover`), 62 of them at least half over a memory, which the deck
+sees as a black box, and 65 over logic alone (run record 23).
 
 Known weaknesses: the kernel table fits an exchange functional closely but a
 correlation functional's gradient correction only coarsely (specification,
@@ -140,7 +150,9 @@ Other targets: `make bench`, `make bench-lanes`, `make synth`, `make place`,
 `make route`, `make final`, `make slack-profile PROFILE_STAGE=7_scan`, `make
 gds`, `make views`, `make views-commit`, `make check-lef`, `make check-views`,
 `make compare-views` (the timing views against release 1.1's), `make
-top-trial`, `make picture`, `make picture-units`.
+top-trial`, `make picture`, `make picture-units`, `make drc-cover` (the
+windows that the DRC draws of `runs/drc_windows.csv` took) and `make
+drc-windows-cases`.
 
 Release. `make release` builds a release from a checkout without local
 changes: it removes the build folders, rebuilds everything with the views,
@@ -150,6 +162,10 @@ release's figures with `runs/signoff.csv` and refuses `--record` at a
 release, so a changed layout needs its recorded whole run first. The lock
 check looks for the customer's locked limits beside the checkout's folder, so
 a release is cloned where they are.
+
+Release 2.0 is release5 at `7e7ae71` (run record 23): in a clean clone
+beside the locked files, `make release THREADS=8 SIGNOFF_JOBS=5` took 1 h 26
+min with nothing beside it.
 
 Earlier releases. Release 1.0 is release3 at `da37c30` (run record 15) and
 release 1.1 is release4 at `b60f48b` (run record 18). Each is rebuilt and
