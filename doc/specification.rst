@@ -183,7 +183,7 @@ into the gradient rows at one density.
 
 **The reset cut.** ``KERNEL_GRADIENT_BANDS`` resets to 0x0025017D (B = 125,
 S = 1, N = 37) and ``KERNEL_DENSITY_BANDS`` to 0x001F026B (B = 107, S = 2,
-N = 31). We chose them as follows:
+N = 31). They were chosen as follows:
 
 * Band 0 of t ends at 1/4 (s = 0.081). Below it a GGA goes as 1 + μ s², which
   is linear in t, so a cubic there is almost exact.
@@ -783,14 +783,14 @@ last change to the RTL) and then frozen. From the freeze on they are settings
 of the floorplan, so a later netlist change moves neither the outline, nor a
 memory, nor the die area that the sign-off configuration holds as the goal on
 ``die_area_um2``. A later RTL change needs a reason from a report, a review or
-a failing test. We keep the derivation below because it is where the frozen
+a failing test. The derivation below stays because it is where the frozen
 figures came from.
 
 The core area is the area of cells and memories divided by the starting
 utilization of 54%. The core height is a multiple of 2.16 um, the step at
 which rows and the memories' M4 pins both fall on their grids, and the width a
 multiple of 1.728 um, the step of whole sites and groups of three M7 tracks.
-We take the height just below and just above the square root of the area
+The candidates are the height just below and just above the square root of the area
 over 1.6, and for each the width just below and just above the area over that
 height. Of these four outlines the one with the least sum of its relative
 misses from 54% and from 1.6:1 is used. At the freeze, 17,396 um² of cells and
@@ -1044,7 +1044,7 @@ data goes straight into a register in its wrapper. Release 1.1's worst path (a
 lane FMA, stage 0 to stage 1) takes about 1095 ps of its 1176 ps, and at
 1.0 GHz 970 ps are left after the uncertainty, 125 ps less.
 
-We take that time from the cells and not from the clock tree. An SLVT cell is
+That time comes from the cells and not from the clock tree. An SLVT cell is
 about 15 to 20% faster than its LVT twin at SS and leaks about ten times as
 much. SLVT therefore goes only on the paths that need it, on at most about 20%
 of the cells, so that hold repair and later ECOs keep room under the
@@ -1089,7 +1089,7 @@ database:
      - 177.2
      - 177.6
 
-The tree gives no setup time, so we do not try to make it faster. The port
+The tree gives no setup time, so it is not made faster. The port
 budgets count from the mean clock arrival and the crossings ignore latency, so
 a shorter insertion delay cancels out on both. On a path between registers it
 counts only through the 5% derate of the branches that the launching and

@@ -4,7 +4,7 @@ Trial synthesis and the lane count
 The first synthesis of the complete RTL ran at the SS corner with the 1176 ps
 clock, LVT flops and LVT or SLVT logic, registers kept by name. Cell counts
 include the nine memories, and the areas leave out their 6,834 um² of Liberty
-area. We ran it at
+area. It ran at
 three and at two lanes to set ``LANES``.
 
 .. list-table::

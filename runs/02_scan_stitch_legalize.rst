@@ -8,7 +8,7 @@ and lengthened the FMA stage-1 paths: the stitched design ended at
 -215 ps of setup slack at SS, against positive slack before stitching.
 
 The new cells are few (two lockup latches, 16 output buffers and the
-``scan_en`` tree), and each stands next to its loads. We now place each one
+``scan_en`` tree), and each stands next to its loads. The stitch step now places each one
 where its loads are and only legalize (``detailed_placement``), so nothing
 else moves. The stitched design then ended at +31 ps.
 

@@ -4,8 +4,7 @@ Abstract with open reserved M7 tracks, and a top-level crossing
 The abstract of the views step was the router's own with every layer in use
 blocked over the whole die, M7 and M9 included. The fabric's wires could not
 cross the engine on the reserved M7 tracks, and a supply strap of the top laid
-over an M9 pin shorted the M9 blockage. We tried this with the routing trial
-below on the abstract of the layout at ``4e4929a``, which is the ``before``
+over an M9 pin shorted the M9 blockage. The routing trial below showed this on the abstract of the layout at ``4e4929a``, which is the ``before``
 column.
 
 Fix (commits ``446e3f5`` and ``da63ece``): the views step still writes the

@@ -3,9 +3,9 @@ Timing views against the block's own timing
 
 ``make views`` writes one timing view per corner, each in a session that has
 only that corner's libraries loaded, from a copy of the functional
-constraints without ``set_driving_cell``. We checked what the writer puts
-into the file and compared the port arcs of both views with the final
-database's own timing (layout of ``4e4929a``, scripts at ``6966768``).
+constraints without ``set_driving_cell``. What the writer puts
+into the file was checked, and the port arcs of both views were compared with
+the final database's own timing (layout of ``4e4929a``, scripts at ``6966768``).
 
 Operating conditions
 --------------------
