@@ -436,7 +436,7 @@ function:
 ci-flow: place check-floorplan check-floorplan-cases equiv early scan-shift xcheck-rtl xcheck-stitched
 	$(MAKE) check-slices check-vt LAYOUT_DB=$(RESULTS)/7_scan.odb
 
-ci-tests: model-test units unit-flag-cases eco-plan-cases compare-views-cases
+ci-tests: model-test units unit-flag-cases eco-plan-cases compare-views-cases drc-windows-cases
 
 # Continuous integration: the four groups side by side
 ci:
