@@ -108,7 +108,7 @@ DRC draws
 
 Each draw of the sign-off's DRC check runs the kit's deck on 101 of the die's
 504 windows, and ``--seed`` draws another sample. On release5's GDS, seeds 2
-to 8 ran after the release, each with its own output folder and three jobs,
+to 12 ran after the release, each with its own output folder and three jobs,
 three or four at a time:
 
 .. code-block:: text
@@ -154,6 +154,22 @@ three or four at a time:
      - pass, 0 markers beyond the stock rules
      - 82,762 in 13 rules
      - 28 min
+   * - seed 9
+     - pass, 0 markers beyond the stock rules
+     - 80,741 in 14 rules
+     - 28 min
+   * - seed 10
+     - pass, 0 markers beyond the stock rules
+     - 80,900 in 12 rules
+     - 29 min
+   * - seed 11
+     - pass, 0 markers beyond the stock rules
+     - 77,827 in 13 rules
+     - 27 min
+   * - seed 12
+     - pass, 0 markers beyond the stock rules
+     - 81,618 in 14 rules
+     - 28 min
 
 Which windows a draw took is not in its report; each window is cut from the
 GDS into a file of its own. ``flow/drc_windows.py rows`` places each file on
@@ -164,17 +180,18 @@ case (``make drc-windows-cases``, a window file whose shapes sit on a grid
 line) is refused with "window not decided". The first version of the script
 took a grid of 27 x 17 windows (rounded, not rounded up) and refused four
 draws' windows for that reason; with 28 x 18 every window of the eight draws
-was placed, 101 distinct windows in each draw. The earlier extents in
+was placed, 101 distinct windows in each of the twelve draws. The earlier extents in
 ``runs/drc_windows.csv`` (release 1.0's layout, run record "Further DRC draws
 on the re-closed layout") were the median of each file's layer boxes, which
 cells reaching into a window move; the file now lists release 2.0's draws
 alone.
 
-``make drc-cover`` counts the windows: the eight draws took 362 distinct
-windows of 504. The draws are not uniform: the windows over the memories,
-which the deck sees as black boxes with their pins, were rarely drawn, and
-windows in the logic up to six times. Of the 142 windows that no draw took,
-62 lie at least half over a memory, 15 partly, and 65 over logic alone, 30 of
-them on the die's edge (counted from the memories' places and their LEF
-sizes). No marker beyond the stock rules was found in any window, so there
-was nothing to fix.
+``make drc-cover`` counts the windows: the eight draws of seeds default to 8
+took 362 distinct windows of 504, and all twelve 409. The draws are not
+uniform: the windows over the memories, which the deck sees as black boxes
+with their pins, were rarely drawn, and windows in the logic up to six times
+in eight draws. Of the 95 windows that no draw took, 56 lie at least half over
+a memory, 8 partly, and 31 over logic alone, 18 of them on the die's edge
+(counted from the memories' places and their LEF sizes; the die has 378
+windows over logic alone). No marker beyond the stock rules was found in any
+window, so there was nothing to fix.

@@ -71,3 +71,7 @@ release5_drc_seed5,7e7ae71,DRC draw of release5's GDS (seed 5),2,,,,,,,,0,23_rel
 release5_drc_seed6,7e7ae71,DRC draw of release5's GDS (seed 6),2,,,,,,,,0,23_release_2_0.rst
 release5_drc_seed7,7e7ae71,DRC draw of release5's GDS (seed 7),2,,,,,,,,0,23_release_2_0.rst
 release5_drc_seed8,7e7ae71,DRC draw of release5's GDS (seed 8),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed9,7e7ae71,DRC draw of release5's GDS (seed 9),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed10,7e7ae71,DRC draw of release5's GDS (seed 10),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed11,7e7ae71,DRC draw of release5's GDS (seed 11),2,,,,,,,,0,23_release_2_0.rst
+release5_drc_seed12,7e7ae71,DRC draw of release5's GDS (seed 12),2,,,,,,,,0,23_release_2_0.rst
