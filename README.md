@@ -14,7 +14,9 @@ clock.
 The picture shows the final placement of release 2.0's layout (the scripts at
 `25df0d4`), every standard cell coloured by its unit and the nine memories
 outlined (`make picture-units`). Data enters at the west edge and leaves at
-the east.
+the east. [doc/layout.png](doc/layout.png) shows the routed M4 and M5 wiring
+of release 2.0's GDS from the release run release5, with the memories
+outlined (`make picture`).
 
 **Status: release 2.0, the 1.0 GHz speed grade, is commit `7e7ae71`, signed
 off by its release run release5: `make release` in a clean clone ended
