@@ -195,3 +195,10 @@ a memory, 8 partly, and 31 over logic alone, 18 of them on the die's edge
 (counted from the memories' places and their LEF sizes; the die has 378
 windows over logic alone). No marker beyond the stock rules was found in any
 window, so there was nothing to fix.
+
+Continuous integration
+----------------------
+
+A clean clone of ``8ac523e``, which adds the DRC window script's bad case to
+the short tests, run by ``.ci/run`` with an empty HOME and nothing beside it,
+passed ``make ci`` in 13 min 46 s (826 s): ``ci: 3 passed, 0 failed``.
