@@ -108,7 +108,7 @@ DRC draws
 
 Each draw of the sign-off's DRC check runs the kit's deck on 101 of the die's
 504 windows, and ``--seed`` draws another sample. On release5's GDS, seeds 2
-to 12 ran after the release, each with its own output folder and three jobs,
+to 16 ran after the release, each with its own output folder and three jobs,
 three or four at a time:
 
 .. code-block:: text
@@ -170,6 +170,22 @@ three or four at a time:
      - pass, 0 markers beyond the stock rules
      - 81,618 in 14 rules
      - 28 min
+   * - seed 13
+     - pass, 0 markers beyond the stock rules
+     - 81,744 in 13 rules
+     - 26 min
+   * - seed 14
+     - pass, 0 markers beyond the stock rules
+     - 81,318 in 13 rules
+     - 26 min
+   * - seed 15
+     - pass, 0 markers beyond the stock rules
+     - 79,959 in 14 rules
+     - 25 min
+   * - seed 16
+     - pass, 0 markers beyond the stock rules
+     - 80,642 in 13 rules
+     - 26 min
 
 Which windows a draw took is not in its report; each window is cut from the
 GDS into a file of its own. ``flow/drc_windows.py rows`` places each file on
@@ -180,21 +196,21 @@ case (``make drc-windows-cases``, a window file whose shapes sit on a grid
 line) is refused with "window not decided". The first version of the script
 took a grid of 27 x 17 windows (rounded, not rounded up) and refused four
 draws' windows for that reason; with 28 x 18 every window of the eight draws
-was placed, 101 distinct windows in each of the twelve draws. The earlier extents in
+was placed, 101 distinct windows in each of the sixteen draws. The earlier extents in
 ``runs/drc_windows.csv`` (release 1.0's layout, run record "Further DRC draws
 on the re-closed layout") were the median of each file's layer boxes, which
 cells reaching into a window move; the file now lists release 2.0's draws
 alone.
 
 ``make drc-cover`` counts the windows: the eight draws of seeds default to 8
-took 362 distinct windows of 504, and all twelve 409. The draws are not
-uniform: the windows over the memories, which the deck sees as black boxes
-with their pins, were rarely drawn, and windows in the logic up to six times
-in eight draws. Of the 95 windows that no draw took, 56 lie at least half over
-a memory, 8 partly, and 31 over logic alone, 18 of them on the die's edge
-(counted from the memories' places and their LEF sizes; the die has 378
-windows over logic alone). No marker beyond the stock rules was found in any
-window, so there was nothing to fix.
+took 362 distinct windows of 504, the twelve up to seed 12 took 409, and all
+sixteen 427. The draws are not uniform: the windows over the memories, which
+the deck sees as black boxes with their pins, were rarely drawn, and windows
+in the logic up to ten times in sixteen draws. Of the 77 windows that no draw
+took, 52 lie at least half over a memory, 7 partly, and 18 over logic alone,
+11 of them on the die's edge (counted from the memories' places and their LEF
+sizes; the die has 378 windows over logic alone). No marker beyond the stock
+rules was found in any window, so there was nothing to fix.
 
 Continuous integration
 ----------------------

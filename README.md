@@ -57,7 +57,7 @@ the kernel table (run record `runs/10_kernel_bands.rst`).
 | Scan shift, 16 chains | every bit | pass, chains of 2264 to 2265 flops | own |
 | Control outputs after reset, four-state | known | known in every sample | own |
 | Power, workload at TT | (no limit) | 85.7 mW sign-off total; 46.8 mW to budget (integration notes, Power) | release5 |
-| DRC | no error beyond a stock block's | 0 beyond the stock rules (82,598 stock markers on 101 windows); 0 in eleven more draws, 409 of 504 windows in all (run record 23) | release5 |
+| DRC | no error beyond a stock block's | 0 beyond the stock rules (82,598 stock markers on 101 windows); 0 in fifteen more draws, 427 of 504 windows in all (run record 23) | release5 |
 | LVS, equivalence, RTL match | pass | lvs 7 of 7, equiv 6 of 6, rtl 6 of 6 | release5 |
 | Gate-level simulations | all runs | 24 of 24 | release5 |
 | Coverage | 90% lines and branches | 98.7% lines, 98.2% branches | release5 |
@@ -92,13 +92,13 @@ the whole sign-off with `--record` and every own check (run record 22); the
 release run release5 of `7e7ae71` from a clean clone, SIGNOFF PASS with every
 own check, and the 850 MHz timing run of its database (run record 23); the
 views, with the abstract equal to release 1.1's and the timing views compared
-point by point (integration notes); the power split; twelve DRC draws on
+point by point (integration notes); the power split; sixteen DRC draws on
 release 2.0's GDS, none with a marker beyond the stock rules.
 `signoff/pending` is empty.
 
-Open: the DRC windows that no draw took: 95 of 504 after twelve draws
-(`make drc-cover`), 56 of them at least half over a memory, which the deck
-sees as a black box, and 31 over logic alone (run record 23).
+Open: the DRC windows that no draw took: 77 of 504 after sixteen draws
+(`make drc-cover`), 52 of them at least half over a memory, which the deck
+sees as a black box, 7 partly, and 18 over logic alone (run record 23).
 
 Known weaknesses: the kernel table fits an exchange functional closely but a
 correlation functional's gradient correction only coarsely (specification,
