@@ -198,22 +198,28 @@ compare-views:
 
 # DRC draws: the window that each file of a draw holds, placed on the die's grid of 10 um windows
 # (flow/drc_windows.py rows, appended to runs/drc_windows.csv), and how many distinct windows the draws of one layout
-# took (drc-cover). The bad case is a window whose shapes sit on a grid line, which the script must refuse.
+# took, with the windows that none took sorted by how much memory they hold (drc-cover). Each bad case must be
+# refused with the line that follows its name: shapes on a grid line, and two files of one draw on one window.
 DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_LAYOUT ?= 2.0
 DRC_CASES := build/drc_windows_cases
+DRC_WINDOW_CASES := undecided:window_not_decided twice:windows_not_told_apart
 
-drc-cover:
-	@$(DRC_PYTHON) flow/drc_windows.py cover runs/drc_windows.csv $(DRC_LAYOUT)
+drc-cover: $(RESULTS)/12_final.def
+	@$(DRC_PYTHON) flow/drc_windows.py cover runs/drc_windows.csv $(DRC_LAYOUT) $< "$(GDS_LEFS)"
 
 drc-windows-cases:
-	@rm -rf $(DRC_CASES) ; mkdir -p $(DRC_CASES)
-	@$(DRC_PYTHON) tests/cases/drc_window_undecided.py $(DRC_CASES)
-	@if $(DRC_PYTHON) flow/drc_windows.py rows case 0 $(DRC_CASES) > $(DRC_CASES)/rows.csv 2> $(DRC_CASES)/rows.err ; then \
-	  echo "drc-windows-cases: a window on a grid line was placed" ; exit 1 ; fi
-	@grep -q "window not decided" $(DRC_CASES)/rows.err || { echo "drc-windows-cases: refused for another reason" ; \
-	  cat $(DRC_CASES)/rows.err ; exit 1 ; }
-	@echo "drc-windows-cases: $$(cat $(DRC_CASES)/rows.err)"
+	@rm -rf $(DRC_CASES)
+	@for entry in $(DRC_WINDOW_CASES) ; do \
+	  name=$${entry%%:*} ; expected=$$(echo $${entry#*:} | tr _ ' ') ; folder=$(DRC_CASES)/$$name ; \
+	  mkdir -p $$folder ; \
+	  $(DRC_PYTHON) tests/cases/drc_window_$$name.py $$folder || exit 1 ; \
+	  if $(DRC_PYTHON) flow/drc_windows.py rows case 0 $$folder > $$folder/rows.csv 2> $$folder/rows.err ; then \
+	    echo "drc-windows-cases: $$name: the bad case was listed" ; exit 1 ; fi ; \
+	  grep -q "$$expected" $$folder/rows.err || { echo "drc-windows-cases: $$name: refused for another reason" ; \
+	    cat $$folder/rows.err ; exit 1 ; } ; \
+	  echo "drc-windows-cases: $$name: $$(cat $$folder/rows.err)" ; \
+	done
 
 compare-views-cases:
 	@mkdir -p $(VIEW_COMPARE)

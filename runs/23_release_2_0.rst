@@ -191,9 +191,11 @@ Which windows a draw took is not in its report; each window is cut from the
 GDS into a file of its own. ``flow/drc_windows.py rows`` places each file on
 the die's grid of 28 x 18 windows (the sign-off's windows are at most 10 um a
 side, 9.689 x 9.600 um on this die) by the middle of its shapes' centres,
-and refuses a window whose middle lies within 1 um of a grid line. Its bad
-case (``make drc-windows-cases``, a window file whose shapes sit on a grid
-line) is refused with "window not decided". The first version of the script
+and refuses a window whose middle lies within 1 um of a grid line, or two
+files of one draw on the same window. Its two bad cases (``make
+drc-windows-cases``: a window file whose shapes sit on a grid line, and two
+files whose shapes lie in one window) are refused with "window not decided"
+and "windows not told apart". The first version of the script
 took a grid of 27 x 17 windows (rounded, not rounded up) and refused four
 draws' windows for that reason; with 28 x 18 every window of the eight draws
 was placed, 101 distinct windows in each of the sixteen draws. The earlier extents in
@@ -208,8 +210,9 @@ sixteen 427. The draws are not uniform: the windows over the memories, which
 the deck sees as black boxes with their pins, were rarely drawn, and windows
 in the logic up to ten times in sixteen draws. Of the 77 windows that no draw
 took, 52 lie at least half over a memory, 7 partly, and 18 over logic alone,
-11 of them on the die's edge (counted from the memories' places and their LEF
-sizes; the die has 378 windows over logic alone). No marker beyond the stock
+11 of them on the die's edge (``make drc-cover`` sorts them by the memories'
+places in the final DEF and their LEF sizes, and lists each; the die has 378
+windows over logic alone). No marker beyond the stock
 rules was found in any window, so there was nothing to fix.
 
 Continuous integration
