@@ -128,7 +128,7 @@ records and pictures only)
 
 It runs the reference model's tests, the unit tests with the twelve flag
 faults (`make unit-flag-cases`), the ECO planner's bad case, the view
-comparison's bad case, the DRC window script's bad case, sign-off's function checks at 1.0 GHz (`signoff run
+comparison's bad case, the DRC window script's two bad cases, sign-off's function checks at 1.0 GHz (`signoff run
 signoff/xcq_engine_1ghz.toml --only lock,design,bench,coverage,mutants`), the
 flow through global placement with scan stitching at 1.0 GHz, the floorplan
 and scan checks, equivalence of the placed netlist with the RTL, sign-off's
