@@ -221,3 +221,7 @@ Continuous integration
 A clean clone of ``8ac523e``, which adds the DRC window script's bad case to
 the short tests, run by ``.ci/run`` with an empty HOME and nothing beside it,
 passed ``make ci`` in 13 min 46 s (826 s): ``ci: 3 passed, 0 failed``.
+
+After ``fc2add3`` (the window script's second bad case and the memory sort
+of ``make drc-cover``), a clean clone of ``e7d08db`` passed ``make ci`` the
+same way in 12 min 59 s (779 s), with both bad cases refused.

@@ -80,3 +80,4 @@ release5_drc_seed13,7e7ae71,DRC draw of release5's GDS (seed 13),2,,,,,,,,0,23_r
 release5_drc_seed14,7e7ae71,DRC draw of release5's GDS (seed 14),2,,,,,,,,0,23_release_2_0.rst
 release5_drc_seed15,7e7ae71,DRC draw of release5's GDS (seed 15),2,,,,,,,,0,23_release_2_0.rst
 release5_drc_seed16,7e7ae71,DRC draw of release5's GDS (seed 16),2,,,,,,,,0,23_release_2_0.rst
+ci_e7d08db,e7d08db,make ci on a clean clone with an empty HOME (passed; 12 min 59 s),2,,,,,,,,,23_release_2_0.rst

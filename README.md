@@ -121,10 +121,9 @@ The test command, which CI runs, is
 
     make ci
 
-(a clean clone of `8ac523e`, run by `.ci/run` with an empty HOME and
-nothing beside it, passed `make ci` in 13 min 46 s: `ci: 3 passed, 0 failed`,
-run record `runs/23_release_2_0.rst`; the later commits change documents, run
-records and pictures only)
+(a clean clone of `e7d08db`, run by `.ci/run` with an empty HOME and
+nothing beside it, passed `make ci` in 12 min 59 s: `ci: 3 passed, 0 failed`,
+run record `runs/23_release_2_0.rst`)
 
 It runs the reference model's tests, the unit tests with the twelve flag
 faults (`make unit-flag-cases`), the ECO planner's bad case, the view
