@@ -389,6 +389,7 @@ include rtl/rtl.mk
 include tests/checks.mk
 include tests/layout.mk
 include eco/planner.mk
+include flow/power.mk
 
 # Unit tests and the model, each in a folder of its own
 model-test:
@@ -442,7 +443,7 @@ function:
 ci-flow: place check-floorplan check-floorplan-cases equiv early scan-shift xcheck-rtl xcheck-stitched
 	$(MAKE) check-slices check-vt LAYOUT_DB=$(RESULTS)/7_scan.odb
 
-ci-tests: model-test units unit-flag-cases eco-plan-cases compare-views-cases drc-windows-cases
+ci-tests: model-test units unit-flag-cases eco-plan-cases compare-views-cases drc-windows-cases power-split-cases
 
 # Continuous integration: the four groups side by side
 ci:
