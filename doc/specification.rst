@@ -623,7 +623,7 @@ Units
      - skid buffer, packet decoder, writes density block, shell table and point store, end markers, holds
    * - Shell table
      - ``xcq_shell_table``
-     - 32 shells and 192 primitives, held in two rotating register rings
+     - 32 shells in a rotating register ring, 192 primitives in addressed entries read through a multiplexer
    * - Radial unit
      - ``xcq_radial``, ``xcq_exp2``, ``xcq_exp2_table``
      - step 1, with two FMAs

@@ -1,7 +1,8 @@
-// Shell table: 32 shell descriptors and 192 primitives in two rings of registers that shift toward the head.
-// The ingress shifts entries in at the tail, and the radial unit reads the heads and rotates each ring by one
-// entry as it takes one. A position counter per ring counts the rotations since the first entry was at the head.
-// A ring whose loaded entries have all been taken, or that is asked to rewind, rotates until it is back at zero.
+// Shell table: 32 shell descriptors in a ring of registers that shifts toward the head, and 192 primitives in
+// addressed entries. The ingress writes the shells at the ring's tail and the primitives at the entry that the
+// primitive position names. The radial unit reads both heads and advances each by one as it takes an entry. A
+// position counter per table counts the advances since the first entry was at the head, and a table whose loaded
+// entries have all been taken, or that is asked to rewind, steps on until it is back at zero.
 module xcq_shell_table (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,25 +35,23 @@ module xcq_shell_table (
   logic [7:0] primitive_position;
   logic [7:0] primitive_count;
 
-  // Ring motion
-  // A full ring never rotates on its own, since its position wraps to zero with the last entry taken.
+  // Table motion
+  // A full table never steps on its own, since its position wraps to zero with the last entry taken.
   logic shell_past_end;
   logic primitive_past_end;
   logic shell_rotate;
   logic primitive_rotate;
   logic shell_shift;
-  logic primitive_shift;
 
   assign shell_past_end = (shell_position != 5'd0) & (rewinding | ({1'b0, shell_position} >= table_shell_count));
   assign primitive_past_end = (primitive_position != 8'd0) & (rewinding | (primitive_position >= primitive_count));
   assign shell_rotate = shell_advance | (~loading & shell_past_end);
   assign primitive_rotate = primitive_advance | (~loading & primitive_past_end);
   assign shell_shift = shell_write | shell_rotate;
-  assign primitive_shift = primitive_write | primitive_rotate;
 
   // Shell ring
-  // Odd entries hold the complement, so that the inverted output of each flop drives the next one directly. Both
-  // rings have an even length, so the head always holds the true value.
+  // Odd entries hold the complement, so that the inverted output of each flop drives the next one directly. The
+  // ring has an even length, so the head always holds the true value.
   logic [100:0] shells [SHELLS];
   logic         shell_clk;
 
@@ -70,26 +69,39 @@ module xcq_shell_table (
     shells[SHELLS-1] <= shell_write ? ~shell_descriptor : ~shells[0];
   end
 
-  // Primitive ring
+  // Primitive store
+  // Each entry has a clock gate of its own and is clocked only when the ingress writes it, so a primitive taken
+  // clocks no entry. The head is read through a multiplexer tree on the position's bits.
   logic [63:0] primitives [PRIMITIVES];
-  logic        primitive_clk;
 
-  xcq_clock_gate u_primitive_gate (
-    .clk       (clk),
-    .enable    (primitive_shift),
-    .scan_en   (scan_en),
-    .gated_clk (primitive_clk)
-  );
+  for (genvar entry = 0; entry < PRIMITIVES; entry++) begin : g_primitive
+    logic        entry_clk;
+    logic [63:0] entry_data;
 
-  always_ff @(posedge primitive_clk) begin
-    for (int i = 0; i < PRIMITIVES - 1; i++) begin
-      primitives[i] <= ~primitives[i+1];
+    xcq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (primitive_write & (primitive_position == 8'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= primitive_data;
     end
-    primitives[PRIMITIVES-1] <= primitive_write ? ~primitive_data : ~primitives[0];
+
+    assign primitives[entry] = entry_data;
+  end
+
+  // Index range
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (primitive_position < 8'(PRIMITIVES))
+        else $error("bounds: xcq_shell_table primitive_position %0d past entry 191", primitive_position);
+    end
   end
 
   assign head_shell = shells[0];
-  assign head_primitive = primitives[0];
+  assign head_primitive = primitives[primitive_position];
 
   // Functions of the loaded shells, at most 32
   logic [2:0] shell_functions;
