@@ -403,6 +403,7 @@ units:
 	$(MAKE) -f tests/unit/basis/Makefile BUILD=build/unit/basis
 	$(MAKE) -f tests/unit/core/Makefile BUILD=build/unit/core LANES=2
 	$(MAKE) -f tests/unit/io/Makefile BUILD=build/unit/io
+	$(MAKE) -f tests/unit/shell/Makefile BUILD=build/unit/shell
 	$(MAKE) -C tests/unit/bus run BUILD=$(abspath build/unit/bus)
 	$(MAKE) -C tests/unit unit-fp
 
@@ -444,6 +445,7 @@ ci-flow: place check-floorplan check-floorplan-cases equiv early scan-shift xche
 	$(MAKE) check-slices check-vt LAYOUT_DB=$(RESULTS)/7_scan.odb
 
 ci-tests: model-test units unit-flag-cases eco-plan-cases compare-views-cases drc-windows-cases power-split-cases
+	$(MAKE) -f tests/unit/shell/Makefile BUILD=build/unit/shell unit-shell-cases
 
 # Continuous integration: the four groups side by side
 ci:
