@@ -85,6 +85,10 @@ set scan_flop_master SDFHx%s_ASAP7_75t_L
 set lockup_master DLLx1_ASAP7_75t_L
 set scan_buffer_master BUFx4f_ASAP7_75t_L
 set scan_buffer_fanout 24
+# Order after the clock tree: tolerance in ps, window in um, weight in um per ps
+set scan_order_tolerance 4.0
+set scan_order_window 60.0
+set scan_order_lateness_weight 2.0
 
 # Bit slices
 # Every register of a lane goes into its lane's band. Of the scatter unit, the pipeline stages of each bank and

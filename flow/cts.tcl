@@ -220,6 +220,9 @@ detailed_placement
 puts "memories hung on the register tree: $hung"
 layout_balance_clock_trees $clock_max_skew
 
+# Scan chains in clock-leaf order
+source flow/scan_order.tcl
+
 # Port budgets now count from the mean arrival at the registers.
 read_constraints 1
 

@@ -8,6 +8,7 @@ proc report_stage {name} {
   set slvt 0
   set hold_buffers 0
   set hold_slvt 0
+  set hold_scan 0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -24,6 +25,7 @@ proc report_stage {name} {
     }
     if {[string match hold* [$inst getName]]} {
       incr hold_buffers
+      incr hold_scan [on_scan_link $inst]
       if {[string match *_SL [$master getName]]} {
         incr hold_slvt
       }
@@ -40,6 +42,7 @@ proc report_stage {name} {
   puts $report [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
   puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
   puts $report [format "hold_buffers %d" $hold_buffers]
+  puts $report [format "hold_buffers_scan %d" $hold_scan]
   puts $report [format "hold_buffers_slvt %d" $hold_slvt]
   puts $report [format "worst_slack_ps %.1f" [worst_slack -max]]
   puts $report [format "tns_ps %.1f" [total_negative_slack -max]]
@@ -48,6 +51,29 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 10 -format end > $::reports/${name}_endpoints.txt
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::reports/${name}_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${name}_electrical.txt
+}
+
+# A buffer on a scan link: it, or a buffer behind it, drives the SI pin of a flop or the D pin of a lockup latch.
+# A buffer that a scan link shares with a functional path counts here too, as in the power split.
+proc on_scan_link {buffer} {
+  set pending [list [[$buffer findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Unconstrained endpoints fail the stage, but for those that only an input without a port budget reaches, which a

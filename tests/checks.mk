@@ -32,11 +32,12 @@ $(CHECKS_BUILD)/netlist/%.v: $(RESULTS)/%.odb flow/write_netlist.tcl
 	@NETLIST_STAGE=$* NETLIST_FILE=$@ $(call run_pnr,flow/write_netlist.tcl,$(@D)/$*.log) || (tail -20 $(@D)/$*.log; exit 1)
 
 # Scan shift
-# Chains are stitched at 7_scan, and later stages keep them, so any of them can be named here.
+# Chains are stitched at 7_scan and ordered again by clock leaf at 8_cts, whose order later stages keep. Any of them
+# can be named here, and the chain lengths come from the report of the order that the stage holds.
 SCAN_SHIFT_STAGE ?= 7_scan
 SCAN_DIR := $(CHECKS_BUILD)/scan
 SCAN_NETLIST := $(CHECKS_BUILD)/netlist/$(SCAN_SHIFT_STAGE).v
-SCAN_CHAIN_REPORT := $(REPORTS)/7_scan_chains.txt
+SCAN_CHAIN_REPORT := $(REPORTS)/$(if $(filter 7_scan,$(SCAN_SHIFT_STAGE)),7_scan,8_cts_scan)_chains.txt
 SCAN_TB := tests/scan/scan_shift_tb.sv
 SCAN_MUTATE := tests/cases/scan_bad/mutate.py
 SCAN_CASES := skip_flop bypass_lockup

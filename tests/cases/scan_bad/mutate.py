@@ -17,21 +17,37 @@ def read_instances(text):
     return instances
 
 
-# Elements of a chain in shift order, from its scan input
+# Elements of a chain in shift order, from its scan input. From the clock tree on, a port buffer and hold buffers
+# can stand between two elements, so a net is followed through buffers to the next element.
 def chain(instances, number):
     load_of = {}
+    buffers_of = {}
     for name, (cell, pins, _, _) in instances.items():
         if cell.startswith("SDFH") and "SI" in pins:
             load_of[pins["SI"]] = name
         elif cell.startswith("DLL") and name.startswith("scan_lockup_"):
             load_of[pins["D"]] = name
+        elif re.match(r"(BUF|HB)", cell) and "A" in pins and "Y" in pins:
+            buffers_of.setdefault(pins["A"], []).append(pins["Y"])
+
+    def next_element(net):
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop(0)
+            if net in load_of:
+                return load_of[net]
+            if net not in seen:
+                seen.add(net)
+                pending.extend(buffers_of.get(net, []))
+        return None
+
     order = []
-    net = f"scan_in[{number}]"
-    while net in load_of:
-        name = load_of[net]
+    name = next_element(f"scan_in[{number}]")
+    while name is not None and name not in order:
         order.append(name)
         pins = instances[name][1]
-        net = pins.get("QN", pins.get("Q"))
+        name = next_element(pins.get("QN", pins.get("Q")))
     return order
 
 
