@@ -39,12 +39,9 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gates near their registers
-# A gated branch of the tree starts at its clock gate, and the tree is balanced to its slowest branch. The
-# primitive store's gate drives 12,288 registers spread over most of the core, and with one gate that branch took
-# five or six levels where the others take three, which added 40 to 80 ps of insertion delay to every register.
-# A gate that drives more than 4096 registers is therefore cloned into four, one for each quarter of its registers
-# (split at the median x, then at each half's median y), with the same clock, enable and test inputs. Every gate
-# that then drives more than 64 registers is moved to the centroid of its registers and legalized.
+# A gated branch of the tree starts at its clock gate, and the tree is balanced to its slowest branch. A gate far
+# from its registers adds levels to its branch and so insertion delay to every register. Every gate that drives more
+# than 64 registers is moved to the centroid of its registers and legalized.
 proc gated_sinks {gate} {
   set sinks {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -64,55 +61,6 @@ proc clock_gates {block} {
   }
   return $gates
 }
-
-proc median_split {sinks axis} {
-  set keyed {}
-  foreach iterm $sinks {
-    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-  }
-  set sorted {}
-  foreach pair [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $pair 1]
-  }
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-}
-
-set cloned 0
-foreach gate [clock_gates $block] {
-  set sinks [gated_sinks $gate]
-  if {[llength $sinks] <= 4096} continue
-  set quarters {}
-  foreach half [median_split $sinks 0] {
-    lappend quarters {*}[median_split $half 1]
-  }
-  set base [string map {. _ [ _ ] _} [$gate getName]]
-  foreach quarter [lrange $quarters 1 end] part {1 2 3} {
-    set clone [odb::dbInst_create $block [$gate getMaster] "${base}_part$part"]
-    # The test input hangs on the scan enable's tree, whose nets are dont_touch; each is released for the
-    # connection only.
-    foreach iterm [$gate getITerms] {
-      set input [$iterm getNet]
-      if {[$iterm isOutputSignal] || $input eq "NULL"} continue
-      set held [$input isDoNotTouch]
-      $input setDoNotTouch 0
-      [$clone findITerm [[$iterm getMTerm] getName]] connect $input
-      $input setDoNotTouch $held
-    }
-    set net [odb::dbNet_create $block "${base}_part${part}_gclk"]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    foreach iterm $quarter {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $clone setLocation {*}[$gate getLocation]
-    $clone setPlacementStatus PLACED
-    incr cloned
-  }
-}
-global_connect
-puts "clock gates cloned: $cloned"
 
 set centred 0
 foreach inst [clock_gates $block] {
