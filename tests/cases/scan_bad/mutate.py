@@ -17,8 +17,9 @@ def read_instances(text):
     return instances
 
 
-# Elements of a chain in shift order, from its scan input. From the clock tree on, a port buffer and hold buffers
-# can stand between two elements, so a net is followed through buffers to the next element.
+# Elements of a chain in shift order, from its scan input. From the clock tree on, a port buffer, hold buffers and
+# inverter pairs of timing repair can stand between two elements, so a net is followed through buffers and
+# inverters to the next element.
 def chain(instances, number):
     load_of = {}
     buffers_of = {}
@@ -27,7 +28,7 @@ def chain(instances, number):
             load_of[pins["SI"]] = name
         elif cell.startswith("DLL") and name.startswith("scan_lockup_"):
             load_of[pins["D"]] = name
-        elif re.match(r"(BUF|HB)", cell) and "A" in pins and "Y" in pins:
+        elif re.match(r"(BUF|HB|INV)", cell) and "A" in pins and "Y" in pins:
             buffers_of.setdefault(pins["A"], []).append(pins["Y"])
 
     def next_element(net):
