@@ -10,6 +10,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
+# A clock gate's registers at most: their spread, half the perimeter of their box in um, and their number
+set clock_gate_span 20
+set clock_gate_registers 16
 
 # Timing repair, in ps
 # The hold margin covers what flat timing at a top takes from hold inside a block (up to 6 ps) and the gap between

@@ -39,9 +39,15 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gates near their registers
-# A gated branch of the tree starts at its clock gate, and the tree is balanced to its slowest branch. A gate far
-# from its registers adds levels to its branch and so insertion delay to every register. Every gate that drives more
-# than 64 registers is moved to the centroid of its registers and legalized.
+# A gated branch of the tree starts at its clock gate, and the tree is balanced to its slowest branch. Each entry of
+# the primitive store has a gate of 64 registers, which the placer spreads over about 90 um (half the perimeter of
+# their box), because it keeps the multiplexer of each bit together. Such a gate drove a branch of about 13 buffers
+# and 120 ps, and the tree came out 352 to 371 ps at SS, against 313 to 330 ps in release 2.0. Every gate whose
+# registers spread wider than clock_gate_span, or number more than clock_gate_registers, is therefore cloned: its
+# registers are cut at the median across the longer side of their box until each part fits, and each part gets a
+# gate of its own with the same clock, enable and test inputs, at the centroid of its registers. The gates then drive
+# their registers as a leaf buffer would, and the tree came out 298 to 331 ps. Parts of 30 um and any number of
+# registers still left branches of two levels under a gate (347 to 372 ps).
 proc gated_sinks {gate} {
   set sinks {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -62,10 +68,34 @@ proc clock_gates {block} {
   return $gates
 }
 
-set centred 0
-foreach inst [clock_gates $block] {
-  set sinks [gated_sinks $inst]
-  if {[llength $sinks] <= 64} continue
+proc sink_box {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_sinks {sinks span most} {
+  lassign [sink_box $sinks] width height
+  if {[llength $sinks] < 2 || ($width + $height <= $span && [llength $sinks] <= $most)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $most] [split_sinks [lrange $sorted $half end] $span $most]
+}
+
+proc centre {inst sinks} {
   set sum_x 0
   set sum_y 0
   foreach iterm $sinks {
@@ -74,10 +104,47 @@ foreach inst [clock_gates $block] {
     incr sum_y $y
   }
   $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  incr centred
+  $inst setPlacementStatus PLACED
 }
+
+set span [expr {round($clock_gate_span * [$block getDbUnitsPerMicron])}]
+set split 0
+set clones 0
+foreach gate [clock_gates $block] {
+  set sinks [gated_sinks $gate]
+  set parts [split_sinks $sinks $span $clock_gate_registers]
+  if {[llength $parts] == 1} continue
+  set base [string map {. _ [ _ ] _} [$gate getName]]
+  centre $gate [lindex $parts 0]
+  set part 0
+  foreach sinks [lrange $parts 1 end] {
+    incr part
+    set clone [odb::dbInst_create $block [$gate getMaster] "${base}_part$part"]
+    # The test input hangs on the scan enable's tree, whose nets are dont_touch; each is released for the
+    # connection only.
+    foreach iterm [$gate getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isOutputSignal] || $input eq "NULL"} continue
+      set held [$input isDoNotTouch]
+      $input setDoNotTouch 0
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $input
+      $input setDoNotTouch $held
+    }
+    set net [odb::dbNet_create $block "${base}_part${part}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    centre $clone $sinks
+    incr clones
+  }
+  incr split
+}
+global_connect
 detailed_placement
-puts "clock gates moved to the centre of their registers: $centred"
+puts "clock gates split by the spread of their registers: $split, into $clones more gates"
 
 # Trees
 # Clock wires run on M5 and above, so the tree is planned with M5's resistance and not the platform's figure.
