@@ -1,4 +1,4 @@
-# Release 2.0: xcq_engine with clk at 1.0 GHz
+# Release 2.1: xcq_engine with clk at 1.0 GHz
 include = ["signoff/xcq_engine_1ghz.limits.toml", "signoff/xcq_engine_common.toml"]
 design = "design.json"
 
@@ -14,6 +14,22 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Release 2.1's own targets. Hold keeps 6 ps at FF in both modes for what flat timing at a top takes from a path
+# inside the block. The chip's power budget counts the standard cells from the sign-off's power run and each memory
+# at the specification's figure (11.9 mW in all), in place of the memories' Liberty power.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "chip_budget_mw"
+value = "power_mw - macro_power_mw + 11.9"
+max = 43.0
 
 # Hand-off views, as committed and as built from the final layout
 [[rebuilt]]
