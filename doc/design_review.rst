@@ -12,7 +12,10 @@ the two-row form of the kernel answers K3 and K4. The clamp flags of release
 1.0's documents and RTL, which added the cases E1 to E5. The 1.0 GHz speed
 grade of release 2.0 was reviewed from its plan, its limits and release 1.1's
 documents, constraints, timing views and run records, which added the cases
-G1 to G6.
+G1 to G6. The power and area recovery of release 2.1 was read by one reviewer
+from its plan, with the specification, the shell table and radial RTL, the
+scan stitch and clock tree scripts, the constraints and release 2.0's closing
+run record, which added the cases H1 to H5.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +216,28 @@ G1 to G6.
      - minor
      - The bounds follow the ``clk`` period, 1000 ps in the 1.0 GHz grade.
      - The sdc item of the 1.0 GHz sign-off in both modes.
+   * - H1
+     - Deriving the hold repair margin from the flow's gap to sign-off alone (recorded between -1.0 and +2.8 ps) gives a margin of about 3 ps and about +0.2 ps at sign-off. A top that then takes the 6 ps that flat timing can take from a path inside the block sees about -5.8 ps on the scan inputs, where release 2.0 leaves it +2.8 ps.
+     - serious
+     - The margin stays at 10 ps, 6 ps for the top and 4 ps for the flow's gap, and the savings of scan-link buffers come from the chain order alone.
+     - Goals of the 1.0 GHz sign-off: hold slack at FF of at least 6 ps in both modes (``hold_slack_func_FF_ns``, ``hold_slack_shift_FF_ns``).
+   * - H2
+     - The ring keeps its contents through ``shell_load_start`` and ``rst_n`` and clears only its position. After a block with one primitive, a new load can start about 40 rotations into the 191 that bring the ring back to zero, and from then on the ring shows stale entries of the old table where the store shows others, so a store cannot match ``head_primitive`` in every cycle.
+     - minor
+     - ``table_ready``, ``table_shell_count``, ``function_count`` and ``head_shell`` match release 2.0's in every cycle, ``head_primitive`` in every cycle with ``primitive_advance`` high. The radial unit takes the head only then.
+     - The shell table's unit bench, which runs release 2.0's ring beside the store under that rule, with a load at 40 rotations among its cases and four bad stores that it must fail (``unit-shell``, ``unit-shell-cases``), and the locked top-level bench.
+   * - H3
+     - ASAP7 has no 2:1 multiplexer cell, so the read multiplexer's 12,300 cells of AO22 size add about 1,610 um², while about 12,900 fewer hold buffers save about 940 um². Utilization rises by about 1.5 points rather than falls.
+     - minor
+     - The plan expects the rise, and the placement trial reads the M5 and M6 congestion.
+     - The trial's global route (M5 and M6 use, run record "Primitive store trial") and the utilization item of the floorplan check on the final database.
+   * - H4
+     - The plan gave the share of the scan-link hold buffers as 17% of the placed cells, which is the share of all 22,822 hold buffers. The 17,236 scan-link buffers are 12.9%.
+     - minor
+     - The plan gives 12.9%.
+     - The power split's count of hold buffers by kind on the final database (``make power-split``).
+   * - H5
+     - Ordering the chains by clock leaf needs the tree, which is built after the stitch that CI's flow runs, so CI's chain checks and shift simulation would keep testing the stitched order while another ships.
+     - minor
+     - The final chains are traced and simulated in the project's own checks on the final database, and the specification (Scan chains) and the integration notes say which chains CI covers.
+     - ``make check-final``: the floorplan check's chain items and the scan shift simulation through all 16 chains of the final netlist, with the chain report of the order.

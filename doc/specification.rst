@@ -7,8 +7,8 @@ basis functions at a time. For each point it evaluates the basis functions and
 their gradients, contracts them with the density matrix to get the density and
 its gradient, looks up the functional in a firmware-loaded table, and adds the
 point's contribution to the potential block. The engine is one flat ASAP7 hard
-macro, ``xcq_engine``. Release 2.0 runs its compute clock at 1.0 GHz at the
-slow corner, and releases 1.0 and 1.1 ran it at 850 MHz (section "Clocks,
+macro, ``xcq_engine``. Releases 2.0 and 2.1 run its compute clock at 1.0 GHz
+at the slow corner, and releases 1.0 and 1.1 ran it at 850 MHz (section "Clocks,
 resets and modes").
 
 The port-level behaviour (packets, registers, resets) is in the interface
@@ -649,11 +649,32 @@ Units
      - ``xcq_reset``, ``xcq_sync``, ``xcq_clock_gate``, memory wrappers
      - reset synchronizing and stretching, synchronizers, clock gates
 
-The shell table keeps its shells and primitives in two rings of registers that
-rotate by one entry each time the radial unit takes one. After a point, the
-table rotates the unused entries past, so that shell 0 and primitive 0 are at
-the head again. This replaces a 192-way read multiplexer, which would cost as
-many cells as the registers themselves.
+The shell table keeps its 32 shells in a ring of registers that rotates by one
+entry each time the radial unit takes one, and its 192 primitives in addressed
+entries. The ingress writes each primitive once, into the entry that the
+primitive position names, through that entry's own clock gate. The radial unit
+reads the head through a 192-way multiplexer, a binary tree on the position's
+bits, and each primitive taken steps the position by one. After a point both
+positions step on past the unused entries, so that shell 0 and primitive 0 are
+at the head again.
+
+Release 2.0 kept the primitives in a second ring, which needs no multiplexer
+but shifts all 12,288 of its registers for every primitive taken, 192 times in
+the 1152 cycles of a point. In release 2.0's workload the ring and its four
+clock branches drew 5.6 mW of the chip's 46.8 mW (integration notes, Power).
+The store clocks an entry only when the ingress writes it. Its multiplexer
+costs about 8,200 cells, and its path from the position register had 135 ps of
+slack at SS after placement. An AND-OR of a one-hot copy of the position was
+tried against the tree (run record "Primitive store trial"), and the tree was
+kept for its lower power.
+
+The store matches the ring cycle for cycle at its ports. ``table_ready``,
+``table_shell_count``, ``function_count`` and ``head_shell`` are the same in
+every cycle, and ``head_primitive`` in every cycle in which the radial unit
+takes it (``primitive_advance`` high). Between takes the ring can show stale
+entries of an earlier table where the store shows others. Nothing outside
+the shell table sees the change, so the 2304 lane-cycles a point, the radial
+unit's 22-cycle frame and the 8-cycle hazard window stay exactly as they were.
 
 The radial unit needs 6 operations a primitive and 7 a shell. It runs a fixed
 frame of 22 cycles a shell on its two FMAs, because each of a primitive's
@@ -755,12 +776,50 @@ Every register group with a load enable of 16 bits or more is clock-gated
 through ``xcq_clock_gate``, whose test enable is ``scan_en``.
 
 The tree builder starts each gated branch at its clock gate and balances the
-whole tree to its slowest branch. The shell table's primitive store has one
-gate for 12,288 registers that spread over most of the core, and that branch
-alone set the insertion delay of every register. Before the trees are built,
-the layout therefore clones a gate with more than 4096 registers into four
-gates with the same inputs, one for each quarter of its registers, and places
-every gate of more than 64 registers at the centroid of its registers.
+whole tree to its slowest branch, so a gate whose registers lie far apart sets
+the insertion delay of every register. The primitive store has a gate for
+each entry of 64 registers, and the placer spreads those over about 90 um,
+because it keeps the multiplexer of each bit together. Before the trees are
+built, the layout therefore cuts the registers of every gate that spread over
+more than 20 um (half the perimeter of their box) or number more than 16 into
+parts that fit, and gives each part a copy of the gate, with the same clock,
+enable and test inputs, at the centroid of its registers. Each copy then
+drives its registers as a leaf buffer would. The run record "Clock tree and
+scan chains of release 2.1" gives the trials.
+
+Scan chains
+-----------
+
+The 16 chains are stitched by place after the first global placement. The
+flops are cut into 16 strips of equal count from west to east, and each chain
+runs north through the west half of its strip and back south through the east
+half, its ``hclk`` flops first, then a lockup latch on ``hclk``, then its
+``clk`` flops. No chain ends on a synchronizer's first stage or leaves
+``hclk`` from one.
+
+Once the clock trees stand, each chain is ordered again inside its strip, with
+the same flops, pins and lockup latch. In the ``shift`` mode at FF, a link from
+one flop to the next needs delay when its capture clock arrives later than its
+launch clock by more than the flop's clock-to-output, less the 8 ps hold
+uncertainty and the 10 ps repair margin. Note that the 5% derate applies to
+the branches that the two flops do not share, so two flops on different leaves
+can fail even with equal mean arrivals. The new order visits the flops of one
+clock leaf together, nearest first, and takes the next leaf from a 60 um window
+of the strip's serpentine. There a leaf costs its distance plus 2 um for each
+ps by which its clock would arrive more than 4 ps after the current leaf's,
+counted with the derate of the unshared branches. Release 2.0 put 17,236 hold
+buffers on scan links, and the target of release 2.1 is at most 4,300.
+
+The repair margin stays at 10 ps. Of these, 6 ps are kept for the hold that
+flat timing at a top can take from a path inside the block, and 4 ps cover the
+gap between the flow's timing and the sign-off's, whose largest recorded value
+is 2.8 ps. The sign-off must therefore show at least 6 ps of hold slack at FF
+in both modes.
+
+CI's flow ends at placement, so it checks and simulates the chains of the
+stitch (``reports/7_scan_chains.txt``). The chains that ship are those of the
+order (``reports/8_cts_scan_chains.txt``), which the floorplan check traces and
+the scan shift simulation shifts through in ``make check-final``.
 
 Size
 ----
@@ -769,10 +828,12 @@ The trial synthesis at the SS corner gave 106,317 cells at three lanes and
 95,740 at two, with about 35,000 registers either way. Two lanes come nearest
 the requirements' estimate of 50,000 cells, so the engine has two. The estimate
 itself is corrected here to about 100,000 cells, because storage that does not
-depend on the lane count dominates: the shell table's rings hold 15,555
+depend on the lane count dominates: the shell table holds 15,555
 registers, the three chain files about 3,000 each, and every FMA (seven in the
 engine at two lanes) is about 3,600 cells. The run records of the trial
-synthesis give the breakdown. No logic was added or removed to meet a size.
+synthesis give the breakdown. Release 2.1's read multiplexer of the primitive
+store adds about 8,200 cells, and synthesis then gives 108,505. No logic was
+added or removed to meet a size.
 
 Floorplan
 ---------
@@ -936,7 +997,9 @@ Each group stands where its logic is:
 * ``clk`` roots the largest tree (about 36,000 registers), so it and ``rst_n``
   stand at the middle of the north edge.
 * The scan stitch cuts the flops into 16 strips of equal count from west to
-  east, and each chain starts and ends at the south edge in its strip. The
+  east, and each chain starts and ends at the south edge in its strip. Once
+  the clock trees stand, each chain is ordered again within its strip by
+  clock leaf (section "Scan chains"). The
   pair ``scan_in[c]``, ``scan_out[c]`` therefore stands at the middle of the
   c-th sixteenth of the core's width, x = 1.728 + 16.74 (c + 0.5) um, and
   ``scan_en``, which roots a buffer tree over the whole core, at the middle of

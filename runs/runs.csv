@@ -81,3 +81,7 @@ release5_drc_seed14,7e7ae71,DRC draw of release5's GDS (seed 14),2,,,,,,,,0,23_r
 release5_drc_seed15,7e7ae71,DRC draw of release5's GDS (seed 15),2,,,,,,,,0,23_release_2_0.rst
 release5_drc_seed16,7e7ae71,DRC draw of release5's GDS (seed 16),2,,,,,,,,0,23_release_2_0.rst
 ci_e7d08db,e7d08db,make ci on a clean clone with an empty HOME (passed; 12 min 59 s),2,,,,,,,,,23_release_2_0.rst
+trial_tree_place,c06e8ae,placement (store read through a multiplexer tree; release 2.0's flow),2,115680,22128,64.5,-15.9,-93.5,,,,24_primitive_store_trial.rst
+trial_onehot_place,c06e8ae,placement (store read through an AND-OR of a one-hot position; release 2.0's flow),2,114197,21986,64.1,-110.3,-11511.5,,,,24_primitive_store_trial.rst
+trial_tree_route,c06e8ae,detailed route and power at TT (tree; 42.39 mW chip budget),2,150704,25283,71.4,-2.8,-5.0,6.0,3,0,24_primitive_store_trial.rst
+trial_onehot_route,c06e8ae,detailed route and power at TT (one-hot; 42.53 mW chip budget),2,145543,24925,70.7,-7.8,-14.2,6.2,1,0,24_primitive_store_trial.rst
