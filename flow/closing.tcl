@@ -13,6 +13,9 @@ set clock_max_slew 60
 # A clock gate's registers at most: their spread, half the perimeter of their box in um, and their number
 set clock_gate_span 20
 set clock_gate_registers 16
+set clock_gate_strongest ICGx5
+# Plain sizes of a clock gate, smallest first, which the routed ECO steps down where its registers are early
+set clock_gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
 
 # Timing repair, in ps
 # The hold margin covers what flat timing at a top takes from hold inside a block (up to 6 ps) and the gap between

@@ -110,6 +110,7 @@ proc centre {inst sinks} {
 set span [expr {round($clock_gate_span * [$block getDbUnitsPerMicron])}]
 set split 0
 set clones 0
+set test_nets {}
 foreach gate [clock_gates $block] {
   set sinks [gated_sinks $gate]
   set parts [split_sinks $sinks $span $clock_gate_registers]
@@ -129,6 +130,9 @@ foreach gate [clock_gates $block] {
       $input setDoNotTouch 0
       [$clone findITerm [[$iterm getMTerm] getName]] connect $input
       $input setDoNotTouch $held
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        dict set test_nets $input 1
+      }
     }
     set net [odb::dbNet_create $block "${base}_part${part}_gclk"]
     $net setSigType CLOCK
@@ -142,14 +146,40 @@ foreach gate [clock_gates $block] {
   }
   incr split
 }
+puts "clock gates split by the spread of their registers: $split, into $clones more gates"
+
 global_connect
 detailed_placement
-puts "clock gates split by the spread of their registers: $split, into $clones more gates"
 
 # Trees
 # Clock wires run on M5 and above, so the tree is planned with M5's resistance and not the platform's figure.
 set_wire_rc -clock -layer $clock_wire_layer
 layout_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
+
+# Gates with a buffer of their own
+# The tree builder gives a gate whose cell is too weak for its registers a buffer of its own below it, and on the
+# first layouts of release 2.1 the registers of 29 such gates were the latest of clk, one level behind the rest.
+# That buffer goes, and the gate drives its registers at the largest plain size of its Vt.
+set unbuffered 0
+foreach gate [clock_gates $block] {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set below [[$buffer findITerm Y] getNet]
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $below
+  $gate swapMaster [[ord::get_db] findMaster [regsub {^ICGx[0-9A-Za-z]+_} [[$gate getMaster] getName] ${clock_gate_strongest}_]]
+  incr unbuffered
+}
+puts "clock gates that lost a buffer of their own: $unbuffered"
 
 # Memories on the register tree
 # Each memory gets a buffer of its own, of the leaf buffers' size, fed by the net that feeds the nearest leaf
@@ -237,6 +267,49 @@ layout_balance_clock_trees $clock_max_skew
 
 # Scan chains in clock-leaf order
 source flow/scan_order.tcl
+
+# Test enables of the copies
+# Each copy takes its test input from the net of the scan enable's tree that feeds the gate it copies, so such a
+# net can drive far more pins than scan_buffer_fanout: the shell ring's gate became about 200 copies, whose test
+# inputs broke the slew limit by up to 422% at the routed ECO. The loads of such a net are grouped by place, each
+# group behind a buffer of its own, as the stitch builds the tree. This comes after the trees, because the same
+# buffers put in before them left the tree builder with a clk tree 65 ps later.
+set enable_buffers 0
+dict for {net unused} $test_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[center [$iterm getInst]]]
+    }
+  }
+  if {[llength $loads] <= $scan_buffer_fanout} continue
+  $net setDoNotTouch 0
+  foreach group [split_groups $loads $scan_buffer_fanout] {
+    set name "scan_enable_gates_$enable_buffers"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] $name]
+    set group_net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    set xs {}
+    set ys {}
+    foreach item $group {
+      lassign $item iterm x y
+      $iterm disconnect
+      $iterm connect $group_net
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $group_net setDoNotTouch 1
+    incr enable_buffers
+  }
+  $net setDoNotTouch 1
+}
+global_connect
+detailed_placement
+puts "scan enable buffers for the copies' test inputs: $enable_buffers"
 
 # Port budgets now count from the mean arrival at the registers.
 read_constraints 1

@@ -67,6 +67,18 @@ proc resize_leaves {leaves kind} {
   routed_again
 }
 
+# The clock cell that drives a clock gate, or a buffer leaf, from above
+proc upper_cell {leaf} {
+  set gate [string match ICG* [[$leaf getMaster] getName]]
+  set inputs [get_pins -of_objects [get_cells [$leaf getName]] -filter "direction==input"]
+  set input [lindex $inputs [lsearch -glob [lmap pin $inputs { get_full_name $pin }] [expr {$gate ? "*/CLK" : "*/A"}]]]
+  set upper [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"] 0]
+  if {$upper eq ""} {
+    return ""
+  }
+  sta::sta_to_db_inst [$upper instance]
+}
+
 proc late_leaves {clock scene aim sizes} {
   set latencies [register_latencies $clock $scene]
   set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
@@ -75,11 +87,11 @@ proc late_leaves {clock scene aim sizes} {
     if {$latency <= $earliest + $aim} continue
     set driver [leaf_of $pin]
     set size [lsearch -exact $sizes [[$driver getMaster] getName]]
-    # A leaf of the largest size passes the step to the buffer that drives it.
-    if {$size == [llength $sizes] - 1} {
-      set upper [lindex [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells [$driver getName]] -filter "direction==input"]] -filter "direction==output"] 0]
+    # A leaf of the largest size, or a clock gate, passes the step to the buffer that drives it.
+    if {[string match ICG* [[$driver getMaster] getName]] || $size == [llength $sizes] - 1} {
+      set upper [upper_cell $driver]
       if {$upper ne ""} {
-        set driver [sta::sta_to_db_inst [$upper instance]]
+        set driver $upper
         set size [lsearch -exact $sizes [[$driver getMaster] getName]]
       }
     }
@@ -94,17 +106,24 @@ proc late_leaves {clock scene aim sizes} {
 
 # Early clock leaves
 # Where a late branch already has the largest leaf buffer (the scatter banks on the layout of commit 7cad4cc), the
-# registers more than the aim ahead of the latest one get their leaf buffer one size smaller instead.
+# registers more than the aim ahead of the latest one get their leaf buffer one size smaller instead. A clock gate
+# that drives early registers is made a size smaller within its Vt; on the first layouts of release 2.1 the
+# earliest registers of clk hung on copies of the Cartesian unit's gates.
 proc early_leaves {clock scene aim sizes} {
+  global clock_gate_sizes
   set latencies [register_latencies $clock $scene]
   set latest [tcl::mathfunc::max {*}[dict values $latencies]]
   set leaves {}
   dict for {pin latency} $latencies {
     if {$latency >= $latest - $aim} continue
     set driver [leaf_of $pin]
-    set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+    set sizes_here $sizes
+    if {[regexp {^ICG[^_]*(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> suffix]} {
+      set sizes_here [lmap size $clock_gate_sizes { string cat $size $suffix }]
+    }
+    set size [lsearch -exact $sizes_here [[$driver getMaster] getName]]
     if {$size <= 0} continue
-    dict set leaves $driver [lindex $sizes [expr {$size - 1}]]
+    dict set leaves $driver [lindex $sizes_here [expr {$size - 1}]]
   }
   return $leaves
 }

@@ -147,3 +147,16 @@ proc clear_ends {chain fabric compute} {
   }
   return $order
 }
+
+# Items {object x y} cut in halves across the longer side of their box until each group has at most limit items
+proc split_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]
+}

@@ -140,18 +140,6 @@ foreach inst [$block getInsts] {
 # Loads are cut in halves across the longer side of their box until a group fits one buffer, and each level of
 # buffers is grouped the same way until the port drives few enough. The tree is marked dont_touch, because
 # scan_en is a constant in both modes and timing repair would otherwise merge or remove its buffers.
-proc split_groups {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]
-}
-
 set scan_enable [[$block findBTerm scan_en] getNet]
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 set loads {}
