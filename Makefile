@@ -182,9 +182,10 @@ check-views-cases: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib fast.lib) tests/chec
 	  echo "$$name: $$(grep -m1 -F -- "$$expected" $(VIEW_CHECKS)/$$name.log)" ; \
 	done
 
-# The committed timing views against release 1.1's, table point by table point, for the integration notes, by the
-# Liberty reader of the view check. The case cuts a view off inside a table, which the comparison must refuse.
-VIEW_REFERENCE := views/release_1_1
+# The committed timing views against the release before, release 2.0's, table point by table point, for the
+# integration notes, by the Liberty reader of the view check. The case cuts a view off inside a table, which the
+# comparison must refuse.
+VIEW_REFERENCE := views/release_2_0
 VIEW_COMPARE := $(BUILD)/view_compare
 view_compare = VIEW_BEFORE=$(1) VIEW_AFTER=$(2) $(call run_pnr,flow/compare_views.tcl,$(3))
 
