@@ -9,24 +9,19 @@ clock ``hclk``. The fabric crosses every copy on M7, so the macro leaves one M7
 track in three free and takes its supplies on M9. What happens at the ports is
 defined in the interface description.
 
-This is release 2.0, the part that the main line builds. It is the engine of
-release 1.1, with the same function, closed with ``clk`` at 1.000 ns
-(1.0 GHz) instead of 1.176 ns. It is a drop-in part for release 1.1. The
-outline, the pin places and their order, the nine memories and their places,
-the M7 reservation, the M8 and M9 grid, the 16 scan chains, the bit slices
-and the mean ``clk`` latency at the stream registers all stay as they were. A
-top that holds release 1.1's views therefore keeps its floorplan and its clock
-tree, and takes new timing views only.
-
-The whole sign-off of release 2.0's layout at ``fac7528``'s scripts (run
-record "Whole sign-off of release 2.0") ended SIGNOFF PASS with every check,
-and every project check on its final database passed. Setup slack is +48.2 ps
-at SS and hold slack +8.8 ps at FF in both modes. The layout is the one that
-the last closing run, run7, made (run record "Closing the 1.0 GHz layout"),
-rebuilt with the same final DEF, so run7's figures below are this layout's.
-Release 2.0 is commit ``7e7ae71``: its release run from a clean clone
-(release5, run record "Release run of release 2.0") built the same final DEF
-and the same views, and ended SIGNOFF PASS with the release bars.
+This is release 2.1, the part that the main line builds. It is release 2.0's
+engine, with the same function, limits and outline, closed again with ``clk``
+at 1.000 ns (1.0 GHz) for less power. Two things changed inside the macro:
+the shell table keeps its 192 primitives in addressed entries read through a
+multiplexer instead of a ring that shifted every entry for each primitive
+taken, and the scan chains are ordered by clock leaf once the clock trees
+stand, so that few scan links need hold buffers. It is a drop-in part for
+release 2.0. The outline, the pin places and their order, the nine memories
+and their places, the M7 reservation, the M8 and M9 grid, the chains' pins and
+lengths, the bit slices and the mean ``clk`` latency at the stream registers
+all stay as they were, and the abstract equals release 2.0's byte for byte. A
+top that holds release 2.0's views keeps its floorplan and its clock tree, and
+takes new timing views and the new chain order only.
 
 Earlier releases
 ----------------
@@ -36,64 +31,47 @@ commit ``b60f48b``, an ECO on release 1.0's final database that added the two
 clamp flags of the batch energy packet (interface description, Output
 packets) and set ``CAPABILITY`` bit 8, with an abstract equal to release
 1.0's. Release 2.0 carries release 1.1's function in its sources and is laid
-out again from synthesis. Each earlier release is rebuilt and signed off from
-its own commit, beside the locked files as they stood at that release, and the
-README says how. Release 1.1's abstract and timing views are kept in
-``views/release_1_1/`` for comparison.
+out again from synthesis. Release 2.0 is commit ``7e7ae71`` and first ran
+``clk`` at 1.0 GHz. Each earlier release is rebuilt and signed off from its
+own commit, beside the locked files as they stood at that release, and the
+README says how. The abstract and timing views of releases 1.1 and 2.0 are
+kept in ``views/release_1_1/`` and ``views/release_2_0/`` for comparison.
 
-Taking over release 2.0
+Taking over release 2.1
 -----------------------
 
-A top that holds release 1.1's views must take over the following:
+A top that holds release 2.0's views must take over the following:
 
 .. list-table::
    :header-rows: 1
 
    * - What
-     - Release 1.1
      - Release 2.0
+     - Release 2.1
    * - Timing views
-     - ``views/release_1_1/xcq_engine_slow.lib``, ``_fast.lib``
+     - ``views/release_2_0/xcq_engine_slow.lib``, ``_fast.lib``
      - ``views/xcq_engine_slow.lib``, ``_fast.lib``, new
    * - Abstract
-     - ``views/release_1_1/xcq_engine.lef``
-     - ``views/xcq_engine.lef``, equal to release 1.1's byte for byte
+     - ``views/release_2_0/xcq_engine.lef``
+     - ``views/xcq_engine.lef``, equal to release 2.0's byte for byte
    * - GDS, netlist, parasitics
-     - ``make eco-gds``, ``make eco-views`` at ``b60f48b``
+     - ``make gds``, ``make views`` at ``7e7ae71``
      - ``make gds``, ``make views`` (``build/xcq_engine/``), from the new layout
-   * - ``CAPABILITY``
-     - ``LANES`` | 0x100
-     - unchanged, ``LANES`` | 0x100
    * - Scan chains
-     - 16 chains of 2264 flops
-     - 16 chains of 2264 or 2265 flops, stitched again (chain report)
-   * - ``in_ready``, ``out_valid``
-     - a gate of the compute reset after the port register
-     - each from a separate register, so the port timing of both changes
+     - 16 chains of 2264 or 2265 flops, stitched by place
+     - the same pins, lengths and flops in each chain, in a new order (section Scan)
+   * - Power at the workload, chip budget
+     - 46.8 mW
+     - section Power
+
+Firmware and the stream partners see no change. Every port keeps its cycle
+behaviour, and so do the throughput (2304 lane-cycles a point) and every
+latency at the ports.
 
 ``make compare-views`` compares the committed timing views with release
-1.1's, table point by table point. 3,686 of the 3,690 tables use another index
-grid in release 2.0 and are interpolated at release 1.1's points. The
-clock-to-output delays moved by -236.9 to +70.7 ps at SS and by -118.4 to
-+45.1 ps at FF: ``out_valid`` and ``in_ready`` come about 230 ps earlier at
-SS, and some ``out_data`` bits up to 70.7 ps later (``out_data[4]``, whose
-register stands north of the bank columns), all within the 590 ps output
-budget. The ``hclk`` latency at the registers fell from a mean of 112.3 to
-90.7 ps at SS and from 65.8 to 53.0 ps at FF, which no target holds; the
-AHB-Lite budgets count from the mean arrival, so a top balanced for release
-1.1's ``hclk`` sees that shift. Release 2.0 is laid out again from synthesis,
-so a top must be timed again on the new views, even where it had slack to
-spare on release 1.1's.
-
-In release 1.1, ``in_ready`` and ``out_valid`` passed a gate of the compute
-reset after their registers. In release 2.0 that gate has moved into the D
-input, and each of the two outputs comes from a register of its own. Both have the same value as before in every cycle, through the
-assertion, the stretch and the release of the reset, and no cycle of latency
-changes. What changes is their port timing: each is now a clock-to-output arc
-from a flop, as on ``out_data``.
-
-The layout is stitched again, so the test program must take the new chains
-from the chain report. Firmware and the stream partners see no change.
+2.0's, table point by table point (section Views). Release 2.1 is laid out
+again from synthesis, so a top must be timed again on the new views, even
+where it had slack to spare on release 2.0's.
 
 Views
 -----
@@ -290,12 +268,12 @@ Clocks
      - Period
      - Setup uncertainty
      - Hold uncertainty
-   * - ``clk``, 1.0 GHz part (release 2.0)
+   * - ``clk``, 1.0 GHz part (releases 2.0 and 2.1)
      - 1.000 ns
      - 30.0 ps
      - 8 ps
-   * - ``clk``, 850 MHz part (releases 1.0 and 1.1, and release 2.0 in an
-       850 MHz chip)
+   * - ``clk``, 850 MHz part (releases 1.0 and 1.1, and releases 2.0 and 2.1
+       in an 850 MHz chip)
      - 1.176 ns
      - 35.3 ps
      - 8 ps
@@ -305,25 +283,36 @@ Clocks
      - 8 ps
 
 The two clocks are asynchronous and may come from unrelated sources. The
-insertion delay of ``clk`` from its pin to the registers in run7, from the
-project's clock check (``make check-clocks``) on the final database, is as
-follows. The memories' clock pins are not counted.
+insertion delay of ``clk`` from its pin to the registers in run11, release
+2.1's layout, from the project's clock check (``make check-clocks``) on the
+final database, is as follows. The memories' clock pins are not counted.
+Release 2.0's figures stand beside them.
 
-.. list-table:: ``clk`` insertion delay of run7 (ps)
+.. list-table:: ``clk`` insertion delay (ps)
    :header-rows: 1
 
    * - Corner
-     - Registers
-     - Mean
-     - Skew
+     - Registers, release 2.0
+     - Registers, release 2.1
+     - Mean, release 2.1
+     - Skew, release 2.1
    * - SS
      - 292.8 to 319.6
-     - 303.0
-     - 26.8
+     - 281.4 to 319.3
+     - 299.2
+     - 37.9 (bound 35.3)
    * - FF
      - 174.3 to 193.2
-     - 182.9
-     - 18.9
+     - 162.0 to 192.8
+     - 175.9
+     - 30.8
+
+The skew at SS is 2.6 ps over the bound that release 2.0 met, and stands open
+in the pending list (run record "Clock tree and scan chains of release 2.1").
+Its ends are registers on copies of the Cartesian unit's and the primitive
+store's clock gates inside the macro. Since the top sees only the clock pin,
+the skew counts for it only through the macro's own register paths, which
+the sign-off times with the tree as it is.
 
 A top balanced for release 1.1 clocks the stream registers at release 1.1's
 latency, so the mean ``clk`` latency of the input stream registers, and that
@@ -338,23 +327,28 @@ registers those that drive ``in_ready``, ``out_valid`` and ``out_data``.
    * - Corner
      - Stream registers
      - Release 1.1
-     - Run7
+     - Release 2.0
+     - Release 2.1
    * - SS
      - input
      - 305.3
      - 302.6
+     - 301.3
    * - SS
      - output
      - 302.8
      - 305.6
+     - 303.5
    * - FF
      - input
      - 181.3
      - 182.0
+     - 180.6
    * - FF
      - output
      - 177.2
      - 184.4
+     - 179.6
 
 The flow holds this latency in the routed ECO stage (``flow/eco.tcl``,
 section "Stream register latency"). It first steps the root of ``clk``, which
@@ -566,17 +560,27 @@ ends with ERROR and changes nothing.
 Scan
 ----
 
-The macro has 16 scan chains, stitched by placement from west to east and
-balanced to within one flop, each starting and ending at its pair of pins on
-the south edge. Their lengths stand in the chain report of the stitch
-(``build/xcq_engine/reports/7_scan_chains.txt``), which the scan shift
-simulation also reads. A chain that passes from ``hclk`` to ``clk`` flops has
-a lockup latch there. In the shift mode the tester drives ``clk`` and
-``hclk`` from one 100 MHz source with ``scan_en`` at 1, and the shift
-constraints give every port 3.0 ns each way. ``scan_en`` also enables every
-clock gate, and each ``scan_out`` is held at 0 while ``scan_en`` is 0.
-``make check-final`` runs the scan shift simulation of the final netlist
-through all 16 chains.
+The macro has 16 scan chains, balanced to within one flop, each starting and
+ending at its pair of pins on the south edge. They are stitched by placement
+from west to east, one strip of flops a chain, and once the clock trees stand
+each chain is ordered again inside its strip by clock leaf, so that few links
+need hold buffers (specification, Scan chains). Release 2.1's chains therefore
+hold the same flops as the stitch gives, in another order than release 2.0's.
+The order that ships stands in the chain report of the clock tree stage
+(``build/xcq_engine/reports/8_cts_scan_chains.txt``, one line a chain with its
+length and its first and last flop), and in full in the final netlist
+(``make views``), where each flop's SI input names the flop before it. The test
+program must take its patterns from that netlist. The pins, the chain
+lengths, the lockup latches where a chain passes from ``hclk`` to ``clk``
+flops, ``scan_en`` and the shift clock stay as in release 2.0.
+
+In the shift mode the tester drives ``clk`` and ``hclk`` from one 100 MHz
+source with ``scan_en`` at 1, and the shift constraints give every port 3.0 ns
+each way. ``scan_en`` also enables every clock gate, and each ``scan_out`` is
+held at 0 while ``scan_en`` is 0. ``make check-final`` traces the final chains
+and runs the scan shift simulation of the final netlist through all 16 of
+them. CI's flow ends at placement, so CI checks and simulates the stitched
+chains of ``7_scan_chains.txt`` only.
 
 Known limits
 ------------

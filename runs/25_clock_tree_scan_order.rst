@@ -184,3 +184,81 @@ The skew at that stage is evened out by the routed ECO stage, as in every
 release (run record "Skew of the routed clock trees"). The stage ended with setup +16.4 ps
 at SS, 128,220 cells (69.0%) and 5,737 hold buffers, 1,095 of them on scan
 links.
+
+Closing the layout
+------------------
+
+The first whole flow with the cut gates (run4, ``499c978``) ended with setup
++58.7 ps at SS and hold +10.4 ps at FF, insertion 285.3 to 322.1 ps at SS and
+the stream registers -4.8 and +0.1 ps from release 1.1's. Two items failed:
+
+.. code-block:: text
+
+   FAIL skew: clk ss: 36.8 ps (at most 35.3 ps), earliest u_sequencer.u_walk.phase_record[3].value[30]$_DFF_P_,
+     latest u_shell_table.g_primitive[187].entry_data[3]$_DFF_P_
+   [WARNING RCX-0952] 230 pin(s) are past their library's limit of slew or load (230 when the repair began),
+     the worst by 422 %: u_shell_table_u_shell_gate_u_icg_part227/SE
+
+Each copy of a gate takes its test input from the scan enable's net that fed
+the gate, and that net is dont_touch, so repair left it alone. The shell
+ring's gate alone became about 200 copies. The copies' test inputs now get
+buffers of their own, 24 loads a buffer, grouped by place as the stitch does
+(254 buffers). Put in before the trees (run5), the same buffers left the tree
+builder with a clk tree of 363.8 to 387.3 ps and the stream registers 52 and
+55 ps late, so the step comes after the trees and the scan order.
+
+The late registers hung on copies of the store's gates, and the ECO's leaf
+rounds could not move them, because a clock gate is not among the tree's
+buffer sizes ("late register ... which has no larger size", 653 lines on
+run8). Five settings of those rounds, each a routed ECO on the same tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - clk skew at SS
+   * - run7
+     - gates sized one step within their Vt, late ones up and early ones down
+     - 46.8 ps (5,926 cells resized in four rounds on run5's tree)
+   * - run8
+     - a late gate passes its step to the buffer above it
+     - 42.2 ps
+   * - run9
+     - an early gate passes its step to the buffer above it as well
+     - 53.8 ps, hold +7.3 ps at FF
+   * - run10
+     - run8, and a gate that the tree builder gave a buffer of its own drives its registers at ICGx5 without it (61 gates)
+     - 38.6 ps
+   * - run11
+     - run10, and an early gate steps down within its Vt
+     - 37.9 ps
+   * - aim25
+     - run11 with the rounds' aim at 25 ps instead of 30 ps
+     - 37.9 ps
+
+In run10 and run11 the two ends stayed where they were: the earliest register
+(``u_cartesian.delta[0][1]``, 281.4 ps) on a copy of the Cartesian unit's
+record gate, and the latest (``u_shell_table.g_primitive[145].entry_data[18]``,
+319.3 ps) on a copy of a store gate whose buffer above is already the largest.
+The tree's own routed skew repair counts the gates among its sinks and reported
+"skew of clk 93.7 ps (93.7 before)", so it made no round.
+
+Run11 is kept. Its clock check on the final database:
+
+.. code-block:: text
+
+   PASS insertion: clk ss: 36123 sinks, 281.4 to 319.3 ps, mean 299.2 ps (at most 352.8 ps)
+   FAIL skew: clk ss: 37.9 ps (at most 35.3 ps)
+   PASS stream_latency: clk ss input stream: mean 301.3 ps, release 1.1 305.3 ps, moved -4.0 ps (at most 10.0 ps)
+   PASS stream_latency: clk ss output stream: mean 303.5 ps, release 1.1 302.8 ps, moved +0.7 ps (at most 10.0 ps)
+   PASS skew: clk ff: 30.8 ps (at most 35.3 ps)
+   PASS stream_latency: clk ff input stream: mean 180.6 ps, release 1.1 181.3 ps, moved -0.7 ps (at most 10.0 ps)
+   PASS stream_latency: clk ff output stream: mean 179.6 ps, release 1.1 177.2 ps, moved +2.4 ps (at most 10.0 ps)
+
+The flow ended with setup +44.7 ps at SS and hold +10.3 ps at FF in both
+modes, 132,061 cells at 69.7%, 15.0% SLVT, and 9,767 hold buffers, 3,360 of
+them on scan links. The skew at SS stays open in the pending list with its
+figure. Not tried for want of time: a tree build whose copies of gates are
+strong from the start, and a leaf step that moves a register to another
+copy's net.

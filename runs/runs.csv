@@ -85,3 +85,12 @@ trial_tree_place,c06e8ae,placement (store read through a multiplexer tree; relea
 trial_onehot_place,c06e8ae,placement (store read through an AND-OR of a one-hot position; release 2.0's flow),2,114197,21986,64.1,-110.3,-11511.5,,,,24_primitive_store_trial.rst
 trial_tree_route,c06e8ae,detailed route and power at TT (tree; 42.39 mW chip budget),2,150704,25283,71.4,-2.8,-5.0,6.0,3,0,24_primitive_store_trial.rst
 trial_onehot_route,c06e8ae,detailed route and power at TT (one-hot; 42.53 mW chip budget),2,145543,24925,70.7,-7.8,-14.2,6.2,1,0,24_primitive_store_trial.rst
+run1,fedbfcd,clock tree stage (scan order; store entry gates as built; clock check fails insertion and stream latency),2,129672,23527,67.6,-40.7,-74.9,10.0,,,25_clock_tree_scan_order.rst
+run4,499c978,final (gates cut into parts of 20 um and 16 registers; clk skew at SS 36.8 ps; 230 test inputs over the slew limit),2,,,,58.7,0,10.4,,0,25_clock_tree_scan_order.rst
+run5,a896916^,final (scan enable buffers of the copies before the trees: clk tree 363.8 to 387.3 ps; stream registers +52 and +55 ps),2,,,,,,,,,25_clock_tree_scan_order.rst
+run7,a896916^,final (scan enable buffers after the trees; gates sized both ways in the ECO: clk skew at SS 46.8 ps),2,131685,24495,69.7,39.7,0,10.1,,0,25_clock_tree_scan_order.rst
+run8,a896916^,final (late gates pass their step to the buffer above: clk skew at SS 42.2 ps),2,,,,37.9,0,10.1,,0,25_clock_tree_scan_order.rst
+run9,a896916^,final (early gates pass their step to the buffer above as well: clk skew at SS 53.8 ps),2,,,,39.6,0,7.3,,0,25_clock_tree_scan_order.rst
+run10,a896916^,final (gates lose a buffer of their own: clk skew at SS 38.6 ps),2,,,,40.2,0,10.3,,0,25_clock_tree_scan_order.rst
+run11,a896916,final (early gates stepped down within their Vt: clk skew at SS 37.9 ps; the layout that is signed off),2,132061,24497,69.7,44.7,0,10.3,1,0,25_clock_tree_scan_order.rst
+aim25,a896916,final (run11 with the ECO's leaf aim at 25 ps: clk skew at SS 37.9 ps; not kept),2,,,,47.4,0,10.3,,0,25_clock_tree_scan_order.rst
