@@ -115,7 +115,8 @@ foreach gate [clock_gates $block] {
   set sinks [gated_sinks $gate]
   set parts [split_sinks $sinks $span $clock_gate_registers]
   if {[llength $parts] == 1} continue
-  set base [string map {. _ [ _ ] _} [$gate getName]]
+  # Copies take plain names: an escaped bracket left in a name broke the sign-off's parasitics reader.
+  set base [string map {\\ {} . _ [ _ ] _} [$gate getName]]
   centre $gate [lindex $parts 0]
   set part 0
   foreach sinks [lrange $parts 1 end] {
