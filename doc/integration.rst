@@ -9,9 +9,10 @@ clock ``hclk``. The fabric crosses every copy on M7, so the macro leaves one M7
 track in three free and takes its supplies on M9. What happens at the ports is
 defined in the interface description.
 
-This is release 2.1, the part that the main line builds. It is release 2.0's
-engine, with the same function, limits and outline, closed again with ``clk``
-at 1.000 ns (1.0 GHz) for less power. Two things changed inside the macro:
+This is release 2.1, the part that the main line builds. It is not signed off
+(README, Status), and release 2.0 remains the signed-off part. It is release
+2.0's engine, with the same function, limits and outline, closed again with
+``clk`` at 1.000 ns (1.0 GHz) for less power. Two things changed inside the macro:
 the shell table keeps its 192 primitives in addressed entries read through a
 multiplexer instead of a ring that shifted every entry for each primitive
 taken, and the scan chains are ordered by clock leaf once the clock trees
@@ -69,7 +70,10 @@ behaviour, and so do the throughput (2304 lane-cycles a point) and every
 latency at the ports.
 
 ``make compare-views`` compares the committed timing views with release
-2.0's, table point by table point (section Views). Release 2.1 is laid out
+2.0's, table point by table point. On run11's views the clock-to-output
+delays moved by -74.0 to +75.6 ps at SS and by -42.1 to +36.8 ps at FF, the
+largest on ``out_data`` bits (``out_data[199]`` later, ``out_data[24]``
+earlier), and the setup and hold constraints by -114.5 to +125.6 ps at SS. Release 2.1 is laid out
 again from synthesis, so a top must be timed again on the new views, even
 where it had slack to spare on release 2.0's.
 
@@ -439,15 +443,17 @@ Hold
 
 Hold is signed off at FF with 8 ps of uncertainty, and the layout repairs it
 to a margin of 10 ps, part of which is kept for the hold slack that flat
-timing at a top can take from a path inside the block (specification,
-Budgets). Run7 ended the flow with +10.1 ps of hold slack at FF in both modes.
+timing at a top can take from a path inside the block (specification, Scan
+chains). The sign-off holds at least 6 ps at FF in both modes as a goal.
+Release 2.1's layout ended the flow with +10.3 ps and the sign-off with
++9.9 ps (record21); release 2.0's with +10.1 and +8.8 ps.
 A top that adds flat timing must keep that margin in view, since its
 clock skew at the macro's clock pins adds to it or takes from it.
 
 Using release 2.0 in an 850 MHz part
 ------------------------------------
 
-Release 2.0's layout is also meant for a chip that runs ``clk`` at
+Release 2.1's layout was not timed in the 850 MHz part. Release 2.0's layout is also meant for a chip that runs ``clk`` at
 850 MHz. The port budgets are the same in both parts and the period is
 longer, so the same layout is timed again under the 850 MHz constraints and
 held to the 850 MHz limits (``make signoff-850``, the sign-off's timing group
@@ -462,43 +468,66 @@ Power
 -----
 
 The sign-off's power check runs the ``workload`` test on the final netlist at
-TT with extracted parasitics, ``clk`` at 1.0 ns and ``hclk`` at 2.5 ns, and
-reports 85.7 mW. That total counts every memory twice, once by its own
-Liberty view and once by the specification's figure for each instance. A chip
-should budget the logic, the clock tree and the memories at the
-specification's figures, 46.8 mW (about 67 mA at 0.7 V), against 41.4 mW for
-release 1.1 at 850 MHz:
+TT with extracted parasitics, ``clk`` at 1.0 ns and ``hclk`` at 2.5 ns. Its
+total counts every memory twice, once by its own Liberty view and once by the
+specification's figure for each instance. A chip should budget the standard
+cells and the memories at the specification's figures. ``make power-split``
+splits the report instance by instance into that budget (run records
+"Primitive store trial" and "Whole sign-off of release 2.1's layout"):
 
 .. list-table::
    :header-rows: 1
 
-   * - Part, workload at TT
-     - Release 1.1 (mW)
-     - Release 2.0 (mW)
+   * - Part, workload at TT (mW)
+     - Release 2.0 (release5)
+     - Release 2.1 (record21)
    * - Registers
-     - 14.2
      - 16.6
-   * - Combinational logic
-     - 9.5
-     - 11.8
+     - 12.0
+   * - of which the shell table's primitive store
+     - 4.6 (12,288 registers)
+     - 0.04 (12,288 registers)
+   * - of which the shell ring
+     - 0.2
+     - 0.2
    * - Clock tree (buffers and clock gates)
-     - 5.8
-     - 6.5
+     - 6.3 (3,404 cells)
+     - 16.1 (5,635 cells)
+   * - of which the primitive store's branches
+     - 1.0 (483 cells)
+     - 2.0 (2,649 cells)
+   * - Logic
+     - 11.3
+     - 11.3
+   * - Hold buffers
+     - 0.7 (22,822)
+     - 0.3 (9,767)
+   * - of which on scan links
+     - 0.5 (17,236)
+     - 0.04 (3,341)
+   * - Leakage of the standard cells (inside the rows above)
+     - 0.36 (SLVT 0.17)
+     - 0.54 (SLVT 0.35)
    * - Memories at the specification's figures
      - 11.9
      - 11.9
    * - **Budget for the chip**
-     - **41.4**
      - **46.8**
-   * - Memories' Liberty views, counted again
-     - 33.3
-     - 38.9
+     - **51.7**
    * - Sign-off total
-     - 74.7
      - 85.7
+     - 90.6
+
+The nine memory clock buffers count under logic in both columns, as in the
+plan's table. Release 2.1's budget misses its target of 43.0 mW: the 4,132
+clock gates of its tree, most of them copies cut by location, stand on the
+part of the tree that runs every cycle, and the buffers that drive their
+clock pins draw 12.8 mW. The plan's table gave the ring 4.9 mW, which is the
+register power of the whole shell table; the ring's own registers draw 4.6
+mW. The split at 850 MHz was not made for release 2.1.
 
 The static drop, computed at the sign-off total with each rail fed at its 13
-M9 pin shapes, is 1.31% (9.17 mV) on the worst rail, against the
+M9 pin shapes, is 1.31% (9.18 mV in record21, 9.17 mV in release 2.0) on the worst rail, against the
 specification's 2%. The top's own drop adds to it.
 
 Resets

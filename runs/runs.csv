@@ -94,3 +94,6 @@ run9,a896916^,final (early gates pass their step to the buffer above as well: cl
 run10,a896916^,final (gates lose a buffer of their own: clk skew at SS 38.6 ps),2,,,,40.2,0,10.3,,0,25_clock_tree_scan_order.rst
 run11,a896916,final (early gates stepped down within their Vt: clk skew at SS 37.9 ps; the layout that is signed off),2,132061,24497,69.7,44.7,0,10.3,1,0,25_clock_tree_scan_order.rst
 aim25,a896916,final (run11 with the ECO's leaf aim at 25 ps: clk skew at SS 37.9 ps; not kept),2,,,,47.4,0,10.3,,0,25_clock_tree_scan_order.rst
+record21_stopped,a896916,whole sign-off with --record (stopped at four minutes: the parasitics reader refused an escaped name of a gate copy),2,,,,,,,,,26_signoff_release_2_1.rst
+record21,51f5cd7,whole sign-off with --record (SIGNOFF FAIL: electrical 5 slew pins; goals chip budget 51.7 mW; faults weak_clock_tree),2,132061,24497,70.1,44.1,0,9.9,1,0,26_signoff_release_2_1.rst
+trial_nested,51f5cd7,final and power at TT (entry gates behind one gate of the store; 41.7 mW chip budget; clk 65 ps late),2,132597,24296,69.3,-16.7,-22.2,6.3,,0,26_signoff_release_2_1.rst

@@ -11,109 +11,101 @@ clock.
 
 ![Placement of xcq_engine, cells coloured by unit](doc/floorplan_units.png)
 
-The picture shows the final placement of release 2.0's layout (the scripts at
-`25df0d4`), every standard cell coloured by its unit and the nine memories
+The picture shows the final placement of release 2.1's layout (run11, scripts
+at `51f5cd7`), every standard cell coloured by its unit and the nine memories
 outlined (`make picture-units`). Data enters at the west edge and leaves at
-the east. [doc/layout.png](doc/layout.png) shows the routed M4 and M5 wiring
-of release 2.0's GDS from the release run release5, with the memories
-outlined (`make picture`).
+the east; the shell table with its primitive store and read multiplexer fills
+the west third. [doc/layout.png](doc/layout.png) shows the routed M4 and M5
+wiring of the same layout's GDS with the memories outlined (`make picture`).
 
-**Status: release 2.0, the 1.0 GHz speed grade, is commit `7e7ae71`, signed
-off by its release run release5: `make release` in a clean clone ended
-`SIGNOFF PASS xcq_engine_1ghz: 31 passed; not applicable: frozen, antenna,
-levels`, and every own check passed on its final database (run record
-`runs/23_release_2_0.rst`). The whole run record_1ghz at `25df0d4`, which
-recorded the figures that a release is held to, built the same final DEF
-(run record `runs/22_signoff_release_2_0.rst`).**
-Release 2.0 is release 1.1's engine and function, closed with `clk` at
-1.000 ns as a drop-in part for release 1.1: the outline, pins and their order,
-memories, M7 reservation, M8/M9 grid, scan chains, bit slices and the stream
-registers' mean `clk` latency stay, and the abstract is equal to release
-1.1's byte for byte.
+**Status: release 2.1 is not signed off. Its layout at `51f5cd7` (run11)
+went through the whole sign-off with `--record` (record21): `SIGNOFF FAIL
+xcq_engine_1ghz: 27 passed; failed: electrical, goals, faults`, and the
+project's clock check fails on the skew at SS (run record
+`runs/26_signoff_release_2_1.rst`). The chip's power budget came out at
+51.7 mW against the target of 43.0 mW, above release 2.0's 46.8 mW. No
+release run was made. Release 2.0 (`7e7ae71`, release run release5) remains
+the signed-off part.**
 
-The table gives each target of the 1.0 GHz limits and the own targets, the
-figure of the release run **release5** (sign-off) or of **own**, the
-project's checks on its final database in the same run, and the model test of
-the kernel table (run record `runs/10_kernel_bands.rst`).
+Release 2.1 is meant as release 2.0's engine, function, limits and outline,
+closed again at 1.0 GHz for less power, as a drop-in part for release 2.0.
+Two things change inside the macro: the shell table keeps its 192 primitives
+in addressed entries, each written once through a clock gate of its own and
+read through a multiplexer tree, where release 2.0 shifted a ring of 12,288
+registers for every primitive taken; and the scan chains are ordered by clock
+leaf once the clock trees stand, so that few scan links need hold buffers.
+The outline, pins and their order, memories, M7 reservation, M8/M9 grid, the
+chains' pins and lengths, bit slices and the stream registers' mean `clk`
+latency stay, and the abstract is equal to release 2.0's byte for byte.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock `clk` | 1.000 ns (1.0 GHz), setup uncertainty 30 ps | setup slack +48.2 ps at SS, func | release5 |
-| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 items, corners 11 of 11, electrical 13 of 13 | release5 |
-| Hold at FF, every mode | ≥ 0 (repair aims at 10 ps) | +8.8 ps | release5 |
-| Crossings and `rst_n` bounds | ≤ 1.0 ns | 1.0 ns; sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | release5 |
-| Port budgets | 530 ps in, 590 ps out, 1.0 ns on AHB-Lite | met within slack above; `in_ready` and `out_valid` from registers of their own | release5 |
-| Static IR drop, each rail, fed at the M9 pins | ≤ 2% | 1.31% (9.17 mV, worst rail) | release5 |
-| Throughput | ≤ 2310 lane-cycles a point | 2304 (1152 cycles, 2 lanes) | release5 |
-| Planned size | 100,000 cells | 100,259 synthesized (the sign-off's count), 133,357 placed | release5 |
-| Outline | 46,880 um² | 271.296 x 172.800 um, 67.1% utilization after routing | own |
-| Memories and pins | release 1.1's places | 9 of 9 memories, 643 of 643 ports at their places | own |
-| Top signal layer | M7, one M7 track in three empty | 0 routed shapes on the 1413 reserved tracks; abstract equal to release 1.1's byte for byte | own |
-| `clk` insertion delay | ≤ 352.8 ps | 292.8 to 319.6 ps at SS, 174.3 to 193.2 ps at FF | own |
-| `clk` skew over all registers | ≤ 35.3 ps | 26.8 ps at SS, 18.9 ps at FF | own |
-| Stream registers' mean `clk` latency | within 10 ps of release 1.1's | input -2.7 ps, output +2.8 ps at SS; +0.7 and +7.2 ps at FF | own |
-| SLVT share | ≤ 25% (plan: about 20%) | 12.54% | own |
-| Bit slices | within 1.5 um, in bit order | 0 registers off their slots, 0 bits out of order | own |
-| Scan shift, 16 chains | every bit | pass, chains of 2264 to 2265 flops | own |
-| Control outputs after reset, four-state | known | known in every sample | own |
-| Power, workload at TT | (no limit) | 85.7 mW sign-off total; 46.8 mW to budget (integration notes, Power) | release5 |
-| DRC | no error beyond a stock block's | 0 beyond the stock rules (82,598 stock markers on 101 windows); 0 in fifteen more draws, 427 of 504 windows in all (run record 23) | release5 |
-| LVS, equivalence, RTL match | pass | lvs 7 of 7, equiv 6 of 6, rtl 6 of 6 | release5 |
-| Gate-level simulations | all runs | 24 of 24 | release5 |
-| Coverage | 90% lines and branches | 98.7% lines, 98.2% branches | release5 |
-| Mutants | 85%, control 70% | 93.3%, control 90% (96.7% with the extra run `wrap`, record_1ghz) | release5 |
-| Own checks as faults | each fails its check | 7 of 7 | release5 |
-| Kernel fit, PBE exchange | ε 2.5e-5, vρ 3.0e-5, vσ 5.0e-4 | 2.0e-5, 2.4e-5, 4.7e-4 | model test |
+The table gives each target, release 2.0's figure from its release run
+release5, and release 2.1's from the whole run **record21** (sign-off) or
+**own**, the project's checks on the same final database.
 
-850 MHz part. The same layout timed under the 850 MHz constraints and limits
-(`make signoff-850`, the sign-off's timing group of `signoff/xcq_engine.toml`)
-in the release clone after release5: `SIGNOFF PARTIAL xcq_engine: 8 passed`
-(the timing group only: slack 36 of 36, corners, electrical, clocks, sdc,
-constrained, exceptions, parasitics), setup slack +224.2 ps at SS and hold
-+8.8 ps at FF with `clk` at 1.176 ns (run release5_850, run record
-`runs/23_release_2_0.rst`; the same figures as run signoff_850 on the working
-build, run record `runs/22_signoff_release_2_0.rst`).
+| Target | Limit | Release 2.0 | Release 2.1 | Run |
+|---|---|---|---|---|
+| Chip power budget, workload at TT (`make power-split`) | ≤ 43.0 mW (release 2.1) | 46.8 mW | **51.7 mW, missed** (clock tree 16.1 mW) | record21 |
+| Hold buffers on scan links | ≤ 4,300 (release 2.1) | 17,236 | 3,341 | record21 |
+| Hold at FF, both modes | ≥ 6.0 ps (release 2.1; repair aims at 10 ps) | +8.8 ps | +9.9 ps | record21 |
+| Clock `clk` | 1.000 ns, setup uncertainty 30 ps | setup +48.2 ps at SS | setup +44.1 ps at SS | record21 |
+| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 | slack 36 of 36, corners 11 of 11 | record21 |
+| Slew, capacitance, fanout | within limits | electrical 13 of 13 | **11 of 13: 5 pins over the slew limit at SS**, worst 0.330 ns against 0.32 ns | record21 |
+| Crossings, constraints, exceptions | pass | pass | crossings 7 of 7, sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | record21 |
+| Static IR drop, each rail | ≤ 2% | 1.31% | 1.31% (9.18 mV) | record21 |
+| Throughput | ≤ 2310 lane-cycles a point | 2304 | 2304 | record21 |
+| Cells, cell area, utilization | reported (about +1.5 points expected) | 133,357, 23,339 um², 67.1% | 132,061, 24,497 um², 69.7% (108,496 synthesized) | own |
+| Memories, pins, outline | release 2.0's places | pass | 9 of 9 memories, 643 of 643 ports, die 271.296 x 172.800 um | own |
+| Top signal layer | M7, one track in three empty | pass | 0 shapes on the 1413 reserved tracks; abstract equal to release 2.0's byte for byte | own |
+| `clk` insertion delay | ≤ 352.8 ps | 292.8 to 319.6 ps at SS | 281.4 to 319.3 ps at SS, 162.0 to 192.8 ps at FF | own |
+| `clk` skew over all registers | ≤ 35.3 ps | 26.8 ps at SS | **37.9 ps at SS, missed**; 30.8 ps at FF | own |
+| Stream registers' mean `clk` latency | within 10 ps of release 1.1's | -2.7 / +2.8 ps at SS | -4.0 / +0.7 ps at SS, -0.7 / +2.4 ps at FF | own |
+| SLVT share | ≤ 25% | 12.54% | 15.0% | own |
+| Bit slices, scan shift through 16 chains, four-state outputs | pass | pass | pass (final chains, 2264 to 2265 flops) | own |
+| DRC | no error beyond a stock block's | 0 | 0 beyond the stock rules (84,255 stock markers, default draw only) | record21 |
+| LVS, equivalence, RTL match | pass | pass | lvs 7 of 7, equiv 6 of 6, rtl 6 of 6 | record21 |
+| Gate-level simulations | all runs | 24 of 24 | 24 of 24 | record21 |
+| Coverage | 90% lines and branches | 98.7%, 98.2% | 98.8%, 98.4% | record21 |
+| Mutants | 85%, control 70% | 93.3%, 90% | 96.7%, 85.0% | record21 |
+| Own checks as faults | each fails its check | 7 of 7 | 6 of 7 (the clock fault, since the clock check fails clean) | record21 |
 
-What changed from release 1.1: the clamp flags are part of the sources (the
-patch is folded in); the constraints take the period from `CLK_PERIOD` (1000
-ps, or 1176 ps for the 850 MHz part) with the crossing and `rst_n` bounds
-following it; `in_ready` and `out_valid` come from registers of their own;
-the scan ports are timed on `clk` alone in the functional mode, without a
-setup check from `scan_in` into `clk` flops (the reason stands in
-`constraints/func.sdc`); the clock trees are built without regard to the data
-paths; the routed ECO stage brings the stream registers' `clk` latency to
-release 1.1's; hold repair aims at 10 ps; flops stay LVT. The runs that
-decided these are run records 19 to 22.
+Why the power target is missed. The store saves 4.6 mW in its registers and
+the chain order 0.4 mW in hold buffers, but the clock tree draws 9.8 mW more.
+With the entry gates as written, each gate's 64 registers spread over about
+90 um and the tree came out about 50 ps late (insertion and stream latency
+failed); cutting every gate into local copies put the tree back at release
+2.0's latency but left 4,132 gates on the part of the tree that runs every
+cycle. A trial that put the entry gates behind one gate of the store met the
+power (41.7 mW) and the hold-buffer targets but left the tree 65 ps late and
+setup at -16.7 ps (run records 24 to 26). Those are the attempts made; the
+budget stands in `signoff/pending`.
 
-Closed: the fold of release 1.1 (run record 19, with the lock check of each
-release commit beside its own locked files); the 1.0 GHz constraints and
-targets; closure at 1.0 GHz (trial, six further runs, run records 20 and 21);
-the whole sign-off with `--record` and every own check (run record 22); the
-release run release5 of `7e7ae71` from a clean clone, SIGNOFF PASS with every
-own check, and the 850 MHz timing run of its database (run record 23); the
-views, with the abstract equal to release 1.1's and the timing views compared
-point by point (integration notes); the power split; sixteen DRC draws on
-release 2.0's GDS, none with a marker beyond the stock rules.
-`signoff/pending` is empty.
+Closed: the power split of the sign-off's report (release 2.0 at 46.8 mW,
+integration notes); the primitive store with its unit bench against release
+2.0's ring and the H2 rule (five bad stores and a bounds case caught); the
+trial of the two multiplexer forms (run record 24); the scan chain order by
+clock leaf (hold buffers on scan links from 17,236 to 3,341); the hold
+goals of 6 ps; design review rows H1 to H5 with their covering checks.
 
-Open: the DRC windows that no draw took: 77 of 504 after sixteen draws
-(`make drc-cover`), 52 of them at least half over a memory, which the deck
-sees as a black box, 7 partly, and 18 over logic alone (run record 23).
+Open (`signoff/pending`): the chip's power budget (51.7 mW); 5 slew pins on the
+scan enable net that feeds the gate copies' test inputs; the clock skew at SS
+(37.9 ps) and with it the clock fault; the release run, the 850 MHz timing
+run and the power split at 850 MHz, and further DRC draws, none of which was
+run on release 2.1's layout. The timing views were compared with release
+2.0's (`make compare-views`): clock-to-output delays moved by -74.0 to +75.6
+ps at SS and by -42.1 to +36.8 ps at FF, the largest on `out_data` bits.
 
-Known weaknesses: the kernel table fits an exchange functional closely but a
-correlation functional's gradient correction only coarsely (specification,
-The kernel table); the counter-wrap run is an extra bench run, so a release
-does not count it and the counter's bit-14 mutant survives there; a stream
-partner must ignore the first four `clk` edges after power-up (interface,
-Resets); the output stream registers stand north and south of the potential
-bank columns, up to about 70 um from their pins, and some `out_data`
-clock-to-output delays are up to 70.7 ps longer than release 1.1's (within the
-budget); the `hclk` latency fell by 21.6 ps at SS, which no target holds;
-setup from `scan_in` is not timed in the functional mode; two engines stacked
-north to south need a 2.16 um channel (the top-level trial ran on release 1.0's
-abstract, which release 2.0's equals in its pins and M7 tracks); the
-equivalence of the placed netlist covers the functional mode only
-(`scan_en` at 0).
+Known weaknesses, besides those of release 2.0 below: the locked bench never
+loads entry 182 of the store, so a control mutant of its write gate survives
+there; the shell table's unit bench catches it (`store_entry_182_inverted`).
+
+Release 2.0's known weaknesses stand: the kernel table fits an exchange
+functional closely but a correlation functional's gradient correction only
+coarsely (specification, The kernel table); the counter-wrap run is an extra
+bench run, so a release does not count it; a stream partner must ignore the
+first four `clk` edges after power-up (interface, Resets); setup from
+`scan_in` is not timed in the functional mode; two engines stacked north to
+south need a 2.16 um channel; the equivalence of the placed netlist covers
+the functional mode only (`scan_en` at 0).
 
 ## Running
 
@@ -123,16 +115,23 @@ The test command, which CI runs, is
 
 (a clean clone of `e7d08db`, run by `.ci/run` with an empty HOME and
 nothing beside it, passed `make ci` in 12 min 59 s: `ci: 3 passed, 0 failed`,
-run record `runs/23_release_2_0.rst`)
+run record `runs/23_release_2_0.rst`; on release 2.1's sources `make
+ci-tests` passed in the working build, and no clean clone was timed)
 
 It runs the reference model's tests, the unit tests with the twelve flag
-faults (`make unit-flag-cases`), the ECO planner's bad case, the view
-comparison's bad case, the DRC window script's two bad cases, sign-off's function checks at 1.0 GHz (`signoff run
+faults (`make unit-flag-cases`), the shell table's unit bench against release
+2.0's ring with its five bad stores and bounds case, the ECO planner's bad
+case, the view comparison's bad case, the DRC window script's two bad cases,
+the power split's good case and ten bad inputs (`make power-split-cases`),
+sign-off's function checks at 1.0 GHz (`signoff run
 signoff/xcq_engine_1ghz.toml --only lock,design,bench,coverage,mutants`), the
 flow through global placement with scan stitching at 1.0 GHz, the floorplan
 and scan checks, equivalence of the placed netlist with the RTL, sign-off's
 early checks on the placed design, the scan shift and unknown-value
-simulations, and the bit-slice and Vt checks on the placed database.
+simulations, and the bit-slice and Vt checks on the placed database. CI's
+flow ends at placement, so its chain checks and shift simulation cover the
+chains as stitched; the chains that ship are ordered again at the clock tree
+stage and are checked by `make check-final`.
 
 `make signoff` rebuilds the layout from this checkout to its final database,
 GDS and views, runs the whole sign-off of `signoff/xcq_engine_1ghz.toml` and
@@ -141,8 +140,8 @@ floorplan, outline, memory and pin places, grid, M7 track and scan targets,
 bit slices, Vt mix, clock skew, insertion and stream-register latency, the
 abstract, the timing views' port arcs, the scan shift through all 16 chains
 and the four-state simulation of the final netlist); it fails if any of them
-fails. A whole run with its own checks took 1 h 16 min with `-j 5`
-(record_1ghz). A run needs most of a 48 GB machine: run nothing large beside
+fails. `make power-split` then splits the run's per-instance power report
+into the parts of the chip's budget, with the hold buffers by kind. A run needs most of a 48 GB machine: run nothing large beside
 it. After a layout change, run it once as `make signoff
 SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. `make signoff-850`
 times the same layout under the 850 MHz constraints and limits, in its own
@@ -151,7 +150,7 @@ output folder.
 Other targets: `make bench`, `make bench-lanes`, `make synth`, `make place`,
 `make route`, `make final`, `make slack-profile PROFILE_STAGE=7_scan`, `make
 gds`, `make views`, `make views-commit`, `make check-lef`, `make check-views`,
-`make compare-views` (the timing views against release 1.1's), `make
+`make compare-views` (the timing views against release 2.0's), `make
 top-trial`, `make picture`, `make picture-units`, `make drc-cover` (the
 windows that the DRC draws of `runs/drc_windows.csv` took) and `make
 drc-windows-cases`.
@@ -165,16 +164,13 @@ release, so a changed layout needs its recorded whole run first. The lock
 check looks for the customer's locked limits beside the checkout's folder, so
 a release is cloned where they are.
 
-Release 2.0 is release5 at `7e7ae71` (run record 23): in a clean clone
-beside the locked files, `make release THREADS=8 SIGNOFF_JOBS=5` took 1 h 26
-min with nothing beside it.
-
-Earlier releases. Release 1.0 is release3 at `da37c30` (run record 15) and
-release 1.1 is release4 at `b60f48b` (run record 18). Each is rebuilt and
-signed off from its own commit with that commit's `make release`, in a clone
-that has the locked files as they stood at that release beside it, in the
-place where the lock check looks for them. The lock check of both commits
-passed so (run record 19).
+Earlier releases. Release 1.0 is release3 at `da37c30` (run record 15),
+release 1.1 is release4 at `b60f48b` (run record 18) and release 2.0 is
+release5 at `7e7ae71` (run record 23). Each is rebuilt and signed off from its
+own commit with that commit's `make release`, in a clone that has the locked
+files as they stood at that release beside it, in the place where the lock
+check looks for them. The lock check of releases 1.0 and 1.1 passed so (run
+record 19); release 2.0's was not run again here.
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6d here), and the
 synthesis, layout, simulation and equivalence tools named in
@@ -196,7 +192,7 @@ runs the model, and with NumPy the ECO planner.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | layout scripts by stage and the ECO planner |
 | `tools/` | tool calls, synthesis script, tool versions |
-| `signoff/` | sign-off configurations of release 2.0 at 1.0 GHz and at 850 MHz, their shared entries, locked limits, pending items |
+| `signoff/` | sign-off configurations of release 2.1 at 1.0 GHz and at 850 MHz, their shared entries, locked limits, pending items |
 | `eco/` | make rules of the ECO planner's own check |
-| `views/` | hand-off abstract and timing views of release 2.0, and of release 1.1 in `views/release_1_1/` |
+| `views/` | hand-off abstract and timing views of release 2.1, and of releases 1.1 and 2.0 in `views/release_1_1/` and `views/release_2_0/` |
 | `runs/` | run table (`runs.csv`) and run records |
