@@ -21,7 +21,10 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 }
 
 # Targets of the specification and the floorplan
+# The outline was frozen for a start at 54%. Release 2.1's read multiplexer of the primitive store adds about
+# 1,610 um² of cells at the start on the same outline (design review H3), so the start aims that much higher.
 set target_utilization 0.54
+set added_start_area 1610.0
 set utilization_tolerance 0.01
 set target_aspect 1.6
 set aspect_tolerance 0.06
@@ -83,8 +86,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {$stage eq "floorplan"} {
-  result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-    [format "%.1f %% of the core at the start, target %.0f %%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  set target_start [expr {$target_utilization + $added_start_area / $core_area}]
+  result [expr {abs($utilization - $target_start) <= $utilization_tolerance}] utilization \
+    [format "%.1f %% of the core at the start, target %.1f %%" [expr {100 * $utilization}] [expr {100 * $target_start}]]
 } else {
   result [expr {$utilization <= 0.75}] utilization [format "%.1f %% of the core after %s" [expr {100 * $utilization}] [expr {$stage eq "routed" ? "routing" : "placement"}]]
 }
