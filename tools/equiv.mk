@@ -7,9 +7,11 @@ EQUIV_FAULT_WALL ?= 900
 EQUIV_NETLIST = $(EQUIV_DIR)/$(EQUIV_STAGE).v
 EQUIV_FAULT_CASE := tests/cases/equiv_bad/swap_gate.awk
 
-# free asks the netlist to agree on every value of the reference's unknowns, which no register can see here;
-# auto takes dont_care where the reference's findings name an x
-EQUIV_GOLDEN_X ?= free
+# auto takes dont_care where the reference's findings name an x, free asks the netlist to agree on every value of
+# the reference's unknowns. Release 2.1's store reads an x for primitive positions 192 to 255, which the position
+# never takes (its bounds assertion), and the findings name it (x u_shell_table.head_primitive): with free the job
+# ended without an answer after 300, 600 and 900 s, with auto it proves in under a minute.
+EQUIV_GOLDEN_X ?= auto
 
 # Every clock, and scan held off. The scan outputs stay in: the layout gates each chain's end with scan_en, so
 # they are 0 in functional mode as in the RTL.
