@@ -94,6 +94,15 @@ run on release 2.1's layout. The timing views were compared with release
 2.0's (`make compare-views`): clock-to-output delays moved by -74.0 to +75.6
 ps at SS and by -42.1 to +36.8 ps at FF, the largest on `out_data` bits.
 
+Two checks of the project changed with release 2.1's netlist. The floorplan
+check's start utilization aims at 54% plus the 1,610 um² of the read
+multiplexer that design review H3 gives (57.6%; the netlist starts at
+57.0%), since the outline stays frozen. The equivalence job of the placed
+netlist takes the reference's own unknowns as don't-care (`auto`, see
+[tools/README.rst](tools/README.rst)), because the store's read at positions
+192 to 255 is an x that the position never reaches; with the stricter
+setting the job found no answer in 900 s.
+
 Known weaknesses, besides those of release 2.0 below: the locked bench never
 loads entry 182 of the store, so a control mutant of its write gate survives
 there; the shell table's unit bench catches it (`store_entry_182_inverted`).
