@@ -159,3 +159,12 @@ and the whole tree is balanced to it. The trial was not signed off and is not
 in the main line. Not tried for want of time: a clock tree that reaches the
 store's gates early by a branch of its own, so that the rest of the tree is
 not balanced to the store.
+
+CI
+--
+
+A clean clone of ``b95c7d6`` beside the locked files, run by ``.ci/run``
+with an empty HOME and nothing else running, passed ``make ci`` in 12 min
+48 s (``ci: 3 passed, 0 failed``), with the shell table's bench and cases,
+the power split's cases, the floorplan check's new start target and the
+equivalence job under ``auto``.

@@ -97,3 +97,4 @@ aim25,a896916,final (run11 with the ECO's leaf aim at 25 ps: clk skew at SS 37.9
 record21_stopped,a896916,whole sign-off with --record (stopped at four minutes: the parasitics reader refused an escaped name of a gate copy),2,,,,,,,,,26_signoff_release_2_1.rst
 record21,51f5cd7,whole sign-off with --record (SIGNOFF FAIL: electrical 5 slew pins; goals chip budget 51.7 mW; faults weak_clock_tree),2,132061,24497,70.1,44.1,0,9.9,1,0,26_signoff_release_2_1.rst
 trial_nested,51f5cd7,final and power at TT (entry gates behind one gate of the store; 41.7 mW chip budget; clk 65 ps late),2,132597,24296,69.3,-16.7,-22.2,6.3,,0,26_signoff_release_2_1.rst
+ci_b95c7d6,b95c7d6,make ci on a clean clone with an empty HOME (passed; 12 min 48 s),2,,,,,,,,,26_signoff_release_2_1.rst

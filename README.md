@@ -122,10 +122,10 @@ The test command, which CI runs, is
 
     make ci
 
-(a clean clone of `e7d08db`, run by `.ci/run` with an empty HOME and
-nothing beside it, passed `make ci` in 12 min 59 s: `ci: 3 passed, 0 failed`,
-run record `runs/23_release_2_0.rst`; on release 2.1's sources `make
-ci-tests` passed in the working build, and no clean clone was timed)
+(a clean clone of `b95c7d6`, with release 2.1's sources, run by `.ci/run`
+with an empty HOME beside the locked files, passed `make ci` in 12 min 48 s:
+`ci: 3 passed, 0 failed`; the later commits touch the README and run records
+only)
 
 It runs the reference model's tests, the unit tests with the twelve flag
 faults (`make unit-flag-cases`), the shell table's unit bench against release
