@@ -6,6 +6,7 @@ set previous 7_scan
 set tree_built 0
 source flow/scenes.tcl
 source flow/report.tcl
+source flow/scan_common.tcl
 set_dont_use $layout_dont_use
 
 set block [ord::get_db_block]
@@ -185,15 +186,6 @@ puts "clock gates that lost a buffer of their own: $unbuffered"
 # Memories on the register tree
 # Each memory gets a buffer of its own, of the leaf buffers' size, fed by the net that feeds the nearest leaf
 # buffer of the ungated tree, so that it is clocked with the registers around it.
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc is_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
 }
