@@ -168,3 +168,10 @@ with an empty HOME and nothing else running, passed ``make ci`` in 12 min
 48 s (``ci: 3 passed, 0 failed``), with the shell table's bench and cases,
 the power split's cases, the floorplan check's new start target and the
 equivalence job under ``auto``.
+
+After the review of the change, the clock tree stage took its driver lookup
+from the scan code that it already sources instead of a copy of its own
+(``fc0d20e``). The rebuilt clock tree stage was byte for byte the same, so no
+later stage ran again, and the final DEF has run11's SHA-256
+(``451fd088...``); the floorplan, bit-slice and Vt checks passed on it. The
+figures above therefore hold for ``fc0d20e``.

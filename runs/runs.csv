@@ -98,3 +98,4 @@ record21_stopped,a896916,whole sign-off with --record (stopped at four minutes: 
 record21,51f5cd7,whole sign-off with --record (SIGNOFF FAIL: electrical 5 slew pins; goals chip budget 51.7 mW; faults weak_clock_tree),2,132061,24497,70.1,44.1,0,9.9,1,0,26_signoff_release_2_1.rst
 trial_nested,51f5cd7,final and power at TT (entry gates behind one gate of the store; 41.7 mW chip budget; clk 65 ps late),2,132597,24296,69.3,-16.7,-22.2,6.3,,0,26_signoff_release_2_1.rst
 ci_b95c7d6,b95c7d6,make ci on a clean clone with an empty HOME (passed; 12 min 48 s),2,,,,,,,,,26_signoff_release_2_1.rst
+run13,fc0d20e,final (clock tree stage with the driver lookup of the scan code; final DEF byte for byte run11's),2,132061,24497,69.7,44.7,0,10.3,1,0,26_signoff_release_2_1.rst

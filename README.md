@@ -12,7 +12,7 @@ clock.
 ![Placement of xcq_engine, cells coloured by unit](doc/floorplan_units.png)
 
 The picture shows the final placement of release 2.1's layout (run11, scripts
-at `51f5cd7`), every standard cell coloured by its unit and the nine memories
+at `51f5cd7`; `fc0d20e` and later rebuild the same final DEF byte for byte), every standard cell coloured by its unit and the nine memories
 outlined (`make picture-units`). Data enters at the west edge and leaves at
 the east; the shell table with its primitive store and read multiplexer fills
 the west third. [doc/layout.png](doc/layout.png) shows the routed M4 and M5
