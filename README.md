@@ -124,8 +124,8 @@ The test command, which CI runs, is
 
 (a clean clone of `b95c7d6`, with release 2.1's sources, run by `.ci/run`
 with an empty HOME beside the locked files, passed `make ci` in 12 min 48 s:
-`ci: 3 passed, 0 failed`; the later commits touch the README and run records
-only)
+`ci: 3 passed, 0 failed`; the later commits touch the README, run records and
+the clock tree stage, which CI's flow does not reach)
 
 It runs the reference model's tests, the unit tests with the twelve flag
 faults (`make unit-flag-cases`), the shell table's unit bench against release
