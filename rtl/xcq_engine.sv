@@ -74,6 +74,8 @@ module xcq_engine #(
   logic         point_write;
   logic [5:0]   point_address;
   logic [63:0]  point_data;
+  logic         end_marker_take;
+  logic         end_marker_hold;
   logic         end_marker_valid;
   logic [15:0]  end_marker_points;
 
@@ -103,6 +105,8 @@ module xcq_engine #(
     .point_data           (point_data),
     .accepted_points      (accepted_points),
     .port_accepted_points (port_accepted_points),
+    .end_marker_take      (end_marker_take),
+    .end_marker_hold      (end_marker_hold),
     .end_marker_valid     (end_marker_valid),
     .end_marker_points    (end_marker_points)
   );
@@ -497,8 +501,10 @@ module xcq_engine #(
     .chain_read_index      (chain_read_index),
     .scatter_space         (scatter_space),
     .scatter_idle          (scatter_idle),
+    .end_marker_take       (end_marker_take),
     .end_marker_valid      (end_marker_valid),
     .end_marker_points     (end_marker_points),
+    .end_marker_hold       (end_marker_hold),
     .egress_busy           (egress_busy),
     .basis_write_request   (basis_write_request),
     .basis_write_address   (basis_write_address),

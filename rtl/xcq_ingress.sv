@@ -30,6 +30,8 @@ module xcq_ingress (
   output logic [63:0]  point_data,
   output logic [15:0]  accepted_points,
   output logic [15:0]  port_accepted_points,
+  output logic         end_marker_take,
+  input  logic         end_marker_hold,
   output logic         end_marker_valid,
   output logic [15:0]  end_marker_points
 );
@@ -238,6 +240,7 @@ module xcq_ingress (
             TYPE_DENSITY: take = !density_hold;
             TYPE_SHELLS: take = !shell_hold;
             TYPE_BATCH: take = !batch_hold;
+            TYPE_END: take = !end_marker_hold;
             default: take = 1'b1;
           endcase
         end
@@ -360,6 +363,7 @@ module xcq_ingress (
   assign point_data = head[64*step +: 64];
 
   // End markers
+  assign end_marker_take = state == HEADER && take && header_type == TYPE_END;
   assign end_marker_valid = marker_pulse;
   assign end_marker_points = accepted_points;
 

@@ -15,8 +15,10 @@ module xcq_sequencer #(
   input  logic                density_write,
   input  logic [7:0]          density_address,
   input  logic [127:0]        density_data,
+  input  logic                end_marker_take,
   input  logic                end_marker_valid,
   input  logic [15:0]         end_marker_points,
+  output logic                end_marker_hold,
   output logic [15:0]         dphi_done_points,
 
   // Density memories
@@ -666,10 +668,10 @@ module xcq_sequencer #(
     marker_arrived_points <= end_marker_points;
   end
 
-  // Markers are never held at the input, so markers with the same point count share an entry and a repeat count.
-  // Points come in batches of 16. While the oldest marker (count p) waits, V(p) holds the walk, so the kernel
-  // stops by point p + 2 and the ingress by point p + 32, and at most three different counts are pending. The
-  // head marker leaves in the cycle of readout_start, when the readout state already holds V items back.
+  // Markers with the same point count share an entry and a repeat count. Points come in batches of 16. While the
+  // oldest marker (count p) waits, V(p) holds the walk, so the kernel stops by point p + 2 and the ingress by point
+  // p + 32, and at most three different counts are pending. The head marker leaves in the cycle of readout_start,
+  // when the readout state already holds V items back.
   logic [15:0] marker_points [4];
   logic [15:0] marker_repeats [4];
   logic [1:0]  marker_head;
@@ -717,6 +719,23 @@ module xcq_sequencer #(
 
     assign marker_points[m] = value[31:16];
     assign marker_repeats[m] = value[15:0];
+  end
+
+  // Marker hold
+  // A repeat count stops at 65,535. Markers taken but not yet counted are still in the pipe, so they are added to the
+  // tail entry when they carry its point count, and the ingress holds the next marker header while the sum is full.
+  logic [16:0] marker_waiting;
+
+  assign marker_waiting = 17'(marker_repeats[marker_last]) + 17'(marker_arrived) + 17'(end_marker_valid)
+                          + 17'(end_marker_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_marker_hold <= 1'b0;
+    end else begin
+      end_marker_hold <= marker_pending && marker_points[marker_last] == end_marker_points
+                         && marker_waiting >= 17'd65535;
+    end
   end
 
   // Potential readout
