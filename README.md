@@ -161,8 +161,8 @@ Known weaknesses, besides those of release 2.0 below:
 Release 2.0's known weaknesses stand: the kernel table fits an exchange
 functional closely but a correlation functional's gradient correction only
 coarsely (specification, The kernel table); the counter-wrap run is an extra
-bench run, so a release does not count it; a stream partner must ignore the
-first four `clk` edges after power-up (interface, Resets); setup from
+bench run, so a release does not count it; a stream partner must move no beat
+before the third `clk` edge after power-up (interface, Resets); setup from
 `scan_in` is not timed in the functional mode; two engines stacked north to
 south need a 2.16 um channel; the equivalence of the placed netlist covers
 the functional mode only (`scan_en` at 0).
