@@ -645,7 +645,8 @@ Known limits
   the sign-off, so gate-level simulation and a release run do not take it,
   and what only that run reaches, such as the upper bits of the point
   counters, is checked only outside a release.
-* A stream partner must ignore the first four ``clk`` edges after power-up.
+* A stream partner must move no beat before the third ``clk`` edge after
+  power-up (interface, Resets).
 * Setup from ``scan_in`` is not timed in the functional mode, where
   ``scan_en`` must be held at 0.
 * The memories are the kit's example macros, with typical-only timing and no
