@@ -66,7 +66,7 @@ A top that holds release 2.0's views must take over the following:
      - section Power
 
 The throughput (2304 lane-cycles a point) and every latency at the ports
-stay. Firmware sees four differences, each the rule of the interface
+stay. Firmware sees five differences, each the rule of the interface
 description where release 2.0 broke it:
 
 * a batch is in flight, and counted in ``STATUS`` bits 31:16, from the edge at
@@ -78,7 +78,10 @@ description where release 2.0 broke it:
   ``rst_n`` comes in its data phase, and a transfer that the compute half had
   not answered when it entered reset always ends with ERROR;
 * at three and four lanes a point takes 768 and 576 cycles with every legal
-  shell table (two lanes, as delivered, keep 1152).
+  shell table (two lanes, as delivered, keep 1152);
+* an end-of-block header is held while 65,535 end markers with no batch
+  between them wait for their readout, where release 2.0 took a 65,537th
+  and lost 65,536 potential blocks.
 
 ``make compare-views`` compares the committed timing views with release
 2.0's, table point by table point. On the views of release 2.1's layout

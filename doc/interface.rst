@@ -459,6 +459,8 @@ Where requests meet
      - The shell header is held until the Cartesian unit has written the last basis row of every point accepted before it.
    * - New point batch while both batch buffers are in use
      - The batch header is held until the kernel has finished every point of the batch two before it.
+   * - End marker while 65,535 end markers with no batch between them wait for their readout
+     - The end-of-block header is held until the readout of one of them has started.
    * - New block's updates while the previous block's readout has not ended
      - The new block's potential updates wait until the readout has cleared the store. Input beats are still taken as the holds above allow.
    * - ``out_ready`` held low

@@ -558,6 +558,11 @@ needed:
 * the V items of points after an end marker wait until the potential readout
   that the marker started has cleared the store.
 
+End markers that wait for their readout are queued in the sequencer, and
+markers with the same point count share one entry and a 16-bit repeat count.
+An end marker header therefore waits while 65,535 markers with no batch between
+them are waiting, until the readout of one of them has started.
+
 The readout starts when every V item of the points before the marker has been
 issued and the scatter unit is empty. It reads one word of each bank a cycle,
 sends the eight values as one beat and writes zeros back.
