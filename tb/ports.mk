@@ -9,7 +9,7 @@ PORTS_RTL = $(addprefix $(PORTS_RTL_ROOT)/,$(shell sed -e 's@//.*@@' -e 's@\#.*@
 PORTS_MODELS ?= $(sort $(wildcard sim/models/*.v))
 PORTS_CASE := $(wildcard tests/cases/ports/*.hex)
 PORTS_BUILD ?= build/ports
-PORTS_TESTS := timing numbers
+PORTS_TESTS := timing numbers markers
 PORTS_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
 .PHONY: bench-ports $(PORTS_TESTS:%=bench-ports-%)
@@ -26,8 +26,9 @@ $(PORTS_TESTS:%=bench-ports-%): bench-ports-%: $(PORTS_BUILD)/verilator/$(PORTS_
 	@mkdir -p $(PORTS_BUILD)/logs
 	@log=$(PORTS_BUILD)/logs/$*.log; \
 	  $< +test=$* > $$log 2>&1; status=$$?; \
-	  grep -E "^(case|timing|numbers|trial)" $$log; \
+	  grep -E "^(case|timing|numbers|markers|trial)" $$log; \
 	  grep "^BENCH FAIL" $$log | head -n 12; \
+	  grep "%Error" $$log | head -n 4; \
 	  grep -E "^BENCH (PASS|FAIL: [0-9]+ errors)" $$log; \
 	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "pass  ports $*"; \

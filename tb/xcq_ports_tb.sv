@@ -1,4 +1,5 @@
-// Engine testbench for the accepted point count at the ports, and for batch and block numbers past 4,096 batches
+// Engine testbench for the accepted point count at the ports, batch and block numbers past 4,096 batches, and the
+// end-marker hold
 module xcq_ports_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -43,6 +44,15 @@ module xcq_ports_tb;
   localparam int BLOCK_BATCHES = 300;
   localparam int EARLY_BATCHES = 3;
 
+  // End markers with the output closed
+  // Every end header after a reset carries point count 0. One readout starts and stalls at the closed output, 65,535
+  // markers wait for theirs, and the next header is held at the head of the two-beat input buffer with one more
+  // behind it, so 65,538 headers move before in_ready stays 0.
+  localparam int MARKERS = 65600;
+  localparam int MARKERS_TAKEN = 65538;
+  localparam int HOLD_CYCLES = 2000;
+  localparam int OUTPUT_TIMEOUT = 20000;
+
   logic         clk = 1'b0;
   logic         hclk = 1'b0;
   logic         rst_n = 1'b0;
@@ -52,6 +62,7 @@ module xcq_ports_tb;
   logic         in_ready;
   logic         out_valid;
   logic [255:0] out_data;
+  logic         out_ready = 1'b1;
   logic         hsel = 1'b0;
   logic [15:0]  haddr = '0;
   logic [1:0]   htrans = IDLE;
@@ -71,7 +82,7 @@ module xcq_ports_tb;
     .in_ready  (in_ready),
     .out_valid (out_valid),
     .out_data  (out_data),
-    .out_ready (1'b1),
+    .out_ready (out_ready),
     .hclk      (hclk),
     .hresetn   (hresetn),
     .hsel      (hsel),
@@ -388,7 +399,8 @@ module xcq_ports_tb;
   endtask
 
   // Output stream
-  // out_ready is 1 throughout, so every falling edge with out_valid shows a new beat.
+  // The monitor drives out_ready from output_open at each falling edge before it looks at the beat, so that a test
+  // can close the output without a race against the monitor.
   localparam int FROM_CASE = 0;
   localparam int NUMBERED = 1;
 
@@ -399,6 +411,8 @@ module xcq_ports_tb;
   int highest_batch = -1;
   int highest_block = -1;
   bit started = 1'b0;
+  bit output_open = 1'b1;
+  longint unsigned last_output = 0;
 
   function automatic logic [255:0] expected_energy(input int index);
     if (expect_mode == NUMBERED) return {160'd0, 32'd0, 16'd0, 16'(index), 32'd1};
@@ -413,7 +427,9 @@ module xcq_ports_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (started && out_valid === 1'b1) begin
+    out_ready = output_open;
+    if (started && out_valid === 1'b1 && out_ready) begin
+      last_output = cycle;
       if (readout_left > 0) begin
         if (out_data !== expected_potential(blocks_seen, 129 - readout_left)) begin
           fail($sformatf("block %0d beat %0d: %h, expected %h", blocks_seen, 129 - readout_left, out_data,
@@ -698,6 +714,79 @@ module xcq_ports_tb;
              energy_seen, highest_batch, blocks_seen, highest_block, cycle - start);
   endtask
 
+  // End markers
+  // The headers go back to back, one a cycle, while out_ready is 0. Once in_ready has stayed 0 for HOLD_CYCLES, the
+  // output opens, the rest of the headers follow, and every potential block must come out with its number.
+  task automatic test_markers();
+    int taken;
+    longint unsigned first_take;
+    longint unsigned last_take;
+    longint unsigned fell;
+    longint unsigned opened;
+
+    expect_mode = NUMBERED;
+    output_open = 1'b0;
+    power_up();
+
+    @(negedge clk);
+    taken = 0;
+    first_take = 0;
+    last_take = cycle;
+    fell = 0;
+    in_valid = 1'b1;
+    in_data = 256'h4;
+    while (taken < MARKERS && cycle - last_take < longint'(HOLD_CYCLES)) begin
+      if (in_ready === 1'b1) begin
+        if (taken == 0) first_take = cycle + 1;
+        taken++;
+        last_take = cycle + 1;
+      end else if (fell < last_take) begin
+        fell = cycle;
+      end
+      @(negedge clk);
+    end
+
+    if (taken == MARKERS) begin
+      fail($sformatf("all %0d end headers moved with the output closed", MARKERS));
+      $display("markers: %0d end headers moved with the output closed, in_ready never stayed 0", taken);
+    end else begin
+      if (taken != MARKERS_TAKEN) begin
+        fail($sformatf("%0d end headers moved before in_ready stayed 0, expected %0d", taken, MARKERS_TAKEN));
+      end
+      $display("markers: %0d end headers moved at clk cycles %0d to %0d, in_ready fell at %0d and stayed 0 for %0d",
+               taken, first_take, last_take, fell, cycle - fell);
+    end
+    if (blocks_seen != 0 || energy_seen != 0 || readout_left != 0) fail("an output beat moved with out_ready at 0");
+
+    // Output open
+    opened = cycle;
+    output_open = 1'b1;
+    last_output = cycle;
+    for (int k = taken; k < MARKERS; k++) beat_queue.push_back(256'h4);
+    fork
+      send_queue();
+      begin
+        while (blocks_seen < MARKERS && cycle - last_output < longint'(OUTPUT_TIMEOUT)) @(negedge clk);
+        if (blocks_seen < MARKERS) begin
+          fail($sformatf("%0d of %0d potential blocks, then no output beat for %0d cycles", blocks_seen, MARKERS,
+                         OUTPUT_TIMEOUT));
+          $display("markers: %0d of %0d potential blocks, highest block number %0d", blocks_seen, MARKERS,
+                   highest_block);
+          finish_run();
+        end
+      end
+    join
+
+    repeat (HOLD_CYCLES) @(negedge clk);
+    if (blocks_seen != MARKERS || energy_seen != 0 || readout_left != 0) begin
+      fail($sformatf("%0d potential blocks and %0d energy words, expected %0d and none", blocks_seen, energy_seen,
+                     MARKERS));
+    end
+    read_expect(STATUS, 32'h0, "STATUS after the blocks");
+    $display("markers: %0d potential blocks numbered up to %0d, %0d energy words, in %0d cycles after out_ready rose",
+             blocks_seen, highest_block, energy_seen, last_output - opened);
+  endtask
+
   // Watchdog
   initial begin
     #(20_000_000.0);
@@ -710,6 +799,7 @@ module xcq_ports_tb;
     case (test_name)
       "timing": test_timing();
       "numbers": test_numbers();
+      "markers": test_markers();
       default: fail($sformatf("no test %s", test_name));
     endcase
     finish_run();
