@@ -72,8 +72,10 @@ module xcq_core_tb;
   logic         density_write;
   logic [7:0]   density_address;
   logic [127:0] density_data;
+  logic         end_marker_take;
   logic         end_marker_valid;
   logic [15:0]  end_marker_points;
+  logic         end_marker_hold;
   logic [15:0]  dphi_done_points;
   logic         density_ce;
   logic         density_we;
@@ -122,8 +124,10 @@ module xcq_core_tb;
     .density_write         (density_write),
     .density_address       (density_address),
     .density_data          (density_data),
+    .end_marker_take       (end_marker_take),
     .end_marker_valid      (end_marker_valid),
     .end_marker_points     (end_marker_points),
+    .end_marker_hold       (end_marker_hold),
     .dphi_done_points      (dphi_done_points),
     .density_ce            (density_ce),
     .density_we            (density_we),
@@ -196,7 +200,8 @@ module xcq_core_tb;
   );
 
   // Ingress stand-in: density block unless the block keeps the previous one, then its points in batches of up
-  // to 16, then the end marker
+  // to 16, then the end marker. As in the ingress, the marker is taken in a cycle without end_marker_hold, pulses a
+  // cycle later, and carries the accepted point count.
   localparam int INGRESS_HOLD = 0;
   localparam int INGRESS_DENSITY = 1;
   localparam int INGRESS_POINTS = 2;
@@ -208,6 +213,9 @@ module xcq_core_tb;
   int          ingress_address;
   int          ingress_left;
   logic [15:0] accepted_points;
+
+  assign end_marker_take = rst_n && ingress_state == INGRESS_END && !end_marker_hold;
+  assign end_marker_points = accepted_points;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -256,10 +264,11 @@ module xcq_core_tb;
           end
         end
         INGRESS_END: begin
-          end_marker_valid <= 1'b1;
-          end_marker_points <= accepted_points;
-          ingress_block <= ingress_block + 1;
-          ingress_state <= INGRESS_HOLD;
+          if (end_marker_take) begin
+            end_marker_valid <= 1'b1;
+            ingress_block <= ingress_block + 1;
+            ingress_state <= INGRESS_HOLD;
+          end
         end
         default: ;
       endcase
@@ -500,6 +509,15 @@ module xcq_core_tb;
     end
   end
 
+  // No case holds more than 16 markers, far from the 65,535 that the marker hold waits for
+  int hold_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && end_marker_hold) begin
+      hold_cycles <= hold_cycles + 1;
+    end
+  end
+
   // Chain write-back checks, in walk order within each file
   int dphi_checked = 0;
   int chi_checked = 0;
@@ -599,6 +617,10 @@ module xcq_core_tb;
       $error("incomplete after %0d cycles: dphi %0d/%0d chi %0d/%0d rho %0d/%0d V %0d/%0d readouts %0d/%0d",
              cycle, dphi_checked, sizes[2], chi_checked, sizes[3], rho_checked, sizes[4], v_checked, sizes[5],
              readouts, block_count);
+      errors++;
+    end
+    if (hold_cycles != 0) begin
+      $error("end_marker_hold was 1 for %0d cycles", hold_cycles);
       errors++;
     end
 

@@ -33,6 +33,8 @@ module xcq_ingress_tb;
   logic [63:0]  point_data;
   logic [15:0]  accepted_points;
   logic [15:0]  port_accepted_points;
+  logic         end_marker_take;
+  logic         end_marker_hold = 1'b0;
   logic         end_marker_valid;
   logic [15:0]  end_marker_points;
 
@@ -62,6 +64,8 @@ module xcq_ingress_tb;
     .point_data           (point_data),
     .accepted_points      (accepted_points),
     .port_accepted_points (port_accepted_points),
+    .end_marker_take      (end_marker_take),
+    .end_marker_hold      (end_marker_hold),
     .end_marker_valid     (end_marker_valid),
     .end_marker_points    (end_marker_points)
   );
@@ -295,9 +299,14 @@ module xcq_ingress_tb;
 
   // Holds
   // Whenever a header waits at the head of the skid buffer, it is taken exactly when its condition holds.
+  // end_marker_take marks the cycle in which an end header is taken, and its marker pulse follows a cycle later.
   int held_cycles = 0;
+  int markers_held = 0;
+  bit marker_taken = 1'b0;
 
   always @(posedge clk) begin
+    logic end_taken;
+    end_taken = 1'b0;
     if (rst_n && dut.state == dut.HEADER && dut.head_valid) begin
       logic go;
       logic [15:0] accepted;
@@ -306,6 +315,7 @@ module xcq_ingress_tb;
         4'd1: go = dphi_done_points == accepted;
         4'd2: go = cart_done_points == accepted;
         4'd3: go = 16'(accepted - kernel_done_points) <= 16'd16;
+        4'd4: go = !end_marker_hold;
         default: go = 1'b1;
       endcase
       if (dut.take != go) begin
@@ -314,7 +324,18 @@ module xcq_ingress_tb;
       if (!go) begin
         held_cycles = held_cycles + 1;
       end
+      if (!go && dut.head[3:0] == 4'd4) begin
+        markers_held = markers_held + 1;
+      end
+      end_taken = go && dut.head[3:0] == 4'd4;
     end
+    if (rst_n && end_marker_take != end_taken) begin
+      fail($sformatf("end_marker_take is %b, an end header taken is %b", end_marker_take, end_taken));
+    end
+    if (rst_n && end_marker_valid != marker_taken) begin
+      fail($sformatf("end_marker_valid is %b a cycle after end_marker_take was %b", end_marker_valid, marker_taken));
+    end
+    marker_taken = rst_n && end_taken;
   end
 
   // The counters of the other units follow accepted_points unless a step holds them
@@ -463,7 +484,18 @@ module xcq_ingress_tb;
     cart_done_points = accepted_points;
     run_until_drained(2000);
     follow = 1'b1;
-    $display("holds: %0d held cycles, %0d errors", held_cycles, errors);
+
+    // End marker hold, with a batch waiting behind the end header
+    end_marker_hold = 1'b1;
+    end_packet();
+    batch_packet();
+    expect_held(40, "end marker");
+    end_marker_hold = 1'b0;
+    run_until_drained(2000);
+    if (markers_held < 30) begin
+      fail($sformatf("the end header was held for %0d cycles", markers_held));
+    end
+    $display("holds: %0d held cycles, %0d of them an end header, %0d errors", held_cycles, markers_held, errors);
 
     // Point counters wrap: the kernel one batch behind, until accepted_points is 16 again
     kernel_lag = 16;
