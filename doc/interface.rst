@@ -104,7 +104,9 @@ A beat moves on a stream when valid and ready are both 1 at a rising edge of
 ``clk``. Valid never waits for ready. ``in_valid`` may fall before its beat
 has moved. ``out_valid``, once 1, stays 1 with its beat until the beat moves,
 except in a compute reset. ``in_ready`` comes straight from a register, and
-``out_ready`` feeds only a register.
+``out_ready`` feeds only a register. A header that the engine holds (section
+"Where requests meet") has already moved and waits inside the engine, which
+can take one more beat before ``in_ready`` falls.
 
 A beat is eight binary32 words. Word k is ``data[32k+31:32k]``.
 
