@@ -7,6 +7,10 @@ set scan_enable_buffer BUFx12f_ASAP7_75t_L
 set clock_ports {clk hclk}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree builder takes no BUFx4. On the netlist of the end-marker hold it set BUFx4 repeaters of fanout 1 into the
+# upper levels, and the tree came out 368 to 393 ps at SS, about 40 ps later than the stream registers may move;
+# with BUFx8 and BUFx12 alone it came out 319 to 342 ps. The routed ECO still sizes leaves over all three.
+set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60

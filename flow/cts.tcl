@@ -156,7 +156,7 @@ detailed_placement
 # Trees
 # Clock wires run on M5 and above, so the tree is planned with M5's resistance and not the platform's figure.
 set_wire_rc -clock -layer $clock_wire_layer
-layout_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
+layout_clock_trees $clock_tree_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
 
 # Root at the clk pin
 # The tree builder's root buffer is legalized wherever the placement leaves room. On the layout of commit efb8811

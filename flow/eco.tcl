@@ -336,6 +336,15 @@ for {set step 0} {$step < 4} {incr step} {
   set setting $next
 }
 
+# Most stream registers hang on clock gates, so a round can move a few registers on buffer leaves far and the mean
+# little: on the layout of the end-marker hold, eight input leaves stepped down moved the mean by 0.4 ps and left a
+# register 39.6 ps behind the earliest. A round that widens the spread of clk at SS beyond the leaf aim is taken
+# back, and the steps end there.
+proc clock_spread {} {
+  set latencies [dict values [register_latencies clk func_slow]]
+  expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}
+}
+
 for {set round 1} {$round <= 2} {incr round} {
   set leaves {}
   dict for {side entry} [stream_offsets] {
@@ -352,8 +361,16 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   if {![dict size $leaves]} break
+  set spread [clock_spread]
+  set previous [dict map {leaf size} $leaves { [$leaf getMaster] getName }]
   resize_leaves $leaves stream
   puts "stream register leaves resized in round $round: [dict size $leaves]"
+  set widened [clock_spread]
+  if {$widened > $spread && $widened > $leaf_aim} {
+    resize_leaves $previous "stream back"
+    puts [format "stream round %d taken back: clk spread at SS %.1f ps to %.1f ps" $round $spread $widened]
+    break
+  }
 }
 
 # Port budgets count from the mean clk arrival, which the steps above have moved, so the constraints are read again
