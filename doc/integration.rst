@@ -85,11 +85,11 @@ description where release 2.0 broke it:
 
 ``make compare-views`` compares the committed timing views with release
 2.0's, table point by table point. On the views of release 2.1's layout
-(run17) the clock-to-output delays moved by -74.3 to +68.5 ps at SS and by
--36.8 to +42.8 ps at FF, the largest on ``out_data`` bits (``out_data[225]``
-later, ``out_data[8]`` earlier), and the setup and hold constraints by -198.2
-to +226.0 ps at SS, the largest on ``scan_in``, whose setup the functional
-mode does not time. Release 2.1 is laid out again from synthesis, so a top
+(run18) the clock-to-output delays moved by -83.6 to +59.0 ps at SS and by
+-39.6 to +33.1 ps at FF, the largest on ``out_data`` bits (``out_data[212]``
+later, ``out_data[129]`` and ``out_data[11]`` earlier), and the setup and
+hold constraints by -177.6 to +189.9 ps at SS, the largest on ``scan_in``,
+whose setup the functional mode does not time. Release 2.1 is laid out again from synthesis, so a top
 must be timed again on the new views, even where it had slack to spare on
 release 2.0's.
 
@@ -308,7 +308,7 @@ and no access waits on it. ``clk`` must run while ``rst_n`` is low. ``hclk``
 must run while the compute domain is in reset, because the bus half of the
 register bridge has to see that reset to stay in step with the compute half.
 
-The insertion delay of ``clk`` from its pin to the registers in run17, release
+The insertion delay of ``clk`` from its pin to the registers in run18, release
 2.1's layout, from the project's clock check (``make check-clocks``) on the
 final database, is as follows. The memories' clock pins are not counted.
 Release 2.0's figures stand beside them.
@@ -323,14 +323,14 @@ Release 2.0's figures stand beside them.
      - Skew, release 2.1
    * - SS
      - 292.8 to 319.6
-     - 291.9 to 326.5
-     - 307.4
-     - 34.6 (bound 35.3)
+     - 277.4 to 308.9
+     - 293.9
+     - 31.5 (bound 35.3)
    * - FF
      - 174.3 to 193.2
-     - 175.3 to 199.4
-     - 186.1
-     - 24.1
+     - 171.9 to 191.5
+     - 182.9
+     - 19.5
 
 The root buffer of ``clk`` sits in the top row under the ``clk`` pin, and it
 and the buffer below it are ``BUFx16f`` (run record "Port mends and the new
@@ -355,22 +355,22 @@ registers those that drive ``in_ready``, ``out_valid`` and ``out_data``.
      - input
      - 305.3
      - 302.6
-     - 309.3
+     - 295.9
    * - SS
      - output
      - 302.8
      - 305.6
-     - 308.1
+     - 297.1
    * - FF
      - input
      - 181.3
      - 182.0
-     - 190.1
+     - 185.5
    * - FF
      - output
      - 177.2
      - 184.4
-     - 186.9
+     - 185.6
 
 The flow holds this latency in the routed ECO stage (``flow/eco.tcl``,
 section "Stream register latency"). It first steps the root of ``clk``, which
@@ -383,10 +383,11 @@ taken back. From the earliest setting on, the settings are: the root and the
 root alone, the root buffer from ``BUFx12`` down to ``BUFx4``, and the same
 sizes behind a buffer at the ``clk`` pin. Then each side that still lies more
 than 4 ps off at SS has the leaf buffers of its registers resized, for at
-most two rounds. The clock check then measures both sides at SS and FF. The
-tree builder's result moves by about 10 ps from one netlist to the next, and
-on run17 the output stream registers at FF stand 9.7 ps from release 1.1's,
-against the bound of 10.
+most two rounds, and a round that widens the spread of ``clk`` at SS beyond
+30 ps is taken back. The clock check then measures both sides at SS and FF.
+The tree builder's result moves by 10 ps and more from one netlist to the
+next, and on run18 the input stream registers at SS stand 9.4 ps from release
+1.1's, against the bound of 10.
 
 The timing views carry the latency in two forms. Each clock pin has
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the setup, hold
@@ -472,8 +473,8 @@ Hold is signed off at FF with 8 ps of uncertainty, and the layout repairs it
 to a margin of 10 ps, part of which is kept for the hold slack that flat
 timing at a top can take from a path inside the block (specification, Scan
 chains). The sign-off holds at least 6 ps at FF in both modes as a goal.
-Release 2.1's layout ended the flow with +10.1 ps and the sign-off with
-+10.2 ps (record22); release 2.0's with +10.1 and +8.8 ps.
+Release 2.1's layout ended the flow with +10.7 ps and the sign-off with
++10.2 ps (record23); release 2.0's with +10.1 and +8.8 ps.
 A top that adds flat timing must keep that margin in view, since its
 clock skew at the macro's clock pins adds to it or takes from it.
 
@@ -484,10 +485,10 @@ The layout is also meant for a chip that runs ``clk`` at 850 MHz. The port
 budgets are the same in both parts and the period is longer, so the same
 layout is timed again under the 850 MHz constraints and held to the 850 MHz
 limits (``make signoff-850``, the sign-off's timing group with the ``clk``
-period set to 1176 ps in both modes). On release 2.1's layout (run17) all
-eight checks of that group passed, with setup slack +215.1 ps at SS and hold
-slack +10.2 ps at FF (run record "Port mends and the new layout of release
-2.1"); release 2.0's gave +224.2 ps and +8.8 ps. No separate views are made
+period set to 1176 ps in both modes). On release 2.1's layout (run18) all
+eight checks of that group passed, with setup slack +219.8 ps at SS and hold
+slack +10.2 ps at FF (run record "End-marker hold and the new layout of
+release 2.1"); release 2.0's gave +224.2 ps and +8.8 ps. No separate views are made
 for that part, and the views above are written under the 1.0 GHz
 constraints.
 
@@ -500,14 +501,15 @@ total counts every memory twice, once by its own Liberty view and once by the
 specification's figure for each instance. A chip should budget the standard
 cells and the memories at the specification's figures. ``make power-split``
 splits the report instance by instance into that budget (run records
-"Primitive store trial" and "Port mends and the new layout of release 2.1"):
+"Primitive store trial" and "End-marker hold and the new layout of release
+2.1"):
 
 .. list-table::
    :header-rows: 1
 
    * - Part, workload at TT (mW)
      - Release 2.0 (release5)
-     - Release 2.1 (record22)
+     - Release 2.1 (record23)
    * - Registers
      - 16.6
      - 12.0
@@ -519,43 +521,43 @@ splits the report instance by instance into that budget (run records
      - 0.2
    * - Clock tree (buffers and clock gates)
      - 6.3 (3,404 cells)
-     - 14.8 (4,635 cells)
+     - 15.5 (4,823 cells)
    * - of which the primitive store's branches
      - 1.0 (483 cells)
-     - 1.9 (2,414 cells)
+     - 2.1 (2,611 cells)
    * - Logic
      - 11.3
-     - 12.0
+     - 11.7
    * - Hold buffers
      - 0.7 (22,822)
-     - 0.2 (9,063)
+     - 0.3 (9,230)
    * - of which on scan links
      - 0.5 (17,236)
-     - 0.0 (3,302)
+     - 0.0 (3,021)
    * - Leakage of the standard cells (inside the rows above)
      - 0.36 (SLVT 0.17)
-     - 0.52 (SLVT 0.34)
+     - 0.53 (SLVT 0.34)
    * - Memories at the specification's figures
      - 11.9
      - 11.9
    * - **Budget for the chip**
      - **46.8**
-     - **50.8**
+     - **51.4**
    * - Sign-off total
      - 85.7
-     - 89.8
+     - 90.4
 
 The nine memory clock buffers count under logic in both columns, as in the
 plan's table. Release 2.1's budget misses its target of 43.0 mW: the clock
 gates of its tree, most of them copies cut by location, stand on the part of
 the tree that runs every cycle, and the buffers that drive their clock pins
-draw most of the tree's 14.8 mW. The plan's table gave the ring 4.9 mW, which
+draw most of the tree's 15.5 mW. The plan's table gave the ring 4.9 mW, which
 is the register power of the whole shell table; the ring's own registers draw
 4.6 mW. The split at 850 MHz was not made for release 2.1.
 
 The static drop, computed at the sign-off total with each rail fed at its 13
-M9 pin shapes, is 1.31% (9.17 mV in record22 and in release 2.0) on the worst rail, against the
-specification's 2%. The top's own drop adds to it.
+M9 pin shapes, is 1.31% on the worst rail (9.18 mV in record23, 9.17 mV in
+release 2.0), against the specification's 2%. The top's own drop adds to it.
 
 Resets
 ------

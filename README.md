@@ -11,20 +11,21 @@ clock.
 
 ![Placement of xcq_engine, cells coloured by unit](doc/floorplan_units.png)
 
-The picture shows the final placement of release 2.1's layout (run17, scripts
-at `81ea723`), every standard cell coloured by its unit and the nine memories
+The picture shows the final placement of release 2.1's layout (run18, scripts
+at `c603b2d`), every standard cell coloured by its unit and the nine memories
 outlined (`make picture-units`). Data enters at the west edge and leaves at
 the east; the shell table with its primitive store and read multiplexer fills
 the west third. [doc/layout.png](doc/layout.png) shows the routed M4 and M5
 wiring of the same layout's GDS with the memories outlined (`make picture`).
 
-**Status: release 2.1 is not signed off. Its layout (run17) went through the
-whole sign-off with `--record` at `cdbc8e8` (record22): `SIGNOFF OPEN xcq_engine_1ghz (not signed off): 29 passed; open: goals`. The
-only failure is the chip's power budget, 50.8 mW against the target of
-43.0 mW, which stands in `signoff/pending`. No release run was made. Release
-2.0 (`7e7ae71`, release run release5) remains the signed-off part.** The
-figures below come from `cdbc8e8`; later commits change only documents, the
-run tables and how `make ci` groups its tests.
+**Status: release 2.1 is not signed off. Its layout (run18) went through the
+whole sign-off with `--record` at `f5609a8` (record23): `SIGNOFF OPEN
+xcq_engine_1ghz (not signed off): 29 passed; open: goals`. The only failure
+is the chip's power budget, 51.4 mW against the target of 43.0 mW, which
+stands in `signoff/pending`. No release run was made. Release 2.0
+(`7e7ae71`, release run release5) remains the signed-off part.** The figures
+below come from `f5609a8`; later commits change only documents, the run
+tables and the pending row's text.
 
 Release 2.1 is meant as release 2.0's engine, function, limits and outline,
 closed again at 1.0 GHz for less power, as a drop-in part for release 2.0.
@@ -37,7 +38,7 @@ The outline, pins and their order, memories, M7 reservation, M8/M9 grid, the
 chains' pins and lengths, bit slices and the stream registers' mean `clk`
 latency stay, and the abstract is equal to release 2.0's byte for byte.
 
-This layout also carries four mends at the ports, each where the sources up
+This layout also carries five mends at the ports, each where the sources up
 to release 2.1's first layout broke a rule of the interface description or
 the specification (integration notes, Taking over release 2.1):
 
@@ -52,50 +53,53 @@ the specification (integration notes, Taking over release 2.1):
   takes 768 and 576 cycles with every legal shell table, where a table of 32
   s shells of one primitive took 880 (specification, Units). The delivered
   two-lane macro has one pipe, and its netlist is the same with or without
-  this change.
+  this change;
+* an end-of-block header is held while 65,535 end markers with no batch
+  between them wait for their readout, where the sequencer's 16-bit repeat
+  count wrapped at the 65,537th and 65,536 potential blocks were lost.
 
 Each mend has a test that failed before it: the port timing bench
-(`tb/xcq_ports_tb.sv`), the register bus bench's `rst_n` sweep, and the rate
-test (`tests/unit/rate`), all in `make ci` (verification notes, Unit
-testbenches). The documents also settle twelve points of the interface that
-were left open or stated wrongly, among them when a batch counts as accepted,
-the `STATUS` bits, the reset entry of the stream ports and when each clock may
-stop.
+(`tb/xcq_ports_tb.sv`, with its tests `timing`, `numbers` and `markers`), the
+register bus bench's `rst_n` sweep, and the rate test (`tests/unit/rate`), all
+in `make ci` (verification notes, Unit testbenches). The documents also settle
+twelve points of the interface that were left open or stated wrongly, among
+them when a batch counts as accepted, the `STATUS` bits, the reset entry of
+the stream ports and when each clock may stop.
 
 The table gives each target, release 2.0's figure from its release run
-release5, and release 2.1's from the whole run **record22** (sign-off) or
+release5, and release 2.1's from the whole run **record23** (sign-off) or
 **own**, the project's checks on the same final database.
 
 | Target | Limit | Release 2.0 | Release 2.1 | Run |
 |---|---|---|---|---|
-| Chip power budget, workload at TT (`make power-split`) | ≤ 43.0 mW (release 2.1) | 46.8 mW | **50.8 mW, missed** (clock tree 14.8 mW) | record22 |
-| Hold buffers on scan links | ≤ 4,300 (release 2.1) | 17,236 | 3,302 | record22 |
-| Hold at FF, both modes | ≥ 6.0 ps (release 2.1; repair aims at 10 ps) | +8.8 ps | +10.2 ps | record22 |
-| Clock `clk` | 1.000 ns, setup uncertainty 30 ps | setup +48.2 ps at SS | setup +39.1 ps at SS | record22 |
-| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 | slack 36 of 36, corners 11 of 11 | record22 |
-| The same layout at 850 MHz (`make signoff-850`) | 850 MHz limits | setup +224.2 ps, hold +8.8 ps | timing group 8 of 8, setup +215.1 ps at SS, hold +10.2 ps at FF | own |
-| Slew, capacitance, fanout | within limits | electrical 13 of 13 | electrical 13 of 13 | record22 |
-| Crossings, constraints, exceptions | pass | pass | crossings 7 of 7, sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | record22 |
-| Static IR drop, each rail | ≤ 2% | 1.31% | 1.31% (9.17 mV) | record22 |
-| Throughput, two lanes | ≤ 2310 lane-cycles a point | 2304 | 2304 | record22 |
+| Chip power budget, workload at TT (`make power-split`) | ≤ 43.0 mW (release 2.1) | 46.8 mW | **51.4 mW, missed** (clock tree 15.5 mW) | record23 |
+| Hold buffers on scan links | ≤ 4,300 (release 2.1) | 17,236 | 3,021 | record23 |
+| Hold at FF, both modes | ≥ 6.0 ps (release 2.1; repair aims at 10 ps) | +8.8 ps | +10.2 ps | record23 |
+| Clock `clk` | 1.000 ns, setup uncertainty 30 ps | setup +48.2 ps at SS | setup +43.8 ps at SS | record23 |
+| Setup and hold, every mode and corner, extracted, 5% OCV | ≥ 0 | slack 36 of 36 | slack 36 of 36, corners 11 of 11 | record23 |
+| The same layout at 850 MHz (`make signoff-850`) | 850 MHz limits | setup +224.2 ps, hold +8.8 ps | timing group 8 of 8, setup +219.8 ps at SS, hold +10.2 ps at FF | own |
+| Slew, capacitance, fanout | within limits | electrical 13 of 13 | electrical 13 of 13 | record23 |
+| Crossings, constraints, exceptions | pass | pass | crossings 7 of 7, sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | record23 |
+| Static IR drop, each rail | ≤ 2% | 1.31% | 1.31% (9.18 mV) | record23 |
+| Throughput, two lanes | ≤ 2310 lane-cycles a point | 2304 | 2304 | record23 |
 | Throughput at three and four lanes, every legal 32-function table (rate test) | ≤ 2310 lane-cycles a point | up to 3,603 (901 cycles a point at four lanes) | 2304 or fewer | own |
-| Cells, cell area, utilization | reported (about +1.5 points expected) | 133,357, 23,339 um², 67.1% | 131,147, 24,419 um², 69.5% (108,716 synthesized) | own |
+| Cells, cell area, utilization | reported (about +1.5 points expected) | 133,357, 23,339 um², 67.1% | 131,808, 24,518 um², 69.8% (108,611 synthesized) | own |
 | Memories, pins, outline | release 2.0's places | pass | 9 of 9 memories, 643 of 643 ports, die 271.296 x 172.800 um | own |
 | Top signal layer | M7, one track in three empty | pass | abstract equal to release 2.0's byte for byte | own |
-| `clk` insertion delay | ≤ 352.8 ps | 292.8 to 319.6 ps at SS | 291.9 to 326.5 ps at SS, 175.3 to 199.4 ps at FF | own |
-| `clk` skew over all registers | ≤ 35.3 ps | 26.8 ps at SS | 34.6 ps at SS, 24.1 ps at FF | own |
-| Stream registers' mean `clk` latency | within 10 ps of release 1.1's | -2.7 / +2.8 ps at SS | +4.0 / +5.3 ps at SS, +8.8 / +9.7 ps at FF | own |
-| SLVT share | ≤ 25% | 12.54% | 16.6% | own |
+| `clk` insertion delay | ≤ 352.8 ps | 292.8 to 319.6 ps at SS | 277.4 to 308.9 ps at SS, 171.9 to 191.5 ps at FF | own |
+| `clk` skew over all registers | ≤ 35.3 ps | 26.8 ps at SS | 31.5 ps at SS, 19.5 ps at FF | own |
+| Stream registers' mean `clk` latency | within 10 ps of release 1.1's | -2.7 / +2.8 ps at SS | -9.4 / -5.7 ps at SS, +4.2 / +8.4 ps at FF | own |
+| SLVT share | ≤ 25% | 12.54% | 16.2% | own |
 | Bit slices, scan shift through 16 chains, four-state outputs | pass | pass | pass (final chains, 2266 to 2267 flops) | own |
-| DRC | no error beyond a stock block's | 0 | 0 beyond the stock rules (83,841 stock markers, default draw only) | record22 |
-| LVS, equivalence, RTL match | pass | pass | lvs 7 of 7, equiv 6 of 6, rtl 6 of 6 | record22 |
-| Gate-level simulations | all runs | 24 of 24 | 24 of 24 | record22 |
-| Coverage | 90% lines and branches | 98.7%, 98.2% | 99.2%, 98.7% | record22 |
-| Mutants | 85%, control 70% | 93.3%, 90% | 96.7%, 85.0% | record22 |
-| Own checks as faults | each fails its check | 7 of 7 | 7 of 7 | record22 |
+| DRC | no error beyond a stock block's | 0 | 0 beyond the stock rules (85,142 stock markers, default draw only) | record23 |
+| LVS, equivalence, RTL match | pass | pass | lvs 7 of 7, equiv 6 of 6, rtl 6 of 6 | record23 |
+| Gate-level simulations | all runs | 24 of 24 | 24 of 24 | record23 |
+| Coverage | 90% lines and branches | 98.7%, 98.2% | 99.2%, 98.7% | record23 |
+| Mutants | 85%, control 70% | 93.3%, 90% | 96.7%, 85.0% | record23 |
+| Own checks as faults | each fails its check | 7 of 7 | 7 of 7 | record23 |
 
 Why the power target is missed. The store saves 4.6 mW in its registers and
-the chain order 0.5 mW in hold buffers, but the clock tree draws 8.5 mW more
+the chain order 0.5 mW in hold buffers, but the clock tree draws 9.2 mW more
 than release 2.0's. With the entry gates as written, each gate's 64
 registers spread over about 90 um and the tree came out about 50 ps late
 (insertion and stream latency failed); cutting every gate into local copies
@@ -105,22 +109,25 @@ behind one gate of the store met the power (41.7 mW) and the hold-buffer
 targets but left the tree 65 ps late and setup at -16.7 ps (run records 24
 to 26). Those are the attempts made; the budget stands in `signoff/pending`.
 
-Closed in this layout: the four port mends with their tests; the twelve
-points of the documents; the slew pins on the scan enable nets that feed the
-gate copies' test inputs (their drivers take the port buffer's size); the
-`clk` skew at SS (34.6 ps, was 37.9) and with it the clock fault; the
-stream registers' latency, held at both corners by the ECO's root steps; the
-850 MHz timing run (run record 27). Earlier in release 2.1: the power split,
-the primitive store with its unit bench against release 2.0's ring, the scan
-chain order by clock leaf (hold buffers on scan links from 17,236 to 3,302),
-the hold goals of 6 ps, and design review rows H1 to H5 and P1 to P8 with
-their covering checks.
+Closed in this layout: the end-marker hold with its test (the port bench's
+`markers`) and a review of every other count of waiting items in the RTL,
+which found none that legal input can wrap (run record 28); the README's
+power-up rule for stream partners, now the interface's (no beat before the
+third `clk` edge); the `clk` tree, which takes `BUFx8` and `BUFx12` alone
+and came out within the insertion, skew and stream-latency bounds again;
+the 850 MHz timing run. Earlier in release 2.1: the four other port mends
+with their tests, the twelve points of the documents, the slew pins on the
+scan enable nets of the gate copies, the power split, the primitive store
+with its unit bench against release 2.0's ring, the scan chain order by
+clock leaf (hold buffers on scan links from 17,236 to 3,021), the hold goals
+of 6 ps, and design review rows H1 to H5 and P1 to P8 with their covering
+checks.
 
-Open: the chip's power budget (50.8 mW, `signoff/pending`); the release
+Open: the chip's power budget (51.4 mW, `signoff/pending`); the release
 run, the power split at 850 MHz and DRC draws beyond the default one, none of
 which was run on this layout. The timing views changed with the layout
-(`make compare-views` against release 2.0's: clock-to-output delays -74.3 to
-+68.5 ps at SS and -36.8 to +42.8 ps at FF), so a top must be timed again on
+(`make compare-views` against release 2.0's: clock-to-output delays -83.6 to
++59.0 ps at SS and -39.6 to +33.1 ps at FF), so a top must be timed again on
 them.
 
 Checks of the project that changed with release 2.1's netlist. The floorplan
@@ -151,12 +158,18 @@ Known weaknesses, besides those of release 2.0 below:
   the frozen outline. The proof that the two-lane netlist is unchanged by
   the pipes was a scratch equivalence run outside the Makefile; the committed
   evidence is the byte-equal synthesized netlist.
-* The sequencer's count of waiting end markers has 16 bits, and would wrap
-  with 65,536 identical end markers waiting at once.
-* The clock tree builder's latency moves by about 10 ps from one netlist to
-  the next. On this layout the output stream registers at FF stand 9.7 ps
-  from release 1.1's (bound 10) and the `clk` skew at SS is 34.6 ps (bound
-  35.3).
+* The port bench's end-marker test starts while the egress still clears the
+  potential store after the reset, so about 100 markers share the first
+  entry before the first readout starts. A run in which the first readout
+  starts at the first marker is not made.
+* The scatter queues hold 8 entries a lane, exactly the worst case that the
+  issue stage's room test allows, and no assertion watches their count. The
+  bound rests on the lanes' latency of 6 cycles, which the engine passes to
+  the scatter unit as a number of its own.
+* The clock tree builder's latency moves by 10 ps and more from one netlist
+  to the next (on this netlist by about 40 ps until the tree took `BUFx8`
+  and `BUFx12` alone). On this layout the input stream registers at SS stand
+  9.4 ps from release 1.1's (bound 10).
 
 Release 2.0's known weaknesses stand: the kernel table fits an exchange
 functional closely but a correlation functional's gradient correction only
@@ -173,13 +186,14 @@ The test command, which CI runs, is
 
     make ci
 
-(a clean clone of `12cbe55`, whose tree is that of `9b151d8`, run by
-`.ci/run` with an empty HOME beside the locked files, passed `make ci` in 13
-min 8 s: `ci: 4 passed, 0 failed`; the later commits touch only documents)
+(a clean clone of `f5609a8`, run by `.ci/run` with an empty HOME beside the
+locked files, passed `make ci` in 12 min 11 s: `ci: 4 passed, 0 failed`; the
+later commits touch only documents, the run tables and the pending row's
+text)
 
 It runs the reference model's tests, the unit tests with the twelve flag
-faults (`make unit-flag-cases`), the port timing bench, the rate test at 2, 3
-and 4 lanes, the shell table's unit bench against release 2.0's ring with its
+faults (`make unit-flag-cases`), the port timing bench with its end-marker
+test, the rate test at 2, 3 and 4 lanes, the shell table's unit bench against release 2.0's ring with its
 five bad stores and bounds case, the ECO planner's bad
 case, the view comparison's bad case, the DRC window script's two bad cases,
 the power split's good case and ten bad inputs (`make power-split-cases`),
