@@ -23,7 +23,9 @@ failed the same way, and one with it one lower failed on the count of moved
 headers. The ingress and core unit benches got the new ports and a hold step
 of their own.
 
-The other counts of waiting items were read in the RTL of every unit: the
+The other counts of waiting items were looked for in the RTL. Every unit was
+read in full except the floating-point units, the function tables and the
+memory wrappers, which were searched for counters. The counts found sit in the
 ingress holds, the marker queue (at most three point counts wait, since the
 batch hold keeps the ingress within 32 points of the oldest marker), the item
 walk, the basis window, the density stream, the scatter queues, the egress

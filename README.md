@@ -110,8 +110,10 @@ targets but left the tree 65 ps late and setup at -16.7 ps (run records 24
 to 26). Those are the attempts made; the budget stands in `signoff/pending`.
 
 Closed in this layout: the end-marker hold with its test (the port bench's
-`markers`) and a review of every other count of waiting items in the RTL,
-which found none that legal input can wrap (run record 28); the README's
+`markers`), and a search of the RTL for other counts of waiting items, which
+found none that legal input can wrap (every unit read in full but the
+floating-point units, tables and memory wrappers, which were searched for
+counters; run record 28); the README's
 power-up rule for stream partners, now the interface's (no beat before the
 third `clk` edge); the `clk` tree, which takes `BUFx8` and `BUFx12` alone
 and came out within the insertion, skew and stream-latency bounds again;
