@@ -114,6 +114,7 @@ run14_electrical,a1a92f4,sign-off electrical group alone on run14 (13 of 14 item
 stitch_stopped,7912216,place (port mends; the scan stitch stopped: strip 5 held only synchronizer first stages on hclk),2,,,,-30.8,-242.6,,,,27_port_mends_relayout.rst
 root_step_first,efb8811,final (run15 with a first two-corner root step whose earliest setting was the root alone: stepped back and left the stream registers 2 ps later at SS; not kept),2,,,,,0,10.1,,0,27_port_mends_relayout.rst
 hold_tree_bufx4,a6ab238,"final (end-marker hold; scripts at 81ea723: the tree of BUFx4, BUFx8 and BUFx12 came out 368 to 393 ps at SS with nine levels, stream registers +42.4/+46.3 ps at SS and +24.1/+31.0 ps at FF after the root steps; not kept)",2,131981,,,14.9,0,10.6,,0,28_end_marker_hold_relayout.rst
+tree_trials,a6ab238,"clock tree stage alone on the placement of hold_tree_bufx4, four trials (builder estimate at SS: as before 368 to 393 ps; BUFx16f added 300 to 326 ps; BUFx16f root 337 to 359 ps; BUFx8 and BUFx12 alone 319 to 342 ps, which was kept)",2,,,,,,,,,28_end_marker_hold_relayout.rst
 hold_stream_round,a6ab238,"final (tree of BUFx8 and BUFx12: stream registers -9.1/-5.7 ps at SS; the stream leaf round left clk skew 39.6 ps at SS; not kept)",2,131821,,,44.7,0,10.7,,0,28_end_marker_hold_relayout.rst
 run18,c603b2d,"final (tree of BUFx8 and BUFx12, stream leaf round taken back: skew 31.5 ps at SS, stream registers -9.4/-5.7 ps at SS and +4.2/+8.4 ps at FF; the layout that is signed off)",2,131808,24518,69.8,44.7,0,10.7,,0,28_end_marker_hold_relayout.rst
 record23,f5609a8,"whole sign-off with --record (SIGNOFF OPEN: 29 passed; open: goals chip budget 51.4 mW)",2,131808,24518,69.8,43.8,0,10.2,,0,28_end_marker_hold_relayout.rst
